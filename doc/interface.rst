@@ -1,0 +1,301 @@
+Lindesberg-CFB ports and registers
+==================================
+
+The comb feedback processor takes one probe frame (four cavity samples) about every 208 cycles of ``clk``, runs the 32 harmonic bins of every cavity through its rotator lanes and sends one drive frame per probe frame.
+This note gives everything that is seen at the ports and in the registers, at the block's sizing parameter ``LANES`` = 2 unless a figure is given for both values.
+Cycle numbers count rising edges of ``clk``; a beat "in cycle p" is one that ``clk`` samples at the end of cycle p.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - core_clk
+     - core clock, 75 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``probe_valid``
+     - in
+     - core_clk
+     - a probe beat is present
+   * - ``probe_data[31:0]``
+     - in
+     - core_clk
+     - sample, I in [31:16], Q in [15:0], signed
+   * - ``probe_cavity[1:0]``
+     - in
+     - core_clk
+     - cavity of the beat
+   * - ``probe_turn``
+     - in
+     - core_clk
+     - the frame is sample 0 of a turn
+   * - ``probe_gap``
+     - in
+     - core_clk
+     - the frame lies in the abort gap
+   * - ``drive_valid``
+     - out
+     - core_clk
+     - a drive beat is present
+   * - ``drive_data[31:0]``
+     - out
+     - core_clk
+     - drive correction, I in [31:16], Q in [15:0], signed
+   * - ``drive_cavity[1:0]``
+     - out
+     - core_clk
+     - cavity of the beat
+   * - ``drive_turn``, ``drive_gap``
+     - out
+     - core_clk
+     - turn and gap bits of the probe frame that the beat came from
+   * - ``apb_pclk``
+     - in
+     - apb_clk
+     - APB clock, 25 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - apb_clk
+     - APB control
+   * - ``apb_paddr[11:0]``
+     - in
+     - apb_clk
+     - byte address, bits [1:0] ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - apb_clk
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - apb_clk
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - apb_clk
+     - transfer end and error
+   * - ``scan_mode``
+     - in
+     - static
+     - test mode: reset synchronizers bypassed, clock gates follow ``scan_en``
+   * - ``scan_en``
+     - in
+     - static
+     - scan shift enable
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - core_clk, apb_clk
+     - scan chains 0 to 7 on ``clk``, chain 8 on ``apb_pclk``
+
+``scan_mode`` and ``scan_en`` are 0 in normal operation.
+Until scan is inserted in the layout, ``scan_out`` is 0 and ``scan_in`` is not read.
+
+Arithmetic
+----------
+
+All values are two's complement.
+The rotator has one complex multiplier with an 18-bit data operand and a 16-bit Q2.14 weight.
+For data ``x`` and weight ``w`` it gives
+
+* ``pr = xr*wr - xi*wi`` and ``pi = xr*wi + xi*wr``, exact,
+* ``cmul(x, w) = sat18((p + 2^13) >>> 14)`` for each part, where ``>>>`` is an arithmetic shift and ``sat18`` clamps to [-131072, 131071].
+
+The twiddle table holds ``T[k] = (round(16384 cos(2 pi k/32)), round(16384 sin(2 pi k/32)))`` for k = 0 to 31, rounded half away from zero.
+``conj(T[k])`` negates the second part.
+Bin b (0 to 31) of a cavity, for a frame with sample index n, does these three passes in order, all in the same frame:
+
+#. Demodulation: ``d = cmul(x, conj(T[(b*n) mod 32]))``, where x is the cavity's probe sample, each part sign-extended from 16 to 18 bits.
+#. Integration: ``s' = wrap32(s - (s >>> L) + d)`` for each part, where s is the bin's 32-bit state and L the active leak shift (0 to 15).
+   ``s'`` replaces the state.
+#. Correction: ``c = cmul(y, C)``, where ``y = s' >>> 14`` (18 bits) and C is the bin's coefficient in the active bank, I in [31:16] and Q in [15:0], Q2.14.
+#. Remodulation: ``r = cmul(c, T[(b*n) mod 32])``.
+
+The drive sample of a cavity is ``sat16(sum of r over its 32 bins)`` for I and Q separately, with ``sat16`` clamping to [-32768, 32767].
+The sum is exact before the clamp.
+
+Probe stream
+------------
+
+A frame is four beats with cavities 0, 1, 2 and 3 in that order.
+Its cavity 3 beat must come at most 15 cycles after its cavity 0 beat.
+The turn and gap bits are properties of the frame, and each of its beats should carry the same values.
+Gaps between beats are free within that limit.
+
+The probe receiver takes a frame as follows:
+
+* A cavity 0 beat starts a frame.
+  If two frames already hold the two frame buffers, the frame is dropped and OVERRUN is set.
+  A frame holds a buffer from its cavity 0 beat up to the last cycle of its lane period.
+* Beats with cavities 1 to 3 must follow in order.
+  A beat with any other cavity sets ORDER and drops the frame being built.
+  If that beat is a cavity 0 beat it starts a new frame, otherwise it is ignored.
+  A beat with a cavity other than 0 while no frame is being built also sets ORDER and is ignored.
+* If the cavity 3 beat has not come by the 15th cycle after the cavity 0 beat, SPREAD is set and the frame is dropped.
+  A beat in the cycle after that limit is handled as if no frame were being built.
+* A beat whose turn or gap bit differs from the cavity 0 beat's sets MISMATCH.
+  The frame is kept, with the cavity 0 beat's bits.
+* After a dropped frame caused by OVERRUN, further beats with cavities 1 to 3 are ignored without an error until the next cavity 0 beat.
+* The sample index n of a taken frame is one more (mod 32) than the last taken frame's.
+  A frame with the turn bit gets n = 0.
+  If its index would otherwise have been nonzero, TURN is set.
+  A dropped frame does not count.
+
+After a core reset no beat is taken until the memory sweep ends.
+The receiver then waits for a cavity 0 beat with the turn bit and starts from that frame with n = 0.
+Beats before it are ignored, and set no error.
+
+Lanes and drive stream
+----------------------
+
+The lanes take a complete frame in the cycle ``s = p3 + 2``, where p3 is the cycle of its cavity 3 beat, or at ``s = s_prev + P`` if the previous frame's lane period is still running then.
+The lane period P is 195 cycles at two lanes and 135 at three.
+Each lane issues its last pass of a frame in cycle ``s + P - 1``; its first in cycle ``s + 1``.
+The bench figure lane_cycles is ``P - 1``, the cycles from the first to the last issue of a lane in one frame, measured at the drive port as described below.
+
+Every frame is written into the alignment delay, four slots of 64 frames.
+D (the alignment delay, 0 or 2 to 63) decides when a frame's drive beats leave:
+
+* D = 0: the four beats of frame f leave in cycles ``s_f + P + 9`` to ``s_f + P + 12``.
+* D from 2 to 63: the four beats of frame f leave in cycles ``s_g + 19`` to ``s_g + 22``, where g is the D-th taken frame after f.
+  If frame f's slot has not been written since the last core reset, nothing leaves.
+
+The four drive beats of a frame are in consecutive cycles, cavities 0 to 3 in order, with the turn and gap bits of frame f.
+``drive_data``, ``drive_cavity``, ``drive_turn`` and ``drive_gap`` are 0 while ``drive_valid`` is low.
+At D = 0 the latency from the probe beat of cavity c (cycle pc) to its drive beat is ``(p3 - pc) + c + P + 11`` plus any wait for the lanes, so 209 to 221 cycles for frames 208 cycles apart, against the limit of 416.
+
+The bench measures lane_cycles from a D = 0 frame that found the lanes idle as ``(first drive cycle) - p3 - 2 - 10``, since the last issue is ten cycles before the first drive beat.
+
+Alignment memory timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The alignment memory has one port, and its eight accesses a frame have fixed cycles.
+At two lanes the sum of cavity c is written in cycle ``s + 62``, ``s + 108``, ``s + 154`` and ``s + 200`` for c = 0 to 3.
+The release reads are in ``s_g + 16`` to ``s_g + 19`` for D from 2 to 63, and in ``s_f + P + 6`` to ``s_f + P + 9`` for D = 0.
+Because a frame starts at least P cycles after the previous one, the previous frame's last write (at most ``s + 5``) and its D = 0 reads (at most ``s + 9``) come before this frame's first read, and the writes of one frame lie between its reads.
+No two accesses meet.
+
+Registers
+---------
+
+The register file is an APB slave on ``apb_pclk``.
+Registers that the register file holds answer with no wait state.
+An access that needs the core (APPLY, CLEAR and the coefficient window) holds ``apb_pready`` low until the core has served it, which takes about five ``apb_pclk`` cycles.
+Reads are answered from the access-phase address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 60
+
+   * - offset
+     - name
+     - access
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - [31:8] 0x434642, [7:4] LANES, [3:0] 0
+   * - 0x004
+     - CONFIG
+     - RW
+     - [0] BANK, [7:4] LEAK, [13:8] DELAY, other bits 0; reset 0
+   * - 0x008
+     - APPLY
+     - WO
+     - write 1 to [0] to request an apply; reads 0
+   * - 0x00C
+     - STATUS
+     - RO
+     - sticky errors [0] ORDER, [1] SPREAD, [2] OVERRUN, [3] TURN, [4] MISMATCH; [11:8] reserved, read 0; [16] ACTIVE_BANK, [17] APPLY_PENDING, [18] CORE_READY
+   * - 0x010
+     - CLEAR
+     - WO
+     - write 1 to [0] to clear every sticky error; reads 0
+   * - 0x400 to 0x7FC
+     - COEF
+     - RW
+     - coefficient of bank k, cavity c, bin b at ``0x400 + 4*(128k + 32c + b)``; I in [31:16], Q in [15:0], Q2.14
+
+A write of 0 to APPLY or CLEAR requests nothing and ends without error.
+A write to CONFIG with DELAY = 1 ends with PSLVERR and leaves CONFIG unchanged.
+
+Apply
+~~~~~
+
+An apply makes CONFIG.BANK the active bank, CONFIG.LEAK the leak shift and CONFIG.DELAY the alignment delay, all at once.
+The core samples CONFIG when it serves the APPLY write and sets APPLY_PENDING.
+The new values take effect from the lane start of the next taken frame that carries the turn bit, and APPLY_PENDING then clears.
+After a core reset the active bank, leak shift and delay are all 0 until the first apply, whatever CONFIG holds.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - coefficient write to the active bank
+     - PSLVERR, memory unchanged
+   * - coefficient write while an apply is pending
+     - PSLVERR, memory unchanged
+   * - coefficient write to the idle bank while the lanes read the active one
+     - written, and unseen by the lanes until an apply makes that bank active; the core serves it in a cycle that the lanes leave free
+   * - coefficient read of either bank
+     - the stored word; a read of the active bank returns the word that the lanes use
+   * - APPLY while an apply is pending
+     - PSLVERR, the pending apply stands unchanged
+   * - APPLY and a turn-marked frame start close together
+     - the apply takes the first turn-marked lane start after the core served the write; software sees which by APPLY_PENDING
+   * - an error and CLEAR in the same core cycle
+     - the error's bit is set after the clear
+   * - STATUS read after APPLY or CLEAR has completed
+     - shows APPLY_PENDING = 1 (until the apply takes effect) and the cleared bits
+   * - alignment write and release read
+     - never in one cycle (see the alignment memory timing)
+   * - access to APPLY, CLEAR or COEF while CORE_READY is 0
+     - PSLVERR at once, no effect
+   * - write to ID or STATUS, or any access outside the map
+     - PSLVERR, no effect; reads return 0
+
+PSLVERR is the only error response, and it ends the access without effect.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released on the second rising edge of their own clock after the pin rises.
+In scan mode the pins act directly.
+
+Core reset alone (``rst_n``):
+
+* Lanes, sequencer, frame buffers, harmonic sum, alignment pointers and slot flags, sticky errors, the active configuration and APPLY_PENDING reset.
+  ``drive_valid`` is low.
+* After release the core writes zero to every state word and to both coefficient banks, which takes 256 cycles, then sets CORE_READY.
+  Probe beats are ignored until then, and the receiver then waits for a turn-marked frame.
+* The register file keeps CONFIG.
+  An access that needs the core ends with PSLVERR while CORE_READY reads 0, and an access that was waiting for the core when the reset came ends with PSLVERR.
+
+APB reset alone (``apb_presetn``):
+
+* CONFIG returns to 0.
+  The core keeps its active configuration, its pending apply and its sticky errors, which STATUS shows again once the reset ends.
+* While the APB domain is in reset, ``apb_pready`` and ``apb_pslverr`` are 1, so an access ends at once with an error and no effect.
+  An access that was waiting for the core ends so as well.
+  The core does not act on it after the reset, but it may have served it already if the request had reached the core.
+
+Every request between the domains (coefficient access, apply and clear) is reset at both ends by either reset, so neither reset can invent a request or replay an old one.
+The first access after a reset ends is served normally, subject to CORE_READY.

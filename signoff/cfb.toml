@@ -1,0 +1,11 @@
+include = "signoff/cfb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/cfb.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
