@@ -154,9 +154,21 @@ The probe receiver takes a frame as follows:
   If its index would otherwise have been nonzero, TURN is set.
   A dropped frame does not count.
 
+These details follow from the rules above:
+
+* A cavity 3 beat in the 16th cycle after the cavity 0 beat is too late: SPREAD is set, and the beat, now outside any frame, also sets ORDER.
+* A frame dropped by ORDER or SPREAD frees its buffer at once.
+  A cavity 0 beat that arrives while a frame is being built drops that frame first, and the buffer check is then made for the new frame.
+* MISMATCH is checked only on beats that join a frame.
+  Ignored beats never set it.
+* TURN and the sample index are settled when the frame is taken, at its cavity 3 beat.
+  A dropped turn-marked frame neither sets TURN nor resets the index.
+* A buffer is held through cycle ``s + P - 1``, so a cavity 0 beat in cycle ``s + P`` finds it free.
+
 After a core reset no beat is taken until the memory sweep ends.
 The receiver then waits for a cavity 0 beat with the turn bit and starts from that frame with n = 0.
 Beats before it are ignored, and set no error.
+The wait ends at that beat even if its frame is then dropped, and the index continues as if the last frame had had n = 31.
 
 Lanes and drive stream
 ----------------------
@@ -229,7 +241,8 @@ Reads are answered from the access-phase address.
      - RW
      - coefficient of bank k, cavity c, bin b at ``0x400 + 4*(128k + 32c + b)``; I in [31:16], Q in [15:0], Q2.14
 
-A write of 0 to APPLY or CLEAR requests nothing and ends without error.
+A write to APPLY or CLEAR with bit 0 clear requests nothing and ends without error, whatever the other bits hold.
+CONFIG keeps only the bits of its fields, and a write with DELAY = 1 is refused whatever its other fields hold.
 A write to CONFIG with DELAY = 1 ends with PSLVERR and leaves CONFIG unchanged.
 
 Apply
@@ -237,7 +250,9 @@ Apply
 
 An apply makes CONFIG.BANK the active bank, CONFIG.LEAK the leak shift and CONFIG.DELAY the alignment delay, all at once.
 The core samples CONFIG when it serves the APPLY write and sets APPLY_PENDING.
-The new values take effect from the lane start of the next taken frame that carries the turn bit, and APPLY_PENDING then clears.
+The new values take effect from the lane start of the next taken frame that carries the turn bit and starts after the apply was served, and APPLY_PENDING then clears.
+That frame already uses the new bank, leak shift and delay.
+The D used for a release is the one in force at the releasing frame's lane start, so a change of D repeats or skips frames in the drive stream at the change.
 After a core reset the active bank, leak shift and delay are all 0 until the first apply, whatever CONFIG holds.
 
 Outcomes where requests meet

@@ -1,0 +1,219 @@
+import sys
+
+import cfb_model as m
+
+failures = []
+
+
+def check(name, got, expected):
+    if got != expected:
+        failures.append(name)
+        print(f"FAIL {name}: got {got}, expected {expected}")
+
+
+def turn_frames(first, samples_by_n, spacing=208, turn_every=32):
+    beats = []
+    for index, samples in enumerate(samples_by_n):
+        n = index % turn_every
+        beats += m.frame_beats(first + spacing * index, samples, int(n == 0))
+    return beats
+
+
+def error_names(errors):
+    names = {m.ORDER: "ORDER", m.SPREAD: "SPREAD", m.OVERRUN: "OVERRUN",
+             m.TURN: "TURN", m.MISMATCH: "MISMATCH"}
+    return [(cycle, names[bit]) for cycle, bit in errors]
+
+
+ZERO = [0, 0, 0, 0]
+
+# TWIDDLE TABLE
+check("T[0]", m.TWIDDLE[0], (16384, 0))
+check("T[1]", m.TWIDDLE[1], (16069, 3196))
+check("T[4]", m.TWIDDLE[4], (11585, 11585))
+check("T[8]", m.TWIDDLE[8], (0, 16384))
+check("T[16]", m.TWIDDLE[16], (-16384, 0))
+check("T[24]", m.TWIDDLE[24], (0, -16384))
+check("T[31]", m.TWIDDLE[31], (16069, -3196))
+
+# CMUL ROUNDING AND SATURATION
+check("cmul +0.5 rounds up", m.cmul((1, 0), (8192, 0)), (1, 0))
+check("cmul -0.5 rounds up", m.cmul((-1, 0), (8192, 0)), (0, 0))
+check("cmul +1.5", m.cmul((3, 0), (8192, 0)), (2, 0))
+check("cmul -1.5", m.cmul((-3, 0), (8192, 0)), (-1, 0))
+check("cmul j*j", m.cmul((0, 100), (0, 16384)), (-100, 0))
+check("cmul clamps low", m.cmul((131071, -131072), (-32768, -32768)), (-131072, 2))
+check("cmul clamps high", m.cmul((131071, 0), (32767, 0)), (131071, 0))
+
+# INTEGRATION
+state, remod = m.update_bin((1000, -2000), (123456, -654321), (16384, 0), 0, 0, 0)
+check("leak 0 keeps only d", state, (1000, -2000))
+check("leak 0 output", remod, (0, -1))
+state, remod = m.update_bin((1000, -2000), (800, -801), (0, 0), 3, 0, 5)
+check("leak 3, shift floors", state, (800 - 100 + 1000, -801 + 101 - 2000))
+check("wrap32 high", m.wrap32(2**31 + 5), -2**31 + 5)
+check("wrap32 low", m.wrap32(-2**31 - 1), 2**31 - 1)
+state, remod = m.update_bin((32767, -32768), (2**31 - 1, -2**31), (0, 0), 15, 0, 0)
+check("leak 15 at the state limits", state, (2**31 - 1 - 65535 + 32767, -2**31 + 65536 - 32768))
+
+# ONE BIN AT UNIT GAIN REPRODUCES ITS HARMONIC
+# At leak 14 a state of A * 2^14 (centred on the rounding step) is a fixed point,
+# so bin h returns the demodulated amplitude A and the drive is the probe sample.
+model = m.CfbModel()
+model.active = (0, 14, 0)
+harmonic = {0: 3, 1: 7, 2: 16, 3: 31}
+amplitude = 10000
+for cavity, h in harmonic.items():
+    model.coef[0][m.coef_index(cavity, h)] = m.join_iq(16384, 0)
+    model.state[cavity][h] = (amplitude * 2**14 + 2**13, 2**13)
+samples = [[m.join_iq(*m.cmul((amplitude, 0), m.TWIDDLE[(h * n) % 32])) for h in harmonic.values()]
+           for n in range(32)]
+run = model.run(turn_frames(100, samples), [])
+check("harmonic frames", len(run.frames), 32)
+check("harmonic drive equals probe", [beat.data for beat in run.drive],
+      [word for frame in samples for word in frame])
+
+# EXACT SUM AND 16-BIT CLAMP
+# At n = 0 every bin of a cavity sees the same sample. The sample equals the
+# leak term, so each state and y stay as preset.
+model = m.CfbModel()
+samples = []
+for cavity, y in enumerate((1000, -1000, 255, -256)):
+    state = (y * 2**14, -y * 2**14)
+    samples.append(m.join_iq(state[0] >> 15, state[1] >> 15))
+    for b in range(32):
+        model.coef[0][m.coef_index(cavity, b)] = m.join_iq(32767, 0)
+        model.state[cavity][b] = state
+model.active = (0, 15, 0)
+run = model.run(m.frame_beats(10, samples, 1), [])
+check("sum before clamp", run.frames[0].sums,
+      [(64000, -64000), (-64000, 64000), (16320, -16320), (-16384, 16384)])
+check("sum clamped", [m.split_iq(word) for word in run.frames[0].drive],
+      [(32767, -32768), (-32768, 32767), (16320, -16320), (-16384, 16384)])
+
+# PROBE RECEIVER
+frames, errors = m.receive(m.frame_beats(10, ZERO, 0) + [m.Beat(30, 2, 0, 0, 0)]
+                           + m.frame_beats(300, ZERO, 1))
+check("hunt ignores beats before the turn marker", (len(frames), errors), (1, []))
+
+beats = m.frame_beats(100, ZERO, 1)
+beats += [m.Beat(300, 2, 0, 0, 0)]                                   # outside a frame
+beats += [m.Beat(400, 0, 0, 0, 0), m.Beat(401, 1, 0, 0, 0), m.Beat(402, 3, 0, 0, 0)]
+beats += [m.Beat(600, 0, 0, 0, 0), m.Beat(601, 1, 0, 0, 0)]          # restart at 603
+beats += m.frame_beats(603, ZERO)
+frames, errors = m.receive(beats)
+check("ORDER cases", error_names(errors), [(300, "ORDER"), (402, "ORDER"), (603, "ORDER")])
+check("ORDER drops, restart takes", [(f.first, f.n) for f in frames], [(100, 0), (603, 1)])
+
+beats = m.frame_beats(100, ZERO, 1)
+beats += m.frame_beats(300, ZERO, 0, 0, (0, 5, 10, 15))
+beats += m.frame_beats(500, ZERO, 0, 0, (0, 1, 2, 16))
+beats += [m.Beat(700, 0, 0, 0, 0), m.Beat(701, 1, 0, 0, 0)]
+frames, errors = m.receive(beats)
+check("SPREAD at +16 and the late beat", error_names(errors),
+      [(516, "SPREAD"), (516, "ORDER"), (716, "SPREAD")])
+check("cavity 3 at +15 taken", [(f.first, f.start) for f in frames], [(100, 105), (300, 317)])
+
+beats = m.frame_beats(100, ZERO, 1)
+beats += m.frame_beats(140, ZERO)                                    # waits for the lanes
+beats += m.frame_beats(180, ZERO)                                    # both buffers held
+beats += m.frame_beats(440, ZERO)                                    # 100 ends at 299, 140 at 494
+beats += m.frame_beats(600, ZERO)
+frames, errors = m.receive(beats)
+check("OVERRUN", error_names(errors), [(180, "OVERRUN")])
+check("lane starts", [(f.first, f.start, f.n) for f in frames],
+      [(100, 105, 0), (140, 300, 1), (440, 495, 2), (600, 690, 3)])
+
+beats = m.frame_beats(100, ZERO, 1)
+beats += m.frame_beats(300, ZERO, 1)
+beats += [m.Beat(500 + c, c, int(c == 2), 0, 0) for c in range(4)]
+beats += [m.Beat(700 + c, c, 0, int(c == 0), 0) for c in range(4)]
+frames, errors = m.receive(beats)
+check("TURN and MISMATCH", error_names(errors),
+      [(303, "TURN"), (502, "MISMATCH"), (701, "MISMATCH"), (702, "MISMATCH"), (703, "MISMATCH")])
+check("frames keep cavity 0 bits", [(f.n, f.turn, f.gap) for f in frames],
+      [(0, 1, 0), (0, 1, 0), (1, 0, 0), (2, 0, 1)])
+
+# DRIVE TIMING AT D = 0
+run = m.CfbModel().run(turn_frames(100, [ZERO] * 3), [])
+check("D = 0 drive cycles", [beat.cycle for beat in run.drive],
+      [start + 195 + 9 + c for start in (105, 313, 521) for c in range(4)])
+latency = [beat.cycle - frame.cycles[beat.cavity]
+           for beat in run.drive for frame in run.frames if frame.index == beat.frame]
+check("latency of compact frames", set(latency), {209})
+
+# ALIGNMENT DELAY
+def delay_run(changes, count):
+    # frame k carries sample k, so a drive word names its frame
+    samples = [[m.join_iq(k, 0)] * 4 for k in range(count)]
+    model = m.CfbModel()
+    model.active = (0, 14, 0)
+    for b in range(32):
+        model.coef[0][m.coef_index(0, b)] = m.join_iq(16384, 0)
+    ops = []
+    for cycle, delay in changes:
+        ops += [m.ApbOp(cycle, True, m.REG_CONFIG, 0xE0 | (delay << 8)),
+                m.ApbOp(cycle + 60, True, m.REG_APPLY, 1)]
+    return model.run(turn_frames(1000, samples, turn_every=4), ops)
+
+
+run = delay_run([(0, 2)], 6)
+check("D = 2 from reset, empty slots", [beat.frame for beat in run.drive[::4]], [0, 1, 2, 3])
+check("D = 2 release cycle", run.drive[0].cycle, run.frames[2].start + 19)
+run = delay_run([(0, 2), (1000 + 208 * 5, 3)], 12)
+check("D 2 to 3 repeats a frame", [beat.frame for beat in run.drive[::4]],
+      [0, 1, 2, 3, 4, 5, 5, 6, 7, 8])
+run = delay_run([(0, 3), (1000 + 208 * 5, 2), (1000 + 208 * 9, 0)], 16)
+check("D 3 to 2 to 0 skips", [beat.frame for beat in run.drive[::4]],
+      [0, 1, 2, 3, 4, 6, 7, 8, 9, 12, 13, 14, 15])
+
+# APPLY TIMING AND REGISTERS
+beats = turn_frames(1000, [ZERO] * 8, turn_every=4)
+starts = [1005 + 208 * k for k in range(8)]
+ops = [m.ApbOp(0, True, m.REG_CONFIG, 0x1 | (5 << 4) | (7 << 8)),
+       m.ApbOp(starts[4] - 100, True, m.REG_APPLY, 1),                # served before frame 4
+       m.ApbOp(starts[4] - 40, False, m.REG_STATUS),
+       m.ApbOp(starts[4] + 40, False, m.REG_STATUS)]
+run = m.CfbModel().run(beats, ops)
+check("apply before the turn start", [(f.bank, f.leak, f.delay) for f in run.frames][3:5],
+      [(0, 0, 0), (1, 5, 7)])
+check("STATUS pending then active", [r.rdata for r in run.results[2:]],
+      [m.APPLY_PENDING | m.CORE_READY, m.ACTIVE_BANK | m.CORE_READY | m.TURN])
+ops[1] = m.ApbOp(starts[4] - 5, True, m.REG_APPLY, 1)                 # served after frame 4 starts
+run = m.CfbModel().run(beats, ops[:2])
+check("apply after the turn start", [f.bank for f in run.frames], [0, 0, 0, 0, 0, 0, 0, 0])
+check("apply waits for the next marker", run.applies[0].effect, None)
+
+model = m.CfbModel(lanes=3, ready_cycle=500)
+ops = [m.ApbOp(0, True, m.REG_APPLY, 1),
+       m.ApbOp(60, True, m.coef_address(1, 0, 0), 5),
+       m.ApbOp(120, False, m.REG_STATUS),
+       m.ApbOp(600, False, m.REG_ID),
+       m.ApbOp(660, True, m.REG_CONFIG, 0xFFFFFFFF),
+       m.ApbOp(720, False, m.REG_CONFIG),
+       m.ApbOp(780, True, m.REG_CONFIG, 0x100),
+       m.ApbOp(840, False, m.REG_CONFIG),
+       m.ApbOp(900, True, m.REG_ID, 1),
+       m.ApbOp(960, True, m.REG_STATUS, 1),
+       m.ApbOp(1020, False, 0x014),
+       m.ApbOp(1080, True, 0x3FC, 1),
+       m.ApbOp(1140, True, m.coef_address(0, 3, 31), 7),
+       m.ApbOp(1200, True, m.coef_address(1, 3, 31), 7),
+       m.ApbOp(1260, False, m.coef_address(1, 3, 31)),
+       m.ApbOp(1320, True, m.REG_APPLY, 1),
+       m.ApbOp(1380, True, m.REG_APPLY, 1),
+       m.ApbOp(1440, True, m.coef_address(1, 0, 1), 9),
+       m.ApbOp(1500, False, m.REG_STATUS),
+       m.ApbOp(1560, False, m.REG_APPLY)]
+run = model.run([], ops)
+check("register responses", [(r.pslverr, r.rdata) for r in run.results],
+      [(1, 0), (1, 0), (0, 0),
+       (0, 0x43464230), (0, 0), (0, 0x3FF1), (1, 0), (0, 0x3FF1),
+       (1, 0), (1, 0), (1, 0), (1, 0),
+       (1, 0), (0, 0), (0, 7),
+       (0, 0), (1, 0), (1, 0), (0, m.APPLY_PENDING | m.CORE_READY), (0, 0)])
+
+if failures:
+    print(f"{len(failures)} check(s) failed")
+    sys.exit(1)
+print("all model checks passed")
