@@ -12,7 +12,8 @@ module cfb_sram (
     wire [31:0] unused_data;
 
     // The macro gives read data after the falling edge, so it is registered
-    // here before any logic sees it.
+    // here before any logic sees it. Port 1 is idle but clocked, because an
+    // unclocked clock pin leaves the macro's port 1 checks unconstrained.
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
         .clk0   (clk),
         .csb0   (~enable),
@@ -21,7 +22,7 @@ module cfb_sram (
         .addr0  (address),
         .din0   (write_data),
         .dout0  (macro_data),
-        .clk1   (1'b0),
+        .clk1   (clk),
         .csb1   (1'b1),
         .addr1  (8'h00),
         .dout1  (unused_data)
