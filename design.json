@@ -18,24 +18,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "apb_pclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cfb_tb",
-    "files": ["tb/cfb_tb.sv"],
+    "files": [
+      "tb/cfb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*"],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases/*"
+    ],
+    "seconds": 6,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=delays",
+      "+test=errors",
+      "+test=saturation",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=apb_reset"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/cfb_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cfb.sdc"]},
-  "goal": {"figure": "bench_max_lane_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cfb.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

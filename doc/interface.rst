@@ -2,7 +2,7 @@ Lindesberg-CFB ports and registers
 ==================================
 
 The comb feedback processor takes one probe frame (four cavity samples) about every 208 cycles of ``clk``, runs the 32 harmonic bins of every cavity through its rotator lanes and sends one drive frame per probe frame.
-This note gives everything that is seen at the ports and in the registers, at the block's sizing parameter ``LANES`` = 2 unless a figure is given for both values.
+This note gives everything that is seen at the ports and in the registers, at the block's sizing parameter ``LANES`` = 3, with the figures for two lanes given beside them where they differ.
 Cycle numbers count rising edges of ``clk``; a beat "in cycle p" is one that ``clk`` samples at the end of cycle p.
 
 Ports
@@ -164,6 +164,8 @@ These details follow from the rules above:
 * TURN and the sample index are settled when the frame is taken, at its cavity 3 beat.
   A dropped turn-marked frame neither sets TURN nor resets the index.
 * A buffer is held through cycle ``s + P - 1``, so a cavity 0 beat in cycle ``s + P`` finds it free.
+* A beat out of order in the last cycle of the spread limit sets both ORDER and SPREAD.
+  MISMATCH is checked on every in-order beat, also in a frame that SPREAD drops later.
 
 After a core reset no beat is taken until the memory sweep ends.
 The receiver then waits for a cavity 0 beat with the turn bit and starts from that frame with n = 0.
@@ -174,7 +176,7 @@ Lanes and drive stream
 ----------------------
 
 The lanes take a complete frame in the cycle ``s = p3 + 2``, where p3 is the cycle of its cavity 3 beat, or at ``s = s_prev + P`` if the previous frame's lane period is still running then.
-The lane period P is 195 cycles at two lanes and 135 at three.
+The lane period P is 135 cycles at three lanes and 195 at two.
 Each lane issues its last pass of a frame in cycle ``s + P - 1``; its first in cycle ``s + 1``.
 The bench figure lane_cycles is ``P - 1``, the cycles from the first to the last issue of a lane in one frame, measured at the drive port as described below.
 
@@ -187,7 +189,7 @@ D (the alignment delay, 0 or 2 to 63) decides when a frame's drive beats leave:
 
 The four drive beats of a frame are in consecutive cycles, cavities 0 to 3 in order, with the turn and gap bits of frame f.
 ``drive_data``, ``drive_cavity``, ``drive_turn`` and ``drive_gap`` are 0 while ``drive_valid`` is low.
-At D = 0 the latency from the probe beat of cavity c (cycle pc) to its drive beat is ``(p3 - pc) + c + P + 11`` plus any wait for the lanes, so 209 to 221 cycles for frames 208 cycles apart, against the limit of 416.
+At D = 0 the latency from the probe beat of cavity c (cycle pc) to its drive beat is ``(p3 - pc) + c + P + 11`` plus any wait for the lanes, so 149 to 161 cycles at three lanes (209 to 221 at two) for frames 208 cycles apart, against the limit of 416.
 
 The bench measures lane_cycles from a D = 0 frame that found the lanes idle as ``(first drive cycle) - p3 - 2 - 10``, since the last issue is ten cycles before the first drive beat.
 
@@ -195,7 +197,7 @@ Alignment memory timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The alignment memory has one port, and its eight accesses a frame have fixed cycles.
-At two lanes the sum of cavity c is written in cycle ``s + 62``, ``s + 108``, ``s + 154`` and ``s + 200`` for c = 0 to 3.
+The sum of cavity c is written seven cycles after the issue slot of its last remodulation: in cycles ``s + 47``, ``s + 78``, ``s + 109`` and ``s + 140`` for c = 0 to 3 at three lanes, and ``s + 62``, ``s + 108``, ``s + 154`` and ``s + 200`` at two.
 The release reads are in ``s_g + 16`` to ``s_g + 19`` for D from 2 to 63, and in ``s_f + P + 6`` to ``s_f + P + 9`` for D = 0.
 Because a frame starts at least P cycles after the previous one, the previous frame's last write (at most ``s + 5``) and its D = 0 reads (at most ``s + 9``) come before this frame's first read, and the writes of one frame lie between its reads.
 No two accesses meet.
@@ -283,7 +285,7 @@ Outcomes where requests meet
    * - alignment write and release read
      - never in one cycle (see the alignment memory timing)
    * - access to APPLY, CLEAR or COEF while CORE_READY is 0
-     - PSLVERR at once, no effect
+     - PSLVERR at once, no effect, for reads and for writes of 0 too
    * - write to ID or STATUS, or any access outside the map
      - PSLVERR, no effect; reads return 0
 
@@ -309,6 +311,7 @@ APB reset alone (``apb_presetn``):
 * CONFIG returns to 0.
   The core keeps its active configuration, its pending apply and its sticky errors, which STATUS shows again once the reset ends.
 * While the APB domain is in reset, ``apb_pready`` and ``apb_pslverr`` are 1, so an access ends at once with an error and no effect.
+  ``apb_prdata`` still shows ID, CONFIG and STATUS for their addresses.
   An access that was waiting for the core ends so as well.
   The core does not act on it after the reset, but it may have served it already if the request had reached the core.
 

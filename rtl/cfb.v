@@ -1,6 +1,6 @@
 // Top level of the comb feedback processor.
 module cfb #(
-    parameter LANES = 2
+    parameter LANES = 3
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -9,3 +9,18 @@ gds = "build/flow/final.gds"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cfb.sdc"]
+vars = { CFB_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfb.sdc"]
+vars = { CFB_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cfb.sdc"]
+vars = { CFB_MODE = "capture" }
