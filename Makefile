@@ -1,0 +1,159 @@
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+include tools/tools.mk
+
+LANES ?= 3
+BUILD = build
+
+# SOURCES
+RTL = $(sort $(wildcard rtl/*.v))
+SDC = constraints/cfb.sdc
+BENCH = tb/cfb_tb.sv $(SRAM_MODEL)
+
+# Bench runs are those of design.json, named by their plusargs: +test=random
+# +seed=1 becomes test-random.seed-1.
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(p.replace('+', '').replace('=', '-').replace(' ', '.') for p in json.load(open('design.json'))['bench']['plusargs']))")
+bench_args = +$(subst -,=,$(subst ., +,$(1))) +period_ns=13.333
+
+KIT = $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_MODELS = +define+FUNCTIONAL +define+UNIT_DELAY= \
+	-v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+	-v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+SRAM_NAME = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_MODEL = tb/$(SRAM_NAME).v
+SRAM_LIB = $(BUILD)/sram/$(SRAM_NAME).lib
+SRAM_LEF = $(BUILD)/sram/$(SRAM_NAME).lef
+
+.PHONY: all ci synth synth-lanes equiv equiv-placed sim bench bench-verilator bench-simulator lint sram-views clean FORCE
+
+all: synth equiv bench lint
+
+# CONTENT STAMPS
+# $(call stamp,STAMP,FILES,WORDS) rewrites STAMP only when the hashes of FILES
+# or the WORDS change, so a later stage follows content and not dates.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo "$(3)"; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# SRAM VIEWS
+# Run-time copies of the kit's SRAM views, never committed. The Liberty copy
+# drops the 0.04 ns slew limit on the address and mask pins, which no cell
+# meets, and the LEF copy gives each input pin a gate area for antenna repair.
+sram-views: $(SRAM_LIB) $(SRAM_LEF)
+
+$(SRAM_LIB): $(KIT)/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(SRAM_LEF): $(KIT)/sky130_sram_macros/lef/$(SRAM_NAME).lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL) $(SDC) $(SYNTH_SCRIPT) $(TOOLS_DIR)/tools.mk $(CELL_LIB) $(SRAM_LIB) $(SRAM_LEF)
+
+synth: $(BUILD)/synth/cfb.v
+
+synth-lanes: $(BUILD)/synth/lanes2/cfb.v $(BUILD)/synth/lanes3/cfb.v
+
+$(BUILD)/synth/lanes%/inputs.sha: $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),lanes=$* $$($(SYNTH) --version))
+
+$(BUILD)/synth/lanes%/cfb.v: $(BUILD)/synth/lanes%/inputs.sha
+	rm -rf $(@D)/stages $@
+	$(call synth_run,$*,$(@D))
+
+$(BUILD)/synth/selected.sha: $(BUILD)/synth/lanes$(LANES)/cfb.v FORCE
+	$(call stamp,$@,$<,lanes=$(LANES))
+
+$(BUILD)/synth/cfb.v: $(BUILD)/synth/selected.sha
+	rm -rf $(BUILD)/synth/stages
+	cp -r $(BUILD)/synth/lanes$(LANES)/stages $(BUILD)/synth/stages
+	cp $(BUILD)/synth/lanes$(LANES)/*.txt $(BUILD)/synth/
+	cp $(BUILD)/synth/lanes$(LANES)/cfb.v $@
+
+# EQUIVALENCE
+# The synthesized netlist by default. A placed netlist with scan is proved by
+#   make equiv EQUIV_NAME=placed EQUIV_NETLIST=path/to/netlist.v SCAN=1
+EQUIV_NAME ?= synth
+EQUIV_NETLIST ?= $(BUILD)/synth/cfb.v
+SCAN ?= 0
+
+equiv: $(BUILD)/equiv/$(EQUIV_NAME)/passed
+
+$(BUILD)/equiv/$(EQUIV_NAME)/inputs.sha: $(EQUIV_NETLIST) $(BUILD)/synth/cfb.v FORCE
+	$(call stamp,$@,$(EQUIV_NETLIST) $(BUILD)/synth/cfb.v $(RTL) $(EQUIV_SCRIPT) $(TOOLS_DIR)/tools.mk,lanes=$(LANES) scan=$(SCAN) $$($(EQUIV) --version))
+
+$(BUILD)/equiv/$(EQUIV_NAME)/passed: $(BUILD)/equiv/$(EQUIV_NAME)/inputs.sha
+	rm -f $@
+	$(call equiv_run,$(@D),$(EQUIV_NETLIST),$(BUILD)/synth/stages,$(LANES),$(SCAN))
+	touch $@
+
+PLACED_NETLIST ?= $(BUILD)/flow/cfb_placed.v
+
+equiv-placed:
+	$(MAKE) equiv EQUIV_NAME=placed EQUIV_NETLIST=$(PLACED_NETLIST) SCAN=1
+
+# SIMULATION
+# Every bench run must end on BENCH PASS, in Verilator and in the simulator.
+# The simulators print their own report lines after it.
+bench: bench-verilator bench-simulator
+
+sim: bench
+
+bench-verilator: $(foreach run,$(BENCH_RUNS),$(BUILD)/sim/verilator/$(run).passed)
+
+bench-simulator: $(foreach run,$(BENCH_RUNS),$(BUILD)/sim/simulator/$(run).passed)
+
+$(BUILD)/sim/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL) $(BENCH) design.json $(TOOLS_DIR)/tools.mk $(wildcard tests/cases/*),$$($(VERILATOR) --version) $$($(SIMULATOR) --version))
+
+$(BUILD)/sim/verilator/Vcfb_tb: $(BUILD)/sim/inputs.sha
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal --build-jobs 4 --timescale 1ns/1ps --top-module cfb_tb -Mdir $(@D)/obj \
+		$(CELL_MODELS) $(BENCH) $(RTL) > $(@D)/build.log 2>&1
+	cp $(@D)/obj/Vcfb_tb $@
+
+$(BUILD)/sim/verilator/%.passed: $(BUILD)/sim/verilator/Vcfb_tb
+	rm -f $@
+	$< $(call bench_args,$*) > $(@D)/$*.log 2>&1
+	grep '^BENCH' $(@D)/$*.log | tail -n 1 | grep -qx 'BENCH PASS'
+	! grep -q 'BENCH FAIL' $(@D)/$*.log
+	touch $@
+
+$(BUILD)/sim/simulator/%.passed: $(BUILD)/sim/inputs.sha
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call sim_run,$(@D)/$*.log,$(call bench_args,$*))
+	grep '^BENCH' $(@D)/$*.log | tail -n 1 | grep -qx 'BENCH PASS'
+	! grep -q 'BENCH FAIL' $(@D)/$*.log
+	touch $@
+
+# LINT
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME --top-module cfb $(CELL_MODELS) $(SRAM_MODEL) $(RTL)
+	$(lint_run)
+
+# LAYOUT
+-include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+CI_CHECKS ?= lock,design,bench
+
+ci: lint equiv
+	signoff run signoff/cfb.toml --only $(CI_CHECKS) --out $(BUILD)/signoff-ci
+	$(MAKE) early
+	$(MAKE) equiv-placed
+
+clean:
+	rm -rf $(BUILD)/sram $(BUILD)/synth $(BUILD)/equiv $(BUILD)/sim
+
+.SECONDARY:
+
+FORCE:
