@@ -1,0 +1,20 @@
+# The SDC is read again with the tree in place, so that port budgets count from the
+# clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(CFB_SDC_FILE)
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set reports $::env(REPORTS_DIR)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/4_cts_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/4_cts_hold_paths.rpt

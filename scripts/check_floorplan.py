@@ -1,0 +1,688 @@
+#!/usr/bin/env python3
+
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from collections import Counter, defaultdict
+
+import numpy as np
+
+# TARGETS
+UTILIZATION = 0.45
+UTILIZATION_TOLERANCE = 0.015
+CHANNEL_DEPTH = 60.0
+CHANNEL_PINS = ("csb0", "web0")
+PORT_PINS = ("clk0",)
+ROW_ORIENTATIONS = {"north": ("N", "FN"), "south": ("FS", "S"), "band": ("N",)}
+PAIR_GAP = 20.0
+BAND_MACRO = re.compile(r"u_align\.u_delay\.u_macro$")
+BAND_COLUMN = 150.0
+SIGNAL_LAYERS = ("met1", "met4")
+PIN_SIDES = [
+    ("probe_*", "west"),
+    ("drive_*", "east"),
+    ("apb_*", "south"),
+    ("scan_*", "south"),
+    ("clk", "south"),
+    ("rst_n", "south"),
+]
+CLOCK_PORTS = {"clk": "core_clk", "apb_pclk": "apb_clk"}
+CORE_CHAINS = 8
+CHAIN_BALANCE = 0.02
+SPARE_SHARE = 0.02
+SPARE_REACH = 150.0
+SPARE_CONTENTS = Counter(
+    {"nand2": 2, "nor2": 2, "inv": 2, "mux2": 1, "and2": 1, "and3": 1, "and3b": 1,
+     "nor3b": 1, "o21a": 1, "o21ba": 1, "a21oi": 1, "flop": 1})
+APB_SPARE_FLOPS = 8
+EAST_SPARE_FLOPS = 4
+EAST_PATTERNS = ("u_harm_sum.*", "u_align.*")
+EAST_RADIUS = 300.0
+SYNC_PATTERN = re.compile(r"sync|handshake|_reset$")
+
+FLOP = re.compile(r"__s?e?df[a-z]+_\d+$")
+BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_\d+$")
+INVERTER = re.compile(r"__(clk)?inv_\d+$")
+CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+SPARE = re.compile(r"^spare_(\d+)_(\d+)_(.+)$")
+
+
+class CheckError(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def glob_match(pattern, name):
+    return re.fullmatch(pattern.replace("*", ".*").replace("[", r"\[").replace("]", r"\]"), name) is not None
+
+
+# CONFIG
+def read_config(path, flow_home):
+    if not os.path.isfile(path):
+        raise CheckError(f"config {path} not found")
+    names = ["PLATFORM", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "CORE_UTILIZATION",
+             "SYNTH_NETLIST_FILES", "ADDITIONAL_LEFS", "SC_LEF", "TECH_LEF",
+             "POST_FLOORPLAN_TCL", "POST_GLOBAL_PLACE_TCL", "CFB_SPARES_TCL"]
+    rules = "".join(f"$(info {name}={{$({name})}})\n" for name in names)
+    with tempfile.NamedTemporaryFile("w", suffix=".mk", delete=False) as probe:
+        probe.write(f"include {os.path.abspath(path)}\n{rules}all: ;\n")
+    try:
+        result = subprocess.run(
+            ["make", "-s", "-f", probe.name, f"FLOW_HOME={flow_home}",
+             f"PLATFORM_DIR={flow_home}/platforms/$(PLATFORM)", "all"],
+            capture_output=True, text=True)
+    finally:
+        os.unlink(probe.name)
+    if result.returncode != 0:
+        raise CheckError(f"make could not read {path}: {result.stderr.strip()}")
+    config = {}
+    for line in result.stdout.splitlines():
+        match = re.match(r"^(\w+)=\{(.*)\}$", line)
+        if match:
+            config[match.group(1)] = match.group(2).strip()
+    return config
+
+
+# LEF
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CheckError(f"LEF {path} not found")
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            name, body = match.groups()
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([A-Z]+)(\s+[A-Z]+)?\s*;", body)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", body, re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                rects = re.findall(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", pin.group(2))
+                centre = None
+                if rects:
+                    x1, y1, x2, y2 = map(float, rects[0])
+                    centre = ((x1 + x2) / 2, (y1 + y2) / 2)
+                pins[pin.group(1)] = (direction.group(1) if direction else "INOUT", centre)
+            macros[name] = {
+                "width": float(size.group(1)) if size else 0.0,
+                "height": float(size.group(2)) if size else 0.0,
+                "class": (kind.group(1) + (kind.group(2) or "")).strip() if kind else "",
+                "pins": pins,
+            }
+    return macros
+
+
+# DEF
+def read_def(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"DEF {path} not found")
+    text = open(path).read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise CheckError(f"{path} has no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design = {"die": [int(v) / scale for v in die.groups()], "rows": [], "components": {},
+              "pins": {}, "nets": {}, "routed_layers": set()}
+
+    for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                           r"\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = row.groups()
+        design["rows"].append((int(x) / scale, int(y) / scale, int(count_x), int(step_x) / scale))
+
+    def section(name):
+        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+        if not match:
+            raise CheckError(f"{path} has no {name} section")
+        return match.group(1)
+
+    for item in section("COMPONENTS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", rest)
+        location = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None
+        design["components"][name] = {"master": master, "place": location}
+
+    for item in section("PINS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        direction = re.search(r"DIRECTION\s+(\w+)", rest)
+        place = re.search(r"(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        special = "+ SPECIAL" in rest or "USE POWER" in rest or "USE GROUND" in rest
+        design["pins"][name] = {
+            "net": net, "direction": direction.group(1) if direction else "",
+            "place": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+            "special": special}
+
+    for item in section("NETS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        head = rest.split("+", 1)
+        terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0])
+        design["nets"][name] = terms
+        if len(head) > 1:
+            design["routed_layers"].update(re.findall(r"\b(met\d|li1)\b", head[1]))
+    return design
+
+
+# NETLIST AREA
+def netlist_area(paths, lef):
+    area = 0.0
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CheckError(f"netlist {path} not found")
+        for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", open(path).read(), re.M):
+            macro = lef.get(match.group(1))
+            if macro and macro["class"].startswith("CORE"):
+                area += macro["width"] * macro["height"]
+    if area == 0.0:
+        raise CheckError("the netlist holds no cells of the LEF")
+    return area
+
+
+class Design:
+    def __init__(self, definition, lef):
+        self.d = definition
+        self.lef = lef
+        self.loads = defaultdict(list)      # net -> [(component, pin)]
+        self.driver = {}                    # net -> (component, pin) or ("PIN", port)
+        self.net_of = {}                    # (component, pin) -> net
+        for net, terms in definition["nets"].items():
+            for component, pin in terms:
+                self.net_of[(component, pin)] = net
+                if component == "PIN":
+                    port = definition["pins"].get(pin, {})
+                    if port.get("direction") == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    else:
+                        self.loads[net].append(("PIN", pin))
+                    continue
+                master = self.master(component)
+                direction = lef.get(master, {}).get("pins", {}).get(pin, ("INPUT", None))[0]
+                if direction == "OUTPUT":
+                    self.driver[net] = (component, pin)
+                else:
+                    self.loads[net].append((component, pin))
+
+    def row_height(self):
+        heights = sorted({round(row[1], 3) for row in self.d["rows"]})
+        steps = [b - a for a, b in zip(heights, heights[1:])]
+        if not steps:
+            raise CheckError("the DEF has fewer than two row heights")
+        return min(steps)
+
+    def master(self, component):
+        return self.d["components"][component]["master"]
+
+    def box(self, component):
+        place = self.d["components"][component]["place"]
+        macro = self.lef[self.master(component)]
+        width, height = macro["width"], macro["height"]
+        if place[2] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        return place[0], place[1], place[0] + width, place[1] + height
+
+    def centre(self, component):
+        x1, y1, x2, y2 = self.box(component)
+        return (x1 + x2) / 2, (y1 + y2) / 2
+
+    def source(self, net):
+        """Driver of a net, looking back through buffers."""
+        seen = set()
+        while net in self.driver and net not in seen:
+            seen.add(net)
+            component, pin = self.driver[net]
+            if component == "PIN" or not BUFFER.search(self.master(component)):
+                return component, pin
+            net = self.net_of.get((component, "A"))
+        return None, None
+
+    def clock_of(self, flop):
+        net = self.net_of.get((flop, "CLK"))
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            component, pin = self.driver.get(net, (None, None))
+            if component is None:
+                return None
+            if component == "PIN":
+                return CLOCK_PORTS.get(plain(pin))
+            master = self.master(component)
+            if CLOCK_GATE.search(master):
+                net = self.net_of.get((component, "CLK"))
+            elif BUFFER.search(master) or INVERTER.search(master):
+                net = self.net_of.get((component, "A"))
+            else:
+                return None
+        return None
+
+    def scan_successors(self, net):
+        """SCD pins and scan_out ports reached from a net through buffers."""
+        flops, ports, stack, seen = [], [], [net], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for component, pin in self.loads.get(current, []):
+                if component == "PIN":
+                    if plain(pin).startswith("scan_out"):
+                        ports.append(plain(pin))
+                elif pin == "SCD":
+                    flops.append(component)
+                elif (BUFFER.search(self.master(component)) or INVERTER.search(self.master(component))) \
+                        and pin == "A":
+                    output = "Y" if INVERTER.search(self.master(component)) else "X"
+                    if (component, output) in self.net_of:
+                        stack.append(self.net_of[(component, output)])
+        return flops, ports
+
+
+def core_box(design):
+    rows = design.d["rows"]
+    if not rows:
+        raise CheckError("the DEF has no rows")
+    height = design.row_height()
+    return (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + height)
+
+
+def pin_side(design, macro, pins):
+    """Side of a placed macro that holds the given pins."""
+    x1, y1, x2, y2 = design.box(macro)
+    place = design.d["components"][macro]["place"]
+    lef = design.lef[design.master(macro)]
+    votes = Counter()
+    for pin in pins:
+        if pin not in lef["pins"] or lef["pins"][pin][1] is None:
+            continue
+        px, py = lef["pins"][pin][1]
+        orient = place[2]
+        if orient == "N":
+            x, y = x1 + px, y1 + py
+        elif orient == "S":
+            x, y = x2 - px, y2 - py
+        elif orient == "FN":
+            x, y = x2 - px, y1 + py
+        elif orient == "FS":
+            x, y = x1 + px, y2 - py
+        else:
+            raise CheckError(f"macro {macro} has orientation {orient}")
+        gaps = {"south": y - y1, "north": y2 - y, "west": x - x1, "east": x2 - x}
+        votes[min(gaps, key=gaps.get)] += 1
+    if not votes:
+        raise CheckError(f"macro {macro} has none of the pins {', '.join(pins)}")
+    return votes.most_common(1)[0][0]
+
+
+def macro_row(design, macro, core):
+    """north or south for a macro on that core edge, band for one between the rows."""
+    x1, y1, x2, y2 = design.box(macro)
+    height = design.row_height()
+    if y2 >= core[3] - height:
+        return "north"
+    if y1 <= core[1] + height:
+        return "south"
+    return "band"
+
+
+def channel_box(design, macro, side):
+    x1, y1, x2, y2 = design.box(macro)
+    return {"south": (x1, y1 - CHANNEL_DEPTH, x2, y1), "north": (x1, y2, x2, y2 + CHANNEL_DEPTH),
+            "west": (x1 - CHANNEL_DEPTH, y1, x1, y2), "east": (x2, y1, x2 + CHANNEL_DEPTH, y2)}[side]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+# CHECKS
+def check_config(config):
+    results = []
+    low, high = config.get("MIN_ROUTING_LAYER", ""), config.get("MAX_ROUTING_LAYER", "")
+    results.append(("routing layers", (low, high) == SIGNAL_LAYERS,
+                    f"signals on {low or 'unset'} to {high or 'unset'}, target {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}"))
+    swap = os.path.basename(config.get("POST_FLOORPLAN_TCL", ""))
+    stitch = [os.path.basename(config.get(name, "")) for name in ("POST_GLOBAL_PLACE_TCL", "CFB_SPARES_TCL")]
+    results.append(("scan hooks", swap == "scan_swap.tcl" and "spares_chains.tcl" in stitch,
+                    f"floorplan hook {swap or 'unset'}, placement hook {' '.join(s for s in stitch if s) or 'unset'}"))
+    return results
+
+
+def check_floorplan(design, cell_area):
+    results = []
+    core = core_box(design)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macros = [name for name, component in design.d["components"].items()
+              if design.lef.get(component["master"], {}).get("class", "").startswith("BLOCK")]
+    macro_area = sum(design.lef[design.master(m)]["width"] * design.lef[design.master(m)]["height"] for m in macros)
+    utilization = (cell_area + macro_area) / core_area
+    results.append(("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                    f"{100 * utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, "
+                    f"{core_area:.0f} um2 core), target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f}%"))
+
+    ratio = (core[2] - core[0]) / (core[3] - core[1])
+    results.append(("outline", abs(ratio - 1.5) <= 0.05, f"core {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um, "
+                    f"aspect {ratio:.2f}, target 1.50"))
+
+    rows = {macro: macro_row(design, macro, core) for macro in macros
+            if design.d["components"][macro]["place"] is not None}
+    wrong = []
+    for macro in macros:
+        place = design.d["components"][macro]["place"]
+        if place is None:
+            wrong.append(f"{plain(macro)} unplaced")
+            continue
+        row = rows[macro]
+        facing = {"north": "south", "south": "north", "band": "south"}[row]
+        if place[2] not in ROW_ORIENTATIONS[row]:
+            wrong.append(f"{plain(macro)} {place[2]} in the {row} row")
+        elif pin_side(design, macro, PORT_PINS) != facing:
+            wrong.append(f"{plain(macro)} has port 0 on its {pin_side(design, macro, PORT_PINS)} side")
+    results.append(("macro orientation", bool(macros) and not wrong,
+                    f"{len(macros)} macros, north row R0 or MY, south row MX or R180, band R0, port 0 facing the band"
+                    + (f", wrong: {', '.join(wrong)}" if wrong else "")))
+
+    misplaced = []
+    lanes = (len(macros) - 1) // 3
+    groups = defaultdict(list)
+    for macro, row in rows.items():
+        match = re.search(r"lane\[(\d+)\]\.u_(state_i|state_q|coef)\.u_macro$", plain(macro))
+        if match:
+            lane, role = int(match.group(1)), match.group(2)
+            expected = "north" if lane == 0 or (lane == 2 and role != "coef") else "south"
+            if row != expected:
+                misplaced.append(f"{plain(macro)} in the {row} row, not the {expected}")
+            groups[(row, lane)].append((role, design.box(macro)[0]))
+        elif BAND_MACRO.search(plain(macro)):
+            column = core[2] - design.box(macro)[2]
+            if lanes >= 3 and row != "band":
+                misplaced.append(f"{plain(macro)} in the {row} row, not the band")
+            if row == "band" and column < BAND_COLUMN - 0.01:
+                misplaced.append(f"{plain(macro)} leaves {column:.1f} um to the east edge")
+        else:
+            misplaced.append(f"{plain(macro)} is no memory of the floorplan")
+    for (row, lane), members in groups.items():
+        coefficient = [x for role, x in members if role == "coef"]
+        states = [x for role, x in members if role != "coef"]
+        if coefficient and states and coefficient[0] < max(states):
+            misplaced.append(f"lane {lane} coefficients west of its state memories")
+    results.append(("macro rows", bool(macros) and not misplaced,
+                    f"{lanes} lanes, alignment memory {'in the band' if lanes >= 3 else 'in the north row'}"
+                    + (f", {'; '.join(misplaced)}" if misplaced else "")))
+
+    blocked = []
+    channels = {}
+    for macro in macros:
+        side = pin_side(design, macro, CHANNEL_PINS)
+        box = channel_box(design, macro, side)
+        channels[macro] = box
+        if box[0] < core[0] - 0.01 or box[1] < core[1] - 0.01 or box[2] > core[2] + 0.01 or box[3] > core[3] + 0.01:
+            blocked.append(f"{plain(macro)} {side} channel leaves the core")
+        for other in macros:
+            if other != macro and overlaps(box, design.box(other)):
+                blocked.append(f"{plain(macro)} {side} channel meets {plain(other)}")
+    for first in macros:
+        for second in macros:
+            if first < second and rows.get(first) == rows.get(second) != "band":
+                a, b = design.box(first), design.box(second)
+                spacing = max(a[0], b[0]) - min(a[2], b[2])
+                if spacing < PAIR_GAP - 0.01:
+                    blocked.append(f"{plain(first)} and {plain(second)} {spacing:.1f} um apart")
+    results.append(("macro channels", bool(macros) and not blocked,
+                    f"{CHANNEL_DEPTH:.0f} um on the pin side of {len(macros)} macros, {PAIR_GAP:.0f} um between row neighbours"
+                    + (f", {'; '.join(blocked)}" if blocked else "")))
+
+    south = sorted((design.box(m) for m in macros if rows.get(m) == "south"), key=lambda box: box[0])
+    north = [design.box(m) for m in macros if rows.get(m) == "north"]
+    south_top = max((box[3] for box in south), default=core[1])
+    north_bottom = min((box[1] for box in north), default=core[3])
+    band_middle = (south_top + north_bottom) / 2
+    free_edge = max((box[2] for box in south), default=core[0])
+    south_channels = [channels[m] for m in macros if rows.get(m) == "south"]
+
+    misplaced = []
+    checked = 0
+    streams = defaultdict(list)
+    dx1, dy1, dx2, dy2 = design.d["die"]
+    for name, pin in design.d["pins"].items():
+        port = plain(name)
+        side = next((s for pattern, s in PIN_SIDES if glob_match(pattern, port)), None)
+        if side is None or pin["special"]:
+            continue
+        checked += 1
+        if pin["place"] is None:
+            misplaced.append(f"{port} unplaced")
+            continue
+        x, y = pin["place"]
+        gaps = {"west": x - dx1, "east": dx2 - x, "south": y - dy1, "north": dy2 - y}
+        actual = min(gaps, key=gaps.get)
+        if actual != side:
+            misplaced.append(f"{port} on {actual}")
+        elif side in ("west", "east"):
+            streams[side].append(y)
+            if not south_top <= y <= north_bottom:
+                misplaced.append(f"{port} outside the band")
+        elif port == "clk":
+            if x < free_edge and not any(box[0] <= x <= box[2] for box in south_channels):
+                misplaced.append(f"clk at x {x:.1f} in no south channel")
+        elif x < free_edge:
+            misplaced.append(f"{port} under the south row")
+    for side, ys in streams.items():
+        offset = sum(ys) / len(ys) - band_middle
+        if abs(offset) > 0.05 * (north_bottom - south_top):
+            misplaced.append(f"{side} pins centred {offset:.1f} um off the band middle")
+    results.append(("pin sides", checked > 0 and not misplaced,
+                    f"{checked} pins, streams about y {band_middle:.1f}, APB and scan east of x {free_edge:.1f}"
+                    + (f", {len(misplaced)} wrong: {', '.join(misplaced[:5])}" if misplaced else "")))
+
+    high_layers = sorted(layer for layer in design.d["routed_layers"]
+                         if layer.startswith("met") and int(layer[3:]) > int(SIGNAL_LAYERS[1][3:]))
+    results.append(("signal wires", not high_layers,
+                     "no signal wire above met4" if not high_layers else f"signal wires on {', '.join(high_layers)}"))
+    return results, macros, channels, core
+
+
+def first_stage(design, flop):
+    """True if the flop is a synchronizer stage fed from outside its group."""
+    segments = plain(flop).split(".")[:-1]
+    group = None
+    for index, segment in enumerate(segments):
+        if SYNC_PATTERN.search(segment):
+            group = ".".join(segments[:index + 1])
+    if group is None:
+        return False
+    component, _ = design.source(design.net_of.get((flop, "D")))
+    return not (component and component != "PIN" and FLOP.search(design.master(component))
+                and plain(component).startswith(group + "."))
+
+
+def check_chains(design):
+    flops = [name for name, component in design.d["components"].items() if FLOP.search(component["master"])]
+    unscanned = [f for f in flops if "SCD" not in design.lef[design.master(f)]["pins"]]
+    domain = {flop: design.clock_of(flop) for flop in flops}
+    chains, problems, seen = [], [], Counter()
+    for index in range(CORE_CHAINS + 1):
+        expected = "core_clk" if index < CORE_CHAINS else "apb_clk"
+        port = next((name for name in design.d["pins"] if plain(name) == f"scan_in[{index}]"), None)
+        if port is None:
+            problems.append(f"no scan_in[{index}]")
+            chains.append([])
+            continue
+        chain, net, ended = [], design.d["pins"][port]["net"], False
+        while True:
+            successors, ports = design.scan_successors(net)
+            if len(successors) > 1:
+                problems.append(f"chain {index} forks after {len(chain)} flops")
+                break
+            if not successors:
+                ended = f"scan_out[{index}]" in ports
+                if not ended:
+                    problems.append(f"chain {index} ends after {len(chain)} flops without reaching scan_out[{index}]")
+                break
+            flop = successors[0]
+            if seen[flop]:
+                problems.append(f"chain {index} loops at {plain(flop)}")
+                break
+            seen[flop] += 1
+            chain.append(flop)
+            net = design.net_of.get((flop, "Q"))
+            if net is None:
+                problems.append(f"chain {index} stops at {plain(flop)} with Q open")
+                break
+        foreign = [f for f in chain if domain[f] != expected]
+        if foreign:
+            problems.append(f"chain {index} holds {len(foreign)} flops not on {expected}, first {plain(foreign[0])}")
+        if chain and first_stage(design, chain[-1]):
+            problems.append(f"chain {index} ends on synchronizer first stage {plain(chain[-1])}")
+        chains.append(chain)
+    missing = [f for f in flops if not seen[f]]
+    lengths = [len(c) for c in chains]
+    core_lengths = lengths[:CORE_CHAINS]
+    balanced = bool(core_lengths) and max(core_lengths) - min(core_lengths) <= max(3, CHAIN_BALANCE * max(core_lengths))
+    ok = not problems and not missing and not unscanned and balanced
+    detail = f"{len(chains)} chains, lengths {' '.join(map(str, lengths))}, {len(flops)} flops"
+    if unscanned:
+        detail += f", {len(unscanned)} without scan pins"
+    if missing:
+        detail += f", {len(missing)} in no chain (first {plain(missing[0])})"
+    if not balanced:
+        detail += ", core chains unbalanced"
+    if problems:
+        detail += ", " + "; ".join(problems[:4])
+    return [("scan chains", ok, detail)], domain
+
+
+def check_spares(design, cell_area, macros, channels, core, domain):
+    results = []
+    clusters = defaultdict(list)
+    for name in design.d["components"]:
+        match = SPARE.match(plain(name))
+        if match:
+            clusters[(match.group(1), match.group(2))].append(name)
+    if not clusters:
+        return [("spare cells", False, "no spare_<x>_<y>_<cell> cells in the DEF")]
+
+    incomplete = []
+    spare_area = 0.0
+    centres = {}
+    spare_flops = {}
+    for key, cells in clusters.items():
+        contents = Counter()
+        for cell in cells:
+            master = design.master(cell)
+            base = re.sub(r"^.*__|_\d+$", "", master)
+            if FLOP.search(master):
+                base = "flop"
+                spare_flops[key] = cell
+            if base != "conb":
+                lef = design.lef[master]
+                spare_area += lef["width"] * lef["height"]
+            contents[base] += 1
+        if any(contents[base] < count for base, count in SPARE_CONTENTS.items()):
+            incomplete.append("spare_%s_%s" % key)
+        points = [design.centre(cell) for cell in cells]
+        centres[key] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    results.append(("spare contents", not incomplete,
+                    f"{len(clusters)} clusters" + (f", {len(incomplete)} incomplete: {', '.join(incomplete[:4])}" if incomplete else "")))
+
+    share = spare_area / cell_area
+    results.append(("spare area", share >= SPARE_SHARE,
+                    f"{spare_area:.0f} um2, {100 * share:.2f}% of {cell_area:.0f} um2 synthesized cell area, target {100 * SPARE_SHARE:.0f}%"))
+
+    points = np.array(list(centres.values()))
+    half_row = design.row_height() / 2
+    worst, worst_site = 0.0, None
+    for x, y, count, step in design.d["rows"]:
+        xs = x + step * (np.arange(count) + 0.5)
+        ys = np.full(count, y + half_row)
+        distance = np.sqrt((xs[:, None] - points[None, :, 0]) ** 2 + (ys[:, None] - points[None, :, 1]) ** 2).min(axis=1)
+        index = int(distance.argmax())
+        if distance[index] > worst:
+            worst, worst_site = float(distance[index]), (float(xs[index]), float(ys[index]))
+    results.append(("spare reach", worst <= SPARE_REACH,
+                    f"every site within {worst:.1f} um of a cluster (worst at {worst_site[0]:.0f}, {worst_site[1]:.0f}), "
+                    f"target {SPARE_REACH:.0f} um"))
+
+    empty = [plain(m) for m, box in channels.items() if not any(inside(c, box) for c in centres.values())]
+    results.append(("spare channels", not empty,
+                    f"{len(channels) - len(empty)} of {len(channels)} macro channels hold a cluster"
+                    + (f", empty: {', '.join(empty)}" if empty else "")))
+
+    apb = sum(1 for flop in spare_flops.values() if domain.get(flop) == "apb_clk")
+    east = [design.centre(n) for n in design.d["components"]
+            if FLOP.search(design.master(n)) and any(re.match(p, plain(n)) for p in EAST_PATTERNS)]
+    near_east = 0
+    if east:
+        ex = sum(p[0] for p in east) / len(east)
+        ey = sum(p[1] for p in east) / len(east)
+        near_east = sum(1 for key, flop in spare_flops.items() if domain.get(flop) == "core_clk"
+                        and math.hypot(centres[key][0] - ex, centres[key][1] - ey) <= EAST_RADIUS)
+    results.append(("spare flops", apb >= APB_SPARE_FLOPS and near_east >= EAST_SPARE_FLOPS,
+                    f"{apb} on apb_clk (at least {APB_SPARE_FLOPS}), {near_east} core_clk within {EAST_RADIUS:.0f} um "
+                    f"of the harmonic sum (at least {EAST_SPARE_FLOPS})" + ("" if east else ", harmonic sum flops not found")))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan, scan and spare checks of a placed DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF written by the flow")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--netlist", nargs="*", help="synthesized netlist (default: SYNTH_NETLIST_FILES)")
+    parser.add_argument("--lef", nargs="*", default=[], help="further LEF files")
+    arguments = parser.parse_args()
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+
+    results = []
+    try:
+        config = read_config(arguments.config, flow_home)
+        results += check_config(config)
+        platform_dir = os.path.join(flow_home, "platforms", config.get("PLATFORM", ""))
+        lef_files = (config.get("TECH_LEF") or "").split() + (config.get("SC_LEF") or "").split()
+        if not lef_files:
+            lef_dir = os.path.join(platform_dir, "lef")
+            lef_files = [os.path.join(lef_dir, f) for f in sorted(os.listdir(lef_dir)) if f.endswith("_merged.lef")]
+        lef_files += config.get("ADDITIONAL_LEFS", "").split() + arguments.lef
+        lef = read_lef(lef_files)
+        netlist = arguments.netlist or config.get("SYNTH_NETLIST_FILES", "").split()
+        if not netlist:
+            raise CheckError("no synthesized netlist given or set in the config")
+        cell_area = netlist_area(netlist, lef)
+        design = Design(read_def(arguments.def_file), lef)
+        missing = sorted({c["master"] for c in design.d["components"].values() if c["master"] not in lef})
+        if missing:
+            raise CheckError(f"masters not in the LEF files: {', '.join(missing[:5])}")
+        floorplan, macros, channels, core = check_floorplan(design, cell_area)
+        results += floorplan
+        chains, domain = check_chains(design)
+        results += chains
+        results += check_spares(design, cell_area, macros, channels, core, domain)
+    except (CheckError, OSError, KeyError, ValueError) as error:
+        results.append(("input", False, str(error)))
+
+    for name, ok, detail in results:
+        print(f"{'PASS' if ok else 'FAIL'}  {name:18s} {detail}")
+    failed = [name for name, ok, _ in results if not ok]
+    print(f"floorplan check: {'FAIL (' + ', '.join(failed) + ')' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
