@@ -23,7 +23,7 @@ module cfb_align #(
 );
 
     localparam [7:0] EARLY_FIRST = 8'd16;
-    localparam [7:0] LATE_FIRST  = LANE_PERIOD + 6;
+    localparam [7:0] LATE_FIRST  = LANE_PERIOD[7:0] + 8'd6;
 
     // FRAME SLOTS
     reg [5:0]  next_slot;

@@ -68,6 +68,7 @@ module cfb_probe_rx #(
     reg        process_buffer;
     reg        lane_active;
     reg [7:0]  lane_left;
+    localparam [7:0] LANE_LAST = LANE_PERIOD[7:0] - 8'd1;
     reg        release_pending;
     reg        release_buffer;
 
@@ -214,7 +215,7 @@ module cfb_probe_rx #(
 
             if (start_now) begin
                 lane_active <= 1'b1;
-                lane_left   <= LANE_PERIOD - 1;
+                lane_left   <= LANE_LAST;
             end else if (lane_last) begin
                 lane_active <= 1'b0;
             end else if (lane_active) begin
