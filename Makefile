@@ -28,7 +28,7 @@ SRAM_MODEL = tb/$(SRAM_NAME).v
 SRAM_LIB = $(BUILD)/sram/$(SRAM_NAME).lib
 SRAM_LEF = $(BUILD)/sram/$(SRAM_NAME).lef
 
-.PHONY: all ci synth synth-lanes equiv equiv-placed sim bench bench-verilator bench-simulator lint sram-views clean FORCE
+.PHONY: all ci floorplan_check synth synth-lanes equiv equiv-placed sim bench bench-verilator bench-simulator lint sram-views clean FORCE
 
 all: synth equiv bench lint
 
@@ -143,13 +143,18 @@ lint:
 # LAYOUT
 -include flow/flow.mk
 
-# CONTINUOUS INTEGRATION
-CI_CHECKS ?= lock,design,bench
+# FLOORPLAN CHECK
+# Holds the placed DEF and the flow's settings to the floorplan, scan and spare targets.
+FLOORPLAN_CHECK_CONFIG ?= flow/config.mk
 
-ci: lint equiv
-	signoff run signoff/cfb.toml --only $(CI_CHECKS) --out $(BUILD)/signoff-ci
-	$(MAKE) early
-	$(MAKE) equiv-placed
+floorplan_check: $(FLOW_DIR)/cfb_placed.def
+	FLOW_BUILD=$(abspath $(FLOW_DIR)) CFB_LANES=$(FLOW_LANES) python3 scripts/check_floorplan.py \
+		--def $< --config $(FLOORPLAN_CHECK_CONFIG) --netlist $(FLOW_NETLIST)
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, and the script prints the count.
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/sram $(BUILD)/synth $(BUILD)/equiv $(BUILD)/sim

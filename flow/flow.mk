@@ -106,8 +106,10 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_setup.t
 trial_route: $(FLOW_RESULTS)/5_1_grt.odb
 
 # PLACED VIEWS
-$(FLOW_DIR)/cfb_placed.def: $(FLOW_RESULTS)/3_place.odb
-	DB=$< DEF=$@ $(OPENROAD_EXE) -exit -no_splash -threads 4 flow/write_def.tcl
+$(FLOW_DIR)/cfb_placed.def: $(FLOW_RESULTS)/3_place.odb flow/write_def.tcl
+	DB=$< DEF=$@ NETLIST=$(FLOW_DIR)/cfb_placed.v $(OPENROAD_EXE) -exit -no_splash -threads 4 flow/write_def.tcl
+
+$(FLOW_DIR)/cfb_placed.v: $(FLOW_DIR)/cfb_placed.def
 
 placed_def: $(FLOW_DIR)/cfb_placed.def
 
