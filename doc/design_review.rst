@@ -20,58 +20,58 @@ The plan was corrected as stated, and a row is closed only when the test or run 
      - high
      - Both ends of every toggle pair are reset by either reset, each through its own domain's reset synchronizer; an access in flight ends with PSLVERR.
      - bench runs ``test=core_reset`` and ``test=apb_reset`` (reset in mid-handshake of an apply, a coefficient write and a clear)
-     - open
+     - closed
    * - 2
      - After an APB reset alone the register file's copy of the active bank is wrong, and a load is written into the live bank.
      - high
      - The active bank and pending apply are core state read through synchronizers; the core refuses a write to its active bank and the refusal returns as PSLVERR.
      - bench run ``test=apb_reset`` (bank 1 applied, APB reset, then a load to bank 1 ends with PSLVERR and drive is unchanged)
-     - open
+     - closed
    * - 3
      - Coefficients are random after power-up, and an unloaded comb drives random corrections for up to 130 us.
      - high
      - The sweep after a core reset also writes zero to both coefficient banks.
      - bench run ``test=core_reset`` (drive zero from reset to the first apply); sign-off gate simulation from random starts
-     - open
+     - open: the gate simulation from random starts waits for the routed netlist; the bench check passes
    * - 4
      - At D = 1 the alignment delay reads a slot before it is written.
      - medium
      - D is 0 or 2 to 63, the beats of a frame lie within 16 cycles, every alignment access has a fixed cycle and none meet, and a new D takes effect at a turn marker.
      - bench runs ``test=delays`` (D = 2, 32, 63 and changes), ``test=workload`` (D = 0), ``test=errors`` (beats spread to the limit), ``test=registers`` (DELAY = 1 refused)
-     - open
+     - closed
    * - 5
      - The sample index is unknown after a core reset, so the first turn marker sets the turn-slip flag and bins integrate out of phase.
      - medium
      - After the sweep the core takes frames from the first beat that carries a turn marker.
      - bench run ``test=core_reset`` (reset released mid-turn, no TURN flag)
-     - open
+     - closed
    * - 6
      - The sizing rule picks three lanes, which the two-lane floorplan cannot hold.
      - high
      - The count compared is the synthesized cell count at both lane counts; the plan gives rows for both.
-     - synthesis at two and three lanes (run record), floorplan check in CI
-     - open
+     - synthesis at two and three lanes (run record *First synthesis at two and three lanes*), floorplan check in CI
+     - closed
    * - 7
      - The clock insertion from the south channel to the north-east flops exceeds the 3.5 ns cap.
      - high
      - Own tree from the pin up the channel to the centre of the band, balanced over the band, clock gates in place of a buffer level; a trial tree on the first placement.
-     - trial clock tree, insertion measured at ss by the project's insertion script (run record)
-     - open
+     - trial clock tree, insertion measured at ss by the project's insertion script (run record *Three-lane placement and trial clock tree*)
+     - closed for the trial tree (3.186 ns at ss, placement parasitics); measured again after routing
    * - 8
      - Spare cells fell short of 2% and left the macro channels bare.
      - medium
      - Count set from 2% of the synthesized cell area, pitch at most 150 um, a cluster in each channel.
-     - spare check on the placed design
-     - open
+     - spare items of the floorplan check on the placed design, in CI
+     - closed
    * - 9
      - Revision B's saturation flags needed 36 cells.
      - medium
      - APB reads from the access-phase decode, clusters with and3, and3b, nor3b, o21a and o21ba, and the needed nets kept in the base.
      - revision B ECO script's report of cells per change
-     - open
+     - open: the revision B ECO is not built yet
    * - 10
      - Stage and port budgets used flop figures that the ss Liberty does not give.
      - medium
      - Budgets rebuilt from the ss Liberty with derated clock paths; first probe and last drive registers placed beside their pins.
-     - placed timing at ss with scan flops, clock gates, OCV and uncertainty (run record)
-     - open
+     - placed timing at ss with scan flops, clock gates, OCV and uncertainty (run record *Three-lane placement and trial clock tree*)
+     - closed at placement (+1.21 ns at ss); signed off only after routing

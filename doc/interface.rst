@@ -311,6 +311,7 @@ APB reset alone (``apb_presetn``):
 * CONFIG returns to 0.
   The core keeps its active configuration, its pending apply and its sticky errors, which STATUS shows again once the reset ends.
 * While the APB domain is in reset, ``apb_pready`` and ``apb_pslverr`` are 1, so an access ends at once with an error and no effect.
+  An access whose access phase ends on the release edge is still refused, and one that ends on the next rising edge is served normally.
   ``apb_prdata`` still shows ID, CONFIG and STATUS for their addresses.
   An access that was waiting for the core ends so as well.
   The core does not act on it after the reset, but it may have served it already if the request had reached the core.

@@ -1,3 +1,6 @@
 run,stage,lanes,synth_cells,registers,cell_area_um2,wns_ns,tns_ns,hold_ns,overflow,drc,record
 synth_lanes2,synthesis,2,12479,2238,129950,0.06,0,,,,runs/synth_lanes.rst
 synth_lanes3,synthesis,3,17494,2847,180119,0.003,0,,,,runs/synth_lanes.rst
+place_lanes2,placement and trial tree,2,12446,,130550,1.22,0,0.07,,,runs/placement_trial_tree.rst
+place_lanes3,placement,3,17494,2847,180119,1.21,0,0.17,,,runs/placement_trial_tree.rst
+tree_lanes3,trial tree and global route,3,17494,2847,180119,1.64,0,0.06,0,,runs/placement_trial_tree.rst
