@@ -35,10 +35,14 @@ crossings                     ``cfb_sync``, ``cfb_handshake``,       two-flop sy
 wrappers                      ``cfb_sram``, ``cfb_clock_gate``       SRAM macro (port 0 only), sdlclkp_4 clock gate
 ============================  =====================================  ==============================================================
 
-The sizing parameter is ``LANES`` on ``cfb``, planned at 2 and allowed from 2 to 3.
-Bin b belongs to lane b mod LANES, which gives 16 bins a lane at two lanes and 11, 11 and 10 at three.
-Each lane brings three memories, so the block holds 3 x LANES + 1 macros (7 at two lanes, 10 at three).
-The first synthesis counts the cells of the synthesized netlist at both values, and LANES takes the value nearer 35,000 cells.
+The sizing parameter is ``LANES`` on ``cfb``, allowed from 2 to 3 and set to 3.
+Bin b belongs to lane b mod LANES, which gives 11, 11 and 10 bins to the three lanes (16 a lane at two lanes).
+Each lane brings three memories, so the block holds 3 x LANES + 1 macros, 10 at three lanes (7 at two).
+
+LANES takes the value whose synthesized netlist is nearer the planned 35,000 cells.
+The first synthesis counted 12,479 cells at two lanes and 17,494 at three, so LANES is 3.
+The design at its sizing parameter is therefore about 17,500 synthesized cells (180,119 um² of cells, 2,847 registers), not 35,000.
+It is neither padded nor cut to meet the planned figure.
 
 Lane pipeline and schedule
 --------------------------
@@ -59,8 +63,8 @@ R      return to stage I. Remodulation pass: add into the lane partial sum of th
 The sequencer issues groups of five bins.
 A group issues five demodulations, then five corrections, then five remodulations, so it takes 15 cycles.
 Bins are taken cavity by cavity.
-At two lanes a lane has 4 x 16 = 64 bin updates a frame, which is 13 groups (the last one holds four bins) and 13 x 15 = 195 issue cycles of the 208 available.
-At three lanes a lane has at most 44 updates, 9 groups and 135 cycles.
+At three lanes a lane has at most 4 x 11 = 44 bin updates a frame, which is 9 groups and 9 x 15 = 135 issue cycles of the 208 available.
+At two lanes it would have 64 updates, 13 groups (the last one holds four bins) and 195 cycles.
 
 Every memory is accessed on port 0 only, and each access has a fixed slot in the group:
 
@@ -72,7 +76,7 @@ Every memory is accessed on port 0 only, and each access has a fixed slot in the
   Data addressed in cycle t are therefore used in cycle t + 2.
 
 The bench figure lane_cycles must not exceed 195.
-At D = 0 the probe-to-drive latency is 209 to 221 cycles at two lanes and 149 to 161 at three, against the limit of 416.
+At D = 0 the probe-to-drive latency is 149 to 161 cycles at three lanes (209 to 221 at two), against the limit of 416.
 The formula is given in *Lindesberg-CFB ports and registers*, section "Lanes and drive stream".
 
 Memories
@@ -81,13 +85,13 @@ Memories
 =====================  ====================================================================  ==========================
 instance               content                                                               words used of 256
 =====================  ====================================================================  ==========================
-``u_lane*.u_state_i``  integrator state, I part, 32 bits                                     4 cavities x bins of the lane (64)
+``u_lane*.u_state_i``  integrator state, I part, 32 bits                                     4 cavities x bins of the lane (44 at most)
 ``u_lane*.u_state_q``  integrator state, Q part, 32 bits                                     as above
-``u_lane*.u_coef``     correction coefficient, I in [31:16], Q in [15:0], Q2.14, two banks   2 x 4 x bins (128)
+``u_lane*.u_coef``     correction coefficient, I in [31:16], Q in [15:0], Q2.14, two banks   2 x 4 x bins (88 at most)
 ``u_align.u_delay``    drive sample, I in [31:16], Q in [15:0]                               64 frames x 4 cavities (256)
 =====================  ====================================================================  ==========================
 
-The 256-word macro is the smallest 32-bit memory in the kit, so the state and coefficient memories are a quarter and a half used.
+The 256-word macro is the smallest 32-bit memory in the kit, so a state memory uses at most 44 of its words and a coefficient memory 88.
 Memory contents are random at power-up.
 After a core reset the lanes write zero to every word of the state memories and to both coefficient banks (256 cycles), and the alignment delay marks all its slots empty, before the first frame is taken.
 A comb that has not been loaded therefore drives zero, whichever bank the first apply selects.
@@ -133,8 +137,8 @@ Flop figures for the reset scan flop sdfrtp_1 (the common register after scan in
 * clock-to-Q 0.833 ns (fall, rise 0.782) at 0.2236 ns clock slew and 13.96 fF (table point [4][4]),
 * setup of D 0.685 ns (fall constraint, rise 0.310) at 0.2236 ns on both clock and data, interpolated in the 3 x 3 table between the 0.01 and 2.5 ns points.
 
-The stage budget subtracts the uncertainty, the 5% derate on the unshared clock path (late on the launch branch and early on the capture branch) and the setup, and divides what remains by the 5% data derate.
-The clock tree below has 2.81 ns of insertion, of which 0.94 ns (pin to root output) is shared by every pair of flops, so the unshared part is 1.88 ns.
+The stage budget subtracts the uncertainty, the 5% derate on the clock path that is not common to launch and capture (late on the launch branch and early on the capture branch) and the setup, and divides what remains by the 5% data derate.
+The clock tree as estimated below has 2.81 ns of insertion, of which 0.94 ns (pin to root output) is common to every pair of flops, so the rest is 1.88 ns.
 
 .. code-block:: text
 
@@ -156,29 +160,36 @@ nand2_1 A to Y             0.277 ns            12.6 fF
 buf_4 A to X               0.361 ns            24.4 fF
 =========================  ==================  =======
 
-=============================  ================================================================  ==============  ========
-path                           estimate at ss                                                    total           budget
-=============================  ================================================================  ==============  ========
-M1                             Booth encode (xor2, nand2) 0.71, select buffer 0.45, select and   8.7 to 10.1 ns  10.65 ns
-                               negate (mux2, xor2) 1.31, six full-adder levels 6.2 to 7.6
-M2                             propagate and generate 0.43, six prefix levels 2.64, sum 0.43,    5.7 ns          10.65 ns
-                               overflow detect 0.84, clamp select and mux 1.33
-A                              leak shifter (four mux2 levels, select buffer) 3.81, one          9.0 ns          10.65 ns
-                               full-adder level 1.27, 32-bit prefix add 3.06, hold mux 0.84
-SRAM read data to register     clock-to-dout 0.394 x 1.10 = 0.43, wire 0.11                      0.54 ns         5.54 ns
-probe input, 6.0 ns outside    pin to the first register beside the pin                          about 0.6 ns    5.82 ns
-drive output, 6.7 ns outside   last register beside the pin to the port                          about 0.5 ns    4.97 ns
-APB input, 16 ns outside       pin to register                                                   about 3 ns      21.37 ns
-APB output, 16 ns outside      register to ``apb_prdata``                                        about 3 ns      21.19 ns
-``apb_paddr`` to               access-phase decode and read mux                                  about 3.5 ns    6.86 ns
-``apb_prdata``
-=============================  ================================================================  ==============  ========
+=================================  ================================================================  ==============  ========  ===========
+path                               estimate at ss                                                    total           budget    placed slack
+=================================  ================================================================  ==============  ========  ===========
+M1                                 Booth encode (xor2, nand2) 0.71, select buffer 0.45, select and   8.7 to 10.1 ns  10.65 ns  +1.33 ns
+                                   negate (mux2, xor2) 1.31, six full-adder levels 6.2 to 7.6
+M2                                 propagate and generate 0.43, six prefix levels 2.64, sum 0.43,    5.7 ns          10.65 ns  +1.85 ns
+                                   overflow detect 0.84, clamp select and mux 1.33
+A                                  leak shifter (four mux2 levels, select buffer) 3.81, one          9.0 ns          10.65 ns  +1.46 ns
+                                   full-adder level 1.27, 32-bit prefix add 3.06, hold mux 0.84
+R                                  add into the lane partial sum of the cavity                       not estimated   10.65 ns  +1.21 ns
+harmonic sum                       add of the lane partial sums, saturation                          not estimated   10.65 ns  +1.36 ns
+SRAM read data to register         clock-to-dout 0.394 x 1.10 = 0.43, wire 0.11                      0.54 ns         5.54 ns   +4.47 ns
+probe input, 6.0 ns outside        pin to the first register beside the pin                          about 0.6 ns    5.82 ns   +5.40 ns
+drive output, 6.7 ns outside       last register beside the pin to the port                          about 0.5 ns    4.97 ns   +4.16 ns
+APB input, 16 ns outside           pin to register                                                   about 3 ns      21.37 ns  met
+APB output, 16 ns outside          register to ``apb_prdata``                                        about 3 ns      21.19 ns  met
+``apb_paddr`` to ``apb_prdata``    access-phase decode and read mux                                  about 3.5 ns    6.86 ns   +3.37 ns
+=================================  ================================================================  ==============  ========  ===========
+
+The placed slacks are taken at ss on the first three-lane placement, with scan flops, clock gates, 5% OCV, the locked uncertainties and placement parasitics, before the clock tree.
+They are not sign-off figures.
+The worst setup slack is +1.21 ns, on the partial sums of stage R, and TNS is 0.
+The APB input and output paths were not reported on their own, and lie above that worst slack.
+After the trial clock tree and timing repair the worst setup slack is +1.64 ns and the worst hold slack +0.06 ns, on the same parasitics.
 
 Notes on the budgets:
 
-* M1 is the tightest stage and is the risk that the loop carries.
+* M1 has the longest estimate and keeps 1.33 ns at placement, which is close to the worst path (stage R, +1.21 ns).
   The full adders in the tree are expected at the fa_2 end because synthesis places late signals on CIN.
-  If the first synthesis shows less than 0.5 ns of slack, the Booth digits of the weight can be encoded in stage I, which takes 0.71 ns out of M1.
+  If routing takes M1 below 0.5 ns of slack, the Booth digits of the weight can be encoded in stage I, which takes 0.71 ns out of M1.
 * The SRAM clock-to-dout is read from the typical view (0.368 to 0.484 ns between 6.9 and 27.6 fF, 0.394 ns at 11.5 fF) and derated by 10%, so the figure is an estimate.
   Data leave after the falling edge, which leaves 6.667 - 0.40 - 0.04 (leaf OCV) - 0.685 = 5.54 ns, so a real ss delay of up to about 5 ns is still met.
   The macro inputs need 0.103 ns of setup.
@@ -189,25 +200,31 @@ Notes on the budgets:
   The input is (40 - 16 - 0.8 - 0.685 - 0.075) / 1.05 = 21.37 ns, the output (40 - 16 - 0.8 - 0.075) / 1.05 - 0.833 = 21.19 ns, and the combinational read path (40 - 32 - 0.8) / 1.05 = 6.86 ns.
   APB reads are answered from the access-phase address decode without a read data register, which keeps a reserved STATUS bit one gate from ``apb_prdata``.
 
-==============================  ======================  =====================
-estimate                        two lanes               three lanes
-==============================  ======================  =====================
-cells at synthesis              about 20,000            about 27,500
-cell area (A_cells)             0.30 mm²                0.41 mm²
-flops                           about 2,500             about 3,300
-scan chains                     8 on core_clk, 1 on     same ports, longer
-                                apb_clk                 chains
-lane issue cycles a frame       195 of 208              135 of 208
-probe to drive at D = 0         209 to 221 cycles       149 to 161 cycles
-power                           35 mW logic, 21 mW      45 mW logic, 30 mW
-                                SRAM (3 mW each)        SRAM
-==============================  ======================  =====================
+The planned sizes are set against the first synthesis below.
+Power is an estimate, with 3 mW for each SRAM.
+
+==========================  ===================  ===================  ===================  ===================
+figure                      two lanes, planned   two lanes,           three lanes,         three lanes,
+                                                 synthesized          planned              synthesized
+==========================  ===================  ===================  ===================  ===================
+cells                       about 20,000         12,479               about 27,500         17,494
+cell area (A_cells)         0.30 mm²             129,950 um²          0.41 mm²             180,119 um²
+flops                       about 2,500          2,238                about 3,300          2,847
+macros                      7                    7                    10                   10
+lane issue cycles a frame   195 of 208           195 of 208           135 of 208           135 of 208
+probe to drive at D = 0     209 to 221 cycles    209 to 221 cycles    149 to 161 cycles    149 to 161 cycles
+power (estimate)            35 mW logic,         not measured         45 mW logic,         not measured
+                            21 mW SRAM                                30 mW SRAM
+==========================  ===================  ===================  ===================  ===================
+
+Both lane counts synthesize to about 37% fewer cells than planned.
+The logic power is kept at the planned figure, which is on the high side for the smaller netlist.
 
 Floorplan
 ---------
 
 Utilization is standard-cell area plus macro area over core area, as OpenROAD's initialize_floorplan counts it.
-We start at 45% with a 3:2 outline:
+We size the core for 45% at 3:2 from the synthesized cell area:
 
 .. code-block:: text
 
@@ -215,39 +232,77 @@ We start at 45% with a 3:2 outline:
    A_core  = (A_cells + N x A_macro) / 0.45
    W       = sqrt(1.5 x A_core),  H = W / 1.5
 
-   two lanes:   (0.30 + 7 x 0.19071) / 0.45  = 3.633 mm²,  2,334.5 x 1,556.4 um
-   three lanes: (0.41 + 10 x 0.19071) / 0.45 = 5.155 mm²,  2,780.7 x 1,853.8 um
+   three lanes: (0.18012 + 10 x 0.19071) / 0.45 = 4.6383 mm²,  2,637.7 x 1,758.5 um
 
-A_cells is 0.30 mm² until the first synthesis gives the real figure.
-The outline, the macro rows and the clock trial are recomputed from that figure and frozen at RTL freeze.
+For comparison, two lanes give (0.12995 + 7 x 0.19071) / 0.45 = 3.255 mm², and the flow keeps a 2,217.20 x 1,468.80 um core for that netlist.
+
+============  ==========================  ==============================================
+item          value                       note
+============  ==========================  ==============================================
+core          2,647.76 x 1,751.68 um      5,756 sites x 644 rows, 45.0% utilization
+core origin   (16.10, 16.32) um           35 sites and 6 rows in from the die corner
+die           2,679.96 x 1,784.32 um      aspect 1.50
+============  ==========================  ==============================================
+
+The core is rounded to whole sites and rows.
+Its height is chosen among the row counts near 1,758 um at which both macro rows cover the outer core row and have their top edges 0.8 um above a multiple of 6.9 um, where the SRAM pins line up with the routing tracks.
+The two nearest are 644 rows (1,751.68 um) and 649 rows (1,765.28 um, 2,627.52 um wide).
+We take 644 rows because the wider core leaves 34 um between the idle sides of the mirrored memory pairs, against 24 um at 649 rows.
+The 16 um margin around the core holds the signal pins and the met5 supply pins.
+The outline, the macro rows and the pins are frozen at RTL freeze, which has not yet been declared.
 
 The macro's port 0 pins (clk0, din0, dout0, wmask0, addr0[0]) lie on its south edge in R0, and addr0[7:1], csb0 and web0 on its west edge.
-Port 0 faces the central band, so the north row is R0 and the south row MX, and every SRAM clock pin lies on the band's edge.
-Each macro gets a 60 um channel on its west side, where its address and select pins are.
-A macro with its channel takes 539.78 um of row.
+Port 0 faces the central band, so the north row is R0 or MY and the south row MX or R180, and every port 0 clock pin faces the band.
+Each memory needs a 60 um channel on its address side.
+Five memories with a channel each would need 5 x 539.78 = 2,699 um, more than the core is wide.
+Neighbours therefore stand as mirrored pairs whose address sides face one common channel (MY beside R0 in the north row, R180 beside MX in the south row).
 
-Two lanes, from the west edge:
+=======  ===========================================  =======================  ============================  =====================================
+row      memories, west to east                       orientations             y, bottom to top              top edge
+=======  ===========================================  =======================  ============================  =====================================
+north    lane 0 state_i, state_q, coef,               MY R0 MY R0 MY           1,369.70 to 1,767.20 um       256 x 6.9 + 0.8, 0.80 below the core
+         lane 2 state_i, state_q
+band     alignment memory                             R0                       693.50 to 1,091.00 um         158 x 6.9 + 0.8
+south    lane 1 state_i, state_q, coef, lane 2 coef   R180 MX R180 MX          17.30 to 414.80 um            60 x 6.9 + 0.8, 0.98 above the core
+=======  ===========================================  =======================  ============================  =====================================
 
-=============  ==========================================================  ==================  =================
-row            content                                                     used width          free
-=============  ==========================================================  ==================  =================
-north (R0)     lane 0 state_i, state_q, coef, then the alignment memory    4 x 539.78 = 2,159  175 um at the east end
-band           every flop, lane logic beside its macros                    2,334.5 x 761.4     (1,556.4 - 2 x 397.5)
-south (MX)     lane 1 state_i, state_q, coef                               3 x 539.78 = 1,619  715 um at the east end
-=============  ==========================================================  ==================  =================
+The north row holds 5 x 479.78 um of memory and three channels of 60.26 um (60 um rounded up to the site grid), 2,579.68 um in all.
+The 68.08 um left over gives two gaps of 34.04 um where the idle port 1 sides of two pairs meet.
+The south row uses the same columns, starting at x = 16.10, 556.14, 1,069.96 and 1,610.00 um, and the north row adds one at 2,123.82 um, so the channels of both rows line up across the band.
+Both rows reach within one row height of the core edge, so no untapped row is left beside a memory.
 
+* Each coefficient memory is at the east end of its lane's group.
+* The channels of the pairs lie at x = 495.88 to 556.14 um and 1,549.74 to 1,610.00 um.
+  The last north memory has its channel against the east core edge (2,603.60 to 2,663.86 um).
+* Port 1 is idle, but its pins must be wired.
+  clk1 and addr1[0] are on the outer edge, csb1 and addr1[3:1] on the idle side and addr1[7:4] on the band side.
+  The 34 um gaps and the 16 um die margin carry these wires.
+  The westmost memory of each row has its idle side on the core edge.
+* Rows are cut 5 um around each memory, so a channel row is 50.26 um wide.
+  Row pieces under 30 um, which are those in the gaps, are removed because one met4 strap pitch may not cross them with both nets.
+  The gaps carry wires only.
+* Soft placement blockages cover each channel and gap with 30 um of its mouth, and the 60 um channel west of the alignment memory.
+* The band runs from y = 414.80 to 1,369.70 um, 954.9 um high with its middle at 892.25 um.
+  The alignment memory spans x = 2,033.66 to 2,513.44 um, which leaves a 150.4 um column to the east core edge for the drive logic and pins.
 * The probe receiver and sequencer sit at the west end of the band, the harmonic sum and drive logic at its east end near the alignment memory.
-* Each coefficient memory is at the east end of its lane's group, nearest the register file and the harmonic sum.
-* Probe pins are at the middle of the west edge, and drive pins on the east edge at the band's mid-height.
-* APB and scan pins (about 105) and the register file take the free 715 um of the south edge.
-* ``clk`` enters the south edge in the channel nearest the vertical centre line (x = 1,079.6 to 1,139.6 um, 58 um west of the centre).
+* The south row ends at x = 2,089.78 um, which leaves 574 um of south edge free for the register file and the APB and scan pins.
 
-Three lanes use a core of 2,780.7 x 1,853.8 um and a band 1,058.8 um high.
-The north row holds lane 0 and the state memories of lane 2 (5 x 539.78 = 2,699 um, 82 um free).
-The south row holds lane 1 and the coefficient memory of lane 2 (4 x 539.78 = 2,159 um, 622 um free).
-The alignment memory moves into the east end of the band, with a column of at least 150 um between it and the east edge for the drive logic and pins.
+============================  =====  =======================================================================================
+pins                          layer  position
+============================  =====  =======================================================================================
+``probe_*`` (37)              met3   west edge, centred on the band middle (y = 819.1 to 965.9 um), 4.08 um pitch
+``drive_*`` (37)              met3   east edge beside the alignment memory column, same heights
+``clk``                       met2   south edge at x = 1,579.9 um, in the channel between the coefficient memories of
+                                     lanes 1 and 2, 239.9 um east of the die centre line
+``apb_*`` (83)                met2   south edge from x = 2,109.8 um, 4.6 um pitch
+``rst_n``, ``scan_*`` (21)    met2   south edge from x = 2,510.0 um, 4.6 um pitch
+``VDD``, ``VSS``              met5   ends of the met5 straps, west and east edges only
+============================  =====  =======================================================================================
 
-Signals are routed on met1 to met4.
+``clk`` takes the free spot on the south edge nearest the centre line.
+The other candidates are farther away: the gap between the south pairs (287 um, and too narrow for a channel), the west channel (814 um) and the start of the free edge (770 um).
+
+Signals are routed on met1 to met4, and clock nets on met3 and met4.
 The power grid uses met4 and met5.
 
 Clock tree
@@ -256,9 +311,9 @@ Clock tree
 The core clock tree is our own.
 A trunk runs from the pin up the channel to the centre of the band, and a balanced tree over the band reaches every flop and every SRAM clock pin.
 Clock gates drive branches, so they take the place of a buffer level instead of adding one.
-The gates see the true clock phase because the trunk and upper levels hold an even number of inverters.
+The gates must see the true clock phase, so inverters above a gate come in pairs.
 
-The insertion is derived for two lanes on the outline above.
+The insertion was derived for two lanes on the planned outline, before the first synthesis.
 Wire is taken at 0.2 fF/um on met3 and met4 (an assumption that includes coupling) and at 0.157 Ω/um (0.047 Ω/sq at 0.3 um width), with the Elmore wire delay added to each stage.
 Cell delays are read from the ss Liberty at the load of the wire plus the input pins it reaches, with the slew carried from the stage before, and the larger of rise and fall is kept.
 A leaf net of n flops spread over area A is taken as 0.7 x sqrt(n x A) of wire.
@@ -280,41 +335,78 @@ With the 5% late derate the insertion is 2.814 x 1.05 = 2.95 ns, which leaves 0.
 The leaf slew is 0.21 ns at ss.
 Ungated branches use a clkbuf_2 at the gate level, which matches the gate within 40 ps at that load (0.417 against 0.453 ns).
 The same tree built of clkbuf_16 at every level comes to 3.52 ns, or 3.69 ns derated, and misses the cap.
-We therefore use clkinv_16 for the trunk and the three upper levels, where an inverter at 150 to 310 fF is 0.25 to 0.37 ns against 0.40 to 0.57 ns for clkbuf_16.
-
+Inverters are therefore allowed in the tree, because a clkinv_16 at 150 to 310 fF is 0.25 to 0.37 ns against 0.40 to 0.57 ns for clkbuf_16.
 Both neighbours build to the same 3.5 ns figure, since data cross to them on one clock.
-At three lanes the trunk grows to about 990 um and the band to 2,781 x 1,059 um, so the insertion rises and is derived again if LANES becomes 3.
-The figures above rest on an estimated outline and estimated wire.
-A trial tree is built on the first placement and measured to every flop and SRAM clock pin at ss, and the floorplan is changed if it misses.
 
-apb_clk reaches only the register file and the APB side of the crossings near the south edge, and its tree is small.
+At three lanes the trunk is longer.
+It climbs 892 um up the channel of the ``clk`` pin to the band middle and runs 240 um along it to the band centre at (1,340.0, 892.2) um, 1,132 um in all against the 836 um above.
+The band is 2,648 x 955 um.
+
+The flow builds the trunk before the tree.
+A clkbuf_16 is inserted on the ``clk`` net at the band centre, with further clkbuf_16 repeaters spaced evenly along the trunk only where it is longer than the trunk step of 1,200 um, so the three-lane trunk holds that one buffer.
+The tree is then built from the clock sources, not from named nets, so that the branches behind clock gates are balanced against the rest.
+It may use clkbuf_8, clkbuf_16, clkinv_8 and clkinv_16, with a clkbuf_16 root, clusters of at most 40 sinks within 120 um and a skew target of 0.25 ns.
+The tree builder always puts its own root buffer at the pin, which drives the trunk wire.
+A first trial with a trunk step of 800 um placed two trunk buffers, the first just after that root buffer, and reached 3.406 ns at ss, so the trunk now has one buffer fewer.
+
+The trial tree on the first three-lane placement has 447 buffers and inverters in 9 levels.
+Its insertion to every flop and SRAM clock pin, with the 5% late derate and placement parasitics, is:
+
+======  ==========================  =========  =========
+corner  insertion, min to max       mean       skew
+======  ==========================  =========  =========
+ss      2.932 to 3.186 ns           3.062 ns   0.254 ns
+tt      1.709 to 1.854 ns           1.775 ns   0.144 ns
+ff      1.183 to 1.302 ns           1.235 ns   0.119 ns
+======  ==========================  =========  =========
+
+At ss the tree is 0.31 ns under the 3.5 ns cap.
+The latest sinks at ss are the harmonic-sum registers near the alignment memory, and at tt and ff the clk1 pin of lane 0's state_i memory, on the north edge of the north-west memory.
+The routed tree is measured again at sign-off.
+
+apb_clk reaches only the register file and the APB side of the crossings near the south edge.
+Its trial tree has 33 buffers in 4 levels and 1.50 to 1.57 ns of insertion at ss before derate, close to the 1.5 ns that the APB budgets assume.
 
 Power grid and IR drop
 ----------------------
 
-The grid is made of met1 rails, vertical met4 straps and horizontal met5 straps.
-The met5 straps also cross the macros and join the met4 supply bars on their west and east edges.
-VDD and VSS leave the block as met5 pins at the strap ends on the west and east edges, where the chip grid meets them, and IR drop is computed with feeds there alone.
+The grid is made of met1 rails, vertical met4 straps and horizontal met5 straps:
+
+==========  =======  ================  ===============================================================
+layer       width    pitch, each net   use
+==========  =======  ================  ===============================================================
+met1        0.48 um  5.44 um           rails along the cell rows
+met4        1.6 um   27.14 um          straps over the core, offset 13.57 um
+met5        3.2 um   54.4 um           straps the full width of the die, offset 27.2 um, 32 a net
+==========  =======  ================  ===============================================================
+
+The met4 pitch is set by the channels, because every 50 um channel row must meet a strap of each net.
+The met5 straps cross every memory and connect to its met4 ``vccd1`` and ``vssd1`` rings.
+VDD and VSS are met5 pins on these straps, and the chip grid meets them only at the strap ends on the west and east edges, so IR drop is computed with feeds there alone.
 
 The limit is 3% of 1.60 V, 48 mV on each rail.
-Power is 35 mW of logic and 7 x 3 mW of SRAM, 56 mW in all, so each rail carries 56 / 1.6 = 35 mA.
+Power is 45 mW of logic and 10 x 3 mW of SRAM, 75 mW in all, so each rail carries 75 / 1.6 = 46.9 mA.
 Sheet resistance is 0.0285 Ω/sq on met5 and 0.047 Ω/sq on met4 (RESISTANCE RPERSQ in the sky130hd technology LEF).
+A met5 strap runs 2,680 um, so R = 0.0285 x 2,680 / 3.2 = 23.9 Ω.
 A strap fed from both ends that carries a uniformly spread current I drops I x R / 8 at its middle.
 
-==============  =======  =======  =============================================================  ========
-layer           width    pitch    estimate                                                       drop
-==============  =======  =======  =============================================================  ========
-met5, each net  1.6 um   60 um    25 straps, R = 0.0285 x 2,334.5 / 1.6 = 41.6 Ω, 1.40 mA each   7.3 mV
-met5, macro     1.6 um   60 um    one SRAM (1.9 mA) on the 6.6 straps that cross it, as a point  2.9 mV
-                                  load at mid-strap (I x R / 4)
-met4, each net  1.6 um   100 um   60 um segment between met5 straps, 0.058 mA                    < 0.1 mV
-met1 rails      0.48 um  5.44 um  100 um segment between met4 straps                             < 0.1 mV
-==============  =======  =======  =============================================================  ========
+==============================  ======================================================================  ========
+path                            estimate                                                                drop
+==============================  ======================================================================  ========
+met5 over the band              18 straps carry the 28.1 mA of logic, 1.56 mA each, uniformly spread    4.7 mV
+met5 over the alignment memory  7 straps cross it and carry 0.27 mA each as a point load, 2,274 um      0.8 mV
+                                along the strap, in addition to the band load
+met5 over the north row         7 straps cross the five north memories, five point loads of 0.27 mA     4.2 mV
+                                along each strap (the south row, with four, is 3.8 mV)
+met4                            54.4 um segment between met5 straps, 0.016 mA                           < 0.1 mV
+met1 rails                      27.14 um segment between met4 straps                                    < 0.1 mV
+==============================  ======================================================================  ========
 
-The estimate is about 10 mV of the 48 mV on each rail.
-The met5 pitch could be opened to 170 um before the straps alone use 20 mV, but we keep 60 um to leave room for the via stacks and for current that is not spread evenly.
-The met4 straps take about 3% of the met4 tracks.
-The sign-off analysis runs on the routed grid at the workload's activity and replaces this estimate.
+The estimate is about 5.5 mV of the 48 mV on each rail, at the strap that crosses the alignment memory.
+The logic figure is the planned one for three lanes and is on the high side for the synthesized netlist.
+The margin is left for the via stacks and for current that is not spread evenly.
+The met4 straps cover about 12% of met4.
+This is an estimate, and the sign-off IR analysis on the routed grid at the workload's activity replaces it.
 
 Spare cells
 -----------
@@ -329,7 +421,7 @@ nand2_1     2      7.51
 nor2_1      2      7.51
 inv_1       2      7.51
 mux2_1      1      11.26
-and2_0      1      6.26
+and2_1      1      6.26
 and3_1      1      6.26
 and3b_1     1      8.76
 nor3b_1     1      7.51
@@ -341,25 +433,47 @@ conb_1      1      3.75
 total              120.12
 ==========  =====  ==========
 
-At A_cells = 0.30 mm², 2% of the cell area is 6,000 um², which is 50 clusters.
-Spread over the 2.30 mm² of standard-cell area those would stand about 214 um apart, and the centre of a grid square would be 151 um from a cluster.
-The clusters therefore sit on a grid of at most 150 um pitch over the standard-cell area, which puts every point within 106 um of a cluster in the open band.
-That takes about 2.30 mm² / (150 um)² = 102 clusters, and with one more in each of the 7 macro channels about 110 clusters, 13,200 um² or 4.4% of the cell area.
-The 2% figure is a floor, and the pitch sets the count.
+The clusters are placed after global placement, before the scan chains are stitched:
 
-The channels are 397.5 um deep.
-The cluster of a channel sits 255 um from the band (142.5 um from the core edge) and reaches from 108 um deep to the far corner, 146 um away.
-The band grid puts a cluster at each channel mouth, which reaches 147 um deep, so every point of a channel lies within 150 um of a cluster.
+* on a grid of at most 150 um pitch over the standard-cell area, leaving out the points that fall on a memory (122 clusters),
+* one in each of the 10 macro channels, beside the memory's select pins (10),
+* one more wherever a row is still farther than 140 um from every cluster, which keeps 10 um for legalization (2).
 
-The spare flop is on the local clock leaf and in a scan chain.
-Clusters near the harmonic sum give at least four core_clk flops, and clusters near the register file at least eight apb_clk flops.
+That gives 134 clusters and 15,592 um² of gates and flops, 8.66% of the synthesized cell area (the tie cells are not counted).
+Every standard-cell site lies within 128.3 um of a cluster.
+
+The flow counts the 2% share against the placed cell area (225,972 um² with the scan flops and placement buffers), which gives about 39 clusters.
+Spread over the 2.73 mm² of standard-cell area those would stand about 265 um apart, and the centre of a grid square would be 187 um from a cluster.
+2% cannot keep every point within 150 um of a cluster, so the 150 um reach sets the count, and 2% is a floor that is exceeded.
+
+Each spare flop is clocked from the nearest ungated flop of its cluster's domain and is in a scan chain.
+A cluster takes the domain of most of its 16 nearest flops, and the clusters nearest the register file move to apb_clk until at least eight are on it.
+Clusters are added near the harmonic sum if fewer than four lie within 300 um of it.
+As built, 12 spare flops are on apb_clk and 13 core_clk spare flops lie within 300 um of the harmonic sum.
+The spare gates and tie cells are dont_touch, but the spare flops are not, because the tree builder does not clock a dont_touch flop.
 
 Scan
 ----
 
-Scan insertion replaces the flops with scan flops and builds 9 chains, 8 on core_clk and one on apb_clk, between ``scan_in[8:0]`` and ``scan_out[8:0]``.
-At about 2,300 core flops a core chain is about 290 flops long, which shifts in 14.5 us at 20 MHz.
-Chains are ordered by placement, include the spare flops, and never end on the first stage of a synchronizer.
+Every flop is replaced by its scan twin at the floorplan, with its test enable on ``scan_en``.
+After global placement the flow stitches 9 chains by location between ``scan_in[8:0]`` and ``scan_out[8:0]``:
+
+=======  =========  ======
+chain    clock      flops
+=======  =========  ======
+0 to 6   core_clk   357
+7        core_clk   356
+8        apb_clk    124
+total               2,979
+=======  =========  ======
+
+The total includes the 134 spare flops.
+The core_clk flops are cut into 8 vertical strips of equal flop count, and each chain runs north and south through its strip column by column.
+The number of columns is even, so a chain ends at the south edge near the scan pins.
+A core chain of 357 flops shifts in 17.9 us at 20 MHz.
+The stages of a synchronizer are chained back to back, so the first stage feeds only the second, and no chain ends on a synchronizer's first stage.
+Falling-edge flops go to the front of their chain.
+``scan_en`` gets its buffer tree from the timing repair after placement.
 In shift and capture, ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` drives the test enable of every clock gate, so the gated branches clock during shift.
 The macros are not scanned, and the registers of ``cfb_sram`` are in the chains.
 
