@@ -30,3 +30,12 @@ sim_run = $(SIMULATOR) sim --timescale 1ns/1ps $(BENCH) $(RTL) $(CELL_MODELS) --
 lint_run = $(SYNTH) lint --top cfb --rules chip --empty-blackboxes \
 	--ours $(SRAM_MODEL) --ours $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v \
 	--lib-cells $(CELL_LIB) --except sky130_fd_sc_hd__sdlclkp_4 $(RTL)
+
+# SCAN AND RESET CHECKS
+# $(call scan_sim_run,LOG,NETLIST,PLUSARGS) and $(call xcheck_run,LOG,DESIGN_FILES)
+# Both run four-state, the netlists from X with the cell models and no specify blocks.
+CHECK_SIM_THREADS = 4
+check_sim = $(SIMULATOR) sim --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) --timescale 1ns/1ps \
+	-nospecify --seed $(SIM_SEED) $(CELL_MODELS)
+scan_sim_run = $(check_sim) $(SRAM_MODEL) $(2) $(SCAN_BENCH) --top cfb_scan_tb $(3) > $(1) 2>&1
+xcheck_run = $(check_sim) $(SRAM_MODEL) $(2) $(XCHECK_BENCH) --top cfb_xcheck_tb > $(1) 2>&1
