@@ -151,6 +151,38 @@ floorplan_check: $(FLOW_DIR)/cfb_placed.def
 	FLOW_BUILD=$(abspath $(FLOW_DIR)) CFB_LANES=$(FLOW_LANES) python3 scripts/check_floorplan.py \
 		--def $< --config $(FLOORPLAN_CHECK_CONFIG) --netlist $(FLOW_NETLIST)
 
+# SCAN AND RESET CHECKS
+# The scan shift check takes the routed netlist once it exists, else the placed one.
+SCAN_BENCH = tb/cfb_scan_tb.sv
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/cfb_placed.v)
+SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.rpt
+XCHECK_BENCH = tb/cfb_xcheck_tb.sv
+XCHECK_RTL ?= $(RTL)
+XCHECK_NETLIST ?= $(BUILD)/synth/cfb.v
+CHECKS_DIR = $(BUILD)/checks
+
+.PHONY: scan_sim xcheck xcheck-rtl xcheck-netlist
+
+scan_sim: $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	$(call scan_sim_run,$(CHECKS_DIR)/scan_sim.log,$<,+chain_report=$(SCAN_REPORT)) || { tail -n 15 $(CHECKS_DIR)/scan_sim.log; false; }
+	grep '^SCAN' $(CHECKS_DIR)/scan_sim.log
+	grep -q '^SCAN PASS' $(CHECKS_DIR)/scan_sim.log
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@mkdir -p $(CHECKS_DIR)
+	$(call xcheck_run,$(CHECKS_DIR)/xcheck_rtl.log,$(XCHECK_RTL)) || { tail -n 15 $(CHECKS_DIR)/xcheck_rtl.log; false; }
+	grep '^XCHECK' $(CHECKS_DIR)/xcheck_rtl.log
+	grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck_rtl.log
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	$(call xcheck_run,$(CHECKS_DIR)/xcheck_netlist.log,$<) || { tail -n 15 $(CHECKS_DIR)/xcheck_netlist.log; false; }
+	grep '^XCHECK' $(CHECKS_DIR)/xcheck_netlist.log
+	grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck_netlist.log
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the script prints the count.
 ci:

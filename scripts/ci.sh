@@ -47,6 +47,8 @@ step place make placed_def
 step equiv-placed make equiv-placed
 step early make early
 step floorplan-check make floorplan_check
+step scan-shift make scan_sim
+step reset-x make xcheck
 step_fails floorplan-check-bad make floorplan_check FLOORPLAN_CHECK_CONFIG=tests/cases/floorplan_met5.mk
 
 echo
