@@ -51,6 +51,7 @@ module cfb #(
     // RESETS
     wire core_reset_n;
     wire apb_reset_n;
+    wire apb_released_n;
     wire core_link_reset_n;
     wire apb_link_reset_n;
     wire link_reset_pin_n = rst_n & apb_presetn;
@@ -59,28 +60,38 @@ module cfb #(
         .clk         (clk),
         .reset_n_in  (rst_n),
         .scan_mode   (scan_mode),
-        .reset_n_out (core_reset_n)
+        .reset_n_out (core_reset_n),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .released_n  ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     cfb_reset_sync u_apb_reset (
         .clk         (apb_pclk),
         .reset_n_in  (apb_presetn),
         .scan_mode   (scan_mode),
-        .reset_n_out (apb_reset_n)
+        .reset_n_out (apb_reset_n),
+        .released_n  (apb_released_n)
     );
 
     cfb_reset_sync u_core_link_reset (
         .clk         (clk),
         .reset_n_in  (link_reset_pin_n),
         .scan_mode   (scan_mode),
-        .reset_n_out (core_link_reset_n)
+        .reset_n_out (core_link_reset_n),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .released_n  ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     cfb_reset_sync u_apb_link_reset (
         .clk         (apb_pclk),
         .reset_n_in  (link_reset_pin_n),
         .scan_mode   (scan_mode),
-        .reset_n_out (apb_link_reset_n)
+        .reset_n_out (apb_link_reset_n),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .released_n  ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     // PROBE RECEIVER
@@ -281,6 +292,7 @@ module cfb #(
     ) u_regs (
         .apb_pclk          (apb_pclk),
         .apb_reset_n       (apb_reset_n),
+        .apb_released_n    (apb_released_n),
         .apb_link_reset_n  (apb_link_reset_n),
         .apb_psel          (apb_psel),
         .apb_penable       (apb_penable),

@@ -5,6 +5,7 @@ module cfb_regs #(
     // APB SIDE
     input  wire                  apb_pclk,
     input  wire                  apb_reset_n,
+    input  wire                  apb_released_n,   // apb_reset_n without the scan bypass
     input  wire                  apb_link_reset_n,
     input  wire                  apb_psel,
     input  wire                  apb_penable,
@@ -123,8 +124,10 @@ module cfb_regs #(
         end
     end
 
-    assign apb_pready  = ~apb_reset_n | ~core_access | result_ready;
-    assign apb_pslverr = ~apb_reset_n | access & ~core_access & quick_error | result_ready & result_error;
+    // The response takes the synchronized reset even in scan mode, to avoid a path
+    // from the reset pin straight through to apb_pready and apb_pslverr.
+    assign apb_pready  = ~apb_released_n | ~core_access | result_ready;
+    assign apb_pslverr = ~apb_released_n | access & ~core_access & quick_error | result_ready & result_error;
 
     // CONFIG
     reg        config_bank;

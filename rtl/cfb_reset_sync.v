@@ -3,7 +3,8 @@ module cfb_reset_sync (
     input  wire clk,
     input  wire reset_n_in,
     input  wire scan_mode,
-    output wire reset_n_out
+    output wire reset_n_out,
+    output wire released_n      // synchronized in every mode
 );
 
     reg stage1;
@@ -21,5 +22,7 @@ module cfb_reset_sync (
 
     // Scan mode hands the pin straight through so that the tester controls reset.
     assign reset_n_out = scan_mode ? reset_n_in : stage2;
+
+    assign released_n = stage2;
 
 endmodule
