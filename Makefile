@@ -143,6 +143,21 @@ lint:
 # LAYOUT
 -include flow/flow.mk
 
+# SIGN-OFF
+# Rebuilds the layout and the hand-off views, then runs sign-off and the project's own
+# checks. Every step runs after a failure, and the failed steps are listed at the end.
+SIGNOFF_CHECKS = floorplan_check clock_insertion_routed scan_sim xcheck
+
+.PHONY: signoff
+
+signoff:
+	@failed=""; \
+	$(MAKE) final handoff || failed="$$failed layout"; \
+	signoff run signoff/cfb.toml --out $(BUILD)/signoff || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "sign-off and the project checks passed"
+
 # FLOORPLAN CHECK
 # Holds the placed DEF and the flow's settings to the floorplan, scan and spare targets.
 FLOORPLAN_CHECK_CONFIG ?= flow/config.mk

@@ -67,7 +67,11 @@ export CFB_PADDING_TCL = $(FLOW_SOURCE)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SOURCE)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_SOURCE)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export CFB_PORT_BUFFERS_TCL = $(FLOW_SOURCE)/port_buffers.tcl
+export CFB_TEST_CONTROLS_TCL = $(FLOW_SOURCE)/test_controls.tcl
+# Sign-off holds each corner apart with extracted parasitics, so hold is repaired with
+# 0.1 ns in hand at ff to cover the step from placement estimates to extraction.
+export HOLD_SLACK_MARGIN = 0.1
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 # A clkbuf_16 stage costs about 0.3 to 0.45 ns at ss while a millimetre of met3 adds little, so
 # the trunk from the pin is one wire and the tree may use inverters, which are faster a stage.
@@ -80,3 +84,21 @@ export CTS_MAX_SKEW = 0.25
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/global_route_setup.tcl
+# The stock antenna repair runs without a ratio margin, so the hook repairs instead.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/antenna_repair.tcl
+
+# DETAILED ROUTE
+# Antenna repair after the route places diodes, so the tie cells keep their padding there too.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SOURCE)/padding.tcl
+
+# FILL
+# Decap goes into the gaps first and filler cells close the rest. Both hold metal only on
+# the rails, so they are placed after detailed routing without touching the signal wires.
+export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+	sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 \
+	sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# FINISH
+# No metal density fill, since the sign-off decks do not check density.
+export USE_FILL = 0

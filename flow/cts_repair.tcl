@@ -6,7 +6,15 @@ estimate_parasitics -placement
 
 report_worst_slack -max
 report_worst_slack -min
+
 repair_timing_helper
+
+# The margin covers the step from placement estimates to routed wires.
+source $::env(CFB_TEST_CONTROLS_TCL)
+repair_test_controls 20
+
+source $::env(CFB_PORT_BUFFERS_TCL)
+buffer_bare_ports sky130_fd_sc_hd__buf_4
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -6,6 +6,10 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/sky130hd/cfb/base
 FLOW_STAMPS := $(FLOW_DIR)/stamps
 FLOW_NETLIST ?= build/synth/lanes$(FLOW_LANES)/cfb.v
 FLOW_SDC ?= constraints/cfb.sdc
+TIMING_DIR := $(FLOW_DIR)/timing
+TIMING_CORNERS = slow typical fast
+TIMING_MODES = func shift capture
+TIMING_SPEF = $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(corner).spef)
 
 include tools/tools.mk
 -include tools/flow_tools.mk
@@ -14,7 +18,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk CFB_LANES=$(FLOW_LANES) WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_BUILD=$(abspath $(FLOW_DIR)) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(OPENROAD_EXE)
 
-.PHONY: floorplan global_place place cts clock_insertion trial_route picture placed_def early FORCE
+.PHONY: floorplan global_place place cts clock_insertion clock_insertion_routed global_route route final gds timing handoff \
+	picture placed_def early FORCE
 
 # MACRO VIEWS
 # The memory LEF gets an antenna gate area on every input so that the flow protects the
@@ -49,7 +54,9 @@ FLOORPLAN_FILES = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) 
 	$(wildcard flow/scan_swap.tcl)
 PLACE_FILES = flow/global_place_hook.tcl flow/checks.tcl flow/sdc_check.tcl flow/padding.tcl flow/detail_place_hook.tcl \
 	$(wildcard flow/spares_chains.tcl)
-CTS_FILES = flow/cts_setup.tcl flow/cts_repair.tcl
+CTS_FILES = flow/cts_setup.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/test_controls.tcl
+GRT_FILES = flow/global_route_setup.tcl flow/antenna_repair.tcl flow/test_controls.tcl flow/padding.tcl
+DRT_FILES = flow/padding.tcl
 
 $(FLOW_STAMPS)/floorplan: FORCE $(FLOORPLAN_FILES)
 	$(call write_stamp,echo lanes=$(FLOW_LANES); sha256sum $(FLOORPLAN_FILES); awk '/^\# PLACEMENT$$/ { exit } 1' flow/config.mk)
@@ -59,6 +66,18 @@ $(FLOW_STAMPS)/place: FORCE $(PLACE_FILES)
 
 $(FLOW_STAMPS)/cts: FORCE $(CTS_FILES)
 	$(call write_stamp,sha256sum $(CTS_FILES); $(call config_section,CLOCK TREE,GLOBAL ROUTE))
+
+$(FLOW_STAMPS)/global_route: FORCE $(GRT_FILES)
+	$(call write_stamp,sha256sum $(GRT_FILES); $(call config_section,GLOBAL ROUTE,DETAILED ROUTE))
+
+$(FLOW_STAMPS)/detailed_route: FORCE $(DRT_FILES)
+	$(call write_stamp,sha256sum $(DRT_FILES); $(call config_section,DETAILED ROUTE,FILL))
+
+$(FLOW_STAMPS)/fill: FORCE
+	$(call write_stamp,$(call config_section,FILL,FINISH))
+
+$(FLOW_STAMPS)/finish: FORCE
+	$(call write_stamp,$(call config_section,FINISH,END))
 
 # FLOORPLAN
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan
@@ -86,24 +105,137 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 CLOCK_CAP ?= 3.5
 CLOCK_CORNERS ?= slow typical fast
 
-clock_insertion: $(FLOW_RESULTS)/4_cts.odb
+# $(call clock_insertion_run,DB,REPORT_PREFIX,SPEF_DIR) measures each corner, from extracted
+# parasitics where SPEF_DIR is given and from placement estimates otherwise.
+define clock_insertion_run
 	for corner in $(CLOCK_CORNERS); do \
-		CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb CLOCK_SDC=$(FLOW_SDC) CLOCK_CAP=$(CLOCK_CAP) \
-		CLOCK_CORNER=$$corner SRAM_LIB=$(FLOW_SRAM_LIB) \
+		CLOCK_DB=$(1) CLOCK_SDC=$(FLOW_SDC) CLOCK_CAP=$(CLOCK_CAP) \
+		CLOCK_CORNER=$$corner SRAM_LIB=$(FLOW_SRAM_LIB) $(if $(3),CLOCK_SPEF=$(3)/$$corner.spef) \
 			$(OPENROAD_EXE) -exit -no_splash -threads 4 scripts/clock_insertion.tcl \
-			> $(FLOW_REPORTS)/clock_insertion_$$corner.txt; \
-		status=$$?; grep -v '^read \|generated-by' $(FLOW_REPORTS)/clock_insertion_$$corner.txt | grep -v INFO; \
+			> $(2)_$$corner.txt; \
+		status=$$?; grep -v '^read \|generated-by' $(2)_$$corner.txt | grep -v INFO; \
 		[ $$status -eq 0 ] || exit $$status; \
 	done
+endef
+
+clock_insertion: $(FLOW_RESULTS)/4_cts.odb
+	$(call clock_insertion_run,$<,$(FLOW_REPORTS)/clock_insertion)
+
+clock_insertion_routed: $(FLOW_DIR)/final.odb $(TIMING_SPEF)
+	$(call clock_insertion_run,$<,$(TIMING_DIR)/clock_insertion,$(TIMING_DIR))
 
 cts: clock_insertion
 
-# TRIAL ROUTE
-# Global route of the trial tree without repair, for overflow and layer use.
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_setup.tcl
-	$(FLOW_MAKE) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
+# GLOBAL ROUTE
+# Repair on global-route parasitics, then antenna repair. Read the congestion report
+# before the detailed route is started.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/global_route
+	$(FLOW_MAKE) do-5_1_grt
 
-trial_route: $(FLOW_RESULTS)/5_1_grt.odb
+global_route: $(FLOW_RESULTS)/5_1_grt.odb
+	@grep -h -A 9 'Final congestion report' $(FLOW_DIR)/logs/sky130hd/cfb/base/5_1_grt.log
+	@grep -h 'net violations' $(FLOW_DIR)/logs/sky130hd/cfb/base/5_1_grt.log | tail -n 1
+
+# DETAILED ROUTE
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/detailed_route
+	$(FLOW_MAKE) do-5_2_route
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/fill
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# FINISH
+# The final report extracts with the platform's rules. Sign-off timing is judged from
+# the per-corner extraction below.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_SRAM_LEF)
+	$(FLOW_MAKE) do-gds
+
+# FINAL FILES
+# Sign-off reads these fixed paths. The GDS gets its pin shapes copied to the drawing
+# datatype, or wires of a level above could stop short of them.
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW_DIR)/final.gds: $(FLOW_RESULTS)/6_final.gds flow/gds_pins.py
+	$(FLOW_PYTHON) flow/gds_pins.py $< $@ cfb
+
+$(FLOW_DIR)/final.def: $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+
+$(FLOW_DIR)/final.v: $(FLOW_RESULTS)/6_final.v
+	cp $< $@
+
+$(FLOW_DIR)/final.odb: $(FLOW_RESULTS)/6_final.odb
+	cp $< $@
+
+gds: $(FLOW_DIR)/final.gds
+
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.odb timing
+
+# SIGN-OFF TIMING
+# Each corner is extracted with the kit's own rules, and each mode and corner is timed in a
+# session of its own, as sign-off does.
+$(TIMING_DIR)/%.spef: $(FLOW_DIR)/final.odb flow/extract.tcl
+	mkdir -p $(@D)
+	CORNER=$* DB=$< SPEF=$@ $(OPENROAD_EXE) -exit -no_splash -threads 4 flow/extract.tcl > $(TIMING_DIR)/extract_$*.log 2>&1
+
+$(TIMING_DIR)/summary.txt: $(TIMING_SPEF) flow/final_timing.tcl $(FLOW_SDC) $(FLOW_SRAM_LIB)
+	for corner in $(TIMING_CORNERS); do for mode in $(TIMING_MODES); do \
+		CORNER=$$corner MODE=$$mode DB=$(FLOW_DIR)/final.odb SPEF=$(TIMING_DIR)/$$corner.spef SDC=$(FLOW_SDC) \
+		SRAM_LIB=$(FLOW_SRAM_LIB) REPORT_DIR=$(TIMING_DIR)/$$mode/$$corner \
+			$(OPENROAD_EXE) -exit -no_splash -threads 4 flow/final_timing.tcl > $(TIMING_DIR)/$$mode-$$corner.log 2>&1 || exit 1; \
+	done; done
+	cat $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(mode)/$(corner)/summary.txt)) > $@
+
+timing: $(TIMING_DIR)/summary.txt
+	@cat $<
+
+# HAND-OFF VIEWS
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_VIEWS = $(HANDOFF_DIR)/cfb.lef $(HANDOFF_DIR)/cfb.v $(HANDOFF_DIR)/cfb.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cfb_$(corner).lib $(HANDOFF_DIR)/cfb_$(corner).spef)
+
+$(HANDOFF_DIR)/work/views.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+
+# $(call handoff_corner,FLOW_CORNER,KIT_CORNER)
+define handoff_corner
+$(HANDOFF_DIR)/cfb_$(2).lib: $(FLOW_DIR)/final.odb $(TIMING_DIR)/$(1).spef $(HANDOFF_DIR)/work/views.sdc flow/handoff.tcl $(FLOW_SRAM_LIB)
+	CORNER=$(1) DB=$(FLOW_DIR)/final.odb SPEF=$(TIMING_DIR)/$(1).spef SDC=$(HANDOFF_DIR)/work/views.sdc \
+	SRAM_LIB=$(FLOW_SRAM_LIB) LIB=$$@ LIBRARY_NAME=cfb_$(2) \
+		$(OPENROAD_EXE) -exit -no_splash -threads 4 flow/handoff.tcl > $(HANDOFF_DIR)/work/$(1).log 2>&1
+
+$(HANDOFF_DIR)/cfb_$(2).spef: $(TIMING_DIR)/$(1).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_corner,slow,ss_100C_1v60))
+$(eval $(call handoff_corner,typical,tt_025C_1v80))
+$(eval $(call handoff_corner,fast,ff_n40C_1v95))
+
+$(HANDOFF_DIR)/cfb.lef: $(FLOW_DIR)/final.odb $(TIMING_DIR)/typical.spef $(HANDOFF_DIR)/work/views.sdc flow/handoff.tcl $(FLOW_SRAM_LIB)
+	CORNER=typical DB=$(FLOW_DIR)/final.odb SPEF=$(TIMING_DIR)/typical.spef SDC=$(HANDOFF_DIR)/work/views.sdc \
+	SRAM_LIB=$(FLOW_SRAM_LIB) LIB=$(HANDOFF_DIR)/work/abstract.lib LIBRARY_NAME=cfb LEF=$@ \
+		$(OPENROAD_EXE) -exit -no_splash -threads 4 flow/handoff.tcl > $(HANDOFF_DIR)/work/abstract.log 2>&1
+
+$(HANDOFF_DIR)/cfb.v: $(FLOW_DIR)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/cfb.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.gds
+	@ls -l $(HANDOFF_VIEWS) $(FLOW_DIR)/final.gds
 
 # PLACED VIEWS
 $(FLOW_DIR)/cfb_placed.def: $(FLOW_RESULTS)/3_place.odb flow/write_def.tcl

@@ -5,7 +5,7 @@ source $::env(CFB_PADDING_TCL)
 # and not at the floorplan, since the placer would read them and inflate the cells.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.40
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10

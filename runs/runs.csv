@@ -4,3 +4,5 @@ synth_lanes3,synthesis,3,17494,2847,180119,0.003,0,,,,runs/synth_lanes.rst
 place_lanes2,placement and trial tree,2,12446,,130550,1.22,0,0.07,,,runs/placement_trial_tree.rst
 place_lanes3,placement,3,17494,2847,180119,1.21,0,0.17,,,runs/placement_trial_tree.rst
 tree_lanes3,trial tree and global route,3,17494,2847,180119,1.64,0,0.06,0,,runs/placement_trial_tree.rst
+route_first_grt,global route,3,17494,2847,,2.06,0,0.11,0,,runs/route_first.rst
+route_first,routed (func at sign-off),3,17494,2847,260501,2.064,0,0.075,0,0,runs/route_first.rst
