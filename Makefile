@@ -152,8 +152,8 @@ SIGNOFF_CHECKS = floorplan_check clock_insertion_routed scan_sim xcheck
 
 signoff:
 	@failed=""; \
-	$(MAKE) final handoff || failed="$$failed layout"; \
-	signoff run signoff/cfb.toml --out $(BUILD)/signoff || failed="$$failed signoff"; \
+	$(MAKE) synth final handoff || failed="$$failed layout"; \
+	signoff run signoff/cfb.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and the project checks passed"

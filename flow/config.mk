@@ -44,6 +44,7 @@ export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_SOURCE)/scan_swap.tcl)
 export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/macros.tcl
 export TAPCELL_TCL = $(FLOW_SOURCE)/tapcell.tcl
 export PDN_TCL = $(FLOW_SOURCE)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SOURCE)/pdn_pins.tcl
 
 # PLACEMENT
 # The core is 45% full of macros and cells together, so the band alone is sparse and a

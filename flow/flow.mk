@@ -50,7 +50,7 @@ define write_stamp
 endef
 
 FLOORPLAN_FILES = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) tools/tools.mk \
-	flow/routing_layers.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl \
+	flow/routing_layers.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl \
 	$(wildcard flow/scan_swap.tcl)
 PLACE_FILES = flow/global_place_hook.tcl flow/checks.tcl flow/sdc_check.tcl flow/padding.tcl flow/detail_place_hook.tcl \
 	$(wildcard flow/spares_chains.tcl)

@@ -9,6 +9,7 @@ gds = "build/flow/final.gds"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
