@@ -32,7 +32,7 @@ The plan was corrected as stated, and a row is closed only when the test or run 
      - high
      - The sweep after a core reset also writes zero to both coefficient banks.
      - bench run ``test=core_reset`` (drive zero from reset to the first apply); sign-off gate simulation from random starts
-     - open: the gate simulation from random starts waits for the routed netlist; the bench check passes
+     - closed
    * - 4
      - At D = 1 the alignment delay reads a slot before it is written.
      - medium
@@ -55,8 +55,8 @@ The plan was corrected as stated, and a row is closed only when the test or run 
      - The clock insertion from the south channel to the north-east flops exceeds the 3.5 ns cap.
      - high
      - Own tree from the pin up the channel to the centre of the band, balanced over the band, clock gates in place of a buffer level; a trial tree on the first placement.
-     - trial clock tree, insertion measured at ss by the project's insertion script (run record *Three-lane placement and trial clock tree*)
-     - closed for the trial tree (3.186 ns at ss, placement parasitics); measured again after routing
+     - trial clock tree, insertion measured at ss by the project's insertion script (run records *Three-lane placement and trial clock tree* and *First whole sign-off run*)
+     - closed (3.266 ns at ss after routing)
    * - 8
      - Spare cells fell short of 2% and left the macro channels bare.
      - medium
@@ -73,5 +73,5 @@ The plan was corrected as stated, and a row is closed only when the test or run 
      - Stage and port budgets used flop figures that the ss Liberty does not give.
      - medium
      - Budgets rebuilt from the ss Liberty with derated clock paths; first probe and last drive registers placed beside their pins.
-     - placed timing at ss with scan flops, clock gates, OCV and uncertainty (run record *Three-lane placement and trial clock tree*)
-     - closed at placement (+1.21 ns at ss); signed off only after routing
+     - placed and routed timing at ss with scan flops, clock gates, OCV and uncertainty (run records *Three-lane placement and trial clock tree* and *First whole sign-off run*)
+     - closed (+1.747 ns setup at ss in the whole sign-off run)

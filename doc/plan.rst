@@ -249,7 +249,7 @@ Its height is chosen among the row counts near 1,758 um at which both macro rows
 The two nearest are 644 rows (1,751.68 um) and 649 rows (1,765.28 um, 2,627.52 um wide).
 We take 644 rows because the wider core leaves 34 um between the idle sides of the mirrored memory pairs, against 24 um at 649 rows.
 The 16 um margin around the core holds the signal pins and the met5 supply pins.
-The outline, the macro rows and the pins are frozen at RTL freeze, which has not yet been declared.
+The outline, the macro rows and the pins are frozen with the RTL (see RTL freeze below).
 
 The macro's port 0 pins (clk0, din0, dout0, wmask0, addr0[0]) lie on its south edge in R0, and addr0[7:1], csb0 and web0 on its west edge.
 Port 0 faces the central band, so the north row is R0 or MY and the south row MX or R180, and every port 0 clock pin faces the band.
@@ -499,6 +499,23 @@ With one o21a that joins the I and Q saturation, that is 4 x 6 + 1 = 25 cells.
 The sticky flags are cleared by the existing status clear.
 
 Revision B has its own sign-off configuration with the base limits, a table of frozen items and its own goals.
+
+RTL freeze
+----------
+
+We froze the RTL after the first full pass through routing, GDS and sign-off in every mode.
+That pass called for one RTL change: the APB response now takes its reset from the synchronizer in every mode, because in the test modes the reset bypass had put a path from ``apb_presetn`` straight through to ``apb_pready``.
+The frozen outline at 45% starting utilization is:
+
+============  ==========================  ==================
+item          size                        area
+============  ==========================  ==================
+die           2,679.96 x 1,784.32 um      4,781,906 um²
+core          2,647.76 x 1,751.68 um      4,638,028 um²
+============  ==========================  ==================
+
+From here the outline, the macro rows and the pins stay fixed.
+A later change of the RTL needs a reason from a report, a review or a failing test, and its record names that reason.
 
 Names
 -----

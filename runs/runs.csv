@@ -6,3 +6,5 @@ place_lanes3,placement,3,17494,2847,180119,1.21,0,0.17,,,runs/placement_trial_tr
 tree_lanes3,trial tree and global route,3,17494,2847,180119,1.64,0,0.06,0,,runs/placement_trial_tree.rst
 route_first_grt,global route,3,17494,2847,,2.06,0,0.11,0,,runs/route_first.rst
 route_first,routed (func at sign-off),3,17494,2847,260501,2.064,0,0.075,0,0,runs/route_first.rst
+signoff_first,whole sign-off (first attempt),3,17494,2847,260501,-12.415,-24.63,0.075,0,0,runs/signoff.rst
+signoff,whole sign-off,3,17425,2847,259869,1.747,0,0.082,0,0,runs/signoff.rst
