@@ -224,24 +224,11 @@ through logic alone::
 
 The reset ports carry ``set_max_delay 13.333``, while the APB outputs carry
 an output delay of 40% of the 50 ns test period (20 ns), so the required time
-is -6.667 ns and no layout can meet it. This is a constraint fault, not a
-layout one. The bound of one core period should follow the mode, so in the
-SDC's asynchronous reset section::
-
-    set_max_delay $core_period -ignore_clock_latency -from $reset_ports
-
-takes the place of ``set_max_delay 13.333 ...``. The ``func`` mode is
-unchanged by it. Apart from these two endpoints, the worst setup slack in the
-test modes is +4.43 ns (``apb_paddr[4]`` to ``apb_pready`` at ss).
-
-Decks
------
-
-The kit's KLayout DRC and the Magic and Netgen LVS passed on ``final.gds``
-(``signoff run ... --only drc,lvs``), in 32 and 17 minutes. The memories are
-the kit's black boxes in both, and density was not checked. The flow's own
-KLayout DRC was stopped after 7 minutes, halfway through its rules, on an
-earlier GDS of this run, so it gave no result.
+is -6.667 ns and no layout can meet it. A bound of one test period on the reset
+pins would have met it, but it would have raised the longest bound of the SDC
+above the specification's 13.333 ns. The miss was closed in the RTL instead (see
+*First whole sign-off run*). Apart from these two endpoints, the worst setup
+slack in the test modes was +4.43 ns (``apb_paddr[4]`` to ``apb_pready`` at ss).
 
 Not checked
 -----------
