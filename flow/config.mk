@@ -39,6 +39,7 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export FASTROUTE_TCL = $(FLOW_SOURCE)/routing_layers.tcl
+export CFB_MACRO_ROWS_TCL = $(FLOW_SOURCE)/macro_rows.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SOURCE)/pins.tcl
 export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_SOURCE)/scan_swap.tcl)
 export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/macros.tcl

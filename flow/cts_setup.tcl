@@ -1,28 +1,10 @@
 source $::env(CFB_PADDING_TCL)
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-
 # BAND
 # The band lies between the macro row on the south core edge and the one on the north edge.
-set first_row [[lindex [$block getRows] 0] getBBox]
-set row_height [expr {[$first_row yMax] - [$first_row yMin]}]
-set north_bottom [expr {[$core yMax] / double($dbu)}]
-set south_top [expr {[$core yMin] / double($dbu)}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMax] >= [$core yMax] - $row_height} {
-    set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
-  } elseif {[$box yMin] <= [$core yMin] + $row_height} {
-    set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
-  }
-}
+source $::env(CFB_MACRO_ROWS_TCL)
 set band_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set band_y [expr {($south_top + $north_bottom) / 2.0}]
+set band_y $band_middle
 
 # CORE CLOCK TRUNK
 # The clk pin sits in the south channel nearest the centre line. The trunk climbs that

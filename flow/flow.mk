@@ -50,11 +50,11 @@ define write_stamp
 endef
 
 FLOORPLAN_FILES = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) tools/tools.mk \
-	flow/routing_layers.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl \
+	flow/routing_layers.tcl flow/macros.tcl flow/macro_rows.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl \
 	$(wildcard flow/scan_swap.tcl)
 PLACE_FILES = flow/global_place_hook.tcl flow/checks.tcl flow/sdc_check.tcl flow/padding.tcl flow/detail_place_hook.tcl \
 	$(wildcard flow/spares_chains.tcl)
-CTS_FILES = flow/cts_setup.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/test_controls.tcl
+CTS_FILES = flow/cts_setup.tcl flow/macro_rows.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/test_controls.tcl
 GRT_FILES = flow/global_route_setup.tcl flow/antenna_repair.tcl flow/test_controls.tcl flow/padding.tcl
 DRT_FILES = flow/padding.tcl
 
@@ -184,7 +184,7 @@ $(TIMING_DIR)/%.spef: $(FLOW_DIR)/final.odb flow/extract.tcl
 	mkdir -p $(@D)
 	CORNER=$* DB=$< SPEF=$@ $(OPENROAD_EXE) -exit -no_splash -threads 4 flow/extract.tcl > $(TIMING_DIR)/extract_$*.log 2>&1
 
-$(TIMING_DIR)/summary.txt: $(TIMING_SPEF) flow/final_timing.tcl $(FLOW_SDC) $(FLOW_SRAM_LIB)
+$(TIMING_DIR)/summary.txt: $(TIMING_SPEF) flow/final_timing.tcl flow/corner_session.tcl $(FLOW_SDC) $(FLOW_SRAM_LIB)
 	for corner in $(TIMING_CORNERS); do for mode in $(TIMING_MODES); do \
 		CORNER=$$corner MODE=$$mode DB=$(FLOW_DIR)/final.odb SPEF=$(TIMING_DIR)/$$corner.spef SDC=$(FLOW_SDC) \
 		SRAM_LIB=$(FLOW_SRAM_LIB) REPORT_DIR=$(TIMING_DIR)/$$mode/$$corner \
@@ -207,7 +207,7 @@ $(HANDOFF_DIR)/work/views.sdc: $(FLOW_SDC)
 
 # $(call handoff_corner,FLOW_CORNER,KIT_CORNER)
 define handoff_corner
-$(HANDOFF_DIR)/cfb_$(2).lib: $(FLOW_DIR)/final.odb $(TIMING_DIR)/$(1).spef $(HANDOFF_DIR)/work/views.sdc flow/handoff.tcl $(FLOW_SRAM_LIB)
+$(HANDOFF_DIR)/cfb_$(2).lib: $(FLOW_DIR)/final.odb $(TIMING_DIR)/$(1).spef $(HANDOFF_DIR)/work/views.sdc flow/handoff.tcl flow/corner_session.tcl $(FLOW_SRAM_LIB)
 	CORNER=$(1) DB=$(FLOW_DIR)/final.odb SPEF=$(TIMING_DIR)/$(1).spef SDC=$(HANDOFF_DIR)/work/views.sdc \
 	SRAM_LIB=$(FLOW_SRAM_LIB) LIB=$$@ LIBRARY_NAME=cfb_$(2) \
 		$(OPENROAD_EXE) -exit -no_splash -threads 4 flow/handoff.tcl > $(HANDOFF_DIR)/work/$(1).log 2>&1
@@ -221,7 +221,7 @@ $(eval $(call handoff_corner,slow,ss_100C_1v60))
 $(eval $(call handoff_corner,typical,tt_025C_1v80))
 $(eval $(call handoff_corner,fast,ff_n40C_1v95))
 
-$(HANDOFF_DIR)/cfb.lef: $(FLOW_DIR)/final.odb $(TIMING_DIR)/typical.spef $(HANDOFF_DIR)/work/views.sdc flow/handoff.tcl $(FLOW_SRAM_LIB)
+$(HANDOFF_DIR)/cfb.lef: $(FLOW_DIR)/final.odb $(TIMING_DIR)/typical.spef $(HANDOFF_DIR)/work/views.sdc flow/handoff.tcl flow/corner_session.tcl $(FLOW_SRAM_LIB)
 	CORNER=typical DB=$(FLOW_DIR)/final.odb SPEF=$(TIMING_DIR)/typical.spef SDC=$(HANDOFF_DIR)/work/views.sdc \
 	SRAM_LIB=$(FLOW_SRAM_LIB) LIB=$(HANDOFF_DIR)/work/abstract.lib LIBRARY_NAME=cfb LEF=$@ \
 		$(OPENROAD_EXE) -exit -no_splash -threads 4 flow/handoff.tcl > $(HANDOFF_DIR)/work/abstract.log 2>&1
