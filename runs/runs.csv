@@ -8,3 +8,4 @@ route_first_grt,global route,3,17494,2847,,2.06,0,0.11,0,,runs/route_first.rst
 route_first,routed (func at sign-off),3,17494,2847,260501,2.064,0,0.075,0,0,runs/route_first.rst
 signoff_first,whole sign-off (first attempt),3,17494,2847,260501,-12.415,-24.63,0.075,0,0,runs/signoff.rst
 signoff,whole sign-off,3,17425,2847,259869,1.747,0,0.082,0,0,runs/signoff.rst
+signoff_rebuild,whole sign-off from a clean clone,3,17425,2847,259869,1.747,0,0.082,0,0,runs/signoff.rst
