@@ -14,7 +14,7 @@ The run ended::
 
 ``runs/signoff.csv`` holds the recorded figures that later runs are held to.
 
-A second ``make signoff``, from a fresh clone of commit 99fb454 with an empty build folder, rebuilt every stage from the committed files and gave the same figures, so its record check passed as well::
+A second ``make signoff``, in a fresh clone of commit 99fb454 whose build folder held only what CI had built there (synthesis through placement), rebuilt the rest from the committed files and gave the same figures, so its record check passed as well::
 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS cfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
