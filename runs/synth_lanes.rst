@@ -121,6 +121,15 @@ estimate. The recovery checks from the reset synchronizers fail by about
 12 ns here because synthesis leaves the reset nets (443 loads at two lanes)
 unbuffered for layout to build.
 
+Path fixes in the RTL
+---------------------
+
+Two long paths were shortened in the RTL before these runs, from the timing of trial syntheses of the lane:
+
+- The leak shift and subtract (``s - (s >>> L)``) moved into the cycle in which the state read data wait for stage A, so stage A only adds the demodulated sample.
+- The sequencer supplies the twiddle phase of each slot (``b * n mod 32``), so the lane's issue path holds no multiplier.
+  At three lanes the I stage went from -1.27 ns to +1.14 ns of slack in the synthesis timing report.
+
 Decision
 --------
 
