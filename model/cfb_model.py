@@ -107,6 +107,7 @@ class Beat:
 @dataclass
 class Frame:
     index: int                          # taken frames since reset, from 0
+    arrival: int                        # frames started since reset, dropped ones too, from 0
     first: int                          # cycle of the cavity 0 beat
     last: int                           # cycle of the cavity 3 beat
     start: int                          # lane start s
@@ -175,11 +176,18 @@ class ProbeReceiver:
         self.building = None
         self.skipping = False           # cavity 1 to 3 beats after an OVERRUN drop
         self.last_n = BINS - 1
+        self.arrivals = 0               # frames started, taken or dropped
         self.frames = []
         self.errors = []                # (cycle, bit)
 
     def _error(self, cycle, bit):
         self.errors.append((cycle, bit))
+
+    # A dropped frame keeps its place in the count of frames, so the frames
+    # after it keep their sample index and alignment slot.
+    def _drop(self):
+        self.last_n = (self.last_n + 1) % BINS
+        self.arrivals += 1
 
     def _check_spread(self, cycle):
         if self.building is None:
@@ -188,6 +196,7 @@ class ProbeReceiver:
         if cycle >= limit:
             self._error(limit, SPREAD)
             self.building = None
+            self._drop()
 
     def _buffers_held(self, cycle):
         return sum(1 for frame in self.frames if frame.start + self.period - 1 >= cycle)
@@ -204,9 +213,10 @@ class ProbeReceiver:
         start = cycle + 2
         if self.frames:
             start = max(start, self.frames[-1].start + self.period)
-        self.frames.append(Frame(len(self.frames), building.first, cycle, start, n,
+        self.frames.append(Frame(len(self.frames), self.arrivals, building.first, cycle, start, n,
                                  building.turn, building.gap, building.samples,
                                  building.cycles))
+        self.arrivals += 1
 
     def beat(self, beat):
         if beat.cycle < self.ready_cycle:
@@ -224,10 +234,12 @@ class ProbeReceiver:
             if self.building is not None:
                 self._error(beat.cycle, ORDER)
                 self.building = None
+                self._drop()
             self.skipping = False
             if self._buffers_held(beat.cycle) >= 2:
                 self._error(beat.cycle, OVERRUN)
                 self.skipping = True
+                self._drop()
                 return
             self.building = _Building(beat.cycle, beat.turn, beat.gap, [beat.data], [beat.cycle])
             return
@@ -240,6 +252,7 @@ class ProbeReceiver:
         if beat.cavity != len(self.building.samples):
             self._error(beat.cycle, ORDER)
             self.building = None
+            self._drop()
             return
         if beat.turn != self.building.turn or beat.gap != self.building.gap:
             self._error(beat.cycle, MISMATCH)
@@ -380,16 +393,19 @@ class CfbModel:
         return ApbResult(cycle, pslverr, rdata)
 
     # alignment delay and drive stream
+    # D counts frames as they arrive, dropped ones too. The slot of a dropped
+    # frame is empty, and a frame whose releasing frame is dropped never leaves.
     def drive_beats(self, frames):
+        taken = {frame.arrival: frame for frame in frames}
         beats = []
         for frame in frames:
             if frame.delay == 0:
                 source = frame
                 first = frame.start + self.period + ZERO_DELAY_DRIVE
             else:
-                if frame.index < frame.delay:
+                source = taken.get(frame.arrival - frame.delay)
+                if source is None:
                     continue
-                source = frames[frame.index - frame.delay]
                 first = frame.start + RELEASE_DRIVE
             for cavity in range(CAVITIES):
                 beats.append(DriveBeat(first + cavity, cavity, source.turn, source.gap,

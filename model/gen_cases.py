@@ -295,13 +295,16 @@ def zero_delay_figures(run):
 
 
 def regular_frames(case, source, first, count, spacing=(208, 209), spread_every=0,
-                   gap_from=28):
+                   gap_from=28, dropped=()):
     cycle = first
     for index in range(count):
         n = index % m.BINS
         offsets = (0, 1, 2, 3)
         if spread_every and index % spread_every == spread_every - 1:
             offsets = spread_offsets(case.rng)
+        if index in dropped:
+            # cavity 3 before cavity 2, so the frame is dropped
+            offsets = (0, 1, 3, 2)
         case.frame(cycle, source.frame(n), int(n == 0), int(n >= gap_from), offsets)
         cycle += spacing[index % len(spacing)]
     return cycle
@@ -366,7 +369,7 @@ def delays():
     source = HarmonicSource(rng, harmonics, 3000)
     first = 2400
     frame_count = 4 * m.BINS + 14
-    regular_frames(case, source, first, frame_count, spread_every=9)
+    regular_frames(case, source, first, frame_count, spread_every=9, dropped=(42,))
     case.seal()
 
     # bins 0 to 7 of bank 1, then D = 2 from the first frame
@@ -392,6 +395,9 @@ def delays():
         "effect at frame 32 (frames 0 to 29 leave a second time), D = 63 at frame 64",
         "(frames 1 to 31 leave again) and D = 2 at frame 128, which skips frames 65 to 125.",
         "Probe data are noise with harmonics in bins 0 to 7, so every frame has its own drive.",
+        "Frame 42 (sample 10 at D = 32) comes with cavity 3 before cavity 2 and is dropped.",
+        "It still counts, so frames 43 to 63 keep their index, frame 10 never leaves and",
+        "frame 42's empty slot sends nothing at frame 105. Frame numbers count arrivals.",
     ]
     return case, run
 
@@ -429,14 +435,16 @@ def errors():
             case.beat(cycle, 0, data[0], turn, gap)
             case.beat(cycle + 1, 1, data[1], turn, gap)
             case.beat(cycle + 2, 3, data[3], turn, gap)
-            case.frame(cycle + 30, data, turn, gap)
-            checks.append((cycle + 2, "cavity 3 after cavity 1: ORDER, frame resent"))
+            checks.append((cycle + 2, "cavity 3 after cavity 1: ORDER, frame dropped"))
         elif index == 11:
             data = sample(n)
             case.beat(cycle, 0, data[0], turn, gap)
             case.beat(cycle + 1, 1, data[1], turn, gap)
-            case.frame(cycle + 3, data, turn, gap)
-            checks.append((cycle + 3, "cavity 0 while a frame is built: ORDER, new frame taken"))
+            case.frame(cycle + 3, sample(n + 1), turn, gap)
+            checks.append((cycle + 3, "cavity 0 while a frame is built: ORDER, new frame taken as the next sample"))
+        elif index in (12, 18, 21):
+            # these samples came early, in the slot of a dropped frame
+            pass
         elif index == 13:
             case.frame(cycle, sample(n), turn, gap, (0, 5, 10, 15))
             checks.append((cycle + 15, "cavity 3 at +15: accepted, no error"))
@@ -444,19 +452,18 @@ def errors():
             data = sample(n)
             for cavity, offset in enumerate((0, 1, 2, 16)):
                 case.beat(cycle + offset, cavity, data[cavity], turn, gap)
-            case.frame(cycle + 40, data, turn, gap)
             checks.append((cycle + 16, "cavity 3 at +16: SPREAD, and ORDER for the late beat"))
         elif index == 17:
             case.frame(cycle, sample(n), turn, gap)
             data = sample(n + 1)
             case.beat(cycle + 100, 0, data[0])
             case.beat(cycle + 104, 1, data[1])
-            checks.append((cycle + 116, "frame abandoned after cavity 1: SPREAD"))
+            checks.append((cycle + 116, "next frame abandoned after cavity 1: SPREAD"))
         elif index == 19:
             case.frame(cycle, sample(n), turn, gap)
         elif index == 20:
             # Frame 20 comes 40 cycles after frame 19, so the third start at +80
-            # finds both buffers held and is dropped; frame 21 keeps its slot.
+            # finds both buffers held and is dropped as frame 21.
             previous = at(19)
             case.frame(previous + 40, sample(n), turn, gap)
             case.frame(previous + 80, sample(n + 1), turn, gap)
@@ -527,8 +534,8 @@ def errors():
     run = case.run()
     case.description = [
         "Stream errors one at a time in D = 0 traffic, each followed by a STATUS read,",
-        "a CLEAR and a second STATUS read. Frames that an error drops are sent again in",
-        "the same slot so that the sample index stays in step with the turn markers.",
+        "a CLEAR and a second STATUS read. A dropped frame counts as a sample, so the",
+        "source sends no other frame for it and the index stays in step with the turn markers.",
         "The last turn checks the PSLVERR rules of the register file.",
         "",
         "events (cycle of the error):",

@@ -103,7 +103,8 @@ beats += [m.Beat(600, 0, 0, 0, 0), m.Beat(601, 1, 0, 0, 0)]          # restart a
 beats += m.frame_beats(603, ZERO)
 frames, errors = m.receive(beats)
 check("ORDER cases", error_names(errors), [(300, "ORDER"), (402, "ORDER"), (603, "ORDER")])
-check("ORDER drops, restart takes", [(f.first, f.n) for f in frames], [(100, 0), (603, 1)])
+check("dropped frames count, restart takes n = 3", [(f.first, f.n, f.arrival) for f in frames],
+      [(100, 0, 0), (603, 3, 3)])
 
 beats = m.frame_beats(100, ZERO, 1)
 beats += m.frame_beats(300, ZERO, 0, 0, (0, 5, 10, 15))
@@ -122,7 +123,7 @@ beats += m.frame_beats(600, ZERO)
 frames, errors = m.receive(beats)
 check("OVERRUN", error_names(errors), [(180, "OVERRUN")])
 check("lane starts", [(f.first, f.start, f.n) for f in frames],
-      [(100, 105, 0), (140, 300, 1), (440, 495, 2), (600, 690, 3)])
+      [(100, 105, 0), (140, 300, 1), (440, 495, 3), (600, 690, 4)])
 
 beats = m.frame_beats(100, ZERO, 1)
 beats += m.frame_beats(300, ZERO, 1)
@@ -166,6 +167,22 @@ check("D 2 to 3 repeats a frame", [beat.frame for beat in run.drive[::4]],
 run = delay_run([(0, 3), (1000 + 208 * 5, 2), (1000 + 208 * 9, 0)], 16)
 check("D 3 to 2 to 0 skips", [beat.frame for beat in run.drive[::4]],
       [0, 1, 2, 3, 4, 6, 7, 8, 9, 12, 13, 14, 15])
+
+# A dropped frame at D = 32 keeps the index and the delay in step. Its own
+# slot is empty, and the frame that it would have released never leaves.
+samples = [[m.join_iq(k, 0)] * 4 for k in range(72)]
+beats = turn_frames(1000, samples)
+dropped = 1000 + 208 * 42
+beats = [beat for beat in beats if not (beat.cycle >= dropped and beat.cycle < dropped + 4 and beat.cavity == 2)]
+model = m.CfbModel()
+model.active = (0, 14, 32)
+run = model.run(beats, [])
+check("drop at D = 32, ORDER only", error_names(run.errors), [(dropped + 3, "ORDER")])
+check("drop at D = 32, indices", [f.n for f in run.frames if f.arrival in (41, 43)], [9, 11])
+check("drop at D = 32, released frames", [beat.frame for beat in run.drive[::4]],
+      [k for k in range(72 - 32) if k not in (10, 42)])
+check("drop at D = 32, release cycles", [beat.cycle for beat in run.drive[::4]],
+      [f.start + 19 for f in run.frames if f.arrival >= 32 and f.arrival != 42 + 32][:len(run.drive) // 4])
 
 # APPLY TIMING AND REGISTERS
 beats = turn_frames(1000, [ZERO] * 8, turn_every=4)

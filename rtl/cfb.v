@@ -100,8 +100,11 @@ module cfb #(
     wire [31:0] sample_data;
     wire        frame_start;
     wire [4:0]  frame_index;
+    wire [5:0]  frame_slot;
     wire        frame_turn;
     wire        frame_gap;
+    wire        drop_valid;
+    wire [5:0]  drop_slot;
     wire        err_order;
     wire        err_spread;
     wire        err_overrun;
@@ -124,8 +127,11 @@ module cfb #(
         .sample_data   (sample_data),
         .frame_start   (frame_start),
         .frame_index   (frame_index),
+        .frame_slot    (frame_slot),
         .frame_turn    (frame_turn),
         .frame_gap     (frame_gap),
+        .drop_valid    (drop_valid),
+        .drop_slot     (drop_slot),
         .err_order     (err_order),
         .err_spread    (err_spread),
         .err_overrun   (err_overrun),
@@ -273,9 +279,12 @@ module cfb #(
         .reset_n      (core_reset_n),
         .test_enable  (scan_en),
         .frame_start  (frame_start),
+        .start_slot   (frame_slot),
         .frame_turn   (frame_turn),
         .frame_gap    (frame_gap),
         .frame_delay  (frame_delay),
+        .drop_valid   (drop_valid),
+        .drop_slot    (drop_slot),
         .sum_valid    (sum_valid),
         .sum_cavity   (sum_cavity),
         .sum_data     (sum_data),

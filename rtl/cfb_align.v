@@ -9,9 +9,12 @@ module cfb_align #(
     input  wire        reset_n,
     input  wire        test_enable,
     input  wire        frame_start,
+    input  wire [5:0]  start_slot,
     input  wire        frame_turn,
     input  wire        frame_gap,
     input  wire [5:0]  frame_delay,
+    input  wire        drop_valid,
+    input  wire [5:0]  drop_slot,
     input  wire        sum_valid,
     input  wire [1:0]  sum_cavity,
     input  wire [31:0] sum_data,
@@ -26,7 +29,6 @@ module cfb_align #(
     localparam [7:0] LATE_FIRST  = LANE_PERIOD[7:0] + 8'd6;
 
     // FRAME SLOTS
-    reg [5:0]  next_slot;
     reg [5:0]  frame_slot;       // frame most recently started
     reg [5:0]  sum_slot;         // frame whose sums are being written
     reg [63:0] slot_written;
@@ -42,12 +44,11 @@ module cfb_align #(
     reg        early_valid;
     reg [5:0]  early_slot;
 
-    wire [5:0] release_slot = next_slot - frame_delay;
+    wire [5:0] release_slot = start_slot - frame_delay;
     wire [7:0] current_step = (current_count == 8'hff) ? 8'hff : current_count + 8'd1;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            next_slot      <= 6'd0;
             frame_slot     <= 6'd0;
             current_count  <= 8'hff;
             current_late   <= 1'b0;
@@ -58,8 +59,7 @@ module cfb_align #(
             early_slot     <= 6'd0;
         end else begin
             if (frame_start) begin
-                next_slot      <= next_slot + 6'd1;
-                frame_slot     <= next_slot;
+                frame_slot     <= start_slot;
                 current_count  <= 8'd1;
                 current_late   <= (frame_delay == 6'd0);
                 previous_count <= current_step;
@@ -116,9 +116,15 @@ module cfb_align #(
                 sum_slot                 <= frame_slot;
                 slot_written[frame_slot] <= 1'b1;
             end
+
+            // A dropped frame empties its slot, so that its release sends nothing.
+            if (drop_valid) begin
+                slot_written[drop_slot] <= 1'b0;
+            end
+
             if (frame_start) begin
-                slot_turn[next_slot] <= frame_turn;
-                slot_gap[next_slot]  <= frame_gap;
+                slot_turn[start_slot] <= frame_turn;
+                slot_gap[start_slot]  <= frame_gap;
             end
         end
     end

@@ -15,8 +15,11 @@ module cfb_probe_rx #(
     output wire [31:0] sample_data,
     output reg         frame_start,
     output reg  [4:0]  frame_index,
+    output reg  [5:0]  frame_slot,
     output reg         frame_turn,
     output reg         frame_gap,
+    output reg         drop_valid,
+    output reg  [5:0]  drop_slot,
     output reg         err_order,
     output reg         err_spread,
     output reg         err_overrun,
@@ -62,9 +65,11 @@ module cfb_probe_rx #(
     reg        waiting;          // complete frame waiting for the lanes
     reg        waiting_buffer;
     reg [4:0]  waiting_index;
+    reg [5:0]  waiting_slot;
     reg        waiting_turn;
     reg        waiting_gap;
     reg [4:0]  last_index;
+    reg [5:0]  last_slot;        // alignment slot of the last frame taken or dropped
     reg        process_buffer;
     reg        lane_active;
     reg [7:0]  lane_left;
@@ -90,8 +95,12 @@ module cfb_probe_rx #(
     wire overrun_now   = zero_accepted & ~hunting & ~building & both_busy;
     wire mismatch_now  = beat_in_order & ((beat_turn != build_turn) | (beat_gap != build_gap));
 
-    // SAMPLE INDEX
+    // SAMPLE INDEX AND SLOT
+    // Every frame that the receiver starts counts, taken or dropped, so that a
+    // dropped frame leaves the later frames at their own index and slot.
+    wire       drop_now    = building & ~beat_last & (order_drop | spread_now | beat_zero) | overrun_now;
     wire [4:0] index_count = last_index + 5'd1;
+    wire [5:0] slot_count  = last_slot + 6'd1;
     wire [4:0] taken_index = build_turn ? 5'd0 : index_count;
     wire       turn_now    = beat_last & build_turn & (index_count != 5'd0);
 
@@ -160,9 +169,11 @@ module cfb_probe_rx #(
             waiting         <= 1'b0;
             waiting_buffer  <= 1'b0;
             waiting_index   <= 5'd0;
+            waiting_slot    <= 6'd0;
             waiting_turn    <= 1'b0;
             waiting_gap     <= 1'b0;
             last_index      <= 5'd31;
+            last_slot       <= 6'd63;
             process_buffer  <= 1'b0;
             release_pending <= 1'b0;
             release_buffer  <= 1'b0;
@@ -175,6 +186,10 @@ module cfb_probe_rx #(
 
             if (beat_last) begin
                 last_index <= taken_index;
+                last_slot  <= slot_count;
+            end else if (drop_now) begin
+                last_index <= index_count;
+                last_slot  <= slot_count;
             end
 
             if (start_waiting) begin
@@ -186,6 +201,7 @@ module cfb_probe_rx #(
                 waiting        <= 1'b1;
                 waiting_buffer <= build_buffer;
                 waiting_index  <= taken_index;
+                waiting_slot   <= slot_count;
                 waiting_turn   <= build_turn;
                 waiting_gap    <= build_gap;
             end
@@ -197,6 +213,7 @@ module cfb_probe_rx #(
         if (!reset_n) begin
             frame_start <= 1'b0;
             frame_index <= 5'd0;
+            frame_slot  <= 6'd0;
             frame_turn  <= 1'b0;
             frame_gap   <= 1'b0;
             lane_active <= 1'b0;
@@ -205,10 +222,12 @@ module cfb_probe_rx #(
             frame_start <= start_now;
             if (start_waiting) begin
                 frame_index <= waiting_index;
+                frame_slot  <= waiting_slot;
                 frame_turn  <= waiting_turn;
                 frame_gap   <= waiting_gap;
             end else if (start_complete) begin
                 frame_index <= taken_index;
+                frame_slot  <= slot_count;
                 frame_turn  <= build_turn;
                 frame_gap   <= build_gap;
             end
@@ -232,12 +251,16 @@ module cfb_probe_rx #(
             err_overrun  <= 1'b0;
             err_turn     <= 1'b0;
             err_mismatch <= 1'b0;
+            drop_valid   <= 1'b0;
+            drop_slot    <= 6'd0;
         end else begin
             err_order    <= order_now;
             err_spread   <= spread_now;
             err_overrun  <= overrun_now;
             err_turn     <= turn_now;
             err_mismatch <= mismatch_now;
+            drop_valid   <= drop_now;
+            drop_slot    <= slot_count;
         end
     end
 
