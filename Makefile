@@ -146,7 +146,7 @@ lint:
 # SIGN-OFF
 # Rebuilds the layout and the hand-off views, then runs sign-off and the project's own
 # checks. Every step runs after a failure, and the failed steps are listed at the end.
-SIGNOFF_CHECKS = floorplan_check clock_insertion_routed scan_sim xcheck
+SIGNOFF_CHECKS = floorplan_check clock_insertion_routed scan_sim xcheck reset_skew
 
 .PHONY: signoff
 
@@ -197,6 +197,33 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	$(call xcheck_run,$(CHECKS_DIR)/xcheck_netlist.log,$<) || { tail -n 15 $(CHECKS_DIR)/xcheck_netlist.log; false; }
 	grep '^XCHECK' $(CHECKS_DIR)/xcheck_netlist.log
 	grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck_netlist.log
+
+# RESET-SKEW CHECK
+# Each flop of a link end in turn takes the reset early or late, in a bench
+# that forces it, and no access or apply may come out that an unskewed reset
+# would not give. The same bench must fail on a copy of the handshake that
+# decodes busy and done straight from the toggles.
+SKEW_BENCH = tb/cfb_reset_skew_tb.sv
+SKEW_RTL ?= $(RTL)
+SKEW_LOG ?= $(CHECKS_DIR)/reset_skew.log
+SKEW_BAD_DIR = $(CHECKS_DIR)/reset_skew_bad
+
+.PHONY: reset_skew reset_skew_bad
+
+reset_skew:
+	@mkdir -p $(CHECKS_DIR)
+	$(call skew_run,$(SKEW_LOG),$(SKEW_RTL)) || { tail -n 15 $(SKEW_LOG); false; }
+	grep '^SKEW' $(SKEW_LOG)
+	grep -q '^SKEW PASS' $(SKEW_LOG)
+
+reset_skew_bad:
+	rm -rf $(SKEW_BAD_DIR)
+	mkdir -p $(SKEW_BAD_DIR)
+	cp $(RTL) $(SKEW_BAD_DIR)/
+	sed -i -e 's/assign busy = busy_held;/assign busy = request_toggle ^ acknowledge_sync;/' \
+		-e 's/assign done = done_held;/assign done = acknowledge_sync ^ acknowledge_seen;/' $(SKEW_BAD_DIR)/cfb_handshake.v
+	! cmp -s rtl/cfb_handshake.v $(SKEW_BAD_DIR)/cfb_handshake.v
+	$(MAKE) reset_skew SKEW_RTL='$(SKEW_BAD_DIR)/*.v' SKEW_LOG=$(SKEW_BAD_DIR)/reset_skew.log
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the script prints the count.

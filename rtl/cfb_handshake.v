@@ -4,7 +4,7 @@ module cfb_handshake (
     input  wire source_clk,
     input  wire source_reset_n,
     input  wire start,           // pulse, only while busy is 0
-    output wire busy,
+    output wire busy,            // from the cycle after start
     output wire done,            // pulse, acknowledgement arrived
     // TARGET SIDE
     input  wire target_clk,
@@ -16,6 +16,8 @@ module cfb_handshake (
     reg  request_toggle;
     reg  acknowledge_toggle;
     reg  acknowledge_seen;
+    reg  busy_held;
+    reg  done_held;
     wire request_sync;
     wire acknowledge_sync;
 
@@ -43,8 +45,22 @@ module cfb_handshake (
         end
     end
 
-    assign busy = request_toggle ^ acknowledge_sync;
-    assign done = acknowledge_sync ^ acknowledge_seen;
+    // Busy and done leave this end only as flops of its own reset. Decoded
+    // straight from the toggles, they could pulse while the reset reaches the
+    // toggle flops at different times, and a reader in another reset domain
+    // would take that pulse for an acknowledgement.
+    always @(posedge source_clk or negedge source_reset_n) begin
+        if (!source_reset_n) begin
+            busy_held <= 1'b0;
+            done_held <= 1'b0;
+        end else begin
+            busy_held <= start | (request_toggle ^ acknowledge_sync);
+            done_held <= acknowledge_sync ^ acknowledge_seen;
+        end
+    end
+
+    assign busy = busy_held;
+    assign done = done_held;
 
     // TARGET END
     cfb_sync u_request_sync (

@@ -235,22 +235,15 @@ module cfb_regs #(
         .gated_clk   (capture_clk)
     );
 
-    always @(posedge capture_clk or negedge core_link_reset_n) begin
-        if (!core_link_reset_n) begin
-            core_op            <= OP_APPLY;
-            host_index         <= 8'd0;
-            host_write         <= 1'b0;
-            pending_at_arrival <= 1'b0;
-        end else begin
-            core_op            <= held_op;
-            host_index         <= held_index;
-            host_write         <= (held_op == OP_WRITE);
-            pending_at_arrival <= apply_pending;
-        end
-    end
-
+    // The request fields have no reset. Only accepted and host_request clear
+    // at a link reset, and that can only cancel an action, whereas a reset that
+    // reached core_op before accepted could turn a CLEAR into an apply.
     always @(posedge capture_clk) begin
-        host_write_data <= held_write_data;
+        core_op            <= held_op;
+        host_index         <= held_index;
+        host_write         <= (held_op == OP_WRITE);
+        pending_at_arrival <= apply_pending;
+        host_write_data    <= held_write_data;
     end
 
     // CORE SERVICE
@@ -260,13 +253,16 @@ module cfb_regs #(
 
     assign host_address = {host_index[7:5], host_slot};
 
+    // A request that arrives during the memory sweep is refused here as well,
+    // because the register file can still see the old CORE_READY for a few
+    // cycles after a short core reset.
     wire act            = accepted & ~(|host_request);
     wire apply_serve    = act & (core_op == OP_APPLY);
-    wire apply_accept   = apply_serve & ~pending_at_arrival;
-    wire clear_now      = act & (core_op == OP_CLEAR);
+    wire apply_accept   = apply_serve & ~pending_at_arrival & core_ready;
+    wire clear_now      = act & (core_op == OP_CLEAR) & core_ready;
     wire coef_act       = act & core_op[1];
     wire write_refused  = host_write & ((host_index[7] == active_bank) | apply_pending);
-    wire coef_issue     = coef_act & ~write_refused;
+    wire coef_issue     = coef_act & ~write_refused & core_ready;
     wire host_finish    = |(host_request & host_done);
 
     reg [LANES-1:0] lane_select;
@@ -293,7 +289,7 @@ module cfb_regs #(
             end
 
             if (act) begin
-                result_refused <= apply_serve & pending_at_arrival | coef_act & write_refused;
+                result_refused <= apply_serve & pending_at_arrival | coef_act & write_refused | ~core_ready;
             end
 
             if (host_finish) begin

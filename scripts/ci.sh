@@ -49,7 +49,9 @@ step early make early
 step floorplan-check make floorplan_check
 step scan-shift make scan_sim
 step reset-x make xcheck
+step reset-skew make reset_skew
 step_fails floorplan-check-bad make floorplan_check FLOORPLAN_CHECK_CONFIG=tests/cases/floorplan_met5.mk
+step_fails reset-skew-bad make reset_skew_bad
 
 echo
 if [ "$failed" -gt 0 ]; then
