@@ -39,5 +39,7 @@ check_sim = $(SIMULATOR) sim --threads $(CHECK_SIM_THREADS) --build-threads $(CH
 	-nospecify --seed $(SIM_SEED) $(CELL_MODELS)
 scan_sim_run = $(check_sim) $(SRAM_MODEL) $(2) $(SCAN_BENCH) --top cfb_scan_tb $(3) > $(1) 2>&1
 xcheck_run = $(check_sim) $(SRAM_MODEL) $(2) $(XCHECK_BENCH) --top cfb_xcheck_tb > $(1) 2>&1
+# $(call cmul_run,LOG,MULTIPLIER): the unit check of the lane multiplier
+cmul_run = $(SIMULATOR) sim --timescale 1ns/1ps $(CMUL_BENCH) $(2) --top cfb_cmul_tb --seed $(SIM_SEED) > $(1) 2>&1
 # $(call skew_run,LOG,DESIGN_FILES): the reset-skew check of the request crossing
 skew_run = $(check_sim) $(SRAM_MODEL) $(2) $(SKEW_BENCH) --top cfb_reset_skew_tb > $(1) 2>&1
