@@ -198,6 +198,29 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	grep '^XCHECK' $(CHECKS_DIR)/xcheck_netlist.log
 	grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck_netlist.log
 
+# MULTIPLIER CHECK
+# The unit bench compares the lane multiplier with the specification's cmul at
+# the clamp edges, at rounding ties and on random operands at full throughput.
+# It must fail on a copy whose products wrap instead of clamping.
+CMUL_BENCH = tb/cfb_cmul_tb.sv
+CMUL_RTL ?= rtl/cfb_cmul.v
+CMUL_DIR = $(BUILD)/cmul
+CMUL_LOG ?= $(CMUL_DIR)/cmul.log
+
+.PHONY: cmul_check cmul_check_bad
+
+cmul_check:
+	@mkdir -p $(CMUL_DIR)
+	$(call cmul_run,$(CMUL_LOG),$(CMUL_RTL)) || { grep '^CMUL' $(CMUL_LOG); false; }
+	grep '^CMUL' $(CMUL_LOG)
+	grep '^CMUL' $(CMUL_LOG) | tail -n 1 | grep -qx 'CMUL PASS'
+
+cmul_check_bad:
+	@mkdir -p $(CMUL_DIR)
+	sed 's/saturate(\(real\|imag\)_total\[34:14\])/\1_total[31:14]/' rtl/cfb_cmul.v > $(CMUL_DIR)/cfb_cmul_wrap.v
+	! cmp -s rtl/cfb_cmul.v $(CMUL_DIR)/cfb_cmul_wrap.v
+	$(MAKE) cmul_check CMUL_RTL=$(CMUL_DIR)/cfb_cmul_wrap.v CMUL_LOG=$(CMUL_DIR)/cmul_wrap.log
+
 # RESET-SKEW CHECK
 # Each flop of a link end in turn takes the reset early or late, in a bench
 # that forces it, and no access or apply may come out that an unskewed reset

@@ -50,8 +50,11 @@ step floorplan-check make floorplan_check
 step scan-shift make scan_sim
 step reset-x make xcheck
 step reset-skew make reset_skew
+step cmul make cmul_check
 step_fails floorplan-check-bad make floorplan_check FLOORPLAN_CHECK_CONFIG=tests/cases/floorplan_met5.mk
-step_fails reset-skew-bad make reset_skew_bad
+# A bad input must fail on the check itself, not on a broken build.
+step reset-skew-bad bash -c '! make reset_skew_bad && grep -qx "SKEW FAIL" build/checks/reset_skew_bad/reset_skew.log'
+step cmul-bad bash -c '! make cmul_check_bad && grep -qx "CMUL FAIL" build/cmul/cmul_wrap.log'
 
 echo
 if [ "$failed" -gt 0 ]; then
