@@ -146,7 +146,7 @@ lint:
 # SIGN-OFF
 # Rebuilds the layout and the hand-off views, then runs sign-off and the project's own
 # checks. Every step runs after a failure, and the failed steps are listed at the end.
-SIGNOFF_CHECKS = floorplan_check clock_insertion_routed scan_sim xcheck reset_skew
+SIGNOFF_CHECKS = floorplan_check clock_insertion_routed scan_sim xcheck reset_skew cmul_check overflow_sim
 
 .PHONY: signoff
 
@@ -197,6 +197,19 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	$(call xcheck_run,$(CHECKS_DIR)/xcheck_netlist.log,$<) || { tail -n 15 $(CHECKS_DIR)/xcheck_netlist.log; false; }
 	grep '^XCHECK' $(CHECKS_DIR)/xcheck_netlist.log
 	grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck_netlist.log
+
+# OVERFLOW RUN
+# A bench run outside sign-off's list, because it takes 36,000 frames: full-scale
+# probes, leak 15 and bin 0 loaded, until every correction pass clamps.
+OVERFLOW_LOG = $(CHECKS_DIR)/overflow.log
+
+.PHONY: overflow_sim
+
+overflow_sim:
+	@mkdir -p $(CHECKS_DIR)
+	$(call sim_run,$(OVERFLOW_LOG),+test=overflow +period_ns=13.333) || { tail -n 15 $(OVERFLOW_LOG); false; }
+	grep '^BENCH' $(OVERFLOW_LOG) | tail -n 1 | grep -qx 'BENCH PASS'
+	! grep -q 'BENCH FAIL' $(OVERFLOW_LOG)
 
 # MULTIPLIER CHECK
 # The unit bench compares the lane multiplier with the specification's cmul at

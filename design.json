@@ -62,7 +62,8 @@
       "+test=random +seed=3",
       "+test=registers",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=sweep_end"
     ]
   },
   "spec": "doc/interface.rst",

@@ -75,3 +75,45 @@ The plan was corrected as stated, and a row is closed only when the test or run 
      - Budgets rebuilt from the ss Liberty with derated clock paths; first probe and last drive registers placed beside their pins.
      - placed and routed timing at ss with scan flops, clock gates, OCV and uncertainty (run records *Three-lane placement and trial clock tree* and *First whole sign-off run*)
      - closed (+1.747 ns setup at ss in the whole sign-off run)
+
+Second reading
+--------------
+
+A second reading of the plan against the requirements, with nothing run, raised the cases below.
+Each was turned into a test on the design as it then stood, and the design was changed only where that test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - 11
+     - A reset reaches the flops of one handshake end at slightly different times. If a clock edge falls in between, the decode of the toggles pulses, and a flop in another reset domain takes it: the APB end ended a coefficient write cut by ``rst_n`` with OKAY, and the core turned a CLEAR cut by ``apb_presetn`` into an apply.
+     - high
+     - Busy and done leave the APB end only as flops of the link reset; the core's request fields have no reset, so a reset can only clear ``accepted`` and cancel an action. The core also refuses a request that reaches it during the sweep, which a reset shorter than an APB cycle allowed.
+     - reset-skew check (``make reset_skew``, every link flop early and late at every edge of an access, and a short core reset), in CI with a bad-input copy that must fail; run record *Second reading: reset skew, dropped frames, sweep end and overflow*
+     - closed
+   * - 12
+     - The correction pass rounds to 18 bits; if it did not clamp, y = 48000 + 48000j times 1.5 + 1.5j would wrap and reverse the drive.
+     - high
+     - Already in the design: every multiplier pass clamps to 18 bits. The specification now states the format and the example.
+     - multiplier unit check at the clamp edges (``make cmul_check``, with a bad-input copy); bench run ``test=overflow`` that drives the integrator into the clamp
+     - closed
+   * - 13
+     - After a core reset the sweep ends just after the cavity 0 beat of a turn-marked frame, and the receiver starts mid-frame, sets ORDER and demodulates a whole turn with the wrong index.
+     - medium
+     - Already in the design: while it waits for a turn-marked cavity 0 beat the receiver ignores every other beat without an error. The specification now states the first cycle that can be taken.
+     - bench run ``test=sweep_end`` (turn-marked frame placed from four cycles before to four after the end of the sweep)
+     - closed
+   * - 14
+     - A frame dropped for a stream error was not counted, so the rest of the turn ran one sample index behind (bin 16 inverted) and every drive frame for D frames left one frame late.
+     - high
+     - Every frame that the receiver starts counts for the sample index and the alignment slot, taken or dropped. A dropped frame empties its slot, and a release of an empty slot sends nothing.
+     - bench run ``test=delays`` (frame 42 dropped at D = 32) and ``test=errors`` (dropped frames not resent); model checks
+     - closed
+

@@ -124,6 +124,9 @@ Bin b (0 to 31) of a cavity, for a frame with sample index n, does these three p
 #. Correction: ``c = cmul(y, C)``, where ``y = s' >>> 14`` (18 bits) and C is the bin's coefficient in the active bank, I in [31:16] and Q in [15:0], Q2.14.
 #. Remodulation: ``r = cmul(c, T[(b*n) mod 32])``.
 
+The 18-bit values d, y, c and r are integers with no fraction bits, in the scale of the probe samples.
+The clamp of ``cmul`` applies in every pass, so a large state times a large coefficient gives the nearest 18-bit value and never wraps (y = 48000 + 48000j with C = 1.5 + 1.5j gives c = 0 + 131071j).
+
 The drive sample of a cavity is ``sat16(sum of r over its 32 bins)`` for I and Q separately, with ``sat16`` clamping to [-32768, 32767].
 The sum is exact before the clamp.
 
@@ -149,10 +152,11 @@ The probe receiver takes a frame as follows:
 * A beat whose turn or gap bit differs from the cavity 0 beat's sets MISMATCH.
   The frame is kept, with the cavity 0 beat's bits.
 * After a dropped frame caused by OVERRUN, further beats with cavities 1 to 3 are ignored without an error until the next cavity 0 beat.
-* The sample index n of a taken frame is one more (mod 32) than the last taken frame's.
-  A frame with the turn bit gets n = 0.
+* Every frame that a cavity 0 beat starts counts, whether it is taken or dropped, and so does a cavity 0 beat dropped by OVERRUN.
+  Its sample index n is one more (mod 32) than the previous frame's, and it takes the next slot of the alignment delay.
+  A taken frame with the turn bit gets n = 0.
   If its index would otherwise have been nonzero, TURN is set.
-  A dropped frame does not count.
+  Beats that are ignored start no frame and do not count.
 
 These details follow from the rules above:
 
@@ -161,16 +165,17 @@ These details follow from the rules above:
   A cavity 0 beat that arrives while a frame is being built drops that frame first, and the buffer check is then made for the new frame.
 * MISMATCH is checked only on beats that join a frame.
   Ignored beats never set it.
-* TURN and the sample index are settled when the frame is taken, at its cavity 3 beat.
-  A dropped turn-marked frame neither sets TURN nor resets the index.
+* TURN and the sample index are settled when the frame is taken, at its cavity 3 beat, or when it is dropped.
+  A dropped turn-marked frame neither sets TURN nor resets the index, so the frame after it gets the index that it would have had.
+* A dropped frame keeps the later frames in step with the source: the frame after it is demodulated with its own sample index, and its drive leaves the D-th frame later as usual.
 * A buffer is held through cycle ``s + P - 1``, so a cavity 0 beat in cycle ``s + P`` finds it free.
 * A beat out of order in the last cycle of the spread limit sets both ORDER and SPREAD.
   MISMATCH is checked on every in-order beat, also in a frame that SPREAD drops later.
 
 After a core reset no beat is taken until the memory sweep ends.
 The receiver then waits for a cavity 0 beat with the turn bit and starts from that frame with n = 0.
-Beats before it are ignored, and set no error.
-The wait ends at that beat even if its frame is then dropped, and the index continues as if the last frame had had n = 31.
+Beats before it are ignored, and set no error, also the cavity 1 to 3 beats of a turn-marked frame whose cavity 0 beat came before the sweep ended.
+The wait ends at that beat even if its frame is then dropped, and the dropped frame counts with n = 0.
 
 Lanes and drive stream
 ----------------------
@@ -180,12 +185,16 @@ The lane period P is 135 cycles at three lanes and 195 at two.
 Each lane issues its last pass of a frame in cycle ``s + P - 1``; its first in cycle ``s + 1``.
 The bench figure lane_cycles is ``P - 1``, the cycles from the first to the last issue of a lane in one frame, measured at the drive port as described below.
 
-Every frame is written into the alignment delay, four slots of 64 frames.
+The alignment delay has a slot for each of the last 64 frames that the receiver counted, with a word for each cavity.
+A taken frame writes its sums into its slot, and a dropped frame marks its slot empty.
 D (the alignment delay, 0 or 2 to 63) decides when a frame's drive beats leave:
 
 * D = 0: the four beats of frame f leave in cycles ``s_f + P + 9`` to ``s_f + P + 12``.
-* D from 2 to 63: the four beats of frame f leave in cycles ``s_g + 19`` to ``s_g + 22``, where g is the D-th taken frame after f.
-  If frame f's slot has not been written since the last core reset, nothing leaves.
+* D from 2 to 63: the four beats of frame f leave in cycles ``s_g + 19`` to ``s_g + 22``, where g is the D-th frame after f, dropped frames counted.
+  If frame g is dropped, frame f does not leave.
+  If frame f was dropped, or its slot has not been written since the last core reset, nothing leaves.
+
+Where nothing leaves, ``drive_valid`` stays low for those four cycles and the other drive outputs stay 0, so the cavity loop sees a missing frame and never an old one.
 
 The four drive beats of a frame are in consecutive cycles, cavities 0 to 3 in order, with the turn and gap bits of frame f.
 ``drive_data``, ``drive_cavity``, ``drive_turn`` and ``drive_gap`` are 0 while ``drive_valid`` is low.
@@ -207,7 +216,7 @@ Registers
 
 The register file is an APB slave on ``apb_pclk``.
 Registers that the register file holds answer with no wait state.
-An access that needs the core (APPLY, CLEAR and the coefficient window) holds ``apb_pready`` low until the core has served it, which takes about five ``apb_pclk`` cycles.
+An access that needs the core (APPLY, CLEAR and the coefficient window) holds ``apb_pready`` low until the core has served it, which takes about six ``apb_pclk`` cycles.
 Reads are answered from the access-phase address.
 
 .. list-table::
@@ -303,8 +312,10 @@ Core reset alone (``rst_n``):
   ``drive_valid`` is low.
 * After release the core writes zero to every state word and to both coefficient banks, which takes 256 cycles, then sets CORE_READY.
   Probe beats are ignored until then, and the receiver then waits for a turn-marked frame.
+  If the pin rises in cycle c, a cavity 0 beat in cycle c + 257 or later can start the first frame, and every beat before that cycle is ignored.
 * The register file keeps CONFIG.
-  An access that needs the core ends with PSLVERR while CORE_READY reads 0, and an access that was waiting for the core when the reset came ends with PSLVERR.
+  An access that needs the core ends with PSLVERR while CORE_READY reads 0, and an access that was waiting for the core when the reset came (``apb_pready`` still low) ends with PSLVERR.
+  A request that reaches the core before the sweep has ended is refused with PSLVERR, also when a short reset left CORE_READY reading 1.
 
 APB reset alone (``apb_presetn``):
 
@@ -317,4 +328,6 @@ APB reset alone (``apb_presetn``):
   The core does not act on it after the reset, but it may have served it already if the request had reached the core.
 
 Every request between the domains (coefficient access, apply and clear) is reset at both ends by either reset, so neither reset can invent a request or replay an old one.
+Neither outcome depends on the order in which a reset reaches the flops of one end.
+The flops that decide what the other domain does (the request and its fields in the core, busy and done in the register file) change only as registered outputs of that end, and a reset can only cancel their action.
 The first access after a reset ends is served normally, subject to CORE_READY.

@@ -120,9 +120,12 @@ capture  1              0
 Both are asserted asynchronously and released through a ``cfb_reset_sync`` in their own domain, which ``scan_mode`` bypasses.
 Both ends of every toggle pair (memory access, apply, status clear) are reset by either reset, each through its own domain's synchronizer.
 A reset of one domain alone therefore never invents or replays a request, and an access in flight ends with PSLVERR.
+Because a reset reaches the flops of one end at slightly different times, nothing in another reset domain reads a decode of several toggle flops.
+The register file reads busy and done from flops of the link reset, and in the core only ``accepted`` and the lane requests take the link reset, while the captured request fields have none, so a skewed reset can cancel an action but never change one.
 The active bank and a pending apply are core state that the register file reads through synchronizers, so they stay true across an APB reset.
 The core checks each coefficient write when it serves it and refuses a write to the active bank or during a pending apply.
 After a core reset the receiver takes frames only from the first beat with a turn marker, where the sample index is 0.
+Every frame that the receiver starts counts for the sample index and the alignment slot, also when a stream error drops it, so a dropped frame leaves the rest of the turn at its own phase and the drive at its own delay.
 The full behaviour of each reset is given in *Lindesberg-CFB ports and registers*, section "Resets".
 
 Timing budgets

@@ -39,6 +39,7 @@ step docs bash -c 'for file in README.rst doc/*.rst runs/*.rst; do python3 -m do
 step lint make lint
 step function signoff run signoff/cfb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step bench-simulator make bench-simulator
+step overflow make overflow_sim
 
 # SYNTHESIS AND PLACEMENT
 step synth make synth
