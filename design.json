@@ -57,6 +57,7 @@
       "+test=delays",
       "+test=errors",
       "+test=saturation",
+      "+test=drops",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

@@ -543,6 +543,38 @@ def errors():
     return case, run
 
 
+def drops():
+    case = Case("drops", 6606)
+    rng = case.rng
+    harmonics = random_harmonics(rng, 3, 1500, 3500)
+    for cavity in range(m.CAVITIES):
+        harmonics[cavity] = [(b % 8, amplitude, phase) for b, amplitude, phase in harmonics[cavity]]
+    source = HarmonicSource(rng, harmonics, 3000)
+    first = 2400
+    frame_count = 3 * m.BINS + 8
+    regular_frames(case, source, first, frame_count, spread_every=7, dropped=(0, 40, 77))
+    case.seal()
+
+    # bins 0 to 7 of bank 1 at D = 32, applied at the first taken turn frame
+    words = [(m.coef_index(cavity, b), coef_word(rng.uniform(1.5, 1.95), rng.uniform(-90, 90)))
+             for cavity in range(m.CAVITIES) for b in range(8)]
+    cycle = case.load(0, 1, words)
+    cycle = case.apply(cycle, 1, 8, 32)
+    case.read(cycle, m.REG_STATUS)
+    case.read(case.frames[40].start, m.REG_STATUS)
+
+    run = case.run()
+    case.description = [
+        "Dropped frames at D = 32, one of them the first frame after the reset. Frame 0 is",
+        "turn-marked and comes with cavity 3 before cavity 2, so the hunt ends on it and it",
+        "counts with n = 0, but its slot stays empty. The apply waits for the next taken",
+        "turn frame, frame 32, whose release of frame 0 sends nothing. Frames 40 and 77 are",
+        "dropped the same way: frames 8 and 45 never leave, and the empty slot of frame 40",
+        "sends nothing at frame 72. Frame numbers count arrivals.",
+    ]
+    return case, run
+
+
 def saturation():
     case = Case("saturation", 4404)
     spacing = 204
@@ -684,7 +716,7 @@ def random_case(name, seed):
 
 def main():
     CASES_DIR.mkdir(parents=True, exist_ok=True)
-    builders = [workload, delays, errors, saturation,
+    builders = [workload, delays, errors, saturation, drops,
                 lambda: random_case("random1", 5101),
                 lambda: random_case("random2", 5202),
                 lambda: random_case("random3", 5303)]
