@@ -56,7 +56,7 @@ The plan was corrected as stated, and a row is closed only when the test or run 
      - high
      - Own tree from the pin up the channel to the centre of the band, balanced over the band, clock gates in place of a buffer level; a trial tree on the first placement.
      - trial clock tree, insertion measured at ss by the project's insertion script (run records *Three-lane placement and trial clock tree* and *First whole sign-off run*)
-     - closed (3.266 ns at ss after routing)
+     - closed (3.133 ns at ss after routing)
    * - 8
      - Spare cells fell short of 2% and left the macro channels bare.
      - medium
@@ -74,7 +74,7 @@ The plan was corrected as stated, and a row is closed only when the test or run 
      - medium
      - Budgets rebuilt from the ss Liberty with derated clock paths; first probe and last drive registers placed beside their pins.
      - placed and routed timing at ss with scan flops, clock gates, OCV and uncertainty (run records *Three-lane placement and trial clock tree* and *First whole sign-off run*)
-     - closed (+1.747 ns setup at ss in the whole sign-off run)
+     - closed (+2.143 ns setup at ss in the whole sign-off run)
 
 Second reading
 --------------

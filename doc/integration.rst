@@ -34,12 +34,12 @@ Pins and supplies
   The block's met5 carries only its supply straps, so a route of the chip over the block must stay off met5.
 * VDD and VSS are met5 pins at the ends of the horizontal straps on the west and east edges (3.2 um wide, 54.4 um pitch), and nowhere else.
   The chip grid must meet them there.
-  The block's own static drop at the workload is 5.0 mV (0.28% of 1.60 V), which leaves 2.7% of the 3% budget of each rail for the chip grid.
+  The block's own static drop at the workload is 5.0 mV (0.28%), which leaves 2.7% of the 3% budget of each rail for the chip grid.
 
 Clocks and port timing
 ----------------------
 
-The core clock insertion is 3.27 ns at most at ss (3.00 ns mean arrival, 1.79 ns at tt, 1.20 ns at ff), against the 3.5 ns figure to which both neighbours also build.
+The core clock insertion is 3.13 ns at most at ss (2.91 ns mean arrival, 1.73 ns at tt, 1.16 ns at ff), against the 3.5 ns figure to which both neighbours also build.
 Port budgets count from the mean clock arrival, and every port register sits within 0.2 ns of it.
 
 ===================  ==============================  ==================
@@ -59,7 +59,7 @@ Test
 
 ``scan_mode`` and ``scan_en`` are static inputs, 0 in normal operation.
 In scan mode the reset pins act on the flops directly and the clock gates open on ``scan_en``.
-There are nine chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``clk`` with 357 flops each, and chain 8 on ``apb_pclk`` with 123 flops.
+There are nine chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``clk`` with 360 and 359 flops, and chain 8 on ``apb_pclk`` with 127 flops.
 Shift runs at 20 MHz.
 Chain 8 and chains 0 to 7 sit on different clocks, so a tester must pulse ``apb_pclk`` and ``clk`` as two clocks.
 

@@ -42,6 +42,7 @@ Each lane brings three memories, so the block holds 3 x LANES + 1 macros, 10 at 
 LANES takes the value whose synthesized netlist is nearer the planned 35,000 cells.
 The first synthesis counted 12,479 cells at two lanes and 17,494 at three, so LANES is 3.
 The design at its sizing parameter is therefore about 17,500 synthesized cells (180,119 um² of cells, 2,847 registers), not 35,000.
+The fixes of the second design reading (dropped-frame counting and the reset-skew changes) brought it to 17,873 cells and 2,868 registers.
 It is neither padded nor cut to meet the planned figure.
 
 Lane pipeline and schedule
@@ -442,8 +443,8 @@ The clusters are placed after global placement, before the scan chains are stitc
 * one in each of the 10 macro channels, beside the memory's select pins (10),
 * one more wherever a row is still farther than 140 um from every cluster, which keeps 10 um for legalization (2).
 
-That gives 134 clusters and 15,592 um² of gates and flops, 8.66% of the synthesized cell area (the tie cells are not counted).
-Every standard-cell site lies within 128.3 um of a cluster.
+That gives 134 clusters and 15,592 um² of gates and flops, 8.57% of the synthesized cell area (the tie cells are not counted).
+Every standard-cell site lies within 128.2 um of a cluster.
 
 The flow counts the 2% share against the placed cell area (225,972 um² with the scan flops and placement buffers), which gives about 39 clusters.
 Spread over the 2.73 mm² of standard-cell area those would stand about 265 um apart, and the centre of a grid square would be 187 um from a cluster.
@@ -452,7 +453,7 @@ Spread over the 2.73 mm² of standard-cell area those would stand about 265 um a
 Each spare flop is clocked from the nearest ungated flop of its cluster's domain and is in a scan chain.
 A cluster takes the domain of most of its 16 nearest flops, and the clusters nearest the register file move to apb_clk until at least eight are on it.
 Clusters are added near the harmonic sum if fewer than four lie within 300 um of it.
-As built, 12 spare flops are on apb_clk and 13 core_clk spare flops lie within 300 um of the harmonic sum.
+As built, 13 spare flops are on apb_clk and 13 core_clk spare flops lie within 300 um of the harmonic sum.
 The spare gates and tie cells are dont_touch, but the spare flops are not, because the tree builder does not clock a dont_touch flop.
 
 Scan
@@ -464,16 +465,16 @@ After global placement the flow stitches 9 chains by location between ``scan_in[
 =======  =========  ======
 chain    clock      flops
 =======  =========  ======
-0 to 6   core_clk   357
-7        core_clk   356
-8        apb_clk    124
-total               2,979
+0        core_clk   360
+1 to 7   core_clk   359
+8        apb_clk    127
+total               3,000
 =======  =========  ======
 
 The total includes the 134 spare flops.
 The core_clk flops are cut into 8 vertical strips of equal flop count, and each chain runs north and south through its strip column by column.
 The number of columns is even, so a chain ends at the south edge near the scan pins.
-A core chain of 357 flops shifts in 17.9 us at 20 MHz.
+A core chain of 360 flops shifts in 18.0 us at 20 MHz.
 The stages of a synchronizer are chained back to back, so the first stage feeds only the second, and no chain ends on a synchronizer's first stage.
 Falling-edge flops go to the front of their chain.
 ``scan_en`` gets its buffer tree from the timing repair after placement.
