@@ -123,6 +123,8 @@ Both ends of every toggle pair (memory access, apply, status clear) are reset by
 A reset of one domain alone therefore never invents or replays a request, and an access in flight ends with PSLVERR.
 Because a reset reaches the flops of one end at slightly different times, nothing in another reset domain reads a decode of several toggle flops.
 The register file reads busy and done from flops of the link reset, and in the core only ``accepted`` and the lane requests take the link reset, while the captured request fields have none, so a skewed reset can cancel an action but never change one.
+This needs the reset to reach every flop of one end within one period of its clock (13.3 ns in the core, 40 ns at the APB end).
+The reset nets are buffer trees whose release is timed to the clock by the recovery checks, and the assertion takes the same buffers.
 The active bank and a pending apply are core state that the register file reads through synchronizers, so they stay true across an APB reset.
 The core checks each coefficient write when it serves it and refuses a write to the active bank or during a pending apply.
 After a core reset the receiver takes frames only from the first beat with a turn marker, where the sample index is 0.

@@ -11,3 +11,4 @@ signoff,whole sign-off,3,17425,2847,259869,1.747,0,0.082,0,0,runs/signoff.rst
 signoff_rebuild,whole sign-off from a clean clone,3,17425,2847,259869,1.747,0,0.082,0,0,runs/signoff.rst
 signoff_second_reading_first,whole sign-off (two surviving mutants),3,17873,2868,262827,2.143,0,0.081,0,0,runs/second_reading.rst
 signoff_second_reading,whole sign-off,3,17873,2868,262827,2.143,0,0.081,0,0,runs/second_reading.rst
+signoff_second_reading_rebuild,whole sign-off from a clean clone,3,17873,2868,262827,2.143,0,0.081,0,0,runs/second_reading.rst
