@@ -521,6 +521,8 @@ core          2,647.76 x 1,751.68 um      4,638,028 um²
 ============  ==========================  ==================
 
 From here the outline, the macro rows and the pins stay fixed.
+The specification's limits hold this outline as a goal on the die area, 4,780,000 to 4,784,000 um², around the 4,781,906 um² that the 45% starting utilization of the synthesized netlist gave at the freeze.
+The same limits bound the cell count at 36,000, twice the corrected planned size of about 17,900 synthesized cells at three lanes.
 A later change of the RTL needs a reason from a report, a review or a failing test, and its record names that reason.
 
 Names
