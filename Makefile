@@ -146,7 +146,7 @@ lint:
 # SIGN-OFF
 # Rebuilds the layout and the hand-off views, then runs sign-off and the project's own
 # checks. Every step runs after a failure, and the failed steps are listed at the end.
-SIGNOFF_CHECKS = floorplan_check clock_insertion_routed scan_sim xcheck reset_skew cmul_check overflow_sim
+SIGNOFF_CHECKS = floorplan_check tap_check clock_insertion_routed reset_spread scan_sim xcheck reset_skew cmul_check overflow_sim
 
 .PHONY: signoff
 
@@ -162,9 +162,19 @@ signoff:
 # Holds the placed DEF and the flow's settings to the floorplan, scan and spare targets.
 FLOORPLAN_CHECK_CONFIG ?= flow/config.mk
 
+FLOORPLAN_CHECK_NETLIST ?= $(FLOW_NETLIST)
+
 floorplan_check: $(FLOW_DIR)/cfb_placed.def
 	FLOW_BUILD=$(abspath $(FLOW_DIR)) CFB_LANES=$(FLOW_LANES) python3 scripts/check_floorplan.py \
-		--def $< --config $(FLOORPLAN_CHECK_CONFIG) --netlist $(FLOW_NETLIST)
+		--def $< --config $(FLOORPLAN_CHECK_CONFIG) --netlist $(FLOORPLAN_CHECK_NETLIST)
+
+# The spare share must fail against a netlist of twice the cells, as for a spare plan
+# sized for half the design.
+floorplan_check_bad_share: $(FLOW_DIR)/cfb_placed.def
+	@mkdir -p $(CHECKS_DIR)
+	cat $(FLOW_NETLIST) $(FLOW_NETLIST) > $(CHECKS_DIR)/twice.v
+	! $(MAKE) --no-print-directory floorplan_check FLOORPLAN_CHECK_NETLIST=$(CHECKS_DIR)/twice.v > $(CHECKS_DIR)/bad_share.log 2>&1
+	grep '^FAIL  spare area' $(CHECKS_DIR)/bad_share.log
 
 # SCAN AND RESET CHECKS
 # The scan shift check takes the routed netlist once it exists, else the placed one.

@@ -60,8 +60,8 @@ The plan was corrected as stated, and a row is closed only when the test or run 
    * - 8
      - Spare cells fell short of 2% and left the macro channels bare.
      - medium
-     - Count set from 2% of the synthesized cell area, pitch at most 150 um, a cluster in each channel.
-     - spare items of the floorplan check on the placed design, in CI
+     - Clusters on a triangular lattice whose covering radius is 140 um (150 um less 10 um for legalization), a cluster in each channel, gaps filled and redundant points dropped; small gate clusters at the lattice points and flop clusters beside the harmonic sum, the register file and the receiver; 2.0% +- 0.2% of the synthesized cell area.
+     - spare items of the floorplan check on the placed design (share, reach from every placement site, channels, revision B cells within reach), in CI with a bad-input run
      - closed
    * - 9
      - Revision B's saturation flags needed 36 cells.
@@ -117,3 +117,42 @@ Each was turned into a test on the design as it then stood, and the design was c
      - bench run ``test=delays`` (frame 42 dropped at D = 32) and ``test=errors`` (dropped frames not resent); model checks
      - closed
 
+Revision B taps and spare plan
+------------------------------
+
+A reading of the revision B plan against the base's RTL, spare script and layout flow, with nothing run, raised the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 30 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - 15
+     - The saturation strobe and the frame gap register have no reader in the base and only a keep attribute. The floorplan removes dead logic and keeps only dont_touch nets, so both were gone from the layout (2,868 registers in synthesis, 2,866 in the chains). Rebuilding the strobe from the sum would cost about 20 cells and set the flag on a sum of exactly 32,767.
+     - high
+     - Every tapped net is set dont_touch by name before the floorplan (``flow/taps.txt``), and the scan and spare scripts lift the mark only while they connect to such a net.
+     - tap check (``make tap_check``) on the placed and the final layout, in CI and in ``make signoff``, with a bad-input copy that must fail
+     - closed
+   * - 16
+     - The core-domain status clear had no keep, so synthesis could fold it into each sticky error bit, and the flags would need three more cells to rebuild it.
+     - medium
+     - ``clear_now`` in the register file carries a dont_touch attribute in the RTL, for this reason alone, and joins the tap list.
+     - tap check of row 15
+     - closed
+   * - 17
+     - ID and CONFIG already drive ``apb_prdata[11:8]``, so an and2 from each flag would give the bit two drivers, and the planned o21a has nothing to join, because the strobe already covers I and Q.
+     - medium
+     - Each flag joins its bit through a mux2 selected by the STATUS select. The spare plan keeps eight mux2 within reach of the read path.
+     - revision B bench reads of ID, CONFIG and STATUS with the flags set
+     - open: revision B is not built yet
+   * - 18
+     - The planned o21ba lets a clear win over a saturation in the same cycle, against STATUS's rule that an error and a CLEAR in one cycle leave the bit set.
+     - medium
+     - Set wins: an a21oi and an inverter per cavity and one shared clear inverter, 29 cells with the decode, sticky flops, synchronizers and read merge.
+     - revision B bench run with a saturation in the cycle of a CLEAR; ECO script's cells per change
+     - open: revision B is not built yet

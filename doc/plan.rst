@@ -126,6 +126,18 @@ The register file reads busy and done from flops of the link reset, and in the c
 This needs the reset to reach every flop of one end within one period of its clock (13.3 ns in the core, 40 ns at the APB end).
 The reset nets are buffer trees whose release is timed to the clock by the recovery checks, and the assertion takes the same buffers.
 The active bank and a pending apply are core state that the register file reads through synchronizers, so they stay true across an APB reset.
+
+The reset-skew check (``make reset_skew``) forces the flops below in every split, some before a clock edge and the rest after it, at every edge of an access.
+Its window between the two groups is twice ``SKEW_NS`` in ``tb/cfb_reset_skew_tb.sv``, 0.7 ns, and must hold the routed spread of the link reset at these flops, which ``make reset_spread`` measures at ss, tt and ff (0.646 ns at ss with the derates, in the closure layout).
+A flop that later takes a link reset must be added to the bench's lists and to this table.
+
+====  ===========================================================================================================================================  ========  ===================================
+end   flops (RTL names)                                                                                                                            clock     reset
+====  ===========================================================================================================================================  ========  ===================================
+APB   ``u_regs.u_link.request_toggle``, ``acknowledge_seen``, ``busy_held``, ``done_held``, ``u_acknowledge_sync.stage1``, ``stage2``              apb_pclk  link reset of ``u_apb_link_reset``
+core  ``u_regs.u_link.u_request_sync.stage1``, ``stage2``, ``acknowledge_toggle``, ``u_regs.accepted``, ``host_request[2:0]``, ``result_refused``  clk       link reset of ``u_core_link_reset``
+====  ===========================================================================================================================================  ========  ===================================
+
 The core checks each coefficient write when it serves it and refuses a write to the active bank or during a pending apply.
 After a core reset the receiver takes frames only from the first beat with a turn marker, where the sample index is 0.
 Every frame that the receiver starts counts for the sample index and the alignment slot, also when a stream error drops it, so a dropped frame leaves the rest of the turn at its own phase and the drive at its own delay.
@@ -417,46 +429,48 @@ This is an estimate, and the sign-off IR analysis on the routed grid at the work
 Spare cells
 -----------
 
-A spare cluster holds the cells below at their smallest drive (areas from the cell LEF SIZE).
-One conb_1 per cluster ties the inputs.
+The spare share is counted against the synthesized cell area, the cells of the netlist that synthesis writes, before scan, taps and repair (181,155 um² at LANES = 3).
+The plan, the floorplan check and the README use this one figure.
+The target is 2% of it, 3,623 um², and the floorplan check holds the share to 2.0% +- 0.2%.
+Tie cells count as spare area.
 
-==========  =====  ==========
-cell        count  area um²
-==========  =====  ==========
-nand2_1     2      7.51
-nor2_1      2      7.51
-inv_1       2      7.51
-mux2_1      1      11.26
-and2_1      1      6.26
-and3_1      1      6.26
-and3b_1     1      8.76
-nor3b_1     1      7.51
-o21a_1      1      7.51
-o21ba_1     1      10.01
-a21oi_1     1      5.01
-sdfrtp_1    1      31.28
-conb_1      1      3.75
-total              120.12
-==========  =====  ==========
+Every placement site must lie within 150 um of a cluster.
+The clusters stand on a triangular lattice, whose covering radius is the reach less 10 um for legalization, so 140 um and a pitch of 140 x sqrt(3) = 242.5 um.
+A point inside a memory or its 5 um halo can never take a spare, so those areas hold no rows, and the check measures the reach from every site of every row and from nothing else.
+A lattice point off the rows moves to the nearest row within 140 um, or is dropped.
+Any row stretch still out of reach gets a cluster of its own, and a lattice or gap cluster that the others already cover is then dropped again.
+The lattice's offset is the one of twelve trials that needs the fewest clusters.
 
-The clusters are placed after global placement, before the scan chains are stitched:
+Clusters come in three kinds (areas from the cell LEF SIZE):
 
-* on a grid of at most 150 um pitch over the standard-cell area, leaving out the points that fall on a memory (122 clusters),
-* one in each of the 10 macro channels, beside the memory's select pins (10),
-* one more wherever a row is still farther than 140 um from every cluster, which keeps 10 um for legalization (2).
+====  ================================================================  ========  =================================================
+kind  cells                                                             area um²  where
+====  ================================================================  ========  =================================================
+gate  conb_1, 2 inv_1, nand2_1, nor2_1, nor2b_1, a21oi_1                30.04     lattice, channels, each lane's state write enable
+core  conb_1, 2 sdfrtp_1, and3_1, and3b_1, nor3b_1, 2 a21oi_1, 2 inv_1  106.37    4 beside the harmonic sum, 2 beside the receiver
+apb   conb_1, 4 sdfrtp_1, 2 mux2_1, 2 inv_1                             158.89    4 beside the register file
+====  ================================================================  ========  =================================================
 
-That gives 134 clusters and 15,592 um² of gates and flops, 8.57% of the synthesized cell area (the tie cells are not counted).
-Every standard-cell site lies within 128.2 um of a cluster.
-
-The flow counts the 2% share against the placed cell area (225,972 um² with the scan flops and placement buffers), which gives about 39 clusters.
-Spread over the 2.73 mm² of standard-cell area those would stand about 265 um apart, and the centre of a grid square would be 187 um from a cluster.
-2% cannot keep every point within 150 um of a cluster, so the 150 um reach sets the count, and 2% is a floor that is exceeded.
-
-Each spare flop is clocked from the nearest ungated flop of its cluster's domain and is in a scan chain.
-A cluster takes the domain of most of its 16 nearest flops, and the clusters nearest the register file move to apb_clk until at least eight are on it.
-Clusters are added near the harmonic sum if fewer than four lie within 300 um of it.
-As built, 13 spare flops are on apb_clk and 13 core_clk spare flops lie within 300 um of the harmonic sum.
+The flop clusters sit in the rows around an anchor, the driver of a revision B tap (``u_harm_sum.sum_saturated``, ``u_regs.status_select``) or the centre of the receiver's flops.
+A gate cluster sits at the driver of each lane's ``state_write`` and in each macro channel, beside the memory's select pins.
+Each spare flop is clocked from the nearest ungated flop of its cluster's domain, core_clk or apb_clk, so it hangs on an existing clock leaf, and it is in a scan chain.
+No chain ends on a spare flop, because a change can make one the first stage of a synchronizer.
 The spare gates and tie cells are dont_touch, but the spare flops are not, because the tree builder does not clock a dont_touch flop.
+
+The clusters must hold revision B's cells twice over within 150 um of the nets that it taps, so that a second change of the same size still fits:
+
+==============================  ===========================================================  =================
+tap                             cells within reach                                           as built
+==============================  ===========================================================  =================
+each lane's ``state_write``     2 nor2b                                                      3, 3, 4
+``u_harm_sum.sum_saturated``    8 core_clk flops, 2 and3, 4 and3b, 2 nor3b, 8 a21oi, 10 inv  8, 4, 4, 4, 9, 10
+``u_regs.status_select``        16 apb_clk flops                                             16
+``apb_prdata[11:8]`` read path  8 mux2                                                       8
+==============================  ===========================================================  =================
+
+As built (layout of the closure sign-off run), the plan gives 96 clusters (86 gate, 6 core, 4 apb) with 3,856 um² of spares, 2.13% of the synthesized cell area.
+Every site lies within 141.1 um of a cluster.
+The square grid of 150 um pitch that the first layout used needed 134 clusters of 120 um² (8.57%), because a square grid reaches only pitch / sqrt(2) and every cluster held a flop.
 
 Scan
 ----
@@ -464,19 +478,18 @@ Scan
 Every flop is replaced by its scan twin at the floorplan, with its test enable on ``scan_en``.
 After global placement the flow stitches 9 chains by location between ``scan_in[8:0]`` and ``scan_out[8:0]``:
 
-=======  =========  ======
+=======  =========  ==========
 chain    clock      flops
-=======  =========  ======
-0        core_clk   360
-1 to 7   core_clk   359
-8        apb_clk    127
-total               3,000
-=======  =========  ======
+=======  =========  ==========
+0 to 7   core_clk   345 to 346
+8        apb_clk    130
+total               2,896
+=======  =========  ==========
 
-The total includes the 134 spare flops.
+The total includes the 28 spare flops (12 on core_clk, 16 on apb_clk).
 The core_clk flops are cut into 8 vertical strips of equal flop count, and each chain runs north and south through its strip column by column.
 The number of columns is even, so a chain ends at the south edge near the scan pins.
-A core chain of 360 flops shifts in 18.0 us at 20 MHz.
+A core chain of 346 flops shifts in 17.3 us at 20 MHz.
 The stages of a synchronizer are chained back to back, so the first stage feeds only the second, and no chain ends on a synchronizer's first stage.
 Falling-edge flops go to the front of their chain.
 ``scan_en`` gets its buffer tree from the timing repair after placement.
@@ -490,19 +503,37 @@ Revision B is a metal-only change on the routed base, made with spare cells only
 Each change stays within 30 gates, no cell is added or moved, and the clock tree is frozen.
 A layer XOR shows every layer through li1 unchanged.
 
-The base keeps the nets that revision B needs, with a keep attribute in the RTL:
+The base keeps the nets that revision B needs, listed by name in ``flow/taps.txt``:
 
 * the state write enable of each lane,
 * the abort-gap bit of the frame being processed (a register that holds for the whole frame),
 * the harmonic sum's saturation strobe and its cavity number,
-* the STATUS read select.
+* the STATUS read select,
+* the core-domain status clear (``clear_now``, which has a dont_touch attribute in the RTL for this alone).
+
+The floorplan removes logic that nothing reads and keeps only dont_touch nets, so the flow sets every tap dont_touch before the floorplan.
+The lane write enables are freed again after global placement, so that timing repair can buffer their long wires, and the other taps keep the mark to the end.
+The tap check (``make tap_check``) finds every tap by name, with a driving cell, in the placed and the final layout.
 
 The abort-gap hold gates each lane's state write enable with the frame's gap bit, which takes one spare cell a lane.
 
 The saturation flags use STATUS bits [11:8], which read as zero in the base.
-Each cavity takes an and3-type cell that decodes the cavity with the strobe, an o21ba that sets and clears the sticky flop, the sticky flop on core_clk, two synchronizer flops on apb_clk and an and2 into ``apb_prdata``.
-With one o21a that joins the I and Q saturation, that is 4 x 6 + 1 = 25 cells.
-The sticky flags are cleared by the existing status clear.
+ID and CONFIG drive the same bits of ``apb_prdata`` on their own reads, so each flag joins its bit through a mux2 selected by the STATUS select.
+The strobe already covers saturation in I and in Q, so nothing has to join them.
+A flag is set by a saturation and cleared by the existing status clear, and a set and a clear in the same cycle leave it set, as for STATUS's other sticky bits.
+Per cavity that is an a21oi and an inverter, with one clear inverter shared by all four.
+
+==================================================  =====
+cells                                               count
+==================================================  =====
+cavity decode of the strobe (and3, 2 and3b, nor3b)  4
+sticky flops on core_clk                            4
+set and clear (a21oi and inverter per cavity)       8
+shared clear inverter                               1
+synchronizer flops on apb_clk                       8
+read merge (mux2)                                   4
+total                                               29
+==================================================  =====
 
 Revision B has its own sign-off configuration with the base limits, a table of frozen items and its own goals.
 

@@ -14,6 +14,8 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/lanes$(CFB_LANES)/cfb.
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/cfb.sdc
 # Hooks that run after the SDC variable is erased read the constraints from here.
 export CFB_SDC_FILE = $(SDC_FILE)
+# The spare share is counted against the cells of this netlist.
+export CFB_SYNTH_NETLIST = $(SYNTH_NETLIST_FILES)
 
 # MACROS AND CORNERS
 SRAM_NAME = sky130_sram_1kbyte_1rw1r_32x256_8
@@ -41,6 +43,8 @@ export MIN_CLK_ROUTING_LAYER = met3
 export FASTROUTE_TCL = $(FLOW_SOURCE)/routing_layers.tcl
 export CFB_MACRO_ROWS_TCL = $(FLOW_SOURCE)/macro_rows.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SOURCE)/pins.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_SOURCE)/taps.tcl
+export CFB_TAPS = $(FLOW_SOURCE)/taps.txt
 export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_SOURCE)/scan_swap.tcl)
 export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/macros.tcl
 export TAPCELL_TCL = $(FLOW_SOURCE)/tapcell.tcl

@@ -50,7 +50,7 @@ define write_stamp
 endef
 
 FLOORPLAN_FILES = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) tools/tools.mk \
-	flow/routing_layers.tcl flow/macros.tcl flow/macro_rows.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl \
+	flow/taps.tcl flow/taps.txt flow/routing_layers.tcl flow/macros.tcl flow/macro_rows.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl \
 	$(wildcard flow/scan_swap.tcl)
 PLACE_FILES = flow/global_place_hook.tcl flow/checks.tcl flow/sdc_check.tcl flow/padding.tcl flow/detail_place_hook.tcl \
 	$(wildcard flow/spares_chains.tcl)
@@ -252,3 +252,6 @@ picture: $(FLOW_DIR)/cfb_placed.png
 
 early: $(FLOW_DIR)/cfb_placed.def
 	signoff run signoff/cfb.toml --early $< --out build/signoff-early$(if $(filter-out 3,$(FLOW_LANES)),-lanes$(FLOW_LANES))
+
+# OWN CHECKS OF THE LAYOUT
+include flow/taps.mk flow/reset_spread.mk

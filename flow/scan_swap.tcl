@@ -54,6 +54,17 @@ foreach pair $flops {
   $flop rename "${name}__unscanned"
   set scan_flop [odb::dbInst_create $block $twin $name]
 
+  # odb refuses to connect or disconnect a dont_touch net, which the revision B
+  # taps are, so the mark is lifted for the swap.
+  set held_nets {}
+  foreach iterm [$flop getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net isDoNotTouch] } {
+      $net setDoNotTouch 0
+      lappend held_nets $net
+    }
+  }
+
   foreach iterm [$flop getITerms] {
     set net [$iterm getNet]
     if { $net == "NULL" } {
@@ -74,6 +85,9 @@ foreach pair $flops {
   $scan_flop setPlacementStatus [$flop getPlacementStatus]
   $scan_flop setDoNotTouch [$flop isDoNotTouch]
   odb::dbInst_destroy $flop
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
 
   set key "$old_master -> [$twin getName]"
   if { [info exists swapped($key)] } {

@@ -112,21 +112,34 @@ set dbu [$block getDbUnitsPerMicron]
 set reports_dir [expr { [info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "." }]
 
 # SETTINGS
+# Clusters lie on a triangular lattice whose covering radius is the 150 um
+# reach less 10 um for legalization. Three kinds of cluster share the area.
 set library_prefix sky130_fd_sc_hd__
-set spare_pitch_limit [expr { 150 * $dbu }]
-set spare_reach [expr { 140 * $dbu }]           ;# 10 um kept for legalization
+set spare_reach [expr { 140 * $dbu }]
+set lattice_pitch [expr { sqrt(3.0) * $spare_reach }]
+set lattice_line [expr { 1.5 * $spare_reach }]
 set channel_depth [expr { 60 * $dbu }]
 set channel_pins {csb0 web0}
-set spare_share 0.02
-set spare_gates {nand2_1 nand2_1 nor2_1 nor2_1 inv_1 inv_1 mux2_1 and2_1 and3_1 and3b_1 nor3b_1 o21a_1 o21ba_1 a21oi_1}
-set spare_flop sdfrtp_1
+set hot_offset_x [expr { 36 * $dbu }]
+set hot_offset_y [expr { 14 * $dbu }]
 set tie_cell conb_1
+set cluster_kinds [dict create \
+  gate {inv_1 inv_1 nand2_1 nor2_1 nor2b_1 a21oi_1} \
+  core {sdfrtp_1 sdfrtp_1 and3_1 and3b_1 nor3b_1 a21oi_1 a21oi_1 inv_1 inv_1} \
+  apb  {sdfrtp_1 sdfrtp_1 sdfrtp_1 sdfrtp_1 mux2_1 mux2_1 inv_1 inv_1}]
+set kind_domain [dict create gate "" core core_clk apb apb_clk]
+# Places where a late change is likely, each with its anchor and the clusters
+# that it gets: {name kind count anchor-type anchor}
+set hot_spots {
+  {harmonic_sum core 4 net u_harm_sum.sum_saturated}
+  {register_file apb 4 net u_regs.status_select}
+  {receiver core 2 flops u_probe_rx.*}
+  {lane_0 gate 1 net u_lane[0].state_write}
+  {lane_1 gate 1 net u_lane[1].state_write}
+  {lane_2 gate 1 net u_lane[2].state_write}
+}
 set clock_ports {clk core_clk apb_pclk apb_clk}
 set core_chains 8
-set apb_minimum 8
-set east_patterns {u_harm_sum* u_align*}
-set east_radius [expr { 300 * $dbu }]
-set east_minimum 4
 set sync_patterns {*sync* *handshake* *_reset}
 
 foreach inst [$block getInsts] {
@@ -180,7 +193,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ROWS AND CELL AREA
+# ROWS
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -188,30 +201,36 @@ foreach row [$block getRows] {
 }
 set row_height [expr { [lindex $rows 0 3] - [lindex $rows 0 1] }]
 
-set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isBlock] } {
+  if { [[$inst getMaster] isBlock] } {
     lappend macros $inst
-  } elseif { [$master getType] == "CORE" } {
-    set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] }]
   }
 }
 
-set cluster_area 0.0
-foreach cell [concat $spare_gates $spare_flop] {
-  set master [$db findMaster $library_prefix$cell]
-  if { $master == "NULL" } {
-    utl::error FLW 813 "spares: no master $library_prefix$cell"
+# SYNTHESIZED CELL AREA
+# The share is counted against the cells of the synthesized netlist, before
+# scan, taps and repair, the same figure that the floorplan check uses.
+set synth_area 0.0
+foreach path $::env(CFB_SYNTH_NETLIST) {
+  set stream [open $path]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp "^\\s*(${library_prefix}\\w+)\\s+\\S+\\s*\\(" $line -> master_name] } {
+      set master [$db findMaster $master_name]
+      if { $master != "NULL" } {
+        set synth_area [expr { $synth_area + double([$master getWidth]) * [$master getHeight] }]
+      }
+    }
   }
-  set cluster_area [expr { $cluster_area + double([$master getWidth]) * [$master getHeight] }]
+  close $stream
 }
-set required_clusters [expr { int(ceil($spare_share * $cell_area / $cluster_area)) }]
+if { $synth_area == 0.0 } {
+  utl::error FLW 813 "spares: no cells found in $::env(CFB_SYNTH_NETLIST)"
+}
 
 # CHANNEL CLUSTERS
 # A macro's channel is the strip beside its port 0 select pins.
-set channel_points {}
+set points {}
 foreach macro $macros {
   set box [$macro getBBox]
   set votes [dict create south 0 north 0 west 0 east 0]
@@ -242,38 +261,76 @@ foreach macro $macros {
   if { $distance > $half_depth } {
     utl::warn FLW 814 "spares: channel of [$macro getName] has no row within [expr { $distance / $dbu }] um of its centre"
   }
-  lappend channel_points [list $px $py channel]
+  set shared 0
+  foreach point $points {
+    if { hypot([lindex $point 0] - $px, [lindex $point 1] - $py) < $channel_depth } {
+      set shared 1
+    }
+  }
+  if { !$shared } {
+    lappend points [list $px $py gate channel]
+  }
 }
 
-# GRID CLUSTERS
-# The pitch starts at the limit and shrinks until the clusters reach the
-# area share. Grid points that fall on a macro, or closer than a third of the
-# pitch to a channel cluster, are dropped. The coverage pass below fills any
-# gap that this leaves at macro edges.
-set xs {}
-set ys {}
-foreach row $rows {
-  lappend xs [lindex $row 0] [lindex $row 2]
-  lappend ys [lindex $row 1] [lindex $row 3]
+# HOT SPOTS
+# Each anchor is the driver of a revision B tap or the centre of a unit's
+# flops, and its clusters sit in the rows around it.
+set hot_lines {}
+foreach spot $hot_spots {
+  lassign $spot spot_name kind count anchor_type anchor
+  if { $anchor_type == "net" } {
+    set net [$block findNet $anchor]
+    if { $net == "NULL" } {
+      utl::error FLW 815 "spares: tap net $anchor of $spot_name not found"
+    }
+    set driver [driver_through_buffers $net]
+    if { $driver == "NULL" } {
+      utl::error FLW 815 "spares: tap net $anchor of $spot_name has no driving cell"
+    }
+    set centre [inst_centre $driver]
+  } else {
+    set sum_x 0.0
+    set sum_y 0.0
+    set found 0
+    foreach flop $flops {
+      if { [string match $anchor [$flop getName]] } {
+        lassign [inst_centre $flop] x y
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+        incr found
+      }
+    }
+    if { $found == 0 } {
+      utl::error FLW 815 "spares: no flop matches $anchor for $spot_name"
+    }
+    set centre [list [expr { $sum_x / $found }] [expr { $sum_y / $found }]]
+  }
+  lassign $centre ax ay
+  set offsets [lrange {{0 0} {-1 -1} {1 -1} {-1 1} {1 1} {0 -2} {0 2}} [expr { $count == 1 ? 0 : 1 }] end]
+  for { set i 0 } { $i < $count } { incr i } {
+    lassign [lindex $offsets $i] dx dy
+    lassign [nearest_row_point $rows [expr { $ax + $dx * $hot_offset_x }] [expr { $ay + $dy * $hot_offset_y }]] px py
+    lappend points [list $px $py $kind $spot_name]
+  }
+  lappend hot_lines [format "%-14s %-5s %d  anchor %.1f %.1f" $spot_name $kind $count \
+    [expr { $ax / double($dbu) }] [expr { $ay / double($dbu) }]]
 }
-set area_xl [tcl::mathfunc::min {*}$xs]
-set area_xh [tcl::mathfunc::max {*}$xs]
-set area_yl [tcl::mathfunc::min {*}$ys]
-set area_yh [tcl::mathfunc::max {*}$ys]
 
-set pitch $spare_pitch_limit
-while { 1 } {
-  set columns [expr { int(ceil(($area_xh - $area_xl) / double($pitch))) }]
-  set lines [expr { int(ceil(($area_yh - $area_yl) / double($pitch))) }]
-  set step_x [expr { ($area_xh - $area_xl) / double($columns) }]
-  set step_y [expr { ($area_yh - $area_yl) / double($lines) }]
-  set points $channel_points
-  for { set i 0 } { $i < $columns } { incr i } {
-    for { set j 0 } { $j < $lines } { incr j } {
-      set x [expr { $area_xl + ($i + 0.5) * $step_x }]
-      set y [expr { $area_yl + ($j + 0.5) * $step_y }]
+# LATTICE
+# Alternate lines are shifted by half a pitch. A lattice point off the rows
+# moves to the nearest row if that is within the reach, and is dropped
+# otherwise or when a cluster already stands within a third of a pitch of it.
+# Rows still out of reach then get a cluster each, and lattice and gap points
+# that the others cover are dropped again.
+proc lattice_points {rows fixed area pitch line_step reach offset_x offset_y} {
+  lassign $area xl yl xh yh
+  set points $fixed
+  set line 0
+  for { set y [expr { $yl + $offset_y - $line_step }] } { $y < $yh + $line_step } { set y [expr { $y + $line_step }] } {
+    set shift [expr { ($line % 2) * $pitch / 2.0 }]
+    for { set x [expr { $xl + $offset_x + $shift - $pitch }] } { $x < $xh + $pitch } { set x [expr { $x + $pitch }] } {
       lassign [nearest_row_point $rows $x $y] px py distance
-      if { $distance > $row_height } {
+      if { $distance > $reach } {
         continue
       }
       set crowded 0
@@ -284,136 +341,69 @@ while { 1 } {
         }
       }
       if { !$crowded } {
-        lappend points [list $px $py grid]
+        lappend points [list $px $py gate lattice]
       }
     }
+    incr line
   }
-  if { [llength $points] >= $required_clusters } {
-    break
+
+  while { [llength [set gap [first_uncovered $rows $points $reach]]] > 0 } {
+    lassign [nearest_row_point $rows {*}$gap] px py distance
+    lappend points [list $px $py gate gap]
   }
-  set pitch [expr { $pitch * 0.9 }]
+
+  for { set i [expr { [llength $points] - 1 }] } { $i >= [llength $fixed] } { incr i -1 } {
+    set trial [lreplace $points $i $i]
+    if { [llength [first_uncovered $rows $trial $reach]] == 0 } {
+      set points $trial
+    }
+  }
+  return $points
 }
 
-# COVERAGE
-while { [llength [set gap [first_uncovered $rows $points $spare_reach]]] > 0 } {
-  lassign [nearest_row_point $rows {*}$gap] px py distance
-  lappend points [list $px $py gap]
+set xs {}
+set ys {}
+foreach row $rows {
+  lappend xs [lindex $row 0] [lindex $row 2]
+  lappend ys [lindex $row 1] [lindex $row 3]
 }
+set area [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 
-# CLUSTER CLOCKS
-set apb_x 0.0
-set apb_y 0.0
-set apb_count 0
-set east_x 0.0
-set east_y 0.0
-set east_count 0
-foreach flop $flops {
-  lassign [inst_centre $flop] x y
-  if { $flop_domain($flop) == "apb_clk" } {
-    set apb_x [expr { $apb_x + $x }]
-    set apb_y [expr { $apb_y + $y }]
-    incr apb_count
-  }
-  foreach pattern $east_patterns {
-    if { [string match $pattern [$flop getName]] } {
-      set east_x [expr { $east_x + $x }]
-      set east_y [expr { $east_y + $y }]
-      incr east_count
-      break
+# The lattice's offset is taken from twelve trials, for the fewest clusters.
+set best {}
+foreach fraction_x {0.0 0.25 0.5 0.75} {
+  foreach fraction_y {0.0 0.333 0.667} {
+    set trial [lattice_points $rows $points $area $lattice_pitch $lattice_line $spare_reach \
+      [expr { $fraction_x * $lattice_pitch }] [expr { $fraction_y * $lattice_line }]]
+    if { [llength $best] == 0 || [llength $trial] < [llength $best] } {
+      set best $trial
+      set best_offset [list $fraction_x $fraction_y]
     }
   }
 }
-if { $apb_count == 0 } {
-  utl::error FLW 815 "spares: no flop on apb_clk"
-}
-set apb_centre [list [expr { $apb_x / $apb_count }] [expr { $apb_y / $apb_count }]]
+set points $best
 
-# East end
-if { $east_count > 0 } {
-  set east_centre [list [expr { $east_x / $east_count }] [expr { $east_y / $east_count }]]
-  set offsets {{0 0} {-1 0} {1 0} {0 -1} {0 1}}
-  set added 0
-  while { 1 } {
-    set near 0
-    foreach point $points {
-      if { hypot([lindex $point 0] - [lindex $east_centre 0], [lindex $point 1] - [lindex $east_centre 1]) <= $east_radius } {
-        incr near
-      }
-    }
-    if { $near >= $east_minimum || $added >= [llength $offsets] } {
-      break
-    }
-    lassign [lindex $offsets $added] dx dy
-    set target_x [expr { [lindex $east_centre 0] + $dx * 40 * $dbu }]
-    set target_y [expr { [lindex $east_centre 1] + $dy * 40 * $dbu }]
-    lassign [nearest_row_point $rows $target_x $target_y] px py distance
-    lappend points [list $px $py east]
-    incr added
-  }
-} else {
-  utl::warn FLW 816 "spares: no flop matches $east_patterns, so the east end is not checked"
-  set east_centre {}
-}
-
+# SPARE CELLS
+# The flops are left free of dont_touch, because a dont_touch flop stops the
+# clock tree builder. Each takes the clock net of the nearest ungated flop of
+# its domain, and none may end a scan chain, since a change can make it the
+# first stage of a synchronizer.
 set flop_points {}
 foreach flop $flops {
   lappend flop_points [concat [inst_centre $flop] $flop]
 }
-set clusters {}
-foreach point $points {
-  lassign $point px py origin
-  set nearest {}
-  foreach flop_point $flop_points {
-    lassign $flop_point x y flop
-    lappend nearest [list [expr { hypot($x - $px, $y - $py) }] $flop]
-  }
-  set nearest [lrange [lsort -real -index 0 $nearest] 0 15]
-  set apb_votes 0
-  foreach item $nearest {
-    if { $flop_domain([lindex $item 1]) == "apb_clk" } {
-      incr apb_votes
-    }
-  }
-  set domain [expr { 2 * $apb_votes > [llength $nearest] ? "apb_clk" : "core_clk" }]
-  set apb_distance [expr { hypot($px - [lindex $apb_centre 0], $py - [lindex $apb_centre 1]) }]
-  lappend clusters [dict create point [list $px $py] origin $origin domain $domain \
-    apb_distance $apb_distance nearest $nearest]
-}
-
-set apb_clusters 0
-foreach cluster $clusters {
-  if { [dict get $cluster domain] == "apb_clk" } {
-    incr apb_clusters
-  }
-}
-set by_distance {}
-set index 0
-foreach cluster $clusters {
-  lappend by_distance [list $index [dict get $cluster apb_distance]]
-  incr index
-}
-foreach item [lsort -real -index 1 $by_distance] {
-  if { $apb_clusters >= $apb_minimum } {
-    break
-  }
-  set index [lindex $item 0]
-  if { [dict get [lindex $clusters $index] domain] == "core_clk" } {
-    lset clusters $index [dict replace [lindex $clusters $index] domain apb_clk]
-    incr apb_clusters
-  }
-}
-
-# SPARE CELLS
-# The flop is left free of dont_touch, because a dont_touch flop stops the
-# clock tree builder.
 set scan_en_net [[$block findBTerm scan_en] getNet]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set spare_units {}
 set spare_area 0.0
+set kind_counts [dict create gate 0 core 0 apb 0]
 set cluster_lines {}
-foreach cluster $clusters {
-  lassign [dict get $cluster point] px py
-  set domain [dict get $cluster domain]
+set clusters {}
+foreach point $points {
+  lassign $point px py kind origin
   set prefix [format "spare_%d_%d" [expr { int($px / $dbu) }] [expr { int($py / $dbu) }]]
+  dict incr kind_counts $kind
+  set domain [dict get $kind_domain $kind]
 
   set tie [odb::dbInst_create $block [$db findMaster $library_prefix$tie_cell] ${prefix}_tie]
   set low_net [odb::dbNet_create $block ${prefix}_low]
@@ -422,45 +412,52 @@ foreach cluster $clusters {
   [$tie findITerm HI] connect $high_net
   $tie setDoNotTouch 1
 
-  set cells [list $tie]
-  set counts [dict create]
-  foreach cell $spare_gates {
-    set base [regsub {_[0-9]+$} $cell ""]
-    dict incr counts $base
-    set gate [odb::dbInst_create $block [$db findMaster $library_prefix$cell] \
-      ${prefix}_${base}_[expr { [dict get $counts $base] - 1 }]]
-    foreach iterm [$gate getITerms] {
-      if { [$iterm isInputSignal] } {
-        $iterm connect $low_net
+  set clock_net "NULL"
+  if { $domain != "" } {
+    foreach item [lsort -real -index 0 [lmap flop_point $flop_points {
+      lassign $flop_point x y flop
+      list [expr { hypot($x - $px, $y - $py) }] $flop
+    }]] {
+      set flop [lindex $item 1]
+      if { $flop_domain($flop) == $domain && !$flop_gated($flop) && !$flop_negedge($flop) } {
+        set clock_net [[$flop findITerm CLK] getNet]
+        break
       }
     }
-    $gate setDoNotTouch 1
-    lappend cells $gate
-  }
-
-  # Clock of the nearest ungated flop of the domain
-  set clock_net "NULL"
-  foreach item [lsort -real -index 0 [lmap flop_point $flop_points {
-    lassign $flop_point x y flop
-    list [expr { hypot($x - $px, $y - $py) }] $flop
-  }]] {
-    set flop [lindex $item 1]
-    if { $flop_domain($flop) == $domain && !$flop_gated($flop) && !$flop_negedge($flop) } {
-      set clock_net [[$flop findITerm CLK] getNet]
-      break
+    if { $clock_net == "NULL" } {
+      utl::error FLW 817 "spares: no ungated $domain flop to take a clock from"
     }
   }
-  if { $clock_net == "NULL" } {
-    utl::error FLW 817 "spares: no ungated $domain flop to take a clock from"
+
+  set cells [list $tie]
+  set cluster_flops {}
+  set counts [dict create]
+  foreach cell [dict get $cluster_kinds $kind] {
+    set master [$db findMaster $library_prefix$cell]
+    if { $master == "NULL" } {
+      utl::error FLW 816 "spares: no master $library_prefix$cell"
+    }
+    set base [regsub {_[0-9]+$} $cell ""]
+    dict incr counts $base
+    set gate [odb::dbInst_create $block $master ${prefix}_${base}_[expr { [dict get $counts $base] - 1 }]]
+    if { [is_flop $library_prefix$cell] } {
+      [$gate findITerm CLK] connect $clock_net
+      [$gate findITerm D] connect $low_net
+      [$gate findITerm RESET_B] connect $high_net
+      [$gate findITerm SCE] connect $scan_en_net
+      set flop_domain($gate) $domain
+      set flop_negedge($gate) 0
+      lappend cluster_flops $gate
+    } else {
+      foreach iterm [$gate getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm connect $low_net
+        }
+      }
+      $gate setDoNotTouch 1
+    }
+    lappend cells $gate
   }
-  set flop [odb::dbInst_create $block [$db findMaster $library_prefix$spare_flop] ${prefix}_flop]
-  [$flop findITerm CLK] connect $clock_net
-  [$flop findITerm D] connect $low_net
-  [$flop findITerm RESET_B] connect $high_net
-  [$flop findITerm SCE] connect $scan_en_net
-  lappend cells $flop
-  set flop_domain($flop) $domain
-  set flop_negedge($flop) 0
 
   # Two rows around the cluster point
   lassign [nearest_row_point $rows $px [expr { $py + $row_height }]] above_x above_y
@@ -478,7 +475,6 @@ foreach cluster $clusters {
       incr upper_width $width
     }
   }
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   foreach {line line_width line_y} [list $lower $lower_width $py $upper $upper_width $above_y] {
     set x [expr { $px - $line_width / 2 }]
     set x [expr { $x - $x % $site_width }]
@@ -489,14 +485,17 @@ foreach cluster $clusters {
     }
   }
 
-  foreach cell [lrange $cells 1 end] {
+  foreach cell $cells {
     set master [$cell getMaster]
     set spare_area [expr { $spare_area + double([$master getWidth]) * [$master getHeight] }]
   }
-  lappend spare_units [dict create flops [list $flop] point [list $px $py] domain $domain \
-    negedge 0 unsafe_end 0]
-  lappend cluster_lines [format "%-24s %10.1f %10.1f  %-8s %-8s" $prefix \
-    [expr { $px / double($dbu) }] [expr { $py / double($dbu) }] $domain [dict get $cluster origin]]
+  if { [llength $cluster_flops] > 0 } {
+    lappend spare_units [dict create flops $cluster_flops point [list $px $py] domain $domain \
+      negedge 0 unsafe_end 1]
+  }
+  lappend clusters [list $px $py]
+  lappend cluster_lines [format "%-24s %10.1f %10.1f  %-5s %-9s %s" $prefix \
+    [expr { $px / double($dbu) }] [expr { $py / double($dbu) }] $kind [expr { $domain == "" ? "-" : $domain }] $origin]
 }
 
 # SYNCHRONIZER UNITS
@@ -641,7 +640,11 @@ foreach chain $chains {
     lassign [inst_centre $flop] x y
     incr wire [expr { abs($x - [lindex $previous_point 0]) + abs($y - [lindex $previous_point 1]) }]
     set previous_point [list $x $y]
+    # A tap net is dont_touch, and odb refuses to connect to one unless the mark is lifted.
+    set held [$previous_net isDoNotTouch]
+    $previous_net setDoNotTouch 0
     [$flop findITerm SCD] connect $previous_net
+    $previous_net setDoNotTouch $held
     set q [$flop findITerm Q]
     if { [$q getNet] == "NULL" } {
       $q connect [odb::dbNet_create $block "scan_chain_${index}_$k"]
@@ -723,7 +726,7 @@ foreach row $rows {
   foreach x [list $xl [expr { ($xl + $xh) / 2 }] $xh] {
     set nearest -1
     foreach cluster $clusters {
-      lassign [dict get $cluster point] px py
+      lassign $cluster px py
       set distance [expr { hypot($px - $x, $py - $y) }]
       if { $nearest < 0 || $distance < $nearest } {
         set nearest $distance
@@ -732,27 +735,21 @@ foreach row $rows {
     set worst [expr { max($worst, $nearest) }]
   }
 }
-set east_flops 0
-foreach cluster $clusters {
-  if { [llength $east_centre] > 0 && [dict get $cluster domain] == "core_clk" } {
-    lassign [dict get $cluster point] px py
-    if { hypot($px - [lindex $east_centre 0], $py - [lindex $east_centre 1]) <= $east_radius } {
-      incr east_flops
-    }
-  }
-}
+set share [expr { 100.0 * $spare_area / $synth_area }]
 set report [open $reports_dir/spares.rpt w]
-puts $report [format "clusters            %d (%d needed for the area share, pitch %.1f um)" \
-  [llength $clusters] $required_clusters [expr { $pitch / $dbu }]]
-puts $report [format "spare area          %.1f um2 of %.1f um2 placed cell area (%.2f%%)" \
-  [expr { $spare_area / $dbu / $dbu }] [expr { $cell_area / $dbu / $dbu }] [expr { 100.0 * $spare_area / $cell_area }]]
-puts $report [format "apb_clk flops       %d" $apb_clusters]
-puts $report [format "east core flops     %d within %.0f um of the harmonic sum" $east_flops [expr { $east_radius / $dbu }]]
+puts $report [format "clusters            %d (gate %d, core %d, apb %d)" [llength $clusters] \
+  [dict get $kind_counts gate] [dict get $kind_counts core] [dict get $kind_counts apb]]
+puts $report [format "lattice             pitch %.1f um, covering radius %.1f um, offset %s of a pitch and a line" \
+  [expr { $lattice_pitch / $dbu }] [expr { $spare_reach / $dbu }] $best_offset]
+puts $report [format "spare area          %.1f um2 of %.1f um2 synthesized cell area (%.2f%%)" \
+  [expr { $spare_area / $dbu / $dbu }] [expr { $synth_area / $dbu / $dbu }] $share]
 puts $report [format "row sample distance %.1f um at most (row ends and centres)" [expr { $worst / $dbu }]]
 puts $report ""
-puts $report [format "%-24s %10s %10s  %-8s %-8s" cluster x_um y_um clock origin]
+puts $report [join $hot_lines \n]
+puts $report ""
+puts $report [format "%-24s %10s %10s  %-5s %-9s %s" cluster x_um y_um kind clock origin]
 puts $report [join $cluster_lines \n]
 close $report
 
-puts "spares: [llength $clusters] clusters, [format %.2f [expr { 100.0 * $spare_area / $cell_area }]]% of cell area, $apb_clusters on apb_clk"
+puts "spares: [llength $clusters] clusters ($kind_counts), [format %.2f $share]% of the synthesized cell area"
 puts "scan: [llength $chains] chains, lengths [lmap chain $chains { llength $chain }]"

@@ -259,7 +259,8 @@ module cfb_regs #(
     wire act            = accepted & ~(|host_request);
     wire apply_serve    = act & (core_op == OP_APPLY);
     wire apply_accept   = apply_serve & ~pending_at_arrival & core_ready;
-    wire clear_now      = act & (core_op == OP_CLEAR) & core_ready;
+    // dont_touch keeps the status clear a net of its own, which the saturation flags of a later metal change need.
+    (* keep, dont_touch = "true" *) wire clear_now = act & (core_op == OP_CLEAR) & core_ready;
     wire coef_act       = act & core_op[1];
     wire write_refused  = host_write & ((host_index[7] == active_bank) | apply_pending);
     wire coef_issue     = coef_act & ~write_refused & core_ready;

@@ -34,14 +34,28 @@ CLOCK_PORTS = {"clk": "core_clk", "apb_pclk": "apb_clk"}
 CORE_CHAINS = 8
 CHAIN_BALANCE = 0.02
 SPARE_SHARE = 0.02
+SPARE_SHARE_TOLERANCE = 0.002
 SPARE_REACH = 150.0
-SPARE_CONTENTS = Counter(
-    {"nand2": 2, "nor2": 2, "inv": 2, "mux2": 1, "and2": 1, "and3": 1, "and3b": 1,
-     "nor3b": 1, "o21a": 1, "o21ba": 1, "a21oi": 1, "flop": 1})
-APB_SPARE_FLOPS = 8
-EAST_SPARE_FLOPS = 4
-EAST_PATTERNS = ("u_harm_sum.*", "u_align.*")
-EAST_RADIUS = 300.0
+SPARE_KINDS = {
+    "gate": Counter({"conb": 1, "inv": 2, "nand2": 1, "nor2": 1, "nor2b": 1, "a21oi": 1}),
+    "core": Counter({"conb": 1, "flop": 2, "and3": 1, "and3b": 1, "nor3b": 1, "a21oi": 2, "inv": 2}),
+    "apb": Counter({"conb": 1, "flop": 4, "mux2": 2, "inv": 2}),
+}
+# Cells that revision B and a second change of its size need within the reach of
+# each tap: (group, anchor nets, cell or clock domain, count)
+REVISION_B_CELLS = [
+    ("lane 0 state write", ["u_lane[0].state_write"], "nor2b", 2),
+    ("lane 1 state write", ["u_lane[1].state_write"], "nor2b", 2),
+    ("lane 2 state write", ["u_lane[2].state_write"], "nor2b", 2),
+    ("harmonic sum", ["u_harm_sum.sum_saturated"], "core_clk", 8),
+    ("harmonic sum", ["u_harm_sum.sum_saturated"], "and3", 2),
+    ("harmonic sum", ["u_harm_sum.sum_saturated"], "and3b", 4),
+    ("harmonic sum", ["u_harm_sum.sum_saturated"], "nor3b", 2),
+    ("harmonic sum", ["u_harm_sum.sum_saturated"], "a21oi", 8),
+    ("harmonic sum", ["u_harm_sum.sum_saturated"], "inv", 10),
+    ("register file", ["u_regs.status_select"], "apb_clk", 16),
+    ("read path", ["apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]"], "mux2", 8),
+]
 SYNC_PATTERN = re.compile(r"sync|handshake|_reset$")
 
 FLOP = re.compile(r"__s?e?df[a-z]+_\d+$")
@@ -580,10 +594,11 @@ def check_spares(design, cell_area, macros, channels, core, domain):
     if not clusters:
         return [("spare cells", False, "no spare_<x>_<y>_<cell> cells in the DEF")]
 
-    incomplete = []
+    wrong = []
     spare_area = 0.0
     centres = {}
-    spare_flops = {}
+    cells_of = {}
+    kinds = Counter()
     for key, cells in clusters.items():
         contents = Counter()
         for cell in cells:
@@ -591,22 +606,26 @@ def check_spares(design, cell_area, macros, channels, core, domain):
             base = re.sub(r"^.*__|_\d+$", "", master)
             if FLOP.search(master):
                 base = "flop"
-                spare_flops[key] = cell
-            if base != "conb":
-                lef = design.lef[master]
-                spare_area += lef["width"] * lef["height"]
+            lef = design.lef[master]
+            spare_area += lef["width"] * lef["height"]
             contents[base] += 1
-        if any(contents[base] < count for base, count in SPARE_CONTENTS.items()):
-            incomplete.append("spare_%s_%s" % key)
+        kind = next((name for name, wanted in SPARE_KINDS.items() if contents == wanted), None)
+        if kind is None:
+            wrong.append("spare_%s_%s" % key)
+        kinds[kind] += 1
         points = [design.centre(cell) for cell in cells]
         centres[key] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    results.append(("spare contents", not incomplete,
-                    f"{len(clusters)} clusters" + (f", {len(incomplete)} incomplete: {', '.join(incomplete[:4])}" if incomplete else "")))
+        cells_of[key] = cells
+    results.append(("spare contents", not wrong,
+                    f"{len(clusters)} clusters: {kinds['gate']} gate, {kinds['core']} core, {kinds['apb']} apb"
+                    + (f", {len(wrong)} of no kind: {', '.join(wrong[:4])}" if wrong else "")))
 
     share = spare_area / cell_area
-    results.append(("spare area", share >= SPARE_SHARE,
-                    f"{spare_area:.0f} um2, {100 * share:.2f}% of {cell_area:.0f} um2 synthesized cell area, target {100 * SPARE_SHARE:.0f}%"))
+    results.append(("spare area", abs(share - SPARE_SHARE) <= SPARE_SHARE_TOLERANCE,
+                    f"{spare_area:.0f} um2, {100 * share:.2f}% of {cell_area:.0f} um2 synthesized cell area, "
+                    f"target {100 * SPARE_SHARE:.1f}% +- {100 * SPARE_SHARE_TOLERANCE:.1f}%"))
 
+    # Memories and the 5 um around them hold no rows, so only placement sites are measured.
     points = np.array(list(centres.values()))
     half_row = design.row_height() / 2
     worst, worst_site = 0.0, None
@@ -626,18 +645,40 @@ def check_spares(design, cell_area, macros, channels, core, domain):
                     f"{len(channels) - len(empty)} of {len(channels)} macro channels hold a cluster"
                     + (f", empty: {', '.join(empty)}" if empty else "")))
 
-    apb = sum(1 for flop in spare_flops.values() if domain.get(flop) == "apb_clk")
-    east = [design.centre(n) for n in design.d["components"]
-            if FLOP.search(design.master(n)) and any(re.match(p, plain(n)) for p in EAST_PATTERNS)]
-    near_east = 0
-    if east:
-        ex = sum(p[0] for p in east) / len(east)
-        ey = sum(p[1] for p in east) / len(east)
-        near_east = sum(1 for key, flop in spare_flops.items() if domain.get(flop) == "core_clk"
-                        and math.hypot(centres[key][0] - ex, centres[key][1] - ey) <= EAST_RADIUS)
-    results.append(("spare flops", apb >= APB_SPARE_FLOPS and near_east >= EAST_SPARE_FLOPS,
-                    f"{apb} on apb_clk (at least {APB_SPARE_FLOPS}), {near_east} core_clk within {EAST_RADIUS:.0f} um "
-                    f"of the harmonic sum (at least {EAST_SPARE_FLOPS})" + ("" if east else ", harmonic sum flops not found")))
+    # Anchors are the cells that drive the tapped nets, and for ports also the port buffers.
+    nets = {plain(net): net for net in design.d["nets"]}
+    short = []
+    lines = []
+    for group, anchors, wanted, count in REVISION_B_CELLS:
+        anchor_points = []
+        for anchor in anchors:
+            net = nets.get(anchor)
+            if net is None:
+                continue
+            driver, _ = design.driver.get(net, (None, None))
+            for component in (driver, design.source(net)[0]):
+                if component and component != "PIN":
+                    anchor_points.append(design.centre(component))
+        if not anchor_points:
+            short.append(f"{group}: no driver of {', '.join(anchors)}")
+            continue
+        found = 0
+        for key, cells in cells_of.items():
+            cx, cy = centres[key]
+            if min(math.hypot(cx - ax, cy - ay) for ax, ay in anchor_points) > SPARE_REACH:
+                continue
+            for cell in cells:
+                master = design.master(cell)
+                if wanted in ("core_clk", "apb_clk"):
+                    found += FLOP.search(master) is not None and domain.get(cell) == wanted
+                else:
+                    found += re.sub(r"^.*__|_\d+$", "", master) == wanted
+        lines.append(f"{group} {wanted} {found}/{count}")
+        if found < count:
+            short.append(f"{group}: {found} {wanted} within {SPARE_REACH:.0f} um, {count} needed")
+    results.append(("spare plan", not short,
+                    "revision B twice over within reach: " + ", ".join(lines)
+                    + (f"; short: {'; '.join(short)}" if short else "")))
     return results
 
 

@@ -53,6 +53,9 @@ step reset-x make xcheck
 step reset-skew make reset_skew
 step cmul make cmul_check
 step_fails floorplan-check-bad make floorplan_check FLOORPLAN_CHECK_CONFIG=tests/cases/floorplan_met5.mk
+step floorplan-share-bad make floorplan_check_bad_share
+step tap-check make tap_check TAP_DEFS=build/flow/cfb_placed.def
+step tap-check-bad make tap_check_bad
 # A bad input must fail on the check itself, not on a broken build.
 step reset-skew-bad bash -c '! make reset_skew_bad && grep -qx "SKEW FAIL" build/checks/reset_skew_bad/reset_skew.log'
 step cmul-bad bash -c '! make cmul_check_bad && grep -qx "CMUL FAIL" build/cmul/cmul_wrap.log'
