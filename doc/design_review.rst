@@ -153,6 +153,6 @@ A reading of the revision B plan against the base's RTL, spare script and layout
    * - 18
      - The planned o21ba lets a clear win over a saturation in the same cycle, against STATUS's rule that an error and a CLEAR in one cycle leave the bit set.
      - medium
-     - Set wins: an a21oi and an inverter per cavity and one shared clear inverter, 29 cells with the decode, sticky flops, synchronizers and read merge.
+     - Set wins: set | (flag & ~clear) per cavity from one shared clear inverter, mapped onto one a21o a cavity (an a21oi and an inverter do the same in two). With the decode, sticky flops, synchronizers, read merge and a two-cell repeater for the strobe that is 27 cells.
      - revision B bench run with a saturation in the cycle of a CLEAR; ECO script's cells per change
      - open: revision B is not built yet

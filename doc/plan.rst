@@ -441,36 +441,44 @@ A lattice point off the rows moves to the nearest row within 140 um, or is dropp
 Any row stretch still out of reach gets a cluster of its own, and a lattice or gap cluster that the others already cover is then dropped again.
 The lattice's offset is the one of twelve trials that needs the fewest clusters.
 
-Clusters come in three kinds (areas from the cell LEF SIZE):
+Clusters come in five kinds (areas from the cell LEF SIZE):
 
-====  ================================================================  ========  =================================================
-kind  cells                                                             area um²  where
-====  ================================================================  ========  =================================================
-gate  conb_1, 2 inv_1, nand2_1, nor2_1, nor2b_1, a21oi_1                30.04     lattice, channels, each lane's state write enable
-core  conb_1, 2 sdfrtp_1, and3_1, and3b_1, nor3b_1, 2 a21oi_1, 2 inv_1  106.37    4 beside the harmonic sum, 2 beside the receiver
-apb   conb_1, 4 sdfrtp_1, 2 mux2_1, 2 inv_1                             158.89    4 beside the register file
-====  ================================================================  ========  =================================================
+=====  ======================================================  ========  =========================================================================
+kind   cells                                                   area um²  where
+=====  ======================================================  ========  =========================================================================
+gate   conb_1, 2 inv_2, nand2_1, nor2_1, nor2b_1, a21oi_1      30.04     lattice, channels, each lane's state write enable
+drive  conb_1, 2 inv_2, 2 inv_4                                23.77     beside the frame gap register, the saturation strobe and the status clear
+core   conb_1, 2 sdfrtp_4, and3_1, and3b_1, nor3b_1, 2 a21o_1  111.37    4 beside the harmonic sum's cavity number, 1 beside the receiver
+apb    conb_1, 4 sdfrtp_4, 2 inv_2                             151.38    4 beside the STATUS synchronizers
+read   conb_1, 4 mux2_2                                        48.79     2 beside the drivers of apb_prdata
+=====  ======================================================  ========  =========================================================================
 
-The flop clusters sit in the rows around an anchor, the driver of a revision B tap (``u_harm_sum.sum_saturated``, ``u_regs.status_select``) or the centre of the receiver's flops.
-A gate cluster sits at the driver of each lane's ``state_write`` and in each macro channel, beside the memory's select pins.
+The hot spots sit in the rows around an anchor: the driver of a revision B tap, the centre of the STATUS synchronizers or of the receiver's flops, or the driver of ``apb_prdata[8]``.
+The harmonic sum's strobe and its cavity number are registered about 540 um apart, so the flop clusters stand beside the cavity number, and the strobe, the frame gap bit and the status clear get a drive cluster beside their drivers.
+A change that carries one of them across the block puts an inv_2 and an inv_4 in its path, and the flops whose outputs travel are sdfrtp_4.
+inv_2 and mux2_2 take the area of inv_1 and mux2_1.
 Each spare flop is clocked from the nearest ungated flop of its cluster's domain, core_clk or apb_clk, so it hangs on an existing clock leaf, and it is in a scan chain.
 No chain ends on a spare flop, because a change can make one the first stage of a synchronizer.
-The spare gates and tie cells are dont_touch, but the spare flops are not, because the tree builder does not clock a dont_touch flop.
+Every spare is dont_touch, so that repair neither removes nor resizes it.
+The clock tree step lifts the mark on the spare flops while the tree is built, because the tree builder does not connect a dont_touch flop.
 
 The clusters must hold revision B's cells twice over within 150 um of the nets that it taps, so that a second change of the same size still fits:
 
-==============================  ===========================================================  =================
-tap                             cells within reach                                           as built
-==============================  ===========================================================  =================
-each lane's ``state_write``     2 nor2b                                                      3, 3, 4
-``u_harm_sum.sum_saturated``    8 core_clk flops, 2 and3, 4 and3b, 2 nor3b, 8 a21oi, 10 inv  8, 4, 4, 4, 9, 10
-``u_regs.status_select``        16 apb_clk flops                                             16
-``apb_prdata[11:8]`` read path  8 mux2                                                       8
-==============================  ===========================================================  =================
+==============================  ==================================================  =============
+tap                             cells within reach                                  as built
+==============================  ==================================================  =============
+each lane's ``state_write``     2 nor2b                                             3, 3, 4
+``u_bin_seq.frame_gap_hold``    2 inv_4, 4 inverters                                2, 4
+``u_harm_sum.sum_saturated``    2 inv_4, 4 inverters                                2, 6
+``u_harm_sum.sum_cavity[0]``    8 core_clk flops, 2 and3, 4 and3b, 2 nor3b, 8 a21o  8, 4, 4, 4, 8
+``u_regs.clear_now``            2 inv_4, 16 apb_clk flops                           2, 16
+``apb_prdata[11:8]`` read path  8 mux2                                              8
+==============================  ==================================================  =============
 
-As built (layout of the closure sign-off run), the plan gives 96 clusters (86 gate, 6 core, 4 apb) with 3,856 um² of spares, 2.13% of the synthesized cell area.
-Every site lies within 141.1 um of a cluster.
+As built (layout of the closure sign-off run), the plan gives 100 clusters (86 gate, 3 drive, 5 core, 4 apb, 2 read) with 3,914 um² of spares, 2.16% of the synthesized cell area.
+Every site lies within 141.4 um of a cluster.
 The square grid of 150 um pitch that the first layout used needed 134 clusters of 120 um² (8.57%), because a square grid reaches only pitch / sqrt(2) and every cluster held a flop.
+A first lattice with weak spares everywhere routed revision B with 73 slew and 6 capacitance misses at ss, on the nets that cross the block, which led to the drive clusters and the sdfrtp_4 flops (run record *Closure: spare lattice, taps and revision B*).
 
 Scan
 ----
@@ -483,10 +491,10 @@ chain    clock      flops
 =======  =========  ==========
 0 to 7   core_clk   345 to 346
 8        apb_clk    130
-total               2,896
+total               2,894
 =======  =========  ==========
 
-The total includes the 28 spare flops (12 on core_clk, 16 on apb_clk).
+The total includes the 26 spare flops (10 on core_clk, 16 on apb_clk).
 The core_clk flops are cut into 8 vertical strips of equal flop count, and each chain runs north and south through its strip column by column.
 The number of columns is even, so a chain ends at the south edge near the scan pins.
 A core chain of 346 flops shifts in 17.3 us at 20 MHz.
@@ -515,24 +523,27 @@ The floorplan removes logic that nothing reads and keeps only dont_touch nets, s
 The lane write enables are freed again after global placement, so that timing repair can buffer their long wires, and the other taps keep the mark to the end.
 The tap check (``make tap_check``) finds every tap by name, with a driving cell, in the placed and the final layout.
 
-The abort-gap hold gates each lane's state write enable with the frame's gap bit, which takes one spare cell a lane.
+The abort-gap hold gates each lane's state write enable with the frame's gap bit, a nor2b a lane.
+The gap register sits about 750 um from lane 0's enable, so the bit reaches the lanes through an inv_2 and an inv_4 beside the register, 5 cells in all.
 
 The saturation flags use STATUS bits [11:8], which read as zero in the base.
 ID and CONFIG drive the same bits of ``apb_prdata`` on their own reads, so each flag joins its bit through a mux2 selected by the STATUS select.
 The strobe already covers saturation in I and in Q, so nothing has to join them.
 A flag is set by a saturation and cleared by the existing status clear, and a set and a clear in the same cycle leave it set, as for STATUS's other sticky bits.
-Per cavity that is an a21oi and an inverter, with one clear inverter shared by all four.
+One a21o per cavity gives set | (flag & ~clear) from the shared clear inverter, where an a21oi and an inverter would take two cells.
+The four cells saved carry the strobe from its register to the cavity number, about 540 um, through an inv_2 and an inv_4.
 
 ==================================================  =====
 cells                                               count
 ==================================================  =====
+strobe repeater (inv_2, inv_4)                      2
 cavity decode of the strobe (and3, 2 and3b, nor3b)  4
-sticky flops on core_clk                            4
-set and clear (a21oi and inverter per cavity)       8
-shared clear inverter                               1
-synchronizer flops on apb_clk                       8
+sticky flops on core_clk (sdfrtp_4)                 4
+set and hold (a21o per cavity)                      4
+shared clear inverter (inv_2)                       1
+synchronizer flops on apb_clk (sdfrtp_4)            8
 read merge (mux2)                                   4
-total                                               29
+total                                               27
 ==================================================  =====
 
 Revision B has its own sign-off configuration with the base limits, a table of frozen items and its own goals.

@@ -1,3 +1,9 @@
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] && [string match *sdfrtp* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # The SDC is read again with the tree in place, so that port budgets count from the
 # clock arrival at the registers.
 set ::clock_tree_built 1

@@ -1,5 +1,14 @@
 source $::env(CFB_PADDING_TCL)
 
+# SPARE FLOPS
+# They stay dont_touch so that repair keeps their drive, except while the tree builder
+# connects their clocks, which it refuses on a dont_touch cell.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] && [string match *sdfrtp* [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 0
+  }
+}
+
 # BAND
 # The band lies between the macro row on the south core edge and the one on the north edge.
 source $::env(CFB_MACRO_ROWS_TCL)

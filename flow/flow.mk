@@ -179,18 +179,23 @@ final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DI
 
 # SIGN-OFF TIMING
 # Each corner is extracted with the kit's own rules, and each mode and corner is timed in a
-# session of its own, as sign-off does.
-$(TIMING_DIR)/%.spef: $(FLOW_DIR)/final.odb flow/extract.tcl
-	mkdir -p $(@D)
-	CORNER=$* DB=$< SPEF=$@ $(OPENROAD_EXE) -exit -no_splash -threads 4 flow/extract.tcl > $(TIMING_DIR)/extract_$*.log 2>&1
+# session of its own, as sign-off does. $(call signoff_timing,LAYOUT_DIR) gives the rules for
+# the final layout in LAYOUT_DIR, so that revision B is timed as the base is.
+define signoff_timing
+$(1)/timing/%.spef: $(1)/final.odb flow/extract.tcl
+	mkdir -p $$(@D)
+	CORNER=$$* DB=$$< SPEF=$$@ $$(OPENROAD_EXE) -exit -no_splash -threads 4 flow/extract.tcl > $(1)/timing/extract_$$*.log 2>&1
 
-$(TIMING_DIR)/summary.txt: $(TIMING_SPEF) flow/final_timing.tcl flow/corner_session.tcl $(FLOW_SDC) $(FLOW_SRAM_LIB)
+$(1)/timing/summary.txt: $(foreach corner,$(TIMING_CORNERS),$(1)/timing/$(corner).spef) flow/final_timing.tcl flow/corner_session.tcl $$(FLOW_SDC) $$(FLOW_SRAM_LIB)
 	for corner in $(TIMING_CORNERS); do for mode in $(TIMING_MODES); do \
-		CORNER=$$corner MODE=$$mode DB=$(FLOW_DIR)/final.odb SPEF=$(TIMING_DIR)/$$corner.spef SDC=$(FLOW_SDC) \
-		SRAM_LIB=$(FLOW_SRAM_LIB) REPORT_DIR=$(TIMING_DIR)/$$mode/$$corner \
-			$(OPENROAD_EXE) -exit -no_splash -threads 4 flow/final_timing.tcl > $(TIMING_DIR)/$$mode-$$corner.log 2>&1 || exit 1; \
+		CORNER=$$$$corner MODE=$$$$mode DB=$(1)/final.odb SPEF=$(1)/timing/$$$$corner.spef SDC=$$(FLOW_SDC) \
+		SRAM_LIB=$$(FLOW_SRAM_LIB) REPORT_DIR=$(1)/timing/$$$$mode/$$$$corner \
+			$$(OPENROAD_EXE) -exit -no_splash -threads 4 flow/final_timing.tcl > $(1)/timing/$$$$mode-$$$$corner.log 2>&1 || exit 1; \
 	done; done
-	cat $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(mode)/$(corner)/summary.txt)) > $@
+	cat $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(1)/timing/$(mode)/$(corner)/summary.txt)) > $$@
+endef
+
+$(eval $(call signoff_timing,$(FLOW_DIR)))
 
 timing: $(TIMING_DIR)/summary.txt
 	@cat $<

@@ -124,16 +124,24 @@ set hot_offset_x [expr { 36 * $dbu }]
 set hot_offset_y [expr { 14 * $dbu }]
 set tie_cell conb_1
 set cluster_kinds [dict create \
-  gate {inv_1 inv_1 nand2_1 nor2_1 nor2b_1 a21oi_1} \
-  core {sdfrtp_1 sdfrtp_1 and3_1 and3b_1 nor3b_1 a21oi_1 a21oi_1 inv_1 inv_1} \
-  apb  {sdfrtp_1 sdfrtp_1 sdfrtp_1 sdfrtp_1 mux2_1 mux2_1 inv_1 inv_1}]
-set kind_domain [dict create gate "" core core_clk apb apb_clk]
-# Places where a late change is likely, each with its anchor and the clusters
-# that it gets: {name kind count anchor-type anchor}
+  gate  {inv_2 inv_2 nand2_1 nor2_1 nor2b_1 a21oi_1} \
+  drive {inv_2 inv_2 inv_4 inv_4} \
+  core  {sdfrtp_4 sdfrtp_4 and3_1 and3b_1 nor3b_1 a21o_1 a21o_1} \
+  apb   {sdfrtp_4 sdfrtp_4 sdfrtp_4 sdfrtp_4 inv_2 inv_2} \
+  read  {mux2_2 mux2_2 mux2_2 mux2_2}]
+set kind_domain [dict create gate "" drive "" core core_clk apb apb_clk read ""]
+# Places where a late change is likely, each with its anchor and the clusters that
+# it gets: {name kind count anchor-type anchor}. A tap that a change must carry a
+# millimetre gets a drive cluster of strong inverters beside its driver, and the
+# flops whose outputs cross the block are the stronger sdfrtp_4.
 set hot_spots {
-  {harmonic_sum core 4 net u_harm_sum.sum_saturated}
-  {register_file apb 4 net u_regs.status_select}
-  {receiver core 2 flops u_probe_rx.*}
+  {harmonic_sum core 4 net u_harm_sum.sum_cavity[0]}
+  {saturation drive 1 net u_harm_sum.sum_saturated}
+  {status_sync apb 4 flops u_regs.u_status_sync.*}
+  {read_path read 2 port apb_prdata[8]}
+  {receiver core 1 flops u_probe_rx.*}
+  {frame_gap drive 1 net u_bin_seq.frame_gap_hold}
+  {status_clear drive 1 net u_regs.clear_now}
   {lane_0 gate 1 net u_lane[0].state_write}
   {lane_1 gate 1 net u_lane[1].state_write}
   {lane_2 gate 1 net u_lane[2].state_write}
@@ -278,7 +286,17 @@ foreach macro $macros {
 set hot_lines {}
 foreach spot $hot_spots {
   lassign $spot spot_name kind count anchor_type anchor
-  if { $anchor_type == "net" } {
+  if { $anchor_type == "port" } {
+    set port [$block findBTerm $anchor]
+    if { $port == "NULL" || [$port getNet] == "NULL" } {
+      utl::error FLW 815 "spares: port $anchor of $spot_name not found"
+    }
+    set driver [driver_through_buffers [$port getNet]]
+    if { $driver == "NULL" } {
+      utl::error FLW 815 "spares: port $anchor of $spot_name has no driving cell"
+    }
+    set centre [inst_centre $driver]
+  } elseif { $anchor_type == "net" } {
     set net [$block findNet $anchor]
     if { $net == "NULL" } {
       utl::error FLW 815 "spares: tap net $anchor of $spot_name not found"
@@ -384,10 +402,10 @@ foreach fraction_x {0.0 0.25 0.5 0.75} {
 set points $best
 
 # SPARE CELLS
-# The flops are left free of dont_touch, because a dont_touch flop stops the
-# clock tree builder. Each takes the clock net of the nearest ungated flop of
-# its domain, and none may end a scan chain, since a change can make it the
-# first stage of a synchronizer.
+# Every spare is dont_touch, so that repair keeps its size. The flops get the
+# mark after stitching, and the clock tree step lifts it while it builds the tree. Each flop takes the clock
+# net of the nearest ungated flop of its domain, and none may end a scan chain,
+# since a change can make it the first stage of a synchronizer.
 set flop_points {}
 foreach flop $flops {
   lappend flop_points [concat [inst_centre $flop] $flop]
@@ -396,7 +414,7 @@ set scan_en_net [[$block findBTerm scan_en] getNet]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set spare_units {}
 set spare_area 0.0
-set kind_counts [dict create gate 0 core 0 apb 0]
+set kind_counts [dict create gate 0 drive 0 core 0 apb 0 read 0]
 set cluster_lines {}
 set clusters {}
 foreach point $points {
@@ -718,6 +736,13 @@ foreach chain $chains {
 }
 close $report
 
+# Spare flops take dont_touch only once they are stitched.
+foreach unit $spare_units {
+  foreach flop [dict get $unit flops] {
+    $flop setDoNotTouch 1
+  }
+}
+
 # SPARE REPORT
 set worst 0.0
 foreach row $rows {
@@ -737,8 +762,7 @@ foreach row $rows {
 }
 set share [expr { 100.0 * $spare_area / $synth_area }]
 set report [open $reports_dir/spares.rpt w]
-puts $report [format "clusters            %d (gate %d, core %d, apb %d)" [llength $clusters] \
-  [dict get $kind_counts gate] [dict get $kind_counts core] [dict get $kind_counts apb]]
+puts $report [format "clusters            %d (%s)" [llength $clusters] $kind_counts]
 puts $report [format "lattice             pitch %.1f um, covering radius %.1f um, offset %s of a pitch and a line" \
   [expr { $lattice_pitch / $dbu }] [expr { $spare_reach / $dbu }] $best_offset]
 puts $report [format "spare area          %.1f um2 of %.1f um2 synthesized cell area (%.2f%%)" \

@@ -38,22 +38,28 @@ SPARE_SHARE_TOLERANCE = 0.002
 SPARE_REACH = 150.0
 SPARE_KINDS = {
     "gate": Counter({"conb": 1, "inv": 2, "nand2": 1, "nor2": 1, "nor2b": 1, "a21oi": 1}),
-    "core": Counter({"conb": 1, "flop": 2, "and3": 1, "and3b": 1, "nor3b": 1, "a21oi": 2, "inv": 2}),
-    "apb": Counter({"conb": 1, "flop": 4, "mux2": 2, "inv": 2}),
+    "drive": Counter({"conb": 1, "inv": 4}),
+    "core": Counter({"conb": 1, "flop": 2, "and3": 1, "and3b": 1, "nor3b": 1, "a21o": 2}),
+    "apb": Counter({"conb": 1, "flop": 4, "inv": 2}),
+    "read": Counter({"conb": 1, "mux2": 4}),
 }
 # Cells that revision B and a second change of its size need within the reach of
-# each tap: (group, anchor nets, cell or clock domain, count)
+# each tap: (group, anchor nets or ports, cell, cell with its drive, or clock domain, count)
 REVISION_B_CELLS = [
     ("lane 0 state write", ["u_lane[0].state_write"], "nor2b", 2),
     ("lane 1 state write", ["u_lane[1].state_write"], "nor2b", 2),
     ("lane 2 state write", ["u_lane[2].state_write"], "nor2b", 2),
-    ("harmonic sum", ["u_harm_sum.sum_saturated"], "core_clk", 8),
-    ("harmonic sum", ["u_harm_sum.sum_saturated"], "and3", 2),
-    ("harmonic sum", ["u_harm_sum.sum_saturated"], "and3b", 4),
-    ("harmonic sum", ["u_harm_sum.sum_saturated"], "nor3b", 2),
-    ("harmonic sum", ["u_harm_sum.sum_saturated"], "a21oi", 8),
-    ("harmonic sum", ["u_harm_sum.sum_saturated"], "inv", 10),
-    ("register file", ["u_regs.status_select"], "apb_clk", 16),
+    ("frame gap", ["u_bin_seq.frame_gap_hold"], "inv_4", 2),
+    ("frame gap", ["u_bin_seq.frame_gap_hold"], "inv", 4),
+    ("saturation strobe", ["u_harm_sum.sum_saturated"], "inv_4", 2),
+    ("saturation strobe", ["u_harm_sum.sum_saturated"], "inv", 4),
+    ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "core_clk", 8),
+    ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "and3", 2),
+    ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "and3b", 4),
+    ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "nor3b", 2),
+    ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "a21o", 8),
+    ("status clear", ["u_regs.clear_now"], "inv_4", 2),
+    ("status synchronizers", ["u_regs.clear_now"], "apb_clk", 16),
     ("read path", ["apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]"], "mux2", 8),
 ]
 SYNC_PATTERN = re.compile(r"sync|handshake|_reset$")
@@ -617,7 +623,7 @@ def check_spares(design, cell_area, macros, channels, core, domain):
         centres[key] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         cells_of[key] = cells
     results.append(("spare contents", not wrong,
-                    f"{len(clusters)} clusters: {kinds['gate']} gate, {kinds['core']} core, {kinds['apb']} apb"
+                    f"{len(clusters)} clusters: " + ", ".join(f"{kinds[kind]} {kind}" for kind in SPARE_KINDS)
                     + (f", {len(wrong)} of no kind: {', '.join(wrong[:4])}" if wrong else "")))
 
     share = spare_area / cell_area
@@ -671,6 +677,8 @@ def check_spares(design, cell_area, macros, channels, core, domain):
                 master = design.master(cell)
                 if wanted in ("core_clk", "apb_clk"):
                     found += FLOP.search(master) is not None and domain.get(cell) == wanted
+                elif re.search(r"_\d+$", wanted):
+                    found += master.endswith("__" + wanted)
                 else:
                     found += re.sub(r"^.*__|_\d+$", "", master) == wanted
         lines.append(f"{group} {wanted} {found}/{count}")
