@@ -331,3 +331,89 @@ Every request between the domains (coefficient access, apply and clear) is reset
 Neither outcome depends on the order in which a reset reaches the flops of one end.
 The flops that decide what the other domain does (the request and its fields in the core, busy and done in the register file) change only as registered outputs of that end, and a reset can only cancel their action.
 The first access after a reset ends is served normally, subject to CORE_READY.
+
+Revision B
+----------
+
+Revision B is a metal-only change of the base design with two additions: the comb stops learning during the abort gap, and STATUS gets a sticky saturation flag for each cavity.
+Everything above holds for revision B except where this section says otherwise.
+ID is unchanged, so software cannot tell the two revisions apart by reading it.
+
+Abort-gap hold
+~~~~~~~~~~~~~~
+
+The gap bit is a property of the frame, taken from its cavity 0 beat as in the base design.
+A beat of cavity 1 to 3 whose gap bit differs still sets MISMATCH and does not change the frame's bit.
+
+For a taken frame with the gap bit, no state word is written.
+This holds for every bin of every cavity of that frame.
+All four passes still run as specified in "Arithmetic".
+The correction and the remodulation use the updated value ``s'`` of the integration pass, so the frame's drive is exactly what the base design would send for that frame from the same stored state.
+``s'`` is then discarded, and each bin keeps the state that it had before the frame.
+
+The next frame without the gap bit integrates from that kept state, with the leak applied to it, and stores its result as usual.
+Learning therefore resumes unchanged, with the state as if the gap frames had not been received, while the sample index has counted them.
+In a run of consecutive gap frames, each frame starts from the state that the last frame before the gap stored.
+The sample index, the alignment slot, the drive timing and the ``drive_gap`` bit of a gap frame are the same as in the base design, and a turn-marked gap frame still takes a pending apply.
+The memory sweep after a core reset is not affected.
+
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+STATUS bit 8 + c is the saturation flag of cavity c.
+It is set when the sum of cavity c of a taken frame lies outside [-32768, 32767] in I or in Q, so that the ``sat16`` clamp of "Arithmetic" changes the drive sample.
+A sum of exactly -32768 or 32767 does not set it.
+The flag is set whatever D is, also for a frame whose drive never leaves, and for a frame in the abort gap.
+It stays set until a CLEAR or a core reset.
+
+The sum of cavity c is formed in the cycle of its alignment memory write, ``W = s + 47 + 31c`` at three lanes (``s + 62 + 46c`` at two), and the flag is 1 from cycle W + 1.
+For a frame that found the lanes idle this is ``W = p3 + 49 + 31c`` at three lanes (``p3 + 64 + 46c`` at two).
+At D = 0, cycle W comes 97 - 30c cycles before the drive beat of the same cavity (142 - 45c at two lanes).
+
+The flags reach STATUS through a two-stage synchronizer on ``apb_pclk``.
+A change of a flag, made by the rising edge of ``clk`` that ends cycle W (or by the clear or the reset below), shows in a read whose access phase ends on the third rising edge of ``apb_pclk`` after that edge or later.
+A read that ends on the first or second edge still returns the old value.
+Where an edge of ``apb_pclk`` comes close to the ``clk`` edge, the first stage may take the change one edge later, so a read is sure to see it from the fourth edge on, 160 ns or 12 ``clk`` cycles after the change.
+For a frame that found the lanes idle at three lanes, a read that ends on the fourth rising edge of ``apb_pclk`` after the ``clk`` edge that ends cycle p3 + 49 + 31c therefore sees the flag of cavity c.
+
+A CLEAR write clears every flag together with the sticky errors.
+Its clear acts in a single core cycle K, the third that begins after the rising edge of ``apb_pclk`` that ends the first cycle of the write's access phase, or the fourth where the request's synchronizer takes it one edge later.
+A flag whose sum is formed in cycle K is set after the clear, as an error in the cycle of a clear is.
+A sum formed in cycle K - 1 or earlier is cleared.
+The write ends only after the core has acted, so a STATUS read that starts after the CLEAR has completed shows the cleared flags, apart from sums formed after K.
+
+Resets
+~~~~~~
+
+A core reset alone clears the flags as soon as ``rst_n`` falls, and a sum that the reset cuts off sets nothing.
+STATUS shows the cleared flags in every read that ends on the third rising edge of ``apb_pclk`` after ``rst_n`` falls, or later.
+The first access that starts after the core reset has ended therefore reads STATUS[11:8] = 0, together with CORE_READY = 0 until the memory sweep ends.
+The flags are set again only by a saturated sum after the receiver has taken a frame.
+
+An APB reset alone leaves the flags as they are, because they are held in the core and their synchronizer has no reset.
+During the APB reset ``apb_prdata`` shows them in STATUS like the other core state, for accesses that end with PSLVERR.
+The first access after the APB reset, whose access phase ends on the first rising edge after the release edge, is served normally and reads the flags unchanged.
+A CLEAR cut by an APB reset may have cleared them or not, as for the sticky errors.
+
+Registers
+~~~~~~~~~
+
+Revision B changes two rows of the register table.
+ID, CONFIG and every other register are unchanged, and bits [11:8] of ID (0x2) and of CONFIG (DELAY[3:0]) read as in the base design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 60
+
+   * - offset
+     - name
+     - access
+     - content in revision B
+   * - 0x00C
+     - STATUS
+     - RO
+     - sticky errors [0] ORDER, [1] SPREAD, [2] OVERRUN, [3] TURN, [4] MISMATCH; [11:8] SATURATION, one sticky flag a cavity, bit 8 for cavity 0; [16] ACTIVE_BANK, [17] APPLY_PENDING, [18] CORE_READY
+   * - 0x010
+     - CLEAR
+     - WO
+     - write 1 to [0] to clear every sticky error and every saturation flag; reads 0

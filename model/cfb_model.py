@@ -10,6 +10,12 @@ SPREAD_LIMIT = 15                       # last cycle after cavity 0 that may car
 ZERO_DELAY_DRIVE = 9                    # first drive beat after s + P at D = 0
 RELEASE_DRIVE = 19                      # first drive beat after s_g at D >= 2
 SERVE_LATENCY = 12                      # clk cycles from the APB request to the core serving it
+SUM_WRITE = {2: (62, 108, 154, 200), 3: (47, 78, 109, 140)}   # lane start to the sum of each cavity
+
+# REVISIONS
+BASE = "base"
+REVISION_B = "b"
+REVISIONS = (BASE, REVISION_B)
 
 # REGISTER MAP
 ID_CODE = 0x434642
@@ -31,6 +37,7 @@ MISMATCH = 1 << 4
 ACTIVE_BANK = 1 << 16
 APPLY_PENDING = 1 << 17
 CORE_READY = 1 << 18
+SATURATION_SHIFT = 8                    # revision B, one bit a cavity
 
 
 # ARITHMETIC
@@ -121,6 +128,7 @@ class Frame:
     delay: int = 0
     sums: list = field(default_factory=list)     # exact sums before the clamp, (I, Q) a cavity
     drive: list = field(default_factory=list)    # drive words a cavity
+    saturated: list = field(default_factory=list)    # cavities whose sum was clamped
 
 
 @dataclass
@@ -284,10 +292,13 @@ class Run:
     drive: list
     applies: list
     clears: list
+    saturations: list = field(default_factory=list)  # (cycle of the sum, cavity)
 
 
 class CfbModel:
-    def __init__(self, lanes=2, ready_cycle=0):
+    def __init__(self, lanes=2, ready_cycle=0, revision=BASE):
+        assert revision in REVISIONS, f"unknown revision {revision}"
+        self.revision = revision
         self.lanes = lanes
         self.period = LANE_PERIOD[lanes]
         self.ready_cycle = ready_cycle
@@ -300,6 +311,7 @@ class CfbModel:
         self.last_clear = -1
         self.applies = []
         self.clears = []
+        self.saturations = []
 
     # frame processing
     def process_frame(self, frame):
@@ -309,8 +321,13 @@ class CfbModel:
             self.pending = None
         frame.bank, frame.leak, frame.delay = self.active
 
+        # In revision B a frame in the abort gap drives from the updated state
+        # but leaves the stored state as it was.
+        store = not (self.revision == REVISION_B and frame.gap)
+
         frame.sums = []
         frame.drive = []
+        frame.saturated = []
         for cavity in range(CAVITIES):
             sample = split_iq(frame.samples[cavity])
             total_real = 0
@@ -319,11 +336,16 @@ class CfbModel:
                 coefficient = split_iq(self.coef[frame.bank][coef_index(cavity, b)])
                 new_state, remod = update_bin(sample, self.state[cavity][b], coefficient,
                                               frame.leak, frame.n, b)
-                self.state[cavity][b] = new_state
+                if store:
+                    self.state[cavity][b] = new_state
                 total_real += remod[0]
                 total_imag += remod[1]
+            drive = (saturate(total_real, 16), saturate(total_imag, 16))
             frame.sums.append((total_real, total_imag))
-            frame.drive.append(join_iq(saturate(total_real, 16), saturate(total_imag, 16)))
+            frame.drive.append(join_iq(*drive))
+            if drive != (total_real, total_imag):
+                frame.saturated.append(cavity)
+                self.saturations.append((frame.start + SUM_WRITE[self.lanes][cavity], cavity))
 
     # register file
     def sticky(self, cycle):
@@ -333,8 +355,18 @@ class CfbModel:
                 bits |= bit
         return bits
 
+    # A saturation in the cycle of a clear survives it, as an error does.
+    def saturation_flags(self, cycle):
+        bits = 0
+        for saturation_cycle, cavity in self.saturations:
+            if self.last_clear <= saturation_cycle < cycle:
+                bits |= 1 << (SATURATION_SHIFT + cavity)
+        return bits
+
     def status(self, cycle):
         value = self.sticky(cycle)
+        if self.revision == REVISION_B:
+            value |= self.saturation_flags(cycle)
         value |= ACTIVE_BANK if self.active[0] else 0
         value |= APPLY_PENDING if self.pending is not None else 0
         value |= CORE_READY if cycle >= self.ready_cycle else 0
@@ -432,7 +464,7 @@ class CfbModel:
                 results[index] = self.serve(ops[index], cycle)
 
         return Run(frames, self.errors, results, self.drive_beats(frames),
-                   self.applies, self.clears)
+                   self.applies, self.clears, self.saturations)
 
 
 def frame_beats(first, samples, turn=0, gap=0, offsets=(0, 1, 2, 3)):

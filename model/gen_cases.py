@@ -21,6 +21,8 @@ APPLY_AFTER = 110                       # and after it, service time included
 ERROR_MARGIN = 60                       # clear of stream errors around STATUS reads and CLEAR
 EFFECT_BEFORE = 40                      # clear of apply effects around bank-dependent accesses
 EFFECT_AFTER = 60
+SATURATION_MARGIN = 24                  # revision B: clear of saturated sums around STATUS reads and CLEAR
+TIMED_CLEAR_MARGIN = 20                 # clear of stream errors around a timed CLEAR
 END_MARGIN = 64
 
 # STIMULUS OPCODES
@@ -28,6 +30,7 @@ OP_END = 0x00
 OP_PROBE = 0x01
 OP_WRITE = 0x02
 OP_READ = 0x03
+OP_CLEAR_AT = 0x04                      # revision B: CLEAR whose clear acts in the given cycle
 
 
 def clamp16(value):
@@ -80,8 +83,9 @@ def spread_offsets(rng, last=None):
 # CASE BUILDER
 
 class Case:
-    def __init__(self, name, seed):
-        self.name = name
+    def __init__(self, name, seed, revision=m.BASE):
+        self.revision = revision
+        self.name = name if revision == m.BASE else f"rev{revision}_{name}"
         self.seed = seed
         self.rng = random.Random(seed)
         self.beats = []
@@ -93,6 +97,8 @@ class Case:
         self.apply_banks = []
         self.config = 0
         self.description = []
+        self.aligned = set()            # CLEAR operations timed to act in an exact cycle
+        self.saturations = []           # saturated sums known from a trial run
 
     # stream
     def frame(self, first, samples, turn=0, gap=0, offsets=(0, 1, 2, 3)):
@@ -155,6 +161,11 @@ class Case:
         if kind in ("coef", "status") and self._near(effects, cycle - EFFECT_BEFORE,
                                                     cycle + EFFECT_AFTER):
             return False
+        if kind in ("status", "clear") and self.revision != m.BASE:
+            served = cycle + m.SERVE_LATENCY
+            if self._near([sum_cycle for sum_cycle, cavity in self.saturations],
+                          served - SATURATION_MARGIN, served + SATURATION_MARGIN):
+                return False
         if kind in ("status", "clear"):
             return not self._near(error_cycles, cycle - ERROR_MARGIN, cycle + ERROR_MARGIN)
         return True
@@ -178,6 +189,15 @@ class Case:
     def write(self, earliest, address, data):
         return self.place(earliest, True, address, data)
 
+    # The testbench times this CLEAR so that its clear acts in exactly the given cycle.
+    def clear_at(self, cycle):
+        op = m.ApbOp(cycle - m.SERVE_LATENCY, True, m.REG_CLEAR, 1)
+        assert not self.ops or op.cycle - self.ops[-1].cycle >= APB_SPACING, \
+            f"{self.name}: no room for the CLEAR acting in cycle {cycle}"
+        self.aligned.add(len(self.ops))
+        self.ops.append(op)
+        return op.cycle
+
     def read(self, earliest, address):
         return self.place(earliest, False, address)
 
@@ -196,7 +216,7 @@ class Case:
 
     # model run and checks
     def run(self):
-        run = m.CfbModel(LANES).run(self.beats, self.ops)
+        run = m.CfbModel(LANES, revision=self.revision).run(self.beats, self.ops)
         effects = [apply.effect for apply in run.applies if apply.effect is not None]
         predicted = [(served, effect) for served, effect in self.applies]
         actual = [(apply.served, apply.effect) for apply in run.applies]
@@ -205,10 +225,21 @@ class Case:
         for earlier, later in zip(self.ops, self.ops[1:]):
             assert later.cycle - earlier.cycle >= APB_SPACING, \
                 f"{self.name}: APB operations in cycles {earlier.cycle} and {later.cycle}"
-        for op in self.ops:
+        for number, op in enumerate(self.ops):
             kind = self._kind(op.write, op.address, op.data)
+            if number in self.aligned:
+                served = op.cycle + m.SERVE_LATENCY
+                assert not self._near([cycle for cycle, bit in run.errors], served - TIMED_CLEAR_MARGIN,
+                                      served + TIMED_CLEAR_MARGIN), \
+                    f"{self.name}: timed CLEAR in cycle {served} races a stream error"
+                continue
             assert self._clear_of_races(kind, op.cycle, run.errors, effects), \
                 f"{self.name}: {kind} access in cycle {op.cycle} races the stream"
+            if self.revision != m.BASE and kind in ("status", "clear"):
+                served = op.cycle + m.SERVE_LATENCY
+                assert not self._near([cycle for cycle, cavity in run.saturations],
+                                      served - SATURATION_MARGIN, served + SATURATION_MARGIN), \
+                    f"{self.name}: {kind} access in cycle {op.cycle} races a saturated sum"
         return run
 
     # output files
@@ -217,9 +248,11 @@ class Case:
         for beat in self.beats:
             word_a = beat.cavity | (beat.turn << 2) | (beat.gap << 3)
             records.append((beat.cycle, 0, OP_PROBE, word_a, beat.data))
-        for op, result in zip(self.ops, run.results):
+        for number, (op, result) in enumerate(zip(self.ops, run.results)):
             word_a = (op.address & 0xFFF) | (result.pslverr << 16)
-            if op.write:
+            if number in self.aligned:
+                records.append((op.cycle + m.SERVE_LATENCY, 1, OP_CLEAR_AT, word_a, op.data))
+            elif op.write:
                 records.append((op.cycle, 1, OP_WRITE, word_a, op.data))
             else:
                 records.append((op.cycle, 1, OP_READ, word_a | (1 << 17), result.rdata))
@@ -255,6 +288,8 @@ class Case:
         latencies, lane_cycles = zero_delay_figures(run)
 
         lines = [HEADER, f"case {self.name}, seed {self.seed}, LANES {LANES}", ""]
+        if self.revision != m.BASE:
+            lines[1] += f", revision {self.revision.upper()}"
         lines += self.description + [""]
         lines.append(f"cycles to END: {end}")
         lines.append(f"probe beats: {len(self.beats)}, frames taken: {len(run.frames)}")
@@ -267,6 +302,16 @@ class Case:
         if counts:
             lines.append("stream errors: " + ", ".join(f"{name} x{count}"
                                                        for name, count in sorted(counts.items())))
+        if self.revision != m.BASE:
+            gaps = sum(frame.gap for frame in run.frames)
+            lines.append(f"frames in the abort gap: {gaps}")
+            for cavity in range(m.CAVITIES):
+                cycles = [cycle for cycle, number in run.saturations if number == cavity]
+                if cycles:
+                    lines.append(f"cavity {cavity} saturated: {len(cycles)} frames, "
+                                 f"first sum in cycle {cycles[0]}")
+            for number in sorted(self.aligned):
+                lines.append(f"CLEAR timed to act in cycle {self.ops[number].cycle + m.SERVE_LATENCY}")
         for apply in run.applies:
             text = (f"apply served {apply.served}: bank {apply.bank}, leak {apply.leak}, "
                     f"D {apply.delay}, ")
@@ -312,8 +357,8 @@ def regular_frames(case, source, first, count, spacing=(208, 209), spread_every=
 
 # CASES
 
-def workload():
-    case = Case("workload", 1101)
+def workload(revision=m.BASE):
+    case = Case("workload", 1101, revision)
     rng = case.rng
     harmonics = [[(1, 3200, rng.uniform(0, 6.3)), (3, 2000, rng.uniform(0, 6.3)),
                   (8, 1200, rng.uniform(0, 6.3))] for cavity in range(m.CAVITIES)]
@@ -360,8 +405,8 @@ def workload():
     return case, run
 
 
-def delays():
-    case = Case("delays", 2202)
+def delays(revision=m.BASE):
+    case = Case("delays", 2202, revision)
     rng = case.rng
     harmonics = random_harmonics(rng, 3, 1500, 3500)
     for cavity in range(m.CAVITIES):
@@ -402,8 +447,8 @@ def delays():
     return case, run
 
 
-def errors():
-    case = Case("errors", 3303)
+def errors(revision=m.BASE):
+    case = Case("errors", 3303, revision)
     rng = case.rng
     source = HarmonicSource(rng, random_harmonics(rng, 3, 1000, 3000), 800)
     slot = 208
@@ -543,8 +588,8 @@ def errors():
     return case, run
 
 
-def drops():
-    case = Case("drops", 6606)
+def drops(revision=m.BASE):
+    case = Case("drops", 6606, revision)
     rng = case.rng
     harmonics = random_harmonics(rng, 3, 1500, 3500)
     for cavity in range(m.CAVITIES):
@@ -575,8 +620,8 @@ def drops():
     return case, run
 
 
-def saturation():
-    case = Case("saturation", 4404)
+def saturation(revision=m.BASE):
+    case = Case("saturation", 4404, revision)
     spacing = 204
     first = 300
     frame_count = 272
@@ -601,6 +646,7 @@ def saturation():
 
     # swap to the negated bank once every part is clamped
     trial = case.run()
+    case.saturations = trial.saturations
     clamped = next(frame.index for frame in trial.frames
                    if all(abs(part) > 33500 for sums in frame.sums for part in sums))
     cycle = case.apply(case.frames[clamped].start, 0, 15, 0)
@@ -629,8 +675,8 @@ def saturation():
     return case, run, notes
 
 
-def random_case(name, seed):
-    case = Case(name, seed)
+def random_case(name, seed, revision=m.BASE):
+    case = Case(name, seed, revision)
     rng = case.rng
     source = HarmonicSource(rng, random_harmonics(rng, rng.randint(2, 4), 500, 6000),
                             rng.uniform(200, 2000))
@@ -712,6 +758,162 @@ def random_case(name, seed):
     return case, run
 
 
+# REVISION B CASES
+
+def gap(revision=m.REVISION_B):
+    case = Case("gap", 7707, revision)
+    rng = case.rng
+    harmonics = random_harmonics(rng, 3, 1500, 3500)
+    for cavity in range(m.CAVITIES):
+        harmonics[cavity] = [(b % 8, amplitude, phase) for b, amplitude, phase in harmonics[cavity]]
+    source = HarmonicSource(rng, harmonics, 1500)
+    first = 2400
+    frame_count = 5 * m.BINS + 8
+    whole_gap = range(2 * m.BINS + 16, 3 * m.BINS + 8)
+
+    # gap bits by frame: isolated frames, a pair, one frame whose gap bit rides on
+    # cavity 0 alone, one with the bit on cavities 1 to 3 only, then a long gap over
+    # a turn marker
+    cycle = first
+    for index in range(frame_count):
+        n = index % m.BINS
+        samples = source.frame(n)
+        gaps = [0, 0, 0, 0]
+        if index in (m.BINS + 5, m.BINS + 13, m.BINS + 14) or index in whole_gap:
+            gaps = [1, 1, 1, 1]
+        elif index == m.BINS + 20:
+            gaps = [1, 0, 0, 0]
+        elif index == m.BINS + 24:
+            gaps = [0, 1, 1, 1]
+        offsets = spread_offsets(case.rng) if index % 7 == 6 else (0, 1, 2, 3)
+        for cavity in range(m.CAVITIES):
+            case.beat(cycle + offsets[cavity], cavity, samples[cavity], int(n == 0), gaps[cavity])
+        cycle += 208 + index % 2
+    case.seal()
+
+    # bins 0 to 7 of bank 1 at leak 6 from the first frame, D = 3 from frame 128
+    words = [(m.coef_index(cavity, b), coef_word(rng.uniform(1.5, 1.95), rng.uniform(-90, 90)))
+             for cavity in range(m.CAVITIES) for b in range(8)]
+    cycle = case.load(0, 1, words)
+    cycle = case.apply(cycle, 1, 6, 0)
+    case.read(cycle, m.REG_STATUS)
+    for index in (m.BINS + 21, m.BINS + 25, 3 * m.BINS + 10):
+        cycle = case.read(case.frames[index].start + 60, m.REG_STATUS)
+        case.write(cycle, m.REG_CLEAR, 1)
+    cycle = case.apply(case.frames[4 * m.BINS - 20].start, 1, 6, 3)
+    case.read(cycle, m.REG_STATUS)
+
+    run = case.run()
+
+    # The first gap frame drives as the base does, and the frames after it
+    # differ because its update was not kept.
+    if revision != m.BASE:
+        base = gap(m.BASE)[1]
+        first_gap = next(frame for frame in run.frames if frame.gap)
+        assert first_gap.drive == base.frames[first_gap.index].drive, "gap: first gap frame"
+        changed = sum(frame.drive != other.drive for frame, other in zip(run.frames, base.frames))
+        assert changed > 100, f"gap: only {changed} frames drive differently from the base"
+    case.description = [
+        "Abort-gap hold. Probe data are noise with harmonics in bins 0 to 7, bank 1 holds",
+        "bins 0 to 7 of every cavity at gains near 1.7, and leak 6 with D = 0 is in effect",
+        "from the first frame. In turn 1, frames 37, 45 and 46 carry the gap bit, frame 52",
+        "carries it on cavity 0 only (MISMATCH, the frame lies in the gap) and frame 56 on",
+        "cavities 1 to 3 only (MISMATCH, the frame does not). Frames 80 to 103 form a whole",
+        "abort gap across the turn marker of frame 96. Every frame after a gap frame drives",
+        "from the state as it was before the gap. D = 3 takes effect at frame 128.",
+    ]
+    return case, run
+
+
+SATURATING_SAMPLE = m.join_iq(32767, 32767)
+SATURATING_COEF = [m.join_iq(32767, -32768), m.join_iq(-32768, 32767),   # I high, I low
+                   m.join_iq(32767, 32767), m.join_iq(-32768, -32768)]   # Q high, Q low
+
+
+def flags(revision=m.REVISION_B):
+    case = Case("flags", 8808, revision)
+    build_frames = 136
+    turns = 9
+    spacing = (208, 209)
+
+    # Turn-marked frames first, so every bin of every cavity integrates the same
+    # full-scale sample, then regular turns in which only the n = 0 frame can clamp.
+    cycle = 300
+    for index in range(build_frames):
+        case.frame(cycle, [SATURATING_SAMPLE] * m.CAVITIES, 1)
+        cycle += 140
+    for index in range(turns * m.BINS):
+        n = (index + 1) % m.BINS
+        case.frame(cycle, [SATURATING_SAMPLE] * m.CAVITIES, int(n == 0))
+        cycle += spacing[index % 2]
+    case.seal()
+
+    # leak 15 with the empty bank 0, bank 1 loaded with cavity 0
+    cycle = case.apply(0, 0, 15, 0)
+    cycle = case.load(case.frames[0].start + 100, 1,
+                      [(m.coef_index(0, b), SATURATING_COEF[0]) for b in range(m.BINS)])
+    turn_frames = [frame for frame in case.frames if frame.index >= build_frames and frame.turn]
+    cycle = case.write(case.frames[build_frames].start + 40, m.REG_CLEAR, 1)
+    cycle = case.read(cycle, m.REG_STATUS)
+
+    # Each cavity alone, bank 1 and bank 0 in turn. At its first turn frame a CLEAR
+    # meets the saturation in its own cycle and the flag stays set; at the second
+    # the CLEAR comes one cycle after it and the flag clears.
+    trials = []
+    for cavity in range(m.CAVITIES):
+        bank = 1 - cavity % 2
+        cycle = case.apply(cycle, bank, 15, 0)
+        effect = case.applies[-1][1]
+        first, second = [frame for frame in turn_frames if frame.start >= effect][:2]
+        assert first.start == effect, f"flags: apply for cavity {cavity} missed its turn frame"
+        saturation = first.start + m.SUM_WRITE[LANES][cavity]
+        case.clear_at(saturation)
+        trials.append((saturation, cavity, "same cycle"))
+        cycle = case.read(saturation, m.REG_STATUS)
+        if cavity == 1:
+            cycle = case.read(cycle, m.REG_ID)
+            cycle = case.write(cycle, m.REG_CONFIG, config_word(bank, 15, 5))
+            cycle = case.read(cycle, m.REG_CONFIG)
+
+        # next cavity into the idle bank, the cavity before this one out of it
+        words = []
+        if cavity > 0:
+            words += [(m.coef_index(cavity - 1, b), 0) for b in range(m.BINS)]
+        if cavity < m.CAVITIES - 1:
+            words += [(m.coef_index(cavity + 1, b), SATURATING_COEF[cavity + 1]) for b in range(m.BINS)]
+        cycle = case.load(cycle, 1 - bank, words)
+
+        saturation = second.start + m.SUM_WRITE[LANES][cavity]
+        case.clear_at(saturation + 1)
+        trials.append((saturation, cavity, "one cycle after"))
+        cycle = case.read(saturation, m.REG_STATUS)
+        cycle = case.read(cycle, m.REG_STATUS)
+
+    run = case.run()
+
+    # only the cavity of the active bank clamps, and only at its turn frames
+    expected = [(cycle, cavity) for cycle, cavity, label in trials]
+    clamped = [(cycle, cavity) for cycle, cavity in run.saturations]
+    assert all(pair in clamped for pair in expected), "flags: a trial frame did not saturate"
+    for cycle, cavity in clamped:
+        frame = next(f for f in run.frames if f.start < cycle <= f.start + PERIOD + 10)
+        assert frame.turn and frame.n == 0, f"flags: saturation in frame {frame.index} at n = {frame.n}"
+        assert frame.bank == 1 - cavity % 2, f"flags: cavity {cavity} saturated with bank {frame.bank}"
+    notes = ["", "timed CLEARs (cycle of the saturated sum, cavity, clear):"]
+    notes += [f"  {cycle:6d}  cavity {cavity}, {label}" for cycle, cavity, label in trials]
+    case.description = [
+        "Saturation flags. For the first 136 frames every frame is turn-marked (TURN from",
+        "the second on), so all bins of every cavity integrate the same full-scale sample",
+        "at leak 15 with the empty bank 0. Regular turns follow, in which only the n = 0",
+        "frame can clamp. Each cavity in turn is the only one with coefficients in the",
+        "active bank (cavity 0 I high, 1 I low, 2 Q high, 3 Q low). At the first turn",
+        "frame of each, a CLEAR acts in the cycle of the saturated sum and the flag reads 1;",
+        "at the second, a CLEAR acts one cycle later and the flag reads 0. ID and CONFIG",
+        "(with DELAY 5 written) are read while the flag of cavity 1 is set.",
+    ]
+    return case, run, notes
+
+
 # MAIN
 
 def main():
@@ -720,6 +922,14 @@ def main():
                 lambda: random_case("random1", 5101),
                 lambda: random_case("random2", 5202),
                 lambda: random_case("random3", 5303)]
+
+    # Revision B repeats every base case against its own model and adds its own.
+    revised = [lambda builder=builder: builder(m.REVISION_B) for builder in builders[:5]]
+    revised += [lambda: random_case("random1", 5101, m.REVISION_B),
+                lambda: random_case("random2", 5202, m.REVISION_B),
+                lambda: random_case("random3", 5303, m.REVISION_B),
+                gap, flags]
+    builders += revised
     total = 0
     for builder in builders:
         built = builder()

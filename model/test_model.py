@@ -230,6 +230,77 @@ check("register responses", [(r.pslverr, r.rdata) for r in run.results],
        (1, 0), (0, 0), (0, 7),
        (0, 0), (1, 0), (1, 0), (0, m.APPLY_PENDING | m.CORE_READY), (0, 0)])
 
+# REVISION B: ABORT-GAP HOLD
+def gap_run(revision, gaps):
+    # bins 0 to 3 of cavity 0 at unit gain from a large state, leak 2
+    model = m.CfbModel(revision=revision)
+    model.active = (0, 2, 0)
+    for b in range(4):
+        model.coef[0][m.coef_index(0, b)] = m.join_iq(16384, 0)
+        model.state[0][b] = (5000 * 2**14, -3000 * 2**14)
+    beats = []
+    for index, gap in enumerate(gaps):
+        samples = [m.join_iq(3000 * (index + 1), -2000 * index)] * 4
+        if gap == "cavity 0":
+            beats += [m.Beat(100 + 208 * index + c, c, int(index == 0), int(c == 0), samples[c]) for c in range(4)]
+        elif gap == "cavities 1 to 3":
+            beats += [m.Beat(100 + 208 * index + c, c, int(index == 0), int(c != 0), samples[c]) for c in range(4)]
+        else:
+            beats += m.frame_beats(100 + 208 * index, samples, int(index == 0), int(gap))
+    return model, model.run(beats, [])
+
+
+check("revision defaults to base", m.CfbModel().revision, m.BASE)
+base_model, base = gap_run(m.BASE, [0, 1, 0])
+held_model, held = gap_run(m.REVISION_B, [0, 1, 0])
+check("gap frame drives from its updated state", held.frames[1].drive, base.frames[1].drive)
+check("gap frame changes the next drive", held.frames[2].drive != base.frames[2].drive, True)
+before_model, before = gap_run(m.REVISION_B, [0])
+after_model, after = gap_run(m.REVISION_B, [0, 1])
+check("gap frame leaves the state", after_model.state, before_model.state)
+check("base stores the gap frame", gap_run(m.BASE, [0, 1])[0].state != before_model.state, True)
+check("gap bit of cavity 0 holds the frame", gap_run(m.REVISION_B, [0, "cavity 0"])[0].state,
+      before_model.state)
+check("gap bits of cavities 1 to 3 alone do not", gap_run(m.REVISION_B, [0, "cavities 1 to 3"])[0].state,
+      gap_run(m.REVISION_B, [0, 0])[0].state)
+check("gap frames keep their bit in the drive", [beat.gap for beat in held.drive[4:8]], [1, 1, 1, 1])
+try:
+    m.CfbModel(revision="c")
+    check("unknown revision refused", False, True)
+except AssertionError:
+    pass
+
+
+# REVISION B: SATURATION FLAGS
+# The clamp setup above at two lanes: cavities 0 and 1 clamp, 2 and 3 do not.
+def flag_run(revision, ops):
+    model = m.CfbModel(revision=revision)
+    for cavity, y in enumerate((1000, -1000, 255, -256)):
+        state = (y * 2**14, -y * 2**14)
+        for b in range(32):
+            model.coef[0][m.coef_index(cavity, b)] = m.join_iq(32767, 0)
+            model.state[cavity][b] = state
+    model.active = (0, 15, 0)
+    samples = [m.join_iq(y * 2**14 >> 15, -y * 2**14 >> 15) for y in (1000, -1000, 255, -256)]
+    return model.run(m.frame_beats(10, samples, 1), ops)
+
+
+run = flag_run(m.REVISION_B, [])
+start = run.frames[0].start
+sums = [start + 62, start + 108]
+check("saturated sums", run.saturations, [(sums[0], 0), (sums[1], 1)])
+check("saturated cavities", run.frames[0].saturated, [0, 1])
+status = lambda cycle: m.ApbOp(cycle - m.SERVE_LATENCY, False, m.REG_STATUS)
+clear = lambda cycle: m.ApbOp(cycle - m.SERVE_LATENCY, True, m.REG_CLEAR, 1)
+run = flag_run(m.REVISION_B, [status(sums[0]), status(sums[0] + 1), status(sums[1] + 1)])
+check("flags rise after their sums", [r.rdata & 0xF00 for r in run.results], [0, 0x100, 0x300])
+run = flag_run(m.BASE, [status(sums[1] + 1)])
+check("base STATUS[11:8] reads 0", run.results[0].rdata & 0xF00, 0)
+run = flag_run(m.REVISION_B, [clear(sums[1]), status(sums[1] + 100)])
+check("saturation in the cycle of a clear survives it", run.results[1].rdata & 0xF00, 0x200)
+run = flag_run(m.REVISION_B, [clear(sums[1] + 1), status(sums[1] + 100)])
+check("clear after the saturation", run.results[1].rdata & 0xF00, 0)
+
 if failures:
     print(f"{len(failures)} check(s) failed")
     sys.exit(1)
