@@ -142,6 +142,8 @@ lint:
 
 # LAYOUT
 -include flow/flow.mk
+-include eco/revb.mk
+-include flow/eco.mk
 
 # SIGN-OFF
 # Rebuilds the layout and the hand-off views, then runs sign-off and the project's own

@@ -41,6 +41,11 @@ step function signoff run signoff/cfb.toml --only lock,design,bench,coverage,mut
 step bench-simulator make bench-simulator
 step overflow make overflow_sim
 
+# REVISION B FUNCTION
+# The patched copy of the RTL and bench, with its own bench runs, coverage and mutants.
+step revb-sources make revb-sources
+step revb-function signoff run signoff/cfb_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-revb
+
 # SYNTHESIS AND PLACEMENT
 step synth make synth
 step equiv-synth make equiv
