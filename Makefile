@@ -146,16 +146,19 @@ lint:
 -include flow/eco.mk
 
 # SIGN-OFF
-# Rebuilds the layout and the hand-off views, then runs sign-off and the project's own
-# checks. Every step runs after a failure, and the failed steps are listed at the end.
-SIGNOFF_CHECKS = floorplan_check tap_check clock_insertion_routed reset_spread scan_sim xcheck reset_skew cmul_check overflow_sim
+# Rebuilds the base layout, applies the revision B ECO to it, builds the hand-off views
+# of both, then runs sign-off on both and the project's own checks. Every step runs
+# after a failure, and the failed steps are listed at the end.
+SIGNOFF_CHECKS = floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb xcheck \
+	reset_skew cmul_check overflow_sim equiv-final equiv-revb layer_xor
 
-.PHONY: signoff
+.PHONY: signoff scan_sim_revb
 
 signoff:
 	@failed=""; \
-	$(MAKE) synth final handoff || failed="$$failed layout"; \
+	$(MAKE) synth final revb-sources revb-synth revb-final handoff || failed="$$failed layout"; \
 	signoff run signoff/cfb.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || failed="$$failed signoff"; \
+	signoff run signoff/cfb_revb.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-revb || failed="$$failed signoff-revb"; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and the project checks passed"
@@ -195,6 +198,10 @@ scan_sim: $(SCAN_NETLIST)
 	$(call scan_sim_run,$(CHECKS_DIR)/scan_sim.log,$<,+chain_report=$(SCAN_REPORT)) || { tail -n 15 $(CHECKS_DIR)/scan_sim.log; false; }
 	grep '^SCAN' $(CHECKS_DIR)/scan_sim.log
 	grep -q '^SCAN PASS' $(CHECKS_DIR)/scan_sim.log
+
+# The chains of revision B are those of the base, with some spare flops now in use.
+scan_sim_revb: $(REVB_FLOW_DIR)/final.v
+	$(MAKE) scan_sim SCAN_NETLIST=$< CHECKS_DIR=$(BUILD)/checks/revb
 
 xcheck: xcheck-rtl xcheck-netlist
 

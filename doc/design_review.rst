@@ -156,3 +156,13 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - Set wins: set | (flag & ~clear) per cavity from one shared clear inverter, mapped onto one a21o a cavity (an a21oi and an inverter do the same in two). With the decode, sticky flops, synchronizers, read merge and a two-cell repeater for the strobe that is 27 cells.
      - revision B bench run with a saturation in the cycle of a CLEAR; ECO script's cells per change
      - open: revision B is not built yet
+
+Mutant outside the ports' reach
+-------------------------------
+
+One control mutant, the lost reset of a lane's ``host_capture``, cannot be seen at the ports.
+The flop only enables the capture of the coefficient read data into ``host_read_data``.
+After reset its next state is ``host_reading``, which resets to 0, so it differs from the design only in the first cycle after a reset, and only by a capture of the memory's output.
+``host_read_data`` reaches the ports only as the answer to a coefficient read, and every such read first captures the word it returns, so the stale capture is always overwritten before use.
+No port-level test can therefore tell the mutant from the design.
+Sign-off's own equivalence proof of the mutant does not finish within its time, so it surfaces as a survivor in some mutant draws and is set aside in others; it stays listed in the pending file.

@@ -201,46 +201,7 @@ timing: $(TIMING_DIR)/summary.txt
 	@cat $<
 
 # HAND-OFF VIEWS
-HANDOFF_DIR := build/handoff
-HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_VIEWS = $(HANDOFF_DIR)/cfb.lef $(HANDOFF_DIR)/cfb.v $(HANDOFF_DIR)/cfb.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cfb_$(corner).lib $(HANDOFF_DIR)/cfb_$(corner).spef)
-
-$(HANDOFF_DIR)/work/views.sdc: $(FLOW_SDC)
-	mkdir -p $(@D)
-	sed '/^ *set_driving_cell/d' $< > $@
-
-# $(call handoff_corner,FLOW_CORNER,KIT_CORNER)
-define handoff_corner
-$(HANDOFF_DIR)/cfb_$(2).lib: $(FLOW_DIR)/final.odb $(TIMING_DIR)/$(1).spef $(HANDOFF_DIR)/work/views.sdc flow/handoff.tcl flow/corner_session.tcl $(FLOW_SRAM_LIB)
-	CORNER=$(1) DB=$(FLOW_DIR)/final.odb SPEF=$(TIMING_DIR)/$(1).spef SDC=$(HANDOFF_DIR)/work/views.sdc \
-	SRAM_LIB=$(FLOW_SRAM_LIB) LIB=$$@ LIBRARY_NAME=cfb_$(2) \
-		$(OPENROAD_EXE) -exit -no_splash -threads 4 flow/handoff.tcl > $(HANDOFF_DIR)/work/$(1).log 2>&1
-
-$(HANDOFF_DIR)/cfb_$(2).spef: $(TIMING_DIR)/$(1).spef
-	mkdir -p $$(@D)
-	cp $$< $$@
-endef
-
-$(eval $(call handoff_corner,slow,ss_100C_1v60))
-$(eval $(call handoff_corner,typical,tt_025C_1v80))
-$(eval $(call handoff_corner,fast,ff_n40C_1v95))
-
-$(HANDOFF_DIR)/cfb.lef: $(FLOW_DIR)/final.odb $(TIMING_DIR)/typical.spef $(HANDOFF_DIR)/work/views.sdc flow/handoff.tcl flow/corner_session.tcl $(FLOW_SRAM_LIB)
-	CORNER=typical DB=$(FLOW_DIR)/final.odb SPEF=$(TIMING_DIR)/typical.spef SDC=$(HANDOFF_DIR)/work/views.sdc \
-	SRAM_LIB=$(FLOW_SRAM_LIB) LIB=$(HANDOFF_DIR)/work/abstract.lib LIBRARY_NAME=cfb LEF=$@ \
-		$(OPENROAD_EXE) -exit -no_splash -threads 4 flow/handoff.tcl > $(HANDOFF_DIR)/work/abstract.log 2>&1
-
-$(HANDOFF_DIR)/cfb.v: $(FLOW_DIR)/final.v
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/cfb.sdc: $(FLOW_SDC)
-	mkdir -p $(@D)
-	cp $< $@
-
-handoff: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.gds
-	@ls -l $(HANDOFF_VIEWS) $(FLOW_DIR)/final.gds
+include flow/handoff.mk
 
 # PLACED VIEWS
 $(FLOW_DIR)/cfb_placed.def: $(FLOW_RESULTS)/3_place.odb flow/write_def.tcl
@@ -259,4 +220,4 @@ early: $(FLOW_DIR)/cfb_placed.def
 	signoff run signoff/cfb.toml --early $< --out build/signoff-early$(if $(filter-out 3,$(FLOW_LANES)),-lanes$(FLOW_LANES))
 
 # OWN CHECKS OF THE LAYOUT
-include flow/taps.mk flow/reset_spread.mk
+include flow/taps.mk flow/reset_spread.mk flow/xor.mk
