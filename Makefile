@@ -149,10 +149,10 @@ lint:
 # Rebuilds the base layout, applies the revision B ECO to it, builds the hand-off views
 # of both, then runs sign-off on both and the project's own checks. Every step runs
 # after a failure, and the failed steps are listed at the end.
-SIGNOFF_CHECKS = floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb xcheck \
+SIGNOFF_CHECKS = floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb xcheck xcheck_revb \
 	reset_skew cmul_check overflow_sim equiv-final equiv-revb layer_xor
 
-.PHONY: signoff scan_sim_revb
+.PHONY: signoff scan_sim_revb xcheck_revb
 
 signoff:
 	@failed=""; \
@@ -204,6 +204,11 @@ scan_sim_revb: $(REVB_FLOW_DIR)/final.v
 	$(MAKE) scan_sim SCAN_NETLIST=$< CHECKS_DIR=$(BUILD)/checks/revb
 
 xcheck: xcheck-rtl xcheck-netlist
+
+# Revision B's patched RTL and its final netlist, in a folder of their own.
+xcheck_revb: $(REVB_DIR)/sources.done $(REVB_FLOW_DIR)/final.v
+	$(MAKE) xcheck-rtl XCHECK_RTL="$(REVB_RTL)" CHECKS_DIR=$(BUILD)/checks/revb
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(REVB_FLOW_DIR)/final.v CHECKS_DIR=$(BUILD)/checks/revb
 
 xcheck-rtl:
 	@mkdir -p $(CHECKS_DIR)

@@ -56,7 +56,7 @@ The plan was corrected as stated, and a row is closed only when the test or run 
      - high
      - Own tree from the pin up the channel to the centre of the band, balanced over the band, clock gates in place of a buffer level; a trial tree on the first placement.
      - trial clock tree, insertion measured at ss by the project's insertion script (run records *Three-lane placement and trial clock tree* and *First whole sign-off run*)
-     - closed (3.133 ns at ss after routing)
+     - closed (3.018 ns at ss after routing, closure run)
    * - 8
      - Spare cells fell short of 2% and left the macro channels bare.
      - medium
@@ -67,14 +67,14 @@ The plan was corrected as stated, and a row is closed only when the test or run 
      - Revision B's saturation flags needed 36 cells.
      - medium
      - APB reads from the access-phase decode, clusters with and3, and3b, nor3b, o21a and o21ba, and the needed nets kept in the base.
-     - revision B ECO script's report of cells per change
-     - open: the revision B ECO is not built yet
+     - revision B ECO script's report of cells per change (``flow/eco_revb.tcl``)
+     - closed (abort-gap hold 5 cells, saturation flags 27 cells)
    * - 10
      - Stage and port budgets used flop figures that the ss Liberty does not give.
      - medium
      - Budgets rebuilt from the ss Liberty with derated clock paths; first probe and last drive registers placed beside their pins.
      - placed and routed timing at ss with scan flops, clock gates, OCV and uncertainty (run records *Three-lane placement and trial clock tree* and *First whole sign-off run*)
-     - closed (+2.143 ns setup at ss in the whole sign-off run)
+     - closed (+1.949 ns setup at ss in the closure sign-off run)
 
 Second reading
 --------------
@@ -148,14 +148,14 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - ID and CONFIG already drive ``apb_prdata[11:8]``, so an and2 from each flag would give the bit two drivers, and the planned o21a has nothing to join, because the strobe already covers I and Q.
      - medium
      - Each flag joins its bit through a mux2 selected by the STATUS select. The spare plan keeps eight mux2 within reach of the read path.
-     - revision B bench reads of ID, CONFIG and STATUS with the flags set
-     - open: revision B is not built yet
+     - revision B bench run ``test=flag_resets`` (ID, CONFIG and STATUS read with the flags set), on the patched RTL in CI and on the ECO netlist in sign-off's gate simulation
+     - closed
    * - 18
      - The planned o21ba lets a clear win over a saturation in the same cycle, against STATUS's rule that an error and a CLEAR in one cycle leave the bit set.
      - medium
      - Set wins: set | (flag & ~clear) per cavity from one shared clear inverter, mapped onto one a21o a cavity (an a21oi and an inverter do the same in two). With the decode, sticky flops, synchronizers, read merge and a two-cell repeater for the strobe that is 27 cells.
-     - revision B bench run with a saturation in the cycle of a CLEAR; ECO script's cells per change
-     - open: revision B is not built yet
+     - revision B bench run ``test=flags`` (each cavity alone, with a CLEAR whose clear acts in the saturating cycle and one that acts a cycle later); ECO script's cells per change
+     - closed
 
 Mutant outside the ports' reach
 -------------------------------

@@ -3,26 +3,30 @@ Lindesberg-CFB integration notes
 
 The block is one flat hard macro, ``cfb``, of 2,679.96 x 1,784.32 um on sky130 with the sky130_fd_sc_hd cells and ten sky130_sram_1kbyte_1rw1r_32x256_8 memories.
 It sits between the probe down-converter on its west side and the cavity loop and drive on its east side, and both neighbours run on the same 75 MHz clock.
-Ports, registers and cycle timing are specified in *Lindesberg-CFB ports and registers*.
+It comes in two revisions with the same outline, pins and cells: the base, and revision B, a metal-only change of the base layout.
+Ports, registers and cycle timing are specified in *Lindesberg-CFB ports and registers*, revision B in its section "Revision B".
 The floorplan, the clock tree and the budgets are derived in *Lindesberg-CFB design plan*.
 
 Views
 -----
 
-``make handoff`` writes the views from the routed layout, and ``make final`` the GDS.
+``make handoff`` writes the views of both revisions from their routed layouts, the base into ``build/handoff/base/`` and revision B into ``build/handoff/revb/``.
 
-=================================  ==========================================================
-file                               content
-=================================  ==========================================================
-``build/flow/final.gds``           layout with the memories merged, pins on the pin datatype
-``build/handoff/cfb.lef``          abstract with pins, obstructions and antenna figures
-``build/handoff/cfb_CORNER.lib``   timing views at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-``build/handoff/cfb_CORNER.spef``  parasitics of the same three corners
-``build/handoff/cfb.v``            final netlist with scan
-``build/handoff/cfb.sdc``          constraints of the block (func mode by default)
-=================================  ==========================================================
+=========================  ==========================================================================
+file                       content
+=========================  ==========================================================================
+``cfb.gds``                layout with the memories merged, pins on the pin datatype
+``cfb.lef``                abstract with pins, obstructions and antenna figures
+``cfb_CORNER.lib``         timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+``cfb_CORNER.spef``        parasitics of the same three corners
+``cfb.v``                  final netlist with scan, without supply pins
+``cfb_pg.v``               final netlist with supply pins and the physical cells, for LVS
+``cfb_MODE.sdc``           constraints of one mode (func, shift, capture), values resolved
+=========================  ==========================================================================
 
 Each timing view was written in a session of its own corner, from a copy of the SDC without the driving-cell lines, so the fast view carries the fast clock-to-output.
+Each mode's SDC was written from the timed layout at ss and times exactly as the project's constraints there.
+The port budgets in it refer to the clock arrival at a register pin (``-reference_pin``), which the block's constraints choose at each corner, so at tt and ff the written file differs from them by up to 15 ps of hold.
 Paths through the memories rest on their typical view with a 10% derate, so the figures of those paths are estimates.
 
 Pins and supplies
@@ -34,13 +38,15 @@ Pins and supplies
   The block's met5 carries only its supply straps, so a route of the chip over the block must stay off met5.
 * VDD and VSS are met5 pins at the ends of the horizontal straps on the west and east edges (3.2 um wide, 54.4 um pitch), and nowhere else.
   The chip grid must meet them there.
-  The block's own static drop at the workload is 5.0 mV (0.28%), which leaves 2.7% of the 3% budget of each rail for the chip grid.
+* The block's own static drop at the workload is 5.0 mV (0.28%) in the base and 5.0 mV (0.28%) in revision B, which leaves 2.7% of the 3% budget of each rail for the chip grid.
+  The workload power in sign-off's power check is 80.4 mW in both revisions, an estimate because the memories have only a typical view; the specification sets each memory at 3 mW for the drop.
 
 Clocks and port timing
 ----------------------
 
-The core clock insertion is 3.13 ns at most at ss (2.91 ns mean arrival, 1.73 ns at tt, 1.16 ns at ff), against the 3.5 ns figure to which both neighbours also build.
-Port budgets count from the mean clock arrival, and every port register sits within 0.2 ns of it.
+The core clock insertion is 3.02 ns at most at ss (2.89 ns mean arrival, 1.66 ns at tt, 1.11 ns at ff), against the 3.5 ns figure to which both neighbours also build.
+Revision B keeps the base's clock tree cell for cell, so its figures are the same.
+Port budgets count from the mean clock arrival, and every port register sits within 0.3 ns of it.
 
 ===================  ==============================  ==================
 ports                budget outside the block        clock
@@ -59,13 +65,19 @@ Test
 
 ``scan_mode`` and ``scan_en`` are static inputs, 0 in normal operation.
 In scan mode the reset pins act on the flops directly and the clock gates open on ``scan_en``.
-There are nine chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``clk`` with 360 and 359 flops, and chain 8 on ``apb_pclk`` with 127 flops.
+There are nine chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``clk`` with 345 or 346 flops, and chain 8 on ``apb_pclk`` with 130 flops.
+The chains include the 26 spare flops and are the same in both revisions.
 Shift runs at 20 MHz.
 Chain 8 and chains 0 to 7 sit on different clocks, so a tester must pulse ``apb_pclk`` and ``clk`` as two clocks.
 
 Revision B
 ----------
 
-Revision B is a metal-only change of this layout.
-It uses the 134 spare clusters (two nand2, two nor2, two inverters, a mux2, an and2, an and3, an and3b, a nor3b, an o21a, an o21ba, an a21oi and a scan flop each, named ``spare_X_Y_CELL``) and the nets that the base keeps for it.
-Its pins, outline and every layer up to li1 stay as they are, so the views above keep their pins and size.
+Revision B adds the abort-gap hold and the saturation flags (*Lindesberg-CFB ports and registers*, section "Revision B").
+Software sees one difference: STATUS[11:8] hold the four sticky saturation flags, which read as 0 in the base.
+ID is the same in both, so software cannot tell the revisions apart by reading it.
+
+It is made from the signed-off base layout by ``flow/eco_revb.tcl``, which connects 32 spare cells (5 for the abort-gap hold, 27 for the flags) and reroutes only the nets it touches.
+No cell is added, removed, moved or resized, and the clock tree, pins and outline are the base's, as sign-off's frozen check confirms against the base DEF.
+The layer XOR of the two GDS files finds every layer through li1 equal, and differences only on mcon, met1 to met4 and their vias (run record *Closure: spare lattice, taps and revision B*).
+Revision B's views therefore have the base's pins, size and obstructions, and its timing views differ only where the new logic sits.

@@ -43,6 +43,7 @@ LANES takes the value whose synthesized netlist is nearer the planned 35,000 cel
 The first synthesis counted 12,479 cells at two lanes and 17,494 at three, so LANES is 3.
 The design at its sizing parameter is therefore about 17,500 synthesized cells (180,119 um² of cells, 2,847 registers), not 35,000.
 The fixes of the second design reading (dropped-frame counting and the reset-skew changes) brought it to 17,873 cells and 2,868 registers.
+Keeping the status clear as a net of its own for revision B gave a new synthesis of 17,609 cells (sign-off's count) and the same 2,868 registers.
 It is neither padded nor cut to meet the planned figure.
 
 Lane pipeline and schedule
@@ -128,7 +129,7 @@ The reset nets are buffer trees whose release is timed to the clock by the recov
 The active bank and a pending apply are core state that the register file reads through synchronizers, so they stay true across an APB reset.
 
 The reset-skew check (``make reset_skew``) forces the flops below in every split, some before a clock edge and the rest after it, at every edge of an access.
-Its window between the two groups is twice ``SKEW_NS`` in ``tb/cfb_reset_skew_tb.sv``, 0.7 ns, and must hold the routed spread of the link reset at these flops, which ``make reset_spread`` measures at ss, tt and ff (0.646 ns at ss with the derates, in the closure layout).
+Its window between the two groups is twice ``SKEW_NS`` in ``tb/cfb_reset_skew_tb.sv``, 0.7 ns, and must hold the routed spread of the link reset at these flops, which ``make reset_spread`` measures at ss, tt and ff (0.459 ns at ss and 0.169 ns at ff with the derates in the closure layout, and 0.646 ns at ss in the first lattice layout).
 A flop that later takes a link reset must be added to the bench's lists and to this table.
 
 ====  ===========================================================================================================================================  ========  ===================================

@@ -12,3 +12,8 @@ signoff_rebuild,whole sign-off from a clean clone,3,17425,2847,259869,1.747,0,0.
 signoff_second_reading_first,whole sign-off (two surviving mutants),3,17873,2868,262827,2.143,0,0.081,0,0,runs/second_reading.rst
 signoff_second_reading,whole sign-off,3,17873,2868,262827,2.143,0,0.081,0,0,runs/second_reading.rst
 signoff_second_reading_rebuild,whole sign-off from a clean clone,3,17873,2868,262827,2.143,0,0.081,0,0,runs/second_reading.rst
+closure_first_lattice_eco,revision B ECO on the first spare lattice (own timing; 73 slew misses),3,17619,2868,,0.756,0,0.066,0,,runs/closure.rst
+closure_signoff_base,whole sign-off from a clean clone,3,17609,2868,245035,1.949,0,0.075,0,0,runs/closure.rst
+closure_signoff_revb,whole sign-off of revision B from a clean clone,3,17679,2880,245035,1.951,0,0.079,0,0,runs/closure.rst
+release_base,release sign-off (--release) after the clean-clone run,3,17609,2868,245035,1.949,0,0.075,0,0,runs/closure.rst
+release_revb,release sign-off of revision B (--release) after the clean-clone run,3,17679,2880,245035,1.951,0,0.079,0,0,runs/closure.rst

@@ -1,16 +1,31 @@
 name,figure,value
 cfb,bench_drive_latency_cycles,161
 cfb,bench_lane_cycles,134
-cfb,cell_area_um2,262827
+cfb,cell_area_um2,245035
 cfb,core_area_um2,4.63803e+06
 cfb,die_area_um2,4.78191e+06
-cfb,excepted_endpoints,2702
+cfb,excepted_endpoints,2710
 cfb,exceptions,8
-cfb,hold_slack_ns,0.081372
+cfb,hold_slack_ns,0.075032
 cfb,max_delays_ns,13.333
 cfb,period_ns,13.333
-cfb,power_mw,81.9888
-cfb,setup_slack_ns,2.14323
-cfb,synth_cells,17873
-cfb,timed_endpoints,20671
-cfb,wire_length_um,1.55686e+06
+cfb,power_mw,80.4238
+cfb,setup_slack_ns,1.94893
+cfb,synth_cells,17609
+cfb,timed_endpoints,20365
+cfb,wire_length_um,1.51058e+06
+cfb_revb,bench_drive_latency_cycles,161
+cfb_revb,bench_lane_cycles,134
+cfb_revb,cell_area_um2,245035
+cfb_revb,core_area_um2,4.63803e+06
+cfb_revb,die_area_um2,4.78191e+06
+cfb_revb,excepted_endpoints,2750
+cfb_revb,exceptions,8
+cfb_revb,hold_slack_ns,0.079411
+cfb_revb,max_delays_ns,13.333
+cfb_revb,period_ns,13.333
+cfb_revb,power_mw,80.3869
+cfb_revb,setup_slack_ns,1.95064
+cfb_revb,synth_cells,17679
+cfb_revb,timed_endpoints,20413
+cfb_revb,wire_length_um,1.5179e+06
