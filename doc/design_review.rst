@@ -96,7 +96,7 @@ Each was turned into a test on the design as it then stood, and the design was c
      - A reset reaches the flops of one handshake end at slightly different times. If a clock edge falls in between, the decode of the toggles pulses, and a flop in another reset domain takes it: the APB end ended a coefficient write cut by ``rst_n`` with OKAY, and the core turned a CLEAR cut by ``apb_presetn`` into an apply.
      - high
      - Busy and done leave the APB end only as flops of the link reset; the core's request fields have no reset, so a reset can only clear ``accepted`` and cancel an action. The core also refuses a request that reaches it during the sweep, which a reset shorter than an APB cycle allowed.
-     - reset-skew check (``make reset_skew``, every link flop early and late at every edge of an access, and a short core reset), in CI with a bad-input copy that must fail; run record *Second reading: reset skew, dropped frames, sweep end and overflow*
+     - reset-skew check (``make reset_skew``, every split of each link end into flops reset before and after the edge, at every edge of an access, and a short core reset), in CI with a bad-input copy that must fail; its 0.7 ns window is held to the routed reset spread by ``make reset_spread``; run records *Second reading: reset skew, dropped frames, sweep end and overflow* and *Closure: spare lattice, taps and revision B*
      - closed
    * - 12
      - The correction pass rounds to 18 bits; if it did not clamp, y = 48000 + 48000j times 1.5 + 1.5j would wrap and reverse the drive.
