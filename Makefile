@@ -144,24 +144,55 @@ lint:
 -include flow/flow.mk
 -include eco/revb.mk
 -include flow/eco.mk
+-include flow/compact/compact.mk
 
 # SIGN-OFF
-# Rebuilds the base layout, applies the revision B ECO to it, builds the hand-off views
-# of both, then runs sign-off on both and the project's own checks. Every step runs
-# after a failure, and the failed steps are listed at the end.
-SIGNOFF_CHECKS = floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb xcheck xcheck_revb \
-	reset_skew cmul_check overflow_sim equiv-final equiv-revb layer_xor
+# Checks that the inputs of the released base and revision B are those of release 1.0,
+# rebuilds both and the compact derivative, builds the hand-off views of all three, then
+# runs sign-off on each and the project's own checks. Every step runs after a failure,
+# and the failed steps are listed at the end.
+SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb \
+	xcheck xcheck_revb reset_skew cmul_check overflow_sim equiv-final equiv-revb layer_xor \
+	floorplan_check_compact floorplan_check_compact_bad_share compact-equiv-synth compact-equiv-placed compact-equiv-final \
+	compact-clock-insertion compact-reset-spread compact-scan-sim compact-xcheck
 
-.PHONY: signoff scan_sim_revb xcheck_revb
+.PHONY: signoff scan_sim_revb xcheck_revb frozen_inputs frozen_inputs_bad
+
+# The derivative records its figures on its own, so that the released ones are compared.
+COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff:
 	@failed=""; \
-	$(MAKE) synth final revb-sources revb-synth revb-final handoff || failed="$$failed layout"; \
+	$(MAKE) frozen_inputs || failed="$$failed frozen_inputs"; \
+	$(MAKE) synth final revb-sources revb-synth revb-final compact-synth compact-final compact-placed-def handoff \
+		|| failed="$$failed layout"; \
 	signoff run signoff/cfb.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || failed="$$failed signoff"; \
 	signoff run signoff/cfb_revb.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-revb || failed="$$failed signoff-revb"; \
+	signoff run signoff/cfb_compact.toml $(COMPACT_SIGNOFF_FLAGS) --out $(BUILD)/signoff-compact || failed="$$failed signoff-compact"; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and the project checks passed"
+
+# RELEASED INPUTS
+# Every input that the stages of the base and revision B read must equal release 1.0, or
+# the released layouts would be rebuilt differently and their records and the layer XOR
+# could still pass. The bad-input run changes one base script in a clone and must fail.
+RELEASED_COMMIT = 0903425
+RELEASED_INPUTS = rtl constraints design.json eco tb tests/cases tools/synth.tcl tools/tools.mk tools/equiv.sh \
+	flow ':(exclude)flow/compact'
+FROZEN_BAD_DIR = $(BUILD)/checks/frozen-bad
+
+frozen_inputs:
+	git diff --exit-code --stat $(RELEASED_COMMIT) -- $(RELEASED_INPUTS)
+	@echo "inputs of the base and revision B equal $(RELEASED_COMMIT)"
+
+frozen_inputs_bad:
+	rm -rf $(FROZEN_BAD_DIR)
+	git clone --quiet . $(FROZEN_BAD_DIR)
+	echo '# changed' >> $(FROZEN_BAD_DIR)/flow/pdn.tcl
+	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR).log 2>&1
+	grep -q 'flow/pdn.tcl' $(FROZEN_BAD_DIR).log
+	@echo "frozen_inputs fails on a changed flow/pdn.tcl"
 
 # FLOORPLAN CHECK
 # Holds the placed DEF and the flow's settings to the floorplan, scan and spare targets.
@@ -180,6 +211,20 @@ floorplan_check_bad_share: $(FLOW_DIR)/cfb_placed.def
 	cat $(FLOW_NETLIST) $(FLOW_NETLIST) > $(CHECKS_DIR)/twice.v
 	! $(MAKE) --no-print-directory floorplan_check FLOORPLAN_CHECK_NETLIST=$(CHECKS_DIR)/twice.v > $(CHECKS_DIR)/bad_share.log 2>&1
 	grep '^FAIL  spare area' $(CHECKS_DIR)/bad_share.log
+
+# The compact derivative has targets of its own, and its spare share must fail in the same way.
+.PHONY: floorplan_check_compact floorplan_check_compact_bad_share
+
+floorplan_check_compact: $(COMPACT_FLOW_DIR)/cfb_placed.def $(COMPACT_NETLIST)
+	FLOW_BUILD=$(abspath $(COMPACT_FLOW_DIR)) CFB_LANES=3 python3 scripts/check_floorplan.py --outline compact \
+		--def $< --config $(COMPACT_CONFIG) --netlist $(or $(FLOORPLAN_CHECK_COMPACT_NETLIST),$(COMPACT_NETLIST))
+
+floorplan_check_compact_bad_share: $(COMPACT_FLOW_DIR)/cfb_placed.def $(COMPACT_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/compact
+	cat $(COMPACT_NETLIST) $(COMPACT_NETLIST) > $(CHECKS_DIR)/compact/twice.v
+	! $(MAKE) --no-print-directory floorplan_check_compact FLOORPLAN_CHECK_COMPACT_NETLIST=$(CHECKS_DIR)/compact/twice.v \
+		> $(CHECKS_DIR)/compact/bad_share.log 2>&1
+	grep '^FAIL  spare area' $(CHECKS_DIR)/compact/bad_share.log
 
 # SCAN AND RESET CHECKS
 # The scan shift check takes the routed netlist once it exists, else the placed one.

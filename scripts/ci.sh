@@ -61,6 +61,14 @@ step_fails floorplan-check-bad make floorplan_check FLOORPLAN_CHECK_CONFIG=tests
 step floorplan-share-bad make floorplan_check_bad_share
 step tap-check make tap_check TAP_DEFS=build/flow/cfb_placed.def
 step tap-check-bad make tap_check_bad
+
+# COMPACT DERIVATIVE
+# The patched RTL in its own outline, through placement, with its own floorplan targets.
+step compact-place make compact-placed-def
+step compact-equiv-placed make compact-equiv-placed
+step compact-early make compact-early
+step compact-floorplan-check make floorplan_check_compact
+step compact-floorplan-share-bad make floorplan_check_compact_bad_share
 # A bad input must fail on the check itself, not on a broken build.
 step reset-skew-bad bash -c '! make reset_skew_bad && grep -qx "SKEW FAIL" build/checks/reset_skew_bad/reset_skew.log'
 step cmul-bad bash -c '! make cmul_check_bad && grep -qx "CMUL FAIL" build/cmul/cmul_wrap.log'
