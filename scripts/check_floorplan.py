@@ -8,60 +8,187 @@ import subprocess
 import sys
 import tempfile
 from collections import Counter, defaultdict
+from dataclasses import dataclass, replace
 
 import numpy as np
 
 # TARGETS
-UTILIZATION = 0.45
-UTILIZATION_TOLERANCE = 0.015
-CHANNEL_DEPTH = 60.0
-CHANNEL_PINS = ("csb0", "web0")
-PORT_PINS = ("clk0",)
-ROW_ORIENTATIONS = {"north": ("N", "FN"), "south": ("FS", "S"), "band": ("N",)}
-PAIR_GAP = 20.0
-BAND_MACRO = re.compile(r"u_align\.u_delay\.u_macro$")
-BAND_COLUMN = 150.0
-SIGNAL_LAYERS = ("met1", "met4")
-PIN_SIDES = [
-    ("probe_*", "west"),
-    ("drive_*", "east"),
-    ("apb_*", "south"),
-    ("scan_*", "south"),
-    ("clk", "south"),
-    ("rst_n", "south"),
-]
+# One set per outline. The base set holds the released layout (flow/config.mk) to its
+# targets; the compact set holds the derivative of flow/compact to its own and takes
+# the base's values where the derivative keeps them.
+@dataclass(frozen=True)
+class BandMemory:
+    """A memory that stands in the band between the rows, with a column to one core edge."""
+    pattern: str                # on the plain instance name
+    label: str
+    end: str                    # the core edge, west or east, that its column reaches
+    column: float
+    orientations: tuple = None  # None: those of the band row, with port 0 facing as set for it
+    facing: str = None
+    lanes: int = 3              # fewest lanes at which it must stand in the band
+
+
+@dataclass(frozen=True)
+class Flops:
+    """Spare plan anchor at the centre of the flops whose plain names match the pattern."""
+    pattern: str
+
+
+@dataclass(frozen=True)
+class Targets:
+    name: str
+    title: str
+    config: str
+    utilization: float
+    utilization_tolerance: float
+    aspect: float
+    aspect_tolerance: float
+    channel_depth: float
+    channel_pins: tuple
+    port_pins: tuple
+    row_orientations: dict
+    row_facing: dict            # side that port 0 faces in each row
+    lane_row: object            # (lane, role) -> row of a lane memory
+    row_counts: dict            # memories in each row, or None
+    coefficients_east: bool     # a lane's coefficients east of its state memories in a shared row
+    band: tuple
+    pair_gap: float
+    signal_layers: tuple
+    pin_sides: list
+    south_pins: str             # east: east of the south row, clk in a south channel; gap: in the widest south gap
+    south_pitch: float          # fewest um between neighbouring south pin centres, or None
+    register_flops: str         # flops kept behind the apb_* pins, or None
+    register_reach: float
+    core_chains: int
+    chain_balance: float
+    spare_share: float
+    spare_share_tolerance: float
+    spare_reach: float
+    spare_kinds: dict
+    spare_plan_title: str
+    # Cells needed within the reach of each anchor: (group, anchor nets or ports or
+    # Flops, cell, cell with its drive, or clock domain, count)
+    spare_plan: list
+
+
+BASE = Targets(
+    name="base",
+    title="the released base layout",
+    config="flow/config.mk",
+    utilization=0.45,
+    utilization_tolerance=0.015,
+    aspect=1.5,
+    aspect_tolerance=0.05,
+    channel_depth=60.0,
+    channel_pins=("csb0", "web0"),
+    port_pins=("clk0",),
+    row_orientations={"north": ("N", "FN"), "south": ("FS", "S"), "band": ("N",)},
+    row_facing={"north": "south", "south": "north", "band": "south"},
+    lane_row=lambda lane, role: "north" if lane == 0 or (lane == 2 and role != "coef") else "south",
+    row_counts=None,
+    coefficients_east=True,
+    band=(BandMemory(r"u_align\.u_delay\.u_macro$", "alignment memory", "east", 150.0),),
+    pair_gap=20.0,
+    signal_layers=("met1", "met4"),
+    pin_sides=[
+        ("probe_*", "west"),
+        ("drive_*", "east"),
+        ("apb_*", "south"),
+        ("scan_*", "south"),
+        ("clk", "south"),
+        ("rst_n", "south"),
+    ],
+    south_pins="east",
+    south_pitch=None,
+    register_flops=None,
+    register_reach=None,
+    core_chains=8,
+    chain_balance=0.02,
+    spare_share=0.02,
+    spare_share_tolerance=0.002,
+    spare_reach=150.0,
+    spare_kinds={
+        "gate": Counter({"conb": 1, "inv": 2, "nand2": 1, "nor2": 1, "nor2b": 1, "a21oi": 1}),
+        "drive": Counter({"conb": 1, "inv": 4}),
+        "core": Counter({"conb": 1, "flop": 2, "and3": 1, "and3b": 1, "nor3b": 1, "a21o": 2}),
+        "apb": Counter({"conb": 1, "flop": 4, "inv": 2}),
+        "read": Counter({"conb": 1, "mux2": 4}),
+    },
+    # Cells that revision B and a second change of its size need within the reach of each tap.
+    spare_plan_title="revision B twice over within reach",
+    spare_plan=[
+        ("lane 0 state write", ["u_lane[0].state_write"], "nor2b", 2),
+        ("lane 1 state write", ["u_lane[1].state_write"], "nor2b", 2),
+        ("lane 2 state write", ["u_lane[2].state_write"], "nor2b", 2),
+        ("frame gap", ["u_bin_seq.frame_gap_hold"], "inv_4", 2),
+        ("frame gap", ["u_bin_seq.frame_gap_hold"], "inv", 4),
+        ("saturation strobe", ["u_harm_sum.sum_saturated"], "inv_4", 2),
+        ("saturation strobe", ["u_harm_sum.sum_saturated"], "inv", 4),
+        ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "core_clk", 8),
+        ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "and3", 2),
+        ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "and3b", 4),
+        ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "nor3b", 2),
+        ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "a21o", 8),
+        ("status clear", ["u_regs.clear_now"], "inv_4", 2),
+        ("status synchronizers", ["u_regs.clear_now"], "apb_clk", 16),
+        ("read path", ["apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]"], "mux2", 8),
+    ],
+)
+
+# The compact derivative (flow/compact/macros.tcl, ends arrangement): two mirrored pairs in
+# each row, lane 0's coefficients at the west end of the band and the alignment memory at
+# the east end, and the APB, test and clock pins in the gap between the south pairs.
+COMPACT = replace(
+    BASE,
+    name="compact",
+    title="the compact derivative",
+    config="flow/compact/config.mk",
+    utilization=0.65,
+    row_orientations={"north": ("N", "FN"), "south": ("FS", "S")},
+    row_facing={"north": "south", "south": "north"},
+    lane_row=lambda lane, role: ("band" if (lane, role) == (0, "coef")
+                                 else "north" if lane in (0, 2) and role != "coef" else "south"),
+    row_counts={"north": 4, "south": 4, "band": 2},
+    coefficients_east=False,
+    band=(BandMemory(r"u_lane\[0\]\.u_coef\.u_macro$", "lane 0 coefficients", "west", 150.0, ("S",), "north"),
+          BandMemory(r"u_align\.u_delay\.u_macro$", "alignment memory", "east", 150.0, ("N",), "south")),
+    south_pins="gap",
+    south_pitch=1.38,
+    register_flops="u_regs.*",
+    register_reach=150.0,
+    spare_kinds={
+        "gate": Counter({"conb": 1, "inv": 2, "nand2": 1, "nor2": 1, "nor2b": 1, "a21oi": 1}),
+        "drive": Counter({"conb": 1, "inv": 4}),
+        "core": Counter({"conb": 1, "flop": 2, "and3": 1, "nor3b": 1, "a21o": 1, "a21oi": 1}),
+        "apb": Counter({"conb": 1, "flop": 4, "inv": 2}),
+        "read": Counter({"conb": 1, "mux2": 4}),
+    },
+    # Revision B's function is in the derivative's netlist, so its cells serve the likely
+    # late changes, each anchored at the centre of its unit's flops or at the port drivers.
+    spare_plan_title="likely changes within reach",
+    spare_plan=[
+        ("harmonic sum", Flops("u_harm_sum.*"), "core_clk", 4),
+        ("harmonic sum", Flops("u_harm_sum.*"), "inv_4", 2),
+        ("saturation flags", Flops("u_regs.saturation_flag*"), "core_clk", 2),
+        ("lane 0", Flops("u_lane[0].*"), "core_clk", 2),
+        ("lane 1", Flops("u_lane[1].*"), "core_clk", 2),
+        ("lane 2", Flops("u_lane[2].*"), "core_clk", 2),
+        ("receiver", Flops("u_probe_rx.*"), "core_clk", 2),
+        ("saturation synchronizer", Flops("u_regs.u_saturation_sync.*"), "apb_clk", 8),
+        ("configuration registers", Flops("u_regs.config_*"), "apb_clk", 8),
+        ("handshake hold registers", Flops("u_regs.held_*"), "apb_clk", 8),
+        ("read path", ["apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]"], "mux2", 8),
+        ("sequencer", Flops("u_bin_seq.*"), "inv_4", 2),
+        ("sequencer", Flops("u_bin_seq.*"), "core_clk", 2),
+        ("alignment", Flops("u_align.*"), "inv_4", 2),
+        ("alignment", Flops("u_align.*"), "core_clk", 2),
+    ],
+)
+
+OUTLINES = {targets.name: targets for targets in (BASE, COMPACT)}
+
+# Facts of the design rather than targets: the clock ports and the synchronizer names.
 CLOCK_PORTS = {"clk": "core_clk", "apb_pclk": "apb_clk"}
-CORE_CHAINS = 8
-CHAIN_BALANCE = 0.02
-SPARE_SHARE = 0.02
-SPARE_SHARE_TOLERANCE = 0.002
-SPARE_REACH = 150.0
-SPARE_KINDS = {
-    "gate": Counter({"conb": 1, "inv": 2, "nand2": 1, "nor2": 1, "nor2b": 1, "a21oi": 1}),
-    "drive": Counter({"conb": 1, "inv": 4}),
-    "core": Counter({"conb": 1, "flop": 2, "and3": 1, "and3b": 1, "nor3b": 1, "a21o": 2}),
-    "apb": Counter({"conb": 1, "flop": 4, "inv": 2}),
-    "read": Counter({"conb": 1, "mux2": 4}),
-}
-# Cells that revision B and a second change of its size need within the reach of
-# each tap: (group, anchor nets or ports, cell, cell with its drive, or clock domain, count)
-REVISION_B_CELLS = [
-    ("lane 0 state write", ["u_lane[0].state_write"], "nor2b", 2),
-    ("lane 1 state write", ["u_lane[1].state_write"], "nor2b", 2),
-    ("lane 2 state write", ["u_lane[2].state_write"], "nor2b", 2),
-    ("frame gap", ["u_bin_seq.frame_gap_hold"], "inv_4", 2),
-    ("frame gap", ["u_bin_seq.frame_gap_hold"], "inv", 4),
-    ("saturation strobe", ["u_harm_sum.sum_saturated"], "inv_4", 2),
-    ("saturation strobe", ["u_harm_sum.sum_saturated"], "inv", 4),
-    ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "core_clk", 8),
-    ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "and3", 2),
-    ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "and3b", 4),
-    ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "nor3b", 2),
-    ("harmonic sum", ["u_harm_sum.sum_cavity[0]"], "a21o", 8),
-    ("status clear", ["u_regs.clear_now"], "inv_4", 2),
-    ("status synchronizers", ["u_regs.clear_now"], "apb_clk", 16),
-    ("read path", ["apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]"], "mux2", 8),
-]
 SYNC_PATTERN = re.compile(r"sync|handshake|_reset$")
 
 FLOP = re.compile(r"__s?e?df[a-z]+_\d+$")
@@ -80,7 +207,7 @@ def plain(name):
 
 
 def glob_match(pattern, name):
-    return re.fullmatch(pattern.replace("*", ".*").replace("[", r"\[").replace("]", r"\]"), name) is not None
+    return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
 
 
 # CONFIG
@@ -359,10 +486,24 @@ def macro_row(design, macro, core):
     return "band"
 
 
-def channel_box(design, macro, side):
+def channel_box(design, macro, side, depth):
     x1, y1, x2, y2 = design.box(macro)
-    return {"south": (x1, y1 - CHANNEL_DEPTH, x2, y1), "north": (x1, y2, x2, y2 + CHANNEL_DEPTH),
-            "west": (x1 - CHANNEL_DEPTH, y1, x1, y2), "east": (x2, y1, x2 + CHANNEL_DEPTH, y2)}[side]
+    return {"south": (x1, y1 - depth, x2, y1), "north": (x1, y2, x2, y2 + depth),
+            "west": (x1 - depth, y1, x1, y2), "east": (x2, y1, x2 + depth, y2)}[side]
+
+
+def band_memory(targets, macro):
+    return next((entry for entry in targets.band if re.search(entry.pattern, plain(macro))), None)
+
+
+def flop_centre(design, pattern):
+    """Centre of the placed flops whose plain names match, and their count."""
+    points = [design.centre(name) for name, component in design.d["components"].items()
+              if FLOP.search(component["master"]) and component["place"] is not None
+              and glob_match(pattern, plain(name))]
+    if not points:
+        return None, 0
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)), len(points)
 
 
 def overlaps(a, b):
@@ -374,11 +515,12 @@ def inside(point, box):
 
 
 # CHECKS
-def check_config(config):
+def check_config(config, targets):
     results = []
     low, high = config.get("MIN_ROUTING_LAYER", ""), config.get("MAX_ROUTING_LAYER", "")
-    results.append(("routing layers", (low, high) == SIGNAL_LAYERS,
-                    f"signals on {low or 'unset'} to {high or 'unset'}, target {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}"))
+    layers = targets.signal_layers
+    results.append(("routing layers", (low, high) == layers,
+                    f"signals on {low or 'unset'} to {high or 'unset'}, target {layers[0]} to {layers[1]}"))
     swap = os.path.basename(config.get("POST_FLOORPLAN_TCL", ""))
     stitch = [os.path.basename(config.get(name, "")) for name in ("POST_GLOBAL_PLACE_TCL", "CFB_SPARES_TCL")]
     results.append(("scan hooks", swap == "scan_swap.tcl" and "spares_chains.tcl" in stitch,
@@ -386,7 +528,7 @@ def check_config(config):
     return results
 
 
-def check_floorplan(design, cell_area):
+def check_floorplan(design, cell_area, targets):
     results = []
     core = core_box(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -394,13 +536,15 @@ def check_floorplan(design, cell_area):
               if design.lef.get(component["master"], {}).get("class", "").startswith("BLOCK")]
     macro_area = sum(design.lef[design.master(m)]["width"] * design.lef[design.master(m)]["height"] for m in macros)
     utilization = (cell_area + macro_area) / core_area
-    results.append(("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    results.append(("utilization", abs(utilization - targets.utilization) <= targets.utilization_tolerance,
                     f"{100 * utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, "
-                    f"{core_area:.0f} um2 core), target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f}%"))
+                    f"{core_area:.0f} um2 core), target {100 * targets.utilization:.0f} "
+                    f"+- {100 * targets.utilization_tolerance:.1f}%"))
 
     ratio = (core[2] - core[0]) / (core[3] - core[1])
-    results.append(("outline", abs(ratio - 1.5) <= 0.05, f"core {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um, "
-                    f"aspect {ratio:.2f}, target 1.50"))
+    results.append(("outline", abs(ratio - targets.aspect) <= targets.aspect_tolerance,
+                    f"core {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um, "
+                    f"aspect {ratio:.2f}, target {targets.aspect:.2f}"))
 
     rows = {macro: macro_row(design, macro, core) for macro in macros
             if design.d["components"][macro]["place"] is not None}
@@ -411,48 +555,73 @@ def check_floorplan(design, cell_area):
             wrong.append(f"{plain(macro)} unplaced")
             continue
         row = rows[macro]
-        facing = {"north": "south", "south": "north", "band": "south"}[row]
-        if place[2] not in ROW_ORIENTATIONS[row]:
+        entry = band_memory(targets, macro) if row == "band" else None
+        if entry is not None and entry.orientations is not None:
+            orientations, facing = entry.orientations, entry.facing
+        elif row in targets.row_orientations:
+            orientations, facing = targets.row_orientations[row], targets.row_facing[row]
+        else:
+            wrong.append(f"{plain(macro)} {place[2]} in the {row} row, which has no place for it")
+            continue
+        if place[2] not in orientations:
             wrong.append(f"{plain(macro)} {place[2]} in the {row} row")
-        elif pin_side(design, macro, PORT_PINS) != facing:
-            wrong.append(f"{plain(macro)} has port 0 on its {pin_side(design, macro, PORT_PINS)} side")
+        elif pin_side(design, macro, targets.port_pins) != facing:
+            wrong.append(f"{plain(macro)} has port 0 on its {pin_side(design, macro, targets.port_pins)} side")
+    names = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
+    described = [f"{row + ' row' if row != 'band' else row} {' or '.join(names[o] for o in orientations)}"
+                 for row, orientations in targets.row_orientations.items()]
+    described.append("port 0 facing the band")
+    described += [f"{entry.label} {' or '.join(names[o] for o in entry.orientations)} with port 0 facing {entry.facing}"
+                  for entry in targets.band if entry.orientations is not None]
     results.append(("macro orientation", bool(macros) and not wrong,
-                    f"{len(macros)} macros, north row R0 or MY, south row MX or R180, band R0, port 0 facing the band"
+                    f"{len(macros)} macros, {', '.join(described)}"
                     + (f", wrong: {', '.join(wrong)}" if wrong else "")))
 
     misplaced = []
     lanes = (len(macros) - 1) // 3
     groups = defaultdict(list)
     for macro, row in rows.items():
+        entry = band_memory(targets, macro)
         match = re.search(r"lane\[(\d+)\]\.u_(state_i|state_q|coef)\.u_macro$", plain(macro))
         if match:
             lane, role = int(match.group(1)), match.group(2)
-            expected = "north" if lane == 0 or (lane == 2 and role != "coef") else "south"
+            expected = targets.lane_row(lane, role)
             if row != expected:
                 misplaced.append(f"{plain(macro)} in the {row} row, not the {expected}")
             groups[(row, lane)].append((role, design.box(macro)[0]))
-        elif BAND_MACRO.search(plain(macro)):
-            column = core[2] - design.box(macro)[2]
-            if lanes >= 3 and row != "band":
+        elif entry is not None:
+            if lanes >= entry.lanes and row != "band":
                 misplaced.append(f"{plain(macro)} in the {row} row, not the band")
-            if row == "band" and column < BAND_COLUMN - 0.01:
-                misplaced.append(f"{plain(macro)} leaves {column:.1f} um to the east edge")
         else:
             misplaced.append(f"{plain(macro)} is no memory of the floorplan")
-    for (row, lane), members in groups.items():
-        coefficient = [x for role, x in members if role == "coef"]
-        states = [x for role, x in members if role != "coef"]
-        if coefficient and states and coefficient[0] < max(states):
-            misplaced.append(f"lane {lane} coefficients west of its state memories")
+        if entry is not None and row == "band":
+            column = core[2] - design.box(macro)[2] if entry.end == "east" else design.box(macro)[0] - core[0]
+            if column < entry.column - 0.01:
+                misplaced.append(f"{plain(macro)} leaves {column:.1f} um to the {entry.end} edge")
+    if targets.coefficients_east:
+        for (row, lane), members in groups.items():
+            coefficient = [x for role, x in members if role == "coef"]
+            states = [x for role, x in members if role != "coef"]
+            if coefficient and states and coefficient[0] < max(states):
+                misplaced.append(f"lane {lane} coefficients west of its state memories")
+    counted = Counter(rows.values())
+    row_names = {"north": "north row", "south": "south row", "band": "band"}
+    for row, count in (targets.row_counts or {}).items():
+        if counted[row] != count:
+            misplaced.append(f"{counted[row]} memories in the {row_names[row]}, not {count}")
+    described = [f"{entry.label} {'in the band' if lanes >= entry.lanes else 'in the north row'}"
+                 + (f" at its {entry.end} end" if targets.row_counts else "") for entry in targets.band]
+    described += [f"{counted[row]} in the {row_names[row]}" for row in (targets.row_counts or {})]
     results.append(("macro rows", bool(macros) and not misplaced,
-                    f"{lanes} lanes, alignment memory {'in the band' if lanes >= 3 else 'in the north row'}"
+                    f"{lanes} lanes, {', '.join(described)}"
                     + (f", {'; '.join(misplaced)}" if misplaced else "")))
 
     blocked = []
     channels = {}
+    depth = targets.channel_depth
     for macro in macros:
-        side = pin_side(design, macro, CHANNEL_PINS)
-        box = channel_box(design, macro, side)
+        side = pin_side(design, macro, targets.channel_pins)
+        box = channel_box(design, macro, side, depth)
         channels[macro] = box
         if box[0] < core[0] - 0.01 or box[1] < core[1] - 0.01 or box[2] > core[2] + 0.01 or box[3] > core[3] + 0.01:
             blocked.append(f"{plain(macro)} {side} channel leaves the core")
@@ -464,10 +633,11 @@ def check_floorplan(design, cell_area):
             if first < second and rows.get(first) == rows.get(second) != "band":
                 a, b = design.box(first), design.box(second)
                 spacing = max(a[0], b[0]) - min(a[2], b[2])
-                if spacing < PAIR_GAP - 0.01:
+                if spacing < targets.pair_gap - 0.01:
                     blocked.append(f"{plain(first)} and {plain(second)} {spacing:.1f} um apart")
     results.append(("macro channels", bool(macros) and not blocked,
-                    f"{CHANNEL_DEPTH:.0f} um on the pin side of {len(macros)} macros, {PAIR_GAP:.0f} um between row neighbours"
+                    f"{depth:.0f} um on the pin side of {len(macros)} macros, "
+                    f"{targets.pair_gap:.0f} um between row neighbours"
                     + (f", {'; '.join(blocked)}" if blocked else "")))
 
     south = sorted((design.box(m) for m in macros if rows.get(m) == "south"), key=lambda box: box[0])
@@ -477,14 +647,17 @@ def check_floorplan(design, cell_area):
     band_middle = (south_top + north_bottom) / 2
     free_edge = max((box[2] for box in south), default=core[0])
     south_channels = [channels[m] for m in macros if rows.get(m) == "south"]
+    # The widest gap between south memories, from the east edge of one to the west edge of the next.
+    south_gap = max(((a[2], b[0]) for a, b in zip(south, south[1:])), key=lambda gap: gap[1] - gap[0], default=None)
 
     misplaced = []
     checked = 0
     streams = defaultdict(list)
+    south_pins = []
     dx1, dy1, dx2, dy2 = design.d["die"]
     for name, pin in design.d["pins"].items():
         port = plain(name)
-        side = next((s for pattern, s in PIN_SIDES if glob_match(pattern, port)), None)
+        side = next((s for pattern, s in targets.pin_sides if glob_match(pattern, port)), None)
         if side is None or pin["special"]:
             continue
         checked += 1
@@ -500,6 +673,12 @@ def check_floorplan(design, cell_area):
             streams[side].append(y)
             if not south_top <= y <= north_bottom:
                 misplaced.append(f"{port} outside the band")
+        elif targets.south_pins == "gap":
+            south_pins.append((x, port))
+            if south_gap is None:
+                misplaced.append(f"{port} with no gap between south memories")
+            elif not south_gap[0] <= x <= south_gap[1]:
+                misplaced.append(f"{port} at x {x:.1f} outside the south gap")
         elif port == "clk":
             if x < free_edge and not any(box[0] <= x <= box[2] for box in south_channels):
                 misplaced.append(f"clk at x {x:.1f} in no south channel")
@@ -509,14 +688,42 @@ def check_floorplan(design, cell_area):
         offset = sum(ys) / len(ys) - band_middle
         if abs(offset) > 0.05 * (north_bottom - south_top):
             misplaced.append(f"{side} pins centred {offset:.1f} um off the band middle")
+    if targets.south_pins == "gap":
+        south_pins.sort()
+        pitches = [(b[0] - a[0], a[1], b[1]) for a, b in zip(south_pins, south_pins[1:])]
+        closest = min(pitches, default=None)
+        if closest is not None and closest[0] < targets.south_pitch - 0.001:
+            misplaced.append(f"{closest[1]} and {closest[2]} {closest[0]:.2f} um apart")
+        south_text = ((f"south pins in the gap x {south_gap[0]:.1f} to {south_gap[1]:.1f}" if south_gap
+                       else "no gap between south memories")
+                      + (f", closest {closest[0]:.2f} um apart" if closest else "")
+                      + f", pitch at least {targets.south_pitch:.2f} um (three met2 tracks)")
+    else:
+        south_text = f"APB and scan east of x {free_edge:.1f}"
     results.append(("pin sides", checked > 0 and not misplaced,
-                    f"{checked} pins, streams about y {band_middle:.1f}, APB and scan east of x {free_edge:.1f}"
+                    f"{checked} pins, streams about y {band_middle:.1f}, {south_text}"
                     + (f", {len(misplaced)} wrong: {', '.join(misplaced[:5])}" if misplaced else "")))
 
+    # The register file stands at the mouth of the south gap, where the APB wires leave it.
+    if targets.register_flops:
+        registers, count = flop_centre(design, targets.register_flops)
+        if registers is None or not south_gap:
+            results.append(("register file", False, f"no placed {targets.register_flops} flops" if registers is None
+                            else "no gap between south memories"))
+        else:
+            mouth = ((south_gap[0] + south_gap[1]) / 2, south_top)
+            distance = math.hypot(registers[0] - mouth[0], registers[1] - mouth[1])
+            results.append(("register file", distance <= targets.register_reach,
+                            f"{count} {targets.register_flops} flops centred at "
+                            f"({registers[0]:.1f}, {registers[1]:.1f}), {distance:.1f} um from the mouth of the south gap "
+                            f"at ({mouth[0]:.1f}, {mouth[1]:.1f}), target {targets.register_reach:.0f} um"))
+
+    highest = int(targets.signal_layers[1][3:])
     high_layers = sorted(layer for layer in design.d["routed_layers"]
-                         if layer.startswith("met") and int(layer[3:]) > int(SIGNAL_LAYERS[1][3:]))
+                         if layer.startswith("met") and int(layer[3:]) > highest)
     results.append(("signal wires", not high_layers,
-                     "no signal wire above met4" if not high_layers else f"signal wires on {', '.join(high_layers)}"))
+                     f"no signal wire above {targets.signal_layers[1]}" if not high_layers
+                     else f"signal wires on {', '.join(high_layers)}"))
     return results, macros, channels, core
 
 
@@ -534,13 +741,14 @@ def first_stage(design, flop):
                 and plain(component).startswith(group + "."))
 
 
-def check_chains(design):
+def check_chains(design, targets):
     flops = [name for name, component in design.d["components"].items() if FLOP.search(component["master"])]
     unscanned = [f for f in flops if "SCD" not in design.lef[design.master(f)]["pins"]]
     domain = {flop: design.clock_of(flop) for flop in flops}
     chains, problems, seen = [], [], Counter()
-    for index in range(CORE_CHAINS + 1):
-        expected = "core_clk" if index < CORE_CHAINS else "apb_clk"
+    core_chains = targets.core_chains
+    for index in range(core_chains + 1):
+        expected = "core_clk" if index < core_chains else "apb_clk"
         port = next((name for name in design.d["pins"] if plain(name) == f"scan_in[{index}]"), None)
         if port is None:
             problems.append(f"no scan_in[{index}]")
@@ -575,8 +783,9 @@ def check_chains(design):
         chains.append(chain)
     missing = [f for f in flops if not seen[f]]
     lengths = [len(c) for c in chains]
-    core_lengths = lengths[:CORE_CHAINS]
-    balanced = bool(core_lengths) and max(core_lengths) - min(core_lengths) <= max(3, CHAIN_BALANCE * max(core_lengths))
+    core_lengths = lengths[:core_chains]
+    balanced = bool(core_lengths) and \
+        max(core_lengths) - min(core_lengths) <= max(3, targets.chain_balance * max(core_lengths))
     ok = not problems and not missing and not unscanned and balanced
     detail = f"{len(chains)} chains, lengths {' '.join(map(str, lengths))}, {len(flops)} flops"
     if unscanned:
@@ -590,7 +799,7 @@ def check_chains(design):
     return [("scan chains", ok, detail)], domain
 
 
-def check_spares(design, cell_area, macros, channels, core, domain):
+def check_spares(design, cell_area, macros, channels, core, domain, targets):
     results = []
     clusters = defaultdict(list)
     for name in design.d["components"]:
@@ -615,7 +824,7 @@ def check_spares(design, cell_area, macros, channels, core, domain):
             lef = design.lef[master]
             spare_area += lef["width"] * lef["height"]
             contents[base] += 1
-        kind = next((name for name, wanted in SPARE_KINDS.items() if contents == wanted), None)
+        kind = next((name for name, wanted in targets.spare_kinds.items() if contents == wanted), None)
         if kind is None:
             wrong.append("spare_%s_%s" % key)
         kinds[kind] += 1
@@ -623,13 +832,13 @@ def check_spares(design, cell_area, macros, channels, core, domain):
         centres[key] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         cells_of[key] = cells
     results.append(("spare contents", not wrong,
-                    f"{len(clusters)} clusters: " + ", ".join(f"{kinds[kind]} {kind}" for kind in SPARE_KINDS)
+                    f"{len(clusters)} clusters: " + ", ".join(f"{kinds[kind]} {kind}" for kind in targets.spare_kinds)
                     + (f", {len(wrong)} of no kind: {', '.join(wrong[:4])}" if wrong else "")))
 
     share = spare_area / cell_area
-    results.append(("spare area", abs(share - SPARE_SHARE) <= SPARE_SHARE_TOLERANCE,
+    results.append(("spare area", abs(share - targets.spare_share) <= targets.spare_share_tolerance,
                     f"{spare_area:.0f} um2, {100 * share:.2f}% of {cell_area:.0f} um2 synthesized cell area, "
-                    f"target {100 * SPARE_SHARE:.1f}% +- {100 * SPARE_SHARE_TOLERANCE:.1f}%"))
+                    f"target {100 * targets.spare_share:.1f}% +- {100 * targets.spare_share_tolerance:.1f}%"))
 
     # Memories and the 5 um around them hold no rows, so only placement sites are measured.
     points = np.array(list(centres.values()))
@@ -642,36 +851,45 @@ def check_spares(design, cell_area, macros, channels, core, domain):
         index = int(distance.argmax())
         if distance[index] > worst:
             worst, worst_site = float(distance[index]), (float(xs[index]), float(ys[index]))
-    results.append(("spare reach", worst <= SPARE_REACH,
+    reach = targets.spare_reach
+    results.append(("spare reach", worst <= reach,
                     f"every site within {worst:.1f} um of a cluster (worst at {worst_site[0]:.0f}, {worst_site[1]:.0f}), "
-                    f"target {SPARE_REACH:.0f} um"))
+                    f"target {reach:.0f} um"))
 
     empty = [plain(m) for m, box in channels.items() if not any(inside(c, box) for c in centres.values())]
     results.append(("spare channels", not empty,
                     f"{len(channels) - len(empty)} of {len(channels)} macro channels hold a cluster"
                     + (f", empty: {', '.join(empty)}" if empty else "")))
 
-    # Anchors are the cells that drive the tapped nets, and for ports also the port buffers.
+    # Anchors are the cells that drive the tapped nets, and for ports also the port buffers,
+    # or the centre of a unit's flops.
     nets = {plain(net): net for net in design.d["nets"]}
     short = []
     lines = []
-    for group, anchors, wanted, count in REVISION_B_CELLS:
+    for group, anchors, wanted, count in targets.spare_plan:
         anchor_points = []
-        for anchor in anchors:
-            net = nets.get(anchor)
-            if net is None:
+        if isinstance(anchors, Flops):
+            centre, _ = flop_centre(design, anchors.pattern)
+            if centre is None:
+                short.append(f"{group}: no flop matches {anchors.pattern}")
                 continue
-            driver, _ = design.driver.get(net, (None, None))
-            for component in (driver, design.source(net)[0]):
-                if component and component != "PIN":
-                    anchor_points.append(design.centre(component))
-        if not anchor_points:
-            short.append(f"{group}: no driver of {', '.join(anchors)}")
-            continue
+            anchor_points.append(centre)
+        else:
+            for anchor in anchors:
+                net = nets.get(anchor)
+                if net is None:
+                    continue
+                driver, _ = design.driver.get(net, (None, None))
+                for component in (driver, design.source(net)[0]):
+                    if component and component != "PIN":
+                        anchor_points.append(design.centre(component))
+            if not anchor_points:
+                short.append(f"{group}: no driver of {', '.join(anchors)}")
+                continue
         found = 0
         for key, cells in cells_of.items():
             cx, cy = centres[key]
-            if min(math.hypot(cx - ax, cy - ay) for ax, ay in anchor_points) > SPARE_REACH:
+            if min(math.hypot(cx - ax, cy - ay) for ax, ay in anchor_points) > reach:
                 continue
             for cell in cells:
                 master = design.master(cell)
@@ -683,9 +901,9 @@ def check_spares(design, cell_area, macros, channels, core, domain):
                     found += re.sub(r"^.*__|_\d+$", "", master) == wanted
         lines.append(f"{group} {wanted} {found}/{count}")
         if found < count:
-            short.append(f"{group}: {found} {wanted} within {SPARE_REACH:.0f} um, {count} needed")
+            short.append(f"{group}: {found} {wanted} within {reach:.0f} um, {count} needed")
     results.append(("spare plan", not short,
-                    "revision B twice over within reach: " + ", ".join(lines)
+                    f"{targets.spare_plan_title}: " + ", ".join(lines)
                     + (f"; short: {'; '.join(short)}" if short else "")))
     return results
 
@@ -693,16 +911,22 @@ def check_spares(design, cell_area, macros, channels, core, domain):
 def main():
     parser = argparse.ArgumentParser(description="Floorplan, scan and spare checks of a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF written by the flow")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", help="flow settings (default: flow/config.mk, for the compact outline "
+                        "flow/compact/config.mk)")
     parser.add_argument("--netlist", nargs="*", help="synthesized netlist (default: SYNTH_NETLIST_FILES)")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="base",
+                        help="target set: base (the released layout) or compact (the derivative)")
     arguments = parser.parse_args()
+    targets = OUTLINES[arguments.outline]
+    config_path = arguments.config or targets.config
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    print(f"outline {targets.name}: targets of {targets.title}, settings {config_path}, DEF {arguments.def_file}")
 
     results = []
     try:
-        config = read_config(arguments.config, flow_home)
-        results += check_config(config)
+        config = read_config(config_path, flow_home)
+        results += check_config(config, targets)
         platform_dir = os.path.join(flow_home, "platforms", config.get("PLATFORM", ""))
         lef_files = (config.get("TECH_LEF") or "").split() + (config.get("SC_LEF") or "").split()
         if not lef_files:
@@ -718,11 +942,11 @@ def main():
         missing = sorted({c["master"] for c in design.d["components"].values() if c["master"] not in lef})
         if missing:
             raise CheckError(f"masters not in the LEF files: {', '.join(missing[:5])}")
-        floorplan, macros, channels, core = check_floorplan(design, cell_area)
+        floorplan, macros, channels, core = check_floorplan(design, cell_area, targets)
         results += floorplan
-        chains, domain = check_chains(design)
+        chains, domain = check_chains(design, targets)
         results += chains
-        results += check_spares(design, cell_area, macros, channels, core, domain)
+        results += check_spares(design, cell_area, macros, channels, core, domain, targets)
     except (CheckError, OSError, KeyError, ValueError) as error:
         results.append(("input", False, str(error)))
 
