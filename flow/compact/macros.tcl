@@ -93,6 +93,19 @@ switch $arrangement {
     set south {state_i1 R180 state_q1 MX coef1 R180 coef2 MX}
     set band {coef0 west R180 north align0 east R0 south}
   }
+  ends_south {
+    # As ends, with lane 0's coefficients facing the south half of the band.
+    set north {state_i0 MY state_q0 R0 state_i2 MY state_q2 R0}
+    set south {state_i1 R180 state_q1 MX coef1 R180 coef2 MX}
+    set band {coef0 west MY south align0 east R0 south}
+  }
+  east {
+    # Both band memories in the east half, the alignment memory at the end and lane 2's
+    # coefficients beside it, so that the west end of the band is open to the probe stream.
+    set north {state_i0 MY state_q0 R0 coef0 MY state_i2 R0}
+    set south {state_i1 R180 state_q1 MX coef1 R180 state_q2 MX}
+    set band {align0 east R0 south coef2 beside R180 north}
+  }
   default {
     utl::error FLW 902 "No compact arrangement named $arrangement."
   }
@@ -221,20 +234,32 @@ place_row $south_insts $south_y
 # BAND MACROS
 # A band memory stands at the west or east end of the band, centred on its height, with a
 # column to the core edge for the stream logic and pins, and its channel on the band side.
+# One placed "beside" the memory before it stands west of it, sharing that one's channel.
 set band_middle [expr {($south_top + $north_y) / 2.0}]
+set previous {}
 foreach item $band_insts {
   lassign $item inst address_side end
   set width [um [[$inst getMaster] getWidth]]
   set top [expr {round(($band_middle + $macro_height / 2.0 - $pin_grid_offset) / $pin_grid) * $pin_grid + $pin_grid_offset}]
-  if {$end eq "west"} {
-    set x [snap_site_up [expr {$core_xmin + $band_column}]]
-  } else {
-    set x [snap_site [expr {$core_xmax - $band_column - $width}]]
+  switch $end {
+    west {
+      set x [snap_site_up [expr {$core_xmin + $band_column}]]
+    }
+    east {
+      set x [snap_site [expr {$core_xmax - $band_column - $width}]]
+    }
+    beside {
+      if {$previous eq "" || [lindex $previous 1] ne "west" || $address_side ne "east"} {
+        utl::error FLW 914 "[$inst getName] must face the channel on the west side of the band memory before it."
+      }
+      set x [snap_site [expr {[um [[[lindex $previous 0] getBBox] xMin]] - $channel - $width}]]
+    }
   }
-  if {($end eq "west") == ($address_side eq "west")} {
+  if {$end ne "beside" && ($end eq "west") == ($address_side eq "west")} {
     utl::error FLW 914 "[$inst getName] at the $end end has its address on the $address_side side, away from the band."
   }
   place_at $inst $x [expr {$top - $macro_height}]
+  set previous $item
 }
 
 foreach item [concat $north_insts $south_insts $band_insts] {
