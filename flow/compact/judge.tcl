@@ -53,9 +53,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# APB PATHS
+# The APB pins share the south gap, so the APB paths are reported on their own.
+proc group_slack {group delay} {
+  set paths [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1]
+  if {[llength $paths] == 0} {
+    utl::error FLW 940 "No $delay path in group $group."
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "JUDGE %-7s %-5s setup %7.3f  hold %7.3f  memory supplies %s" $::env(MODE) $::env(CORNER) $setup $hold \
+puts [format "JUDGE %-7s %-5s setup %7.3f  hold %7.3f  apb setup %7.3f  apb hold %7.3f  memory supplies %s" \
+  $::env(MODE) $::env(CORNER) $setup $hold [group_slack apb_clk max] [group_slack apb_clk min] \
   [expr {[llength $unconnected] == 0 ? "all joined" : "MISSING [join $unconnected]"}]]
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 3 > $::env(REPORT_PREFIX)-setup.rpt
 report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 3 > $::env(REPORT_PREFIX)-hold.rpt
