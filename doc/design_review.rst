@@ -4,6 +4,7 @@ Design review
 The block plan was reviewed before design work by reviewers who had no part in it, working from the requirements and the plan alone.
 Each finding below came with a failing case.
 The plan was corrected as stated, and a row is closed only when the test or run in its last column has landed and passes.
+Rows 19 to 23 come from a review of release 1.0 and of the plan for the compact derivative, made before the derivative was built.
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +156,37 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - medium
      - Set wins: set | (flag & ~clear) per cavity from one shared clear inverter, mapped onto one a21o a cavity (an a21oi and an inverter do the same in two). With the decode, sticky flops, synchronizers, read merge and a two-cell repeater for the strobe that is 27 cells.
      - revision B bench run ``test=flags`` (each cavity alone, with a CLEAR whose clear acts in the saturating cycle and one that acts a cycle later); ECO script's cells per change
+     - closed
+
+   * - 19
+     - The base's stage stamps hash ``flow/config.mk`` and its floorplan, pin, grid, spare and clock scripts. Editing them for the new outline would rebuild the base with another floorplan, and revision B's frozen check, the layer XOR and the 2% record check would all still pass while revision B's metal no longer fits the 1.0 base layers.
+     - high
+     - The RTL, constraints, scripts and settings of the base and revision B stay as at release 1.0 (0903425). The derivative has its own settings, hooks and build folder (``flow/compact``, ``build/compact``) and reads a base script only where it serves unchanged.
+     - ``make frozen_inputs``, the first step of ``make signoff``, fails when a hashed input differs from 0903425; ``make frozen_inputs_bad`` (in ``make signoff``) changes ``flow/pdn.tcl`` in a clone and must fail
+     - closed
+   * - 20
+     - The floorplan check has the base built in (45% utilization, only the alignment memory in the band, orientations per row, revision B's cells near its taps), so it fails the derivative, and changing its constants fails the base.
+     - high
+     - One set of targets per outline, chosen by ``--outline``; the base's targets and bad-input runs are unchanged, and the derivative's are listed in the plan.
+     - floorplan check of both placed designs in CI (``floorplan-check``, ``compact-floorplan-check``) and in ``make signoff``; the derivative's share on a netlist of twice the cells must fail (``compact-floorplan-share-bad``)
+     - closed
+   * - 21
+     - A goal listed as pending counts as failed at ``--release``, so with the outline listed after three attempts the derivative's release run would end SIGNOFF FAIL.
+     - medium
+     - If the outline is listed, the record keeps the ordinary run's SIGNOFF OPEN with that row alone and the release run's FAIL line, and the README says that the derivative is not signed off in that respect.
+     - release 1.1 record (run record *Compact derivative*): the die area of 3,332,759 um² meets the goal, so nothing is listed and the fallback is not used
+     - closed
+   * - 22
+     - Rotated memories turn their met4 supply rings horizontal, where the grid's met5 straps meet them only by chance, so a supply of a rotated memory can stay open while overflow, wire and slack look fine.
+     - medium
+     - No memory is rotated in any arrangement. Each arrangement's memory supply connection is judged at global route with its other figures.
+     - ``make compact-judge`` (every memory's vccd1 and vssd1 on VDD and VSS with a via inside its outline) for each arrangement taken to global route; sign-off's grid and macros checks on the kept one
+     - closed
+   * - 23
+     - Two mirrored pairs in the south row leave about 150 um of south edge for the 104 APB, reset and scan pins, which took 490 um at a 4.6 um pitch in release 1.0, and for the register file behind them.
+     - medium
+     - The APB, clock, reset and scan pins share the 155.94 um gap between the south pairs at 1.38 um (three met2 tracks), and the register file stands at the gap's mouth (234 flops, 6,590 um² of named cells, centred 87.6 um from the mouth).
+     - the derivative's floorplan check (pin sides with the pitch, and the register file item) and the APB slack at global route (+3.418 ns setup at ss, +0.386 ns hold at ff in func)
      - closed
 
 Mutant outside the ports' reach

@@ -568,6 +568,167 @@ The specification's limits hold this outline as a goal on the die area, 4,780,00
 The same limits bound the cell count at 36,000, twice the corrected planned size of about 17,900 synthesized cells at three lanes.
 A later change of the RTL needs a reason from a report, a review or a failing test, and its record names that reason.
 
+Compact derivative
+------------------
+
+``cfb_compact`` is a second mask set of the block for a station controller with less room.
+Its netlist is revision B's function, synthesized from the frozen RTL with the revision B patch, and it keeps the ports, clocks, modes, port budgets, memories and LANES = 3 of the base.
+Only the outline changes: it is 3:2 wide at 65% starting utilization.
+The base and revision B keep their inputs as released at 1.0, and the derivative has its own settings, floorplan, pin and spare scripts in ``flow/compact`` and its own build folder.
+Every other hook of its flow is the base's, read unchanged.
+``make frozen_inputs`` fails when an input that the base's or revision B's stages read differs from release 1.0, and ``make signoff`` runs it first.
+
+Outline
+~~~~~~~
+
+The core is sized as for the base, from the synthesized cell area of the patched netlist (181,482 um², 17,679 cells):
+
+.. code-block:: text
+
+   A_core = (A_cells + 10 x A_macro) / 0.65 = (0.18148 + 1.90713) / 0.65 = 3.2132 mm²
+   W      = sqrt(1.5 x A_core) = 2,195.4 um,  H = W / 1.5 = 1,463.6 um
+
+============  ==========================  ==============================================
+item          value                       note
+============  ==========================  ==============================================
+core          2,195.58 x 1,463.36 um      4,773 sites x 538 rows, 65.0% utilization
+core origin   (16.10, 16.32) um           as for the base
+die           2,227.78 x 1,496.00 um      3,332,759 um², aspect 1.50
+============  ==========================  ==============================================
+
+The die is 69.7% of the base's 4,781,906 um², inside the specification's goal of 3,300,000 to 3,360,000 um².
+At 538 rows both memory rows cover the outer core row and have their top edges 0.8 um above a multiple of 6.9 um, as in the base.
+
+Memory arrangement
+~~~~~~~~~~~~~~~~~~
+
+Five memories and three channels need 2,580 um, so a row of the 2,196 um core holds two mirrored pairs (2 x 1,019.82 um) with a 155.94 um gap between them.
+Two rows take eight memories, and the other two stand in the band.
+Each lane keeps its three memories around the part of the band where its logic sits, and the alignment memory stays beside the drive pins on the east edge.
+The memories block met1 to met4, so every signal between the band and a memory row passes through a channel or a gap.
+
+=====  ==========================================================  ===============  =======================
+row    memories, west to east                                      orientations     y, bottom to top
+=====  ==========================================================  ===============  =======================
+north  lane 0 state_i, state_q, lane 2 state_i, state_q            MY R0 MY R0      1,079.90 to 1,477.40 um
+band   lane 0 coef at x = 166.52 um, alignment at x = 1,581.48 um  R180 R0          548.60 to 946.10 um
+south  lane 1 state_i, state_q, coef, lane 2 coef                  R180 MX R180 MX  17.30 to 414.80 um
+=====  ==========================================================  ===============  =======================
+
+* The band runs from 414.80 to 1,079.90 um, 665.1 um high, and each band memory leaves 133.8 um above and below it.
+* Lane 0's coefficient memory stands at the west end with a 150 um column to the west edge for the probe pins and receiver.
+  It is turned R180, so its port 0 faces north, towards lane 0's state memories, and its channel is on its east side.
+* The alignment memory stands at the east end with its channel on its west side and the 150 um drive column to the east edge, as in the base.
+* Soft placement blockages cover every address channel with 30 um of its mouth, and both mouths of each band channel.
+  The gaps between the pairs hold rows and stay open: the south gap carries the APB and scan wires.
+* Port 1 is idle and its pins are tied as in the base.
+  The idle sides of the pairs face the gaps, and the westmost and eastmost memories of each row have their idle sides on the core edge.
+
+The layout's wires through each channel and gap (``scripts/channel_nets.py`` on the routed DEF of the release run) and the tracks that each offers along its length are:
+
+=========================================  ======  ====  ====  ====
+space                                      width   nets  met2  met4
+=========================================  ======  ====  ====  ====
+north row, lane 0 pair channel             60.26   13    130   65
+north gap                                  155.94  18    338   169
+north row, lane 2 pair channel             60.26   13    131   65
+band, lane 0 coefficient channel           60.26   178   130   65
+band, alignment memory channel             60.26   74    130   65
+south row, lane 1 pair channel             60.26   17    130   65
+south gap (APB, clock and scan)            155.94  263   338   169
+south row, lane 1 and 2 coefficient pair   60.26   23    131   65
+=========================================  ======  ====  ====  ====
+
+The met4 counts include the tracks under the supply straps, two pairs of 1.6 um straps in a 60 um channel, which take about 10 tracks.
+met3 runs across the channels and reaches the address pins on the memories' sides.
+The lane 0 coefficient channel is the busiest, because the probe stream and lane 0's operands run north and south past the west band memory there.
+
+South edge
+~~~~~~~~~~
+
+The south gap is the only free stretch of the south edge, 155.94 um between the two south pairs (x = 1,035.92 to 1,191.86 um).
+The 83 APB pins, ``clk`` and the 21 reset and scan pins (105 in all) share it on met2 at 1.38 um, three met2 tracks, in place of the base's 4.6 um.
+They span 1,040.29 to 1,187.95 um, APB first, then ``clk`` with two free pitches on either side, then ``rst_n`` and the scan pins.
+``clk`` is at x = 1,156.21 um, 42.3 um from the die centre line.
+The register file sits at the mouth of the gap, where the APB wires reach the band: its 234 flops (6,590 um² of named cells) are centred 87.6 um from the middle of the mouth.
+The gap's own rows, 145.9 x 397.5 um, hold its pin buffers and spare clusters.
+At global route the APB paths keep +3.418 ns of setup slack at ss and +0.386 ns of hold slack at ff in func mode.
+
+Arrangements at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each arrangement was taken to global route on the same netlist and settings, and judged by ``make compact-judge`` (overflow and wire length from the router, slack per mode with global-route parasitics in one session a mode and corner, and each memory's supply pins reaching the grid).
+The pictures and figures are in the run record *Compact derivative*.
+
+==========  ==================================================  ========  ==========  ============  ===========  =================
+name        band memories                                       overflow  wire (mm)   func setup    hold (ff)    memory supplies
+==========  ==================================================  ========  ==========  ============  ===========  =================
+ends        lane 0 coef at the west end, alignment at the east  2         1,771.6     +1.700 ns     +0.099 ns    all joined
+ends_south  as ends, lane 0 coef turned to face south            10        1,765.2     +1.284 ns     +0.077 ns    all joined
+east        lane 2 coef beside the alignment memory, both east  5         1,817.3     +0.545 ns     +0.098 ns    all joined
+==========  ==================================================  ========  ==========  ============  ===========  =================
+
+*east* leaves the west end of the band open for the probe stream, but lane 2's logic is drawn west with the rest, far from its memories, and the worst path runs from the register file to lane 2.
+*ends_south* splits lane 0's operand traffic between the two strips beside its coefficient memory, which moves the congestion to that memory's south corners.
+We keep *ends*.
+Its last overflow, one track on met2 and one on met3, sits at one gcell beside the north-east corner of lane 0's coefficient memory, where that memory's data and lane 0's state data meet.
+Before the band channels had mouths the overflow was 8 at both corners of that memory.
+The detailed route ended with no violation.
+No memory is rotated, so every memory keeps its met4 supply rings upright under the met5 straps.
+
+Power grid, clock tree and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's (``flow/pdn.tcl``, read unchanged): met4 straps at 27.14 um, met5 straps at 54.4 um across the whole die, fed only at the strap ends on the west and east edges (26 straps of VDD and 27 of VSS).
+The straps are 2,228 um long against the base's 2,680 um, and each memory still meets met5 straps over its met4 rings.
+The probe and drive pins are centred on the band middle (y = 747.4 um) in the band memories' columns, at the base's 4.08 um pitch.
+The core clock trunk climbs 747 um from ``clk`` to the band middle and runs 42 um to the band centre, with one clkbuf_16, against 892 and 240 um in the base.
+The tree settings are the base's.
+
+Spare cells
+~~~~~~~~~~~
+
+The share is counted against the synthesized cell area of the patched netlist, 181,482 um², and held to 2.0% +- 0.2% (3,630 um²).
+The lattice, its reach and the channel clusters are those of the base (every site within 150 um, clusters at a 140 um covering radius).
+Revision B's function is in the netlist, so its taps and special clusters have no purpose here.
+The clusters serve the derivative's own likely changes instead:
+
+=====  ====================================================  ========  ===========================================================================
+kind   cells                                                 area um²  where
+=====  ====================================================  ========  ===========================================================================
+gate   conb_1, 2 inv_2, nand2_1, nor2_1, nor2b_1, a21oi_1    30.04     lattice and channels
+drive  conb_1, 2 inv_2, 2 inv_4                              23.77     beside the sequencer, the harmonic sum and the alignment delay
+core   conb_1, 2 sdfrtp_4, and3_1, nor3b_1, a21o_1, a21oi_1  100.10    2 beside the harmonic sum, 1 beside the saturation flags, 1 in each lane,
+                                                                       1 beside the receiver, the sequencer and the alignment delay
+apb    conb_1, 4 sdfrtp_4, 2 inv_2                           151.38    2 each beside the saturation synchronizers, the configuration registers
+                                                                       and the handshake hold registers
+read   conb_1, 4 mux2_2                                      48.79     2 beside the drivers of ``apb_prdata``
+=====  ====================================================  ========  ===========================================================================
+
+A unit's anchor is the centre of its flops, and spots that share an anchor take the next places around it.
+The flops are in the scan chains on their own clock, core_clk or apb_clk, and no chain ends on one.
+As built there are 76 clusters (56 gate, 3 drive, 9 core, 6 apb, 2 read), 3,660 um² or 2.02%, and every site lies within 139.9 um of a cluster.
+The chains hold 8 x 347 flops on core_clk and 146 on apb_clk, with 42 spare flops (18 and 24).
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make floorplan_check_compact`` runs the floorplan check with ``--outline compact`` on the placed DEF.
+It holds the derivative to:
+
+* 65% +- 1.5% utilization and an aspect of 1.50 +- 0.05,
+* four memories in the north row (R0 or MY, port 0 facing south) and four in the south row (MX or R180, port 0 facing north), lanes 0 and 2's state memories north and lane 1's memories and lane 2's coefficients south,
+* lane 0's coefficient memory at the west end of the band in R180 and the alignment memory at the east end in R0, each at least 150 um from its core edge,
+* a 60 um channel on the address side of every memory, inside the core and free of other memories, and 20 um between row neighbours,
+* probe pins on the west edge and drive pins on the east edge, centred on the band middle, and every APB, clock, reset and scan pin inside the south gap at 1.38 um or more,
+* the register file's flops centred within 150 um of the mouth of the south gap,
+* signal wires on met1 to met4, the scan and spare hooks in the settings, and 8 balanced core chains and one APB chain,
+* the five spare kinds above at 2.0% +- 0.2%, every site within 150 um of a cluster and a cluster in every channel,
+* within 150 um of each likely change: 4 core_clk spare flops and 2 inv_4 at the harmonic sum, 2 core_clk flops at the saturation flags, in each lane and at the receiver, 8 apb_clk flops at each of the saturation synchronizers, the configuration registers and the handshake hold registers, 8 mux2 at the read path, and 2 inv_4 and 2 core_clk flops at the sequencer and at the alignment delay.
+
+It fails on the derivative's placed DEF against a netlist of twice the cells (``make floorplan_check_compact_bad_share``), as the base's share does.
+The base's targets and bad-input runs are unchanged (``--outline base``, the default).
+
 Names
 -----
 
@@ -575,7 +736,8 @@ Names
 item               name
 =================  ==========================================================================
 level and top      ``cfb``
-sign-off           ``signoff/cfb.toml`` with the locked ``signoff/cfb.limits.toml``, ``signoff/cfb_revb.toml``
+sign-off           ``signoff/cfb.toml`` with the locked ``signoff/cfb.limits.toml``, ``signoff/cfb_revb.toml``,
+                   ``signoff/cfb_compact.toml`` with the locked ``signoff/cfb_compact.limits.toml``
 modes              ``func``, ``shift``, ``capture``
 clocks             ``core_clk`` on ``clk``, ``apb_clk`` on ``apb_pclk``
 port prefixes      ``probe_``, ``drive_``, ``apb_``, ``scan_``
