@@ -4,13 +4,14 @@ Lindesberg-CFB integration notes
 The block is one flat hard macro, ``cfb``, of 2,679.96 x 1,784.32 um on sky130 with the sky130_fd_sc_hd cells and ten sky130_sram_1kbyte_1rw1r_32x256_8 memories.
 It sits between the probe down-converter on its west side and the cavity loop and drive on its east side, and both neighbours run on the same 75 MHz clock.
 It comes in two revisions with the same outline, pins and cells: the base, and revision B, a metal-only change of the base layout.
+A compact derivative, ``cfb_compact``, is a separate mask set with revision B's function in a smaller outline (section Compact derivative below).
 Ports, registers and cycle timing are specified in *Lindesberg-CFB ports and registers*, revision B in its section "Revision B".
 The floorplan, the clock tree and the budgets are derived in *Lindesberg-CFB design plan*.
 
 Views
 -----
 
-``make handoff`` writes the views of both revisions from their routed layouts, the base into ``build/handoff/base/`` and revision B into ``build/handoff/revb/``.
+``make handoff`` writes the views of both revisions from their routed layouts, the base into ``build/handoff/base/`` and revision B into ``build/handoff/revb/``, and those of the compact derivative into ``build/handoff/compact/``.
 
 =========================  ==========================================================================
 file                       content
@@ -81,3 +82,59 @@ It is made from the signed-off base layout by ``flow/eco_revb.tcl``, which conne
 No cell is added, removed, moved or resized, and the clock tree, pins and outline are the base's, as sign-off's frozen check confirms against the base DEF.
 The layer XOR of the two GDS files finds every layer through li1 equal, and differences only on mcon, met1 to met4 and their vias (run record *Closure: spare lattice, taps and revision B*).
 Revision B's views therefore have the base's pins, size and obstructions, and its timing views differ only where the new logic sits.
+
+Compact derivative
+------------------
+
+``cfb_compact`` has revision B's function and registers, the same ports, clocks, modes, port budgets and memories, and its own layout in a 3:2 outline at 65% starting utilization.
+Its views have the same file names as the base's, and its LEF and Liberty carry the cell name ``cfb``, so a chip takes one of the two outlines, never both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 1.0 (base, revision B)
+     - compact derivative
+   * - die
+     - 2,679.96 x 1,784.32 um, 4,781,906 um²
+     - 2,227.78 x 1,496.00 um, 3,332,759 um² (69.7%)
+   * - probe pins, west edge
+     - centred on y = 892 um
+     - centred on y = 747 um
+   * - drive pins, east edge
+     - centred on y = 892 um
+     - centred on y = 747 um
+   * - APB, reset and scan pins
+     - south edge, x = 2,109.79 to 2,601.99 um, 4.6 um pitch
+     - south edge, x = 1,039.83 to 1,186.57 um, 1.38 um pitch
+   * - ``clk``
+     - south edge, x = 1,579.87 um
+     - south edge, x = 1,156.21 um
+   * - ``VDD``, ``VSS``
+     - met5 strap ends on the west and east edges
+     - met5 strap ends on the west and east edges
+
+* The probe and drive pins keep their 4.08 um pitch and order, centred on the band middle.
+* The 83 APB pins, ``clk``, ``rst_n`` and the 20 scan pins all lie in the one gap between the south memory pairs, on met2 at a pitch of three tracks (1.38 um), APB first, then ``clk``, then reset and scan.
+  The chip's routes to them must arrive on met2 or met3 at that pitch.
+* The grid is the base's: met5 straps at 54.4 um across the whole die, fed only at their ends on the west and east edges (26 of VDD and 27 of VSS), and no signal on met5.
+* The block's own static drop at the workload is 3.6 mV (0.20%) of each rail, which leaves 2.8% of the 3% budget for the chip grid, with each memory at 3 mW.
+  The workload power in sign-off's power check is 79.8 mW, an estimate as for the base.
+
+The core clock insertion of the derivative is shorter than the base's, because its trunk is 747 um up and 42 um along against 892 and 240 um:
+
+======  ======================  ======================  ======================
+corner  base, mean / latest     compact, mean / latest  compact less base
+======  ======================  ======================  ======================
+ss      2.885 / 3.018 ns        2.677 / 2.878 ns        -0.208 / -0.140 ns
+tt      1.598 / 1.663 ns        1.488 / 1.578 ns        -0.110 / -0.085 ns
+ff      1.071 / 1.111 ns        1.004 / 1.058 ns        -0.067 / -0.053 ns
+======  ======================  ======================  ======================
+
+Both are under the 3.5 ns figure to which the neighbours build.
+A neighbour balanced to the base's insertion sees the derivative's outputs about 0.07 ns earlier at ff, which is taken from the hold margin of the paths that it captures from ``drive_*``, and the same amount is added to the setup margin of those paths.
+Hold across the boundary must therefore be checked at ff with the derivative's own views.
+
+Scan has nine chains as in the base: chains 0 to 7 on ``clk`` with 347 flops, and chain 8 on ``apb_pclk`` with 146 flops, spare flops included (18 on ``clk``, 24 on ``apb_pclk``).
+Against release 1.0, the derivative differs in its outline, its memory arrangement and pin positions, its chains and spare cells, and its netlist, which is synthesized from the patched RTL rather than made by a metal change; its function and registers are those of revision B.

@@ -648,7 +648,7 @@ South edge
 
 The south gap is the only free stretch of the south edge, 155.94 um between the two south pairs (x = 1,035.92 to 1,191.86 um).
 The 83 APB pins, ``clk`` and the 21 reset and scan pins (105 in all) share it on met2 at 1.38 um, three met2 tracks, in place of the base's 4.6 um.
-They span 1,040.29 to 1,187.95 um, APB first, then ``clk`` with two free pitches on either side, then ``rst_n`` and the scan pins.
+They span 1,039.83 to 1,186.57 um, APB first, then ``clk`` with two free pitches on either side, then ``rst_n`` and the scan pins.
 ``clk`` is at x = 1,156.21 um, 42.3 um from the die centre line.
 The register file sits at the mouth of the gap, where the APB wires reach the band: its 234 flops (6,590 um² of named cells) are centred 87.6 um from the middle of the mouth.
 The gap's own rows, 145.9 x 397.5 um, hold its pin buffers and spare clusters.
@@ -680,10 +680,13 @@ Power grid, clock tree and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid is the base's (``flow/pdn.tcl``, read unchanged): met4 straps at 27.14 um, met5 straps at 54.4 um across the whole die, fed only at the strap ends on the west and east edges (26 straps of VDD and 27 of VSS).
-The straps are 2,228 um long against the base's 2,680 um, and each memory still meets met5 straps over its met4 rings.
+The straps are 2,228 um long against the base's 2,680 um.
+The met4 pitch still puts a strap of each net across every 50 um channel row, and seven met5 straps of each net cross every memory and drop onto its upright met4 rings, in the band as in the rows.
+Sign-off's static drop at the workload, with each memory at 3 mW, is 3.6 mV (0.20%) of each rail, against 5.0 mV in the base.
 The probe and drive pins are centred on the band middle (y = 747.4 um) in the band memories' columns, at the base's 4.08 um pitch.
 The core clock trunk climbs 747 um from ``clk`` to the band middle and runs 42 um to the band centre, with one clkbuf_16, against 892 and 240 um in the base.
 The tree settings are the base's.
+The routed tree reaches every flop and memory clock pin in 2.513 to 2.878 ns at ss (mean 2.677 ns, skew 0.365 ns), 0.140 ns earlier at the latest than the base's, and 1.578 ns at tt and 1.058 ns at ff at the latest.
 
 Spare cells
 ~~~~~~~~~~~

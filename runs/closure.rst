@@ -121,7 +121,7 @@ spare flops (core_clk, apb_clk)         134 (121, 13)         26 (10, 16)       
 chain lengths                           360, 7 x 359, 127     4 x 346, 4 x 345, 130                          same
 flops on core_clk, apb_clk              2,873, 127            2,764, 130                                     same
 func setup at ss, tt, ff                +2.143 +5.140 +5.472  +1.949 +5.078 +5.467                           +1.951 +4.965 +5.467
-shift and capture setup at ss           +4.340                +3.792                                         +3.783
+shift, capture recovery at ss           +4.340                +3.792                                         +3.783
 hold at ff (every mode)                 +0.081                +0.075                                         +0.079
 clock insertion at ss, skew             3.133 ns, 0.402 ns    3.018 ns, 0.294 ns                             same tree
 reset spread at ss, ff                  not measured          0.459 ns, 0.169 ns                             same tree
@@ -135,6 +135,8 @@ mutants caught                          30/30, 20/20          30/30, 20/20      
 ======================================  ====================  =============================================  =====================
 
 All slacks are in ns, from sign-off's timing on the extracted layout with 5% OCV; the insertion and reset spread come from the project's scripts.
+In shift and capture the worst setup-side check is the recovery of ``rst_n`` at ``u_regs.leak_shift[3]`` under the reset's one-period bound, so that row gives it by name.
+The worst register-to-register setup in those modes, and the worst path of every mode with its dominant stage, are in the run record *Compact derivative*, section Worst paths, from the release 1.1 run of the same inputs, which gave the same figures.
 The layout picture ``runs/cfb_routed.png`` was drawn from the base DEF of this layout by ``flow/picture.tcl`` and reduced to 900 pixels wide.
 
 Not checked
