@@ -17,3 +17,10 @@ closure_signoff_base,whole sign-off from a clean clone,3,17609,2868,245035,1.949
 closure_signoff_revb,whole sign-off of revision B from a clean clone,3,17679,2880,245035,1.951,0,0.079,0,0,runs/closure.rst
 release_base,release sign-off (--release) after the clean-clone run,3,17609,2868,245035,1.949,0,0.075,0,0,runs/closure.rst
 release_revb,release sign-off of revision B (--release) after the clean-clone run,3,17679,2880,245035,1.951,0,0.079,0,0,runs/closure.rst
+compact_ends_first,compact derivative at global route: ends (first run),3,17679,2880,,2.083,0,0.105,8,,runs/compact.rst
+compact_ends_density40,compact derivative at global route: ends with placement density 0.40,3,17679,2880,,1.851,0,0.097,7,,runs/compact.rst
+compact_ends_routability,compact derivative at global route: ends with routability-driven placement,3,17679,2880,,1.427,0,0.094,4,,runs/compact.rst
+compact_ends_mouths,compact derivative at global route: ends with band channel mouths,3,17679,2880,,1.272,0,0.104,2,,runs/compact.rst
+compact_ends_kept,compact derivative at global route: ends as kept (spares at 2%),3,17679,2880,,1.700,0,0.100,2,,runs/compact.rst
+compact_ends_south,compact derivative at global route: ends_south,3,17679,2880,,1.284,0,0.077,10,,runs/compact.rst
+compact_east,compact derivative at global route: east,3,17679,2880,,0.545,0,0.098,5,,runs/compact.rst

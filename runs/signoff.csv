@@ -14,6 +14,21 @@ cfb,setup_slack_ns,1.94893
 cfb,synth_cells,17609
 cfb,timed_endpoints,20365
 cfb,wire_length_um,1.51058e+06
+cfb_compact,bench_drive_latency_cycles,161
+cfb_compact,bench_lane_cycles,134
+cfb_compact,cell_area_um2,239385
+cfb_compact,core_area_um2,3.21292e+06
+cfb_compact,die_area_um2,3.33276e+06
+cfb_compact,excepted_endpoints,2750
+cfb_compact,exceptions,8
+cfb_compact,hold_slack_ns,0.085426
+cfb_compact,max_delays_ns,13.333
+cfb_compact,period_ns,13.333
+cfb_compact,power_mw,79.8489
+cfb_compact,setup_slack_ns,1.87647
+cfb_compact,synth_cells,17679
+cfb_compact,timed_endpoints,20497
+cfb_compact,wire_length_um,1.33341e+06
 cfb_revb,bench_drive_latency_cycles,161
 cfb_revb,bench_lane_cycles,134
 cfb_revb,cell_area_um2,245035
