@@ -145,6 +145,7 @@ lint:
 -include eco/revb.mk
 -include flow/eco.mk
 -include flow/compact/compact.mk
+-include fast/fast.mk
 
 # SIGN-OFF
 # Checks that the inputs of the released base and revision B are those of release 1.0,
@@ -225,6 +226,21 @@ floorplan_check_compact_bad_share: $(COMPACT_FLOW_DIR)/cfb_placed.def $(COMPACT_
 	! $(MAKE) --no-print-directory floorplan_check_compact FLOORPLAN_CHECK_COMPACT_NETLIST=$(CHECKS_DIR)/compact/twice.v \
 		> $(CHECKS_DIR)/compact/bad_share.log 2>&1
 	grep '^FAIL  spare area' $(CHECKS_DIR)/compact/bad_share.log
+
+# The speed grade has the base's outline with its own spare plan, and its spare share must
+# fail in the same way.
+.PHONY: floorplan_check_fast floorplan_check_fast_bad_share
+
+floorplan_check_fast: $(FAST_FLOW_DIR)/cfb_placed.def $(FAST_NETLIST)
+	FLOW_BUILD=$(abspath $(FAST_FLOW_DIR)) CFB_LANES=3 python3 scripts/check_floorplan.py --outline fast \
+		--def $< --config $(FAST_CONFIG) --netlist $(or $(FLOORPLAN_CHECK_FAST_NETLIST),$(FAST_NETLIST))
+
+floorplan_check_fast_bad_share: $(FAST_FLOW_DIR)/cfb_placed.def $(FAST_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/fast
+	cat $(FAST_NETLIST) $(FAST_NETLIST) > $(CHECKS_DIR)/fast/twice.v
+	! $(MAKE) --no-print-directory floorplan_check_fast FLOORPLAN_CHECK_FAST_NETLIST=$(CHECKS_DIR)/fast/twice.v \
+		> $(CHECKS_DIR)/fast/bad_share.log 2>&1
+	grep '^FAIL  spare area' $(CHECKS_DIR)/fast/bad_share.log
 
 # SCAN AND RESET CHECKS
 # The scan shift check takes the routed netlist once it exists, else the placed one.

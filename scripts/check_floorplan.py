@@ -15,7 +15,8 @@ import numpy as np
 # TARGETS
 # One set per outline. The base set holds the released layout (flow/config.mk) to its
 # targets; the compact set holds the derivative of flow/compact to its own and takes
-# the base's values where the derivative keeps them.
+# the base's values where the derivative keeps them; the fast set holds the speed grade
+# of fast/ to the base's outline, macros and pins and to its own spare plan.
 @dataclass(frozen=True)
 class BandMemory:
     """A memory that stands in the band between the rows, with a column to one core edge."""
@@ -185,7 +186,38 @@ COMPACT = replace(
     ],
 )
 
-OUTLINES = {targets.name: targets for targets in (BASE, COMPACT)}
+# The 90 MHz speed grade (fast/config.mk): the base's outline, memory rows and pins, so
+# that it is a drop-in for the base, with revision B's function in its netlist. Its likely
+# late changes are timing fixes on the core clock, so each lane, the sequencer, the
+# harmonic sum and the alignment keep core flops within reach, and each group of APB
+# registers one APB flop cluster.
+FAST = replace(
+    BASE,
+    name="fast",
+    title="the 90 MHz speed grade",
+    config="fast/config.mk",
+    spare_kinds=COMPACT.spare_kinds,
+    spare_plan_title="likely changes within reach",
+    spare_plan=[
+        ("harmonic sum", Flops("u_harm_sum.*"), "core_clk", 2),
+        ("harmonic sum", Flops("u_harm_sum.*"), "inv_4", 2),
+        ("saturation flags", Flops("u_regs.saturation_flag*"), "core_clk", 2),
+        ("lane 0", Flops("u_lane[0].*"), "core_clk", 2),
+        ("lane 1", Flops("u_lane[1].*"), "core_clk", 2),
+        ("lane 2", Flops("u_lane[2].*"), "core_clk", 2),
+        ("receiver", Flops("u_probe_rx.*"), "core_clk", 2),
+        ("saturation synchronizer", Flops("u_regs.u_saturation_sync.*"), "apb_clk", 4),
+        ("configuration registers", Flops("u_regs.config_*"), "apb_clk", 4),
+        ("handshake hold registers", Flops("u_regs.held_*"), "apb_clk", 4),
+        ("read path", ["apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]"], "mux2", 8),
+        ("sequencer", Flops("u_bin_seq.*"), "inv_4", 2),
+        ("sequencer", Flops("u_bin_seq.*"), "core_clk", 2),
+        ("alignment", Flops("u_align.*"), "inv_4", 2),
+        ("alignment", Flops("u_align.*"), "core_clk", 2),
+    ],
+)
+
+OUTLINES = {targets.name: targets for targets in (BASE, COMPACT, FAST)}
 
 # Facts of the design rather than targets: the clock ports and the synchronizer names.
 CLOCK_PORTS = {"clk": "core_clk", "apb_pclk": "apb_clk"}
@@ -911,12 +943,12 @@ def check_spares(design, cell_area, macros, channels, core, domain, targets):
 def main():
     parser = argparse.ArgumentParser(description="Floorplan, scan and spare checks of a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF written by the flow")
-    parser.add_argument("--config", help="flow settings (default: flow/config.mk, for the compact outline "
-                        "flow/compact/config.mk)")
+    parser.add_argument("--config", help="flow settings (default: those of the target set, flow/config.mk, "
+                        "flow/compact/config.mk or fast/config.mk)")
     parser.add_argument("--netlist", nargs="*", help="synthesized netlist (default: SYNTH_NETLIST_FILES)")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="base",
-                        help="target set: base (the released layout) or compact (the derivative)")
+                        help="target set: base (the released layout), compact (the derivative) or fast (the speed grade)")
     arguments = parser.parse_args()
     targets = OUTLINES[arguments.outline]
     config_path = arguments.config or targets.config
