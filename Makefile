@@ -148,44 +148,65 @@ lint:
 -include fast/fast.mk
 
 # SIGN-OFF
-# Checks that the inputs of the released base and revision B are those of release 1.0,
-# rebuilds both and the compact derivative, builds the hand-off views of all three, then
-# runs sign-off on each and the project's own checks. Every step runs after a failure,
-# and the failed steps are listed at the end.
+# Checks that the released inputs are those of their releases, rebuilds the base, revision
+# B, the compact derivative and the speed grade with the hand-off views of all four, then
+# runs sign-off on the four side by side and the project's own checks beside them. Every
+# step runs after a failure, and the failed steps are listed at the end.
 SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb \
-	xcheck xcheck_revb reset_skew cmul_check overflow_sim equiv-final equiv-revb layer_xor \
+	xcheck xcheck_revb reset_skew cmul_check overflow_sim equiv-final equiv-revb layer_xor layer_xor_bad \
 	floorplan_check_compact floorplan_check_compact_bad_share compact-equiv-synth compact-equiv-placed compact-equiv-final \
-	compact-clock-insertion compact-reset-spread compact-scan-sim compact-xcheck
+	compact-clock-insertion compact-reset-spread compact-scan-sim compact-xcheck \
+	floorplan_check_fast floorplan_check_fast_bad_share fast-equiv-synth fast-equiv-placed fast-equiv-final \
+	fast-clock-insertion fast-reset-spread fast-scan-sim fast-xcheck fast-pins fast-pins-bad fast-stages
+SIGNOFF_LOGS = $(BUILD)/signoff-logs
 
 .PHONY: signoff scan_sim_revb xcheck_revb frozen_inputs frozen_inputs_bad
 
-# The derivative records its figures on its own, so that the released ones are compared.
+# The derivative and the grade record their figures on their own, so that the released
+# ones are compared.
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# $(call signoff_background,NAME,CONFIGURATION,FLAGS,OUT)
+signoff_background = { signoff run $(2) $(3) --out $(4) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/$(1).status; } &
 
 signoff:
 	@failed=""; \
 	$(MAKE) frozen_inputs || failed="$$failed frozen_inputs"; \
-	$(MAKE) synth final revb-sources revb-synth revb-final compact-synth compact-final compact-placed-def handoff \
-		|| failed="$$failed layout"; \
-	signoff run signoff/cfb.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || failed="$$failed signoff"; \
-	signoff run signoff/cfb_revb.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-revb || failed="$$failed signoff-revb"; \
-	signoff run signoff/cfb_compact.toml $(COMPACT_SIGNOFF_FLAGS) --out $(BUILD)/signoff-compact || failed="$$failed signoff-compact"; \
+	$(MAKE) synth final revb-sources revb-synth revb-final compact-synth compact-final compact-placed-def \
+		fast-synth fast-final fast-placed-def handoff || failed="$$failed layout"; \
+	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	$(call signoff_background,signoff,signoff/cfb.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff) \
+	$(call signoff_background,signoff-revb,signoff/cfb_revb.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff-revb) \
+	$(call signoff_background,signoff-compact,signoff/cfb_compact.toml,$(COMPACT_SIGNOFF_FLAGS),$(BUILD)/signoff-compact) \
+	$(call signoff_background,signoff-fast,signoff/cfb_fast.toml,$(FAST_SIGNOFF_FLAGS),$(BUILD)/signoff-fast) \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	wait; \
+	for run in signoff signoff-revb signoff-compact signoff-fast; do \
+		echo "=== $$run"; cat $(SIGNOFF_LOGS)/$$run.log; \
+		[ "$$(cat $(SIGNOFF_LOGS)/$$run.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and the project checks passed"
 
 # RELEASED INPUTS
-# Every input that the stages of the base and revision B read must equal release 1.0, or
-# the released layouts would be rebuilt differently and their records and the layer XOR
-# could still pass. The bad-input run changes one base script in a clone and must fail.
+# Every input that the stages of the base and revision B read must equal release 1.0, and
+# every input of the compact derivative release 1.1, or the released layouts would be
+# rebuilt differently and their records and the layer XOR could still pass. Each bad-input
+# run changes one script in a clone and must fail.
 RELEASED_COMMIT = 0903425
 RELEASED_INPUTS = rtl constraints design.json eco tb tests/cases tools/synth.tcl tools/tools.mk tools/equiv.sh \
 	flow ':(exclude)flow/compact'
+COMPACT_RELEASED_COMMIT = 777847e
+COMPACT_RELEASED_INPUTS = flow/compact
 FROZEN_BAD_DIR = $(BUILD)/checks/frozen-bad
 
 frozen_inputs:
 	git diff --exit-code --stat $(RELEASED_COMMIT) -- $(RELEASED_INPUTS)
 	@echo "inputs of the base and revision B equal $(RELEASED_COMMIT)"
+	git diff --exit-code --stat $(COMPACT_RELEASED_COMMIT) -- $(COMPACT_RELEASED_INPUTS)
+	@echo "inputs of the compact derivative equal $(COMPACT_RELEASED_COMMIT)"
 
 frozen_inputs_bad:
 	rm -rf $(FROZEN_BAD_DIR)
@@ -194,6 +215,11 @@ frozen_inputs_bad:
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR).log 2>&1
 	grep -q 'flow/pdn.tcl' $(FROZEN_BAD_DIR).log
 	@echo "frozen_inputs fails on a changed flow/pdn.tcl"
+	git -C $(FROZEN_BAD_DIR) checkout --quiet flow/pdn.tcl
+	echo '# changed' >> $(FROZEN_BAD_DIR)/flow/compact/macros.tcl
+	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-compact.log 2>&1
+	grep -q 'flow/compact/macros.tcl' $(FROZEN_BAD_DIR)-compact.log
+	@echo "frozen_inputs fails on a changed flow/compact/macros.tcl"
 
 # FLOORPLAN CHECK
 # Holds the placed DEF and the flow's settings to the floorplan, scan and spare targets.

@@ -73,7 +73,10 @@ export CTS_MAX_SKEW = 0.25
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(BASE_SOURCE)/global_route_setup.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(BASE_SOURCE)/antenna_repair.tcl
+# The grade's hook puts the flops of each link end on one reset net, then runs the base's.
+export POST_GLOBAL_ROUTE_TCL = $(FAST_SOURCE)/global_route_hook.tcl
+export CFB_BASE_GLOBAL_ROUTE_TCL = $(BASE_SOURCE)/antenna_repair.tcl
+export CFB_SKEW_BENCH = $(PROJECT_ROOT)/tb/cfb_reset_skew_tb.sv
 
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(BASE_SOURCE)/padding.tcl

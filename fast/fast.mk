@@ -59,7 +59,7 @@ $(FAST_NETLIST): $(FAST_SYNTH_DIR)/inputs.sha
 fast-synth: $(FAST_NETLIST)
 
 # MACRO VIEWS
-# The same run-time copies as the base's, in the derivative's folder.
+# The same run-time copies as the base's, in the grade's folder.
 $(FAST_SRAM_LEF): $(FLOW_SRAM_VIEWS)/lef/$(FLOW_SRAM).lef
 	mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
@@ -70,7 +70,7 @@ $(FAST_SRAM_LIB): $(FLOW_SRAM_VIEWS)/lib/$(FLOW_SRAM)_TT_1p8V_25C.lib
 
 # STAGE STAMPS
 # As for the base: each stamp holds the content of what its stage reads, here the
-# derivative's settings and hooks and the base scripts that it reads unchanged.
+# grade's settings and hooks and the base scripts that it reads unchanged.
 fast_section = awk -v first='$(1)' -v last='$(2)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3) } \
 	section == first { on = 1 } section == last { on = 0 } on' $(FAST_CONFIG)
 
@@ -80,7 +80,8 @@ FAST_FLOORPLAN_FILES = $(FAST_NETLIST) $(FAST_SDC) $(FAST_SRAM_LEF) $(FAST_SRAM_
 FAST_PLACE_FILES = flow/global_place_hook.tcl flow/checks.tcl flow/sdc_check.tcl flow/padding.tcl \
 	flow/detail_place_hook.tcl fast/spares_chains.tcl
 FAST_CTS_FILES = flow/cts_setup.tcl flow/macro_rows.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/test_controls.tcl
-FAST_GRT_FILES = flow/global_route_setup.tcl flow/antenna_repair.tcl flow/test_controls.tcl flow/padding.tcl
+FAST_GRT_FILES = fast/global_route_hook.tcl tb/cfb_reset_skew_tb.sv flow/global_route_setup.tcl flow/antenna_repair.tcl \
+	flow/test_controls.tcl flow/padding.tcl
 FAST_DRT_FILES = flow/padding.tcl
 
 $(FAST_STAMPS)/floorplan: FORCE $(FAST_FLOORPLAN_FILES)
@@ -190,7 +191,7 @@ fast-early: $(FAST_FLOW_DIR)/cfb_placed.def $(FAST_NETLIST)
 	signoff run signoff/cfb_fast.toml --early $< --out build/signoff-early-fast
 
 # EQUIVALENCE
-# The derivative's synthesized, placed and final netlists against the patched RTL, the
+# The grade's synthesized, placed and final netlists against the patched RTL, the
 # last two with scan held off.
 define fast_equiv
 $(BUILD)/equiv/fast-$(1)/inputs.sha: $(2) $(FAST_NETLIST) $(FAST_DIR)/sources.done FORCE
@@ -259,7 +260,80 @@ fast-judge: $(FAST_JUDGE)/summary.txt
 	@cat $<
 
 # HAND-OFF VIEWS
-# The same views as for the base and revision B, from the derivative's final database.
+# The same views as for the other configurations, from the grade's final database. The
+# rules take the SDC and the folder when they are defined, so the grade's are set around
+# them, and its views SDC is written from its own constraints.
+FAST_HANDOFF_DIR = $(HANDOFF_DIR)/fast-views
+HANDOFF_SAVED_DIR := $(HANDOFF_DIR)
+HANDOFF_SAVED_SDC := $(FLOW_SDC)
+HANDOFF_DIR := $(FAST_HANDOFF_DIR)
+FLOW_SDC := $(FAST_SDC)
+
+$(HANDOFF_DIR)/work/views.sdc: $(FAST_SDC)
+	mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+
 $(eval $(call handoff_revision,fast,$(FAST_FLOW_DIR)))
 
+HANDOFF_DIR := $(HANDOFF_SAVED_DIR)
+FLOW_SDC := $(HANDOFF_SAVED_SDC)
+FAST_LEF = $(FAST_HANDOFF_DIR)/fast/cfb.lef
+
 handoff: handoff-fast
+
+# DROP-IN PINS
+# Every pin of the grade's abstract must equal the base's in name, direction, layer and
+# position. The check must fail on a copy with one pin moved by a track.
+FAST_PINS_BAD = $(FAST_DIR)/checks/pins_bad
+
+.PHONY: fast-pins fast-pins-bad
+
+fast-pins: $(HANDOFF_DIR)/base/cfb.lef $(FAST_LEF) scripts/compare_pins.py
+	python3 scripts/compare_pins.py $(HANDOFF_DIR)/base/cfb.lef $(FAST_LEF)
+
+fast-pins-bad: $(HANDOFF_DIR)/base/cfb.lef $(FAST_LEF) scripts/compare_pins.py
+	mkdir -p $(FAST_PINS_BAD)
+	awk '/^ *PIN drive_valid/ { moved = 1 } moved && $$1 == "RECT" { $$3 += 0.46; $$5 += 0.46; moved = 0 } 1' $(FAST_LEF) \
+		> $(FAST_PINS_BAD)/moved.lef
+	! cmp -s $(FAST_LEF) $(FAST_PINS_BAD)/moved.lef
+	! python3 scripts/compare_pins.py $(HANDOFF_DIR)/base/cfb.lef $(FAST_PINS_BAD)/moved.lef > $(FAST_PINS_BAD)/moved.log
+	grep -x 'PINS DIFFER: 1 of 181 pins' $(FAST_PINS_BAD)/moved.log
+	grep '^DIFFERS drive_valid' $(FAST_PINS_BAD)/moved.log
+
+# WORST PATH PER STAGE
+# Each mode at ss in a session of its own, on the placed database (estimated wires, ideal
+# clock), at global route and on the final database with its extraction.
+FAST_STAGES_RUN = SRAM_LIB=$(FAST_SRAM_LIB) SDC=$(FAST_SDC) CORNER=slow ROUTING_LAYERS=flow/global_route_setup.tcl \
+	CFB_PADDING_TCL=flow/padding.tcl MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
+	$(OPENROAD_EXE) -exit -no_splash -threads 4 fast/stages.tcl
+
+# $(call fast_stages,DB,PARASITICS,OUT_DIR)
+define fast_stages
+	mkdir -p $(3)
+	for mode in $(TIMING_MODES); do \
+		DB=$(1) PARASITICS=$(2) MODE=$$mode REPORT_PREFIX=$(3)/$$mode $(FAST_STAGES_RUN) > $(3)/$$mode.log 2>&1 || exit 1; \
+		grep '^STAGE' $(3)/$$mode.log || exit 1; \
+	done > $(3)/stages.txt.new
+	mv $(3)/stages.txt.new $(3)/stages.txt
+endef
+
+$(FAST_FLOW_DIR)/stages/placed/stages.txt: $(FAST_RESULTS)/3_place.odb fast/stages.tcl $(FAST_SDC)
+	$(call fast_stages,$<,placement,$(@D))
+
+$(FAST_FLOW_DIR)/stages/global_route/stages.txt: $(FAST_RESULTS)/5_1_grt.odb fast/stages.tcl $(FAST_SDC)
+	$(call fast_stages,$<,global_route,$(@D))
+
+$(FAST_FLOW_DIR)/stages/final/stages.txt: $(FAST_FLOW_DIR)/final.odb $(FAST_TIMING)/slow.spef fast/stages.tcl $(FAST_SDC)
+	$(call fast_stages,$<,$(FAST_TIMING)/slow.spef,$(@D))
+
+.PHONY: fast-stages fast-stages-placed fast-stages-global-route
+
+fast-stages-placed: $(FAST_FLOW_DIR)/stages/placed/stages.txt
+	@cat $<
+
+fast-stages-global-route: $(FAST_FLOW_DIR)/stages/global_route/stages.txt
+	@cat $<
+
+fast-stages: $(FAST_FLOW_DIR)/stages/final/stages.txt
+	@cat $<
+	! grep -q '^STAGE .* none' $<

@@ -1,11 +1,8 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-
-passed=0
-failed=0
-failures=()
+rm -rf build/ci
+mkdir -p build/ci/status
 
 step() {
     local name=$1
@@ -13,11 +10,10 @@ step() {
     echo "=== $name: $*"
     local start=$SECONDS
     if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo PASS > "build/ci/status/$name"
         echo "PASS $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo FAIL > "build/ci/status/$name"
         echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
         tail -n 20 "build/ci/$name.log"
     fi
@@ -30,52 +26,105 @@ step_fails() {
     step "$name" bash -c '! "$@"' _ "$@"
 }
 
-# MODEL AND CASES
+# GROUPS
+# Each group runs its steps in order, in the background beside the other groups, and
+# prints them when all are done. The groups share only the inputs made before them, and
+# the two derivatives' layouts share a group, since both check revision B's sources.
+groups=()
+
+start_group() {
+    local name=$1
+    shift
+    groups+=("$name")
+    "$@" > "build/ci/group-$name.txt" 2>&1 &
+}
+
+# SHARED INPUTS
 step model python3 model/test_model.py
 step cases bash -c 'python3 model/gen_cases.py > /dev/null && git diff --exit-code --stat tests/cases'
 step docs bash -c 'for file in README.rst doc/*.rst runs/*.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
-
-# FUNCTION
 step lint make lint
-step function signoff run signoff/cfb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-step bench-simulator make bench-simulator
-step overflow make overflow_sim
+step sram-views make sram-views
+step revb-sources make revb-sources
+step fast-sources make fast-sources
+
+# FUNCTION AND BASE LAYOUT
+base_group() {
+    step function signoff run signoff/cfb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+    step bench-simulator make bench-simulator
+    step overflow make overflow_sim
+    step synth make synth
+    step equiv-synth make equiv
+    step place make placed_def
+    step equiv-placed make equiv-placed
+    step early make early
+    step floorplan-check make floorplan_check
+    step scan-shift make scan_sim
+    step reset-x make xcheck
+    step reset-skew make reset_skew
+    step cmul make cmul_check
+    step_fails floorplan-check-bad make floorplan_check FLOORPLAN_CHECK_CONFIG=tests/cases/floorplan_met5.mk
+    step floorplan-share-bad make floorplan_check_bad_share
+    step tap-check make tap_check TAP_DEFS=build/flow/cfb_placed.def
+    step tap-check-bad make tap_check_bad
+    # A bad input must fail on the check itself, not on a broken build.
+    step reset-skew-bad bash -c '! make reset_skew_bad && grep -qx "SKEW FAIL" build/checks/reset_skew_bad/reset_skew.log'
+    step cmul-bad bash -c '! make cmul_check_bad && grep -qx "CMUL FAIL" build/cmul/cmul_wrap.log'
+}
 
 # REVISION B FUNCTION
 # The patched copy of the RTL and bench, with its own bench runs, coverage and mutants.
-step revb-sources make revb-sources
-step revb-function signoff run signoff/cfb_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-revb
-
-# SYNTHESIS AND PLACEMENT
-step synth make synth
-step equiv-synth make equiv
-step place make placed_def
-step equiv-placed make equiv-placed
-step early make early
-step floorplan-check make floorplan_check
-step scan-shift make scan_sim
-step reset-x make xcheck
-step reset-skew make reset_skew
-step cmul make cmul_check
-step_fails floorplan-check-bad make floorplan_check FLOORPLAN_CHECK_CONFIG=tests/cases/floorplan_met5.mk
-step floorplan-share-bad make floorplan_check_bad_share
-step tap-check make tap_check TAP_DEFS=build/flow/cfb_placed.def
-step tap-check-bad make tap_check_bad
+revb_group() {
+    step revb-function signoff run signoff/cfb_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-revb
+}
 
 # COMPACT DERIVATIVE
 # The patched RTL in its own outline, through placement, with its own floorplan targets.
-step compact-place make compact-placed-def
-step compact-equiv-placed make compact-equiv-placed
-step compact-early make compact-early
-step compact-floorplan-check make floorplan_check_compact
-step compact-floorplan-share-bad make floorplan_check_compact_bad_share
-# A bad input must fail on the check itself, not on a broken build.
-step reset-skew-bad bash -c '! make reset_skew_bad && grep -qx "SKEW FAIL" build/checks/reset_skew_bad/reset_skew.log'
-step cmul-bad bash -c '! make cmul_check_bad && grep -qx "CMUL FAIL" build/cmul/cmul_wrap.log'
+compact_group() {
+    step compact-place make compact-placed-def
+    step compact-equiv-placed make compact-equiv-placed
+    step compact-early make compact-early
+    step compact-floorplan-check make floorplan_check_compact
+    step compact-floorplan-share-bad make floorplan_check_compact_bad_share
+}
 
+# SPEED GRADE
+# The grade's RTL at 11.111 ns with its own bench runs, coverage and mutants, and its own
+# synthesis through placement with its floorplan targets.
+fast_function_group() {
+    step fast-function signoff run signoff/cfb_fast.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-fast
+}
+
+fast_layout_group() {
+    step fast-place make fast-placed-def
+    step fast-equiv-placed make fast-equiv-placed
+    step fast-early make fast-early
+    step fast-floorplan-check make floorplan_check_fast
+    step fast-floorplan-share-bad make floorplan_check_fast_bad_share
+}
+
+layouts_group() {
+    compact_group
+    fast_layout_group
+}
+
+start_group base base_group
+start_group revb revb_group
+start_group fast-function fast_function_group
+start_group layouts layouts_group
+wait
+
+for name in "${groups[@]}"; do
+    echo
+    echo "--- group $name"
+    cat "build/ci/group-$name.txt"
+done
+
+passed=$(grep -lx PASS build/ci/status/* | wc -l)
+failed=$(grep -lx FAIL build/ci/status/* | wc -l)
 echo
 if [ "$failed" -gt 0 ]; then
-    echo "failed steps: ${failures[*]}"
+    echo "failed steps: $(grep -lx FAIL build/ci/status/* | xargs -n 1 basename | tr '\n' ' ')"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
