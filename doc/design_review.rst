@@ -5,6 +5,7 @@ The block plan was reviewed before design work by reviewers who had no part in i
 Each finding below came with a failing case.
 The plan was corrected as stated, and a row is closed only when the test or run in its last column has landed and passes.
 Rows 19 to 23 come from a review of release 1.0 and of the plan for the compact derivative, made before the derivative was built.
+Rows 24 to 27 come from a review of the architecture's speed grade plan after release 1.1, and rows 28 to 33 from a review of the project's own speed grade plan (plan, section *Speed grade at 90 MHz*) against the requirements, made after its first layout and before its RTL was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +188,67 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - medium
      - The APB, clock, reset and scan pins share the 155.94 um gap between the south pairs at 1.38 um (three met2 tracks), and the register file stands at the gap's mouth (234 flops, 6,590 um² of named cells, centred 87.6 um from the mouth).
      - the derivative's floorplan check (pin sides with the pitch, and the register file item) and the APB slack at global route (+3.418 ns setup at ss, +0.386 ns hold at ff in func)
+     - closed
+
+   * - 24
+     - The worst M1 path starts at the data operand (+1.877 ns at 13.333 ns, so -0.35 ns at 11.111 ns), and encoding the weight's Booth digits in stage I shortens only the weight's path. M2 is short by about 0.37 ns as well.
+     - high
+     - The grade's netlist is synthesized against its own 11.111 ns SDC and repaired against it, which puts M1 at +0.928 ns placed from the weight and +0.987 ns from the data operand with the RTL unchanged. The Booth move and the split of the compression tree are held in reserve, with their cost, in the plan.
+     - ``make fast-stages`` on the routed grade: M1 +0.688 ns from the weight, +0.724 ns from the data operand, M2 +0.804 ns at ss
+     - closed
+   * - 25
+     - The leak term is already formed in the M2 cycle, so moving it gives A nothing. A and R start at the sequencer's ``coef_valid_delay`` and ``remod_first_delay``, which drive all three lanes, and would miss by 0.76 and 1.01 ns.
+     - high
+     - Budgeted one path at a time in the grade's stage table. With the grade's synthesis and repair, A and R meet 11.111 ns without the per-lane copies, which stay the first move in reserve, and the spare plan keeps two core flops within reach of each lane for them.
+     - ``make fast-stages``: A +0.663 ns, R +0.573 ns, leak +0.734 ns routed at ss; ``make floorplan_check_fast`` (2 core_clk flops at each lane)
+     - closed
+   * - 26
+     - A register added after the loop moves the alignment memory write onto the first D = 0 read, or moves the drive beats that the locked bench checks.
+     - high
+     - No register is added. The grade's RTL is revision B's patched copy, so every port and memory slot keeps its cycle.
+     - sign-off bench of ``signoff/cfb_fast.toml`` (the twelve revision B runs at 11.111 ns, on the RTL and on the netlists)
+     - closed
+   * - 27
+     - The released SDC holds 13.333 ns in the period and its one-period bounds, and every obvious place for the grade's files is frozen or taken by wildcard into the base's synthesis.
+     - medium
+     - The grade's SDC, settings, hooks and rules are in ``fast/``, outside the paths that ``make frozen_inputs`` holds, with 11.111 ns in the period and every bound. No grade unit exists, and none would go into ``rtl/``.
+     - ``make frozen_inputs`` and ``frozen_inputs_bad``; sign-off's sdc and exceptions checks on ``signoff/cfb_fast.toml``
+     - closed
+   * - 28
+     - The plan said that chip integration changes only the block's clock, but the probe and drive streams have no crossing, so a source and a sink left at 75 MHz could not meet the grade.
+     - high
+     - The plan and the specification state that the probe source and the drive sink move to the 90 MHz clock and keep their budgets in ns.
+     - sign-off's port checks at 11.111 ns (probe +2.555 ns, drive +1.786 ns routed at ss)
+     - closed
+   * - 29
+     - In the first layouts the core end of the link reset reached the request synchronizer at 1.31 to 1.45 ns and ``acknowledge_toggle``, ``accepted`` and ``host_request`` at 2.25 to 2.49 ns at ss, a spread of 1.180 ns against the reset-skew bench's 0.7 ns window.
+     - high
+     - The grade's global-route hook moves the reset pin of every flop of a link end onto the net of that end's latest flop, where both hang on the same buffer tree.
+     - ``make fast-reset-spread``: 0.282 ns at ss, 0.149 ns at tt, 0.097 ns at ff
+     - closed
+   * - 30
+     - Keeping the RTL rested on placed figures. Routed, the worst path (+0.573 ns) starts at the shared ``remod_first_delay[3]``, the stage budget left out the tree's skew (0.346 ns, of which that path loses 0.228 ns), and the SRAM read row took a full period off a half-period path.
+     - medium
+     - The stage table gives placed, global-route and routed figures of the kept layout, the skew and the half-period SRAM budget (4.43 ns), and names the per-lane copies as the first move with their gain (about 0.12 ns).
+     - ``make fast-stages`` on the routed grade; sign-off's slack check
+     - closed
+   * - 31
+     - The spare plan named a lane's own copy of the sequencer stages and of the leak setting as a likely fix, which takes about six flops a lane, while each lane's cluster holds two.
+     - medium
+     - The plan keeps two flops a lane for the two binding sequencer stages and says that the leak copy is not carried by the spares.
+     - ``make floorplan_check_fast`` (2 core_clk flops within 150 um of each lane)
+     - closed
+   * - 32
+     - "Cycle for cycle at every port" does not hold at the APB port: an access that needs the core waits a fixed number of core cycles, so at 90 MHz it ends one ``apb_pclk`` cycle earlier at about one phase in six. The specification gave only 75 MHz figures.
+     - low
+     - The specification's section *Speed grade at 90 MHz* gives the figures that change with the clock, and states that software polls ``apb_pready``.
+     - bench runs ``test=registers``, ``test=core_reset`` and ``test=apb_reset`` at 11.111 ns, which wait on ``apb_pready``
+     - closed
+   * - 33
+     - ``fast-stages`` was listed in ``make signoff`` without a rule, the memories' positions were claimed but not checked, and the plan gave two cell counts for revision B.
+     - low
+     - Rules for the stage reports are added, ``make fast-pins`` also compares the memories' placements with the base's, and the plan counts cells without the memories (17,679 and 18,192).
+     - ``make fast-stages`` and ``make fast-pins`` in ``make signoff``
      - closed
 
 Mutant outside the ports' reach

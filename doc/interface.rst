@@ -417,3 +417,21 @@ ID, CONFIG and every other register are unchanged, and bits [11:8] of ID (0x2) a
      - CLEAR
      - WO
      - write 1 to [0] to clear every sticky error and every saturation flag; reads 0
+
+Speed grade at 90 MHz
+---------------------
+
+``cfb_fast`` is revision B's design with ``clk`` at 90 MHz (11.111 ns).
+Everything that this note gives in ``clk`` cycles holds for it unchanged: the probe stream rules, the drive timing, the lane schedule, the alignment memory timing, the saturation flags and the cycles of every reset.
+ID is revision B's.
+
+The probe source and the drive sink run on the same 90 MHz clock, because both streams are sampled on ``clk`` with no crossing, and they keep their budgets in ns (6.0 ns for the probe inputs and 6.7 ns for the drive outputs, from the mean clock arrival at the block's port registers).
+``apb_pclk`` stays at 25 MHz.
+
+Figures that the base gives in time change with the clock:
+
+* A frame that came about every 208 cycles at 75 MHz comes about every 250 cycles at 90 MHz, since the turn rate is the machine's.
+  The drive latency at D = 0 is still 149 to 161 cycles, now 1.66 to 1.79 us.
+* An access that needs the core (APPLY, CLEAR and the coefficient window) waits for a fixed number of ``clk`` cycles, so it ends one ``apb_pclk`` cycle earlier at some phases of the two clocks, after about five or six ``apb_pclk`` cycles.
+  Software must poll ``apb_pready`` as for the base and never count on a fixed wait.
+* A saturation flag or a cleared flag is sure to show in a read from the fourth rising edge of ``apb_pclk`` after the change, 160 ns or about 14 ``clk`` cycles.

@@ -732,6 +732,109 @@ It holds the derivative to:
 It fails on the derivative's placed DEF against a netlist of twice the cells (``make floorplan_check_compact_bad_share``), as the base's share does.
 The base's targets and bad-input runs are unchanged (``--outline base``, the default).
 
+Speed grade at 90 MHz
+---------------------
+
+``cfb_fast`` is revision B's function at a 90 MHz core clock (11.111 ns), offered as a drop-in for the base.
+It has the base's die, pins and memory positions, and every other target is the base's: the APB clock at 40 ns, shift and capture at 50 ns, the uncertainties, the port budgets in ns, the 3.5 ns insertion cap, hold at ff, IR within 3% of each rail, spares at 2% within 150 um and the bench goals in cycles.
+The probe and drive streams are sampled on ``clk`` with no crossing, so the probe source and the drive sink move to the same 90 MHz clock and keep their budgets in ns (6.0 and 6.7 ns from the mean clock arrival at the port registers).
+For chip integration the change is then the station's clock and the two neighbours' timing at 11.111 ns, with the block's pins, views and outline as for the base.
+It is a mask set of its own with its own netlist.
+Its files are in ``fast/``: the SDC (``cfb_fast.sdc``), the flow settings (``config.mk``), the spare plan (``spares_chains.tcl``), the global-route hook (``global_route_hook.tcl``), the build rules (``fast.mk``) and the stage report (``stages.tcl``).
+Every other hook is the base's, read unchanged.
+``make frozen_inputs`` holds the inputs of the base and revision B to release 1.0 and those of the compact derivative (``flow/compact``) to release 1.1.
+
+Stage budget
+~~~~~~~~~~~~
+
+With the base's clock tree (1.88 ns of insertion not common to a launch and capture pair) and the flop figures of the timing budgets above, a stage at 11.111 ns has:
+
+.. code-block:: text
+
+   11.111 - 0.400 - 2 x 0.05 x 1.88 - 0.685 = 9.838 ns
+   9.838 / 1.05 - 0.833 (clock-to-Q)        = 8.54 ns of logic a stage
+
+This leaves out the tree's skew, which a path pays where its launch flop is clocked later than its capture flop.
+The grade's routed tree has 0.346 ns of skew at ss, and the worst path of the block loses 0.228 ns to it.
+SRAM read data are captured half a period after the memory's clock, so that path has 5.556 - 0.40 - 0.04 - 0.69 = 4.43 ns for the macro and its wire, against about 0.5 ns in the typical view.
+
+The table gives each stage's worst setup path at ss.
+The 75 MHz figure is revision B's routed layout of the release 1.1 run (``fast/stages.tcl`` on its final database and ss extraction), which holds the grade's function.
+The next column takes the shorter period off it: 2.222 ns for a full-period path, 1.111 ns for the half-period SRAM read, nothing for the APB path on its unchanged clock.
+The grade's figures come from its own netlist in the kept layout, placed (estimated wires, ideal clock), at global route and routed (``make fast-stages-placed``, ``fast-stages-global-route`` and ``fast-stages``).
+
+=====================================  =============  ==========  ===========  ============  ===========
+path                                   75 MHz routed  same logic  grade        grade at      grade
+                                                      at 90 MHz   placed       global route  routed
+=====================================  =============  ==========  ===========  ============  ===========
+I, select into the operand registers   +2.329 ns      +0.107 ns   +1.437 ns    +0.810 ns     +0.744 ns
+M1 from the data operand               +1.926 ns      -0.296 ns   +0.987 ns    +0.777 ns     +0.724 ns
+M1 from the weight                     +1.839 ns      -0.383 ns   +0.928 ns    +0.735 ns     +0.688 ns
+M2, carry-propagate add and clamp      +1.820 ns      -0.402 ns   +1.093 ns    +0.982 ns     +0.804 ns
+leak, state read to ``leaked``         +1.864 ns      -0.358 ns   +0.973 ns    +0.816 ns     +0.734 ns
+A, integrate                           +1.843 ns      -0.379 ns   +1.211 ns    +0.745 ns     +0.663 ns
+R, add into the partial sum            +1.863 ns      -0.359 ns   +0.995 ns    +0.773 ns     +0.573 ns
+harmonic sum and saturation detect     +2.027 ns      -0.195 ns   +1.166 ns    +0.846 ns     +0.830 ns
+SRAM read data to register             +4.567 ns      +3.456 ns   +3.444 ns    +3.210 ns     +3.370 ns
+register to SRAM input                 +5.880 ns      +3.658 ns   +5.008 ns    +4.099 ns     +4.196 ns
+probe input, 6.0 ns outside            +4.912 ns      +2.690 ns   +3.077 ns    +2.478 ns     +2.555 ns
+drive output, 6.7 ns outside           +3.785 ns      +1.563 ns   +1.906 ns    +1.679 ns     +1.786 ns
+``apb_paddr`` to ``apb_prdata``        +2.594 ns      +2.594 ns   +3.350 ns    +3.066 ns     +3.044 ns
+shift and capture, ``rst_n`` recovery  +3.506 ns      +1.284 ns   +4.004 ns    +2.894 ns     +2.942 ns
+=====================================  =============  ==========  ===========  ============  ===========
+
+The 75 MHz netlist was synthesized against 13.333 ns, and the layout's repair stops once a path meets that period, so its stages stand about 1.9 ns inside the period and would miss 11.111 ns by up to 0.40 ns.
+Synthesized against the grade's own SDC, the same RTL maps its adders and the Booth select for delay (18,192 cells and 181,889 um² without the memories, against 17,679 cells and 181,482 um²), and the layout's repair sizes against 11.111 ns.
+At placement every stage then had at least +0.928 ns, 8.4% of the period, before any change to the RTL, so the rule that the RTL is changed until placed timing at ss is within 5% of the period was met with revision B's RTL as it is.
+We keep that RTL and hold the moves of the architecture's speed grade plan in reserve:
+
+* Encoding the weight's Booth digits in stage I shortens only the weight's path into M1. The data operand's path binds 0.04 ns later when routed, so the worst M1 path would gain at most that, for 16 more flops a lane and a changed multiplier port.
+* Splitting the compression tree between M1 and M2 takes a third carry-save row of 33 bits into the M1 register for each sum (66 flops a lane) and a full-adder level into M2.
+* Giving each lane its own last stage of ``coef_valid_delay`` and ``remod_first_delay`` and a registered copy of the leak setting lifts R, A and the leak path, which start at registers of the sequencer and the register file that drive all three lanes across the band. Routed, R (+0.573 ns) and A (+0.663 ns) are the two worst paths, each through a chain of four repair buffers from the sequencer, so this is the first move if the margin must grow. It gains about 0.12 ns for the block before M1 from the weight (+0.688 ns) binds.
+* Moving the clamp and saturation detect behind ``sum_ready`` would lift the harmonic sum (+0.830 ns).
+
+Because the grade's RTL is revision B's patched copy, it is the same as revision B cycle for cycle at the probe and drive ports and at every memory slot, and the locked bench with the revision B patch runs on it unchanged at an 11.111 ns clock.
+The APB port is the exception that any change of the core clock brings: an access that needs the core waits a fixed number of ``clk`` cycles, so at some phases of the two clocks it ends one ``apb_pclk`` cycle earlier (specification, section *Speed grade at 90 MHz*).
+No unit's ports change, so no unit check is added.
+``fast/rtl`` is where a grade unit would go (one module per file, laid over the patched copy by ``make fast-sources``), and it holds none.
+
+Constraints
+~~~~~~~~~~~
+
+``fast/cfb_fast.sdc`` is the project's SDC with 11.111 ns as the func core period and as the bound of the reset pins and of both crossing directions, which are one core period for the reasons given there.
+Shift and capture keep 50 ns, and the port budgets keep their values in ns, so the probe input and the drive output each have 2.222 ns less inside the block than at 75 MHz.
+Synthesis reads the grade's SDC, so its netlist is mapped for 11.111 ns.
+
+Floorplan, grid, clock tree and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade reads the base's outline, macro, row, pin, grid, tap-cell, scan and clock-tree scripts unchanged, with the base's utilization and density settings.
+Its memories stand where the base's do and every pin is at the base's position (``make fast-pins`` compares the abstract LEF views and the memories' placements).
+Revision B's function is in the netlist, so the grade keeps no net for a later tap.
+The tree is built with the base's settings, and its insertion is 3.162 ns at ss, under the 3.5 ns cap.
+Power rises with the clock to about 96 mW (80.4 mW at 75 MHz), with the memories at their Liberty power and 3 mW each for IR, so the static drop should be about 6 mV (0.38% of a rail).
+
+The repair at global route buffers the link resets for load and hold, and in the first layouts it left the core end's flops at different depths of the reset's buffer tree: ``acknowledge_toggle``, ``accepted`` and ``host_request`` 0.94 ns later than the request synchronizer at ss, a spread of 1.180 ns against the reset-skew bench's 0.7 ns window.
+The grade's global-route hook therefore moves the reset pin of every flop of a link end onto the net of that end's latest flop, where both nets hang on the same buffer tree, before the base's antenna hook runs.
+A later release only adds removal slack, and recovery keeps most of a period.
+
+Spare cells
+~~~~~~~~~~~
+
+The share is counted against the grade's synthesized cell area, 181,889 um², and held to 2.0% +- 0.2%.
+The lattice, reach and channel clusters are the base's.
+The grade's likely late changes are timing fixes on the core clock.
+Each lane, the sequencer, the harmonic sum, the alignment delay, the receiver and the saturation flags get a core cluster of two sdfrtp_4 and four gates within reach, so that a lane can take its own copies of the two sequencer stages that bind (``coef_valid_delay[2]`` and ``remod_first_delay[3]``) by a metal change.
+A lane's own copy of the leak setting would take four more flops a lane, and is not carried by the spares.
+The APB clock is unchanged, so each group of APB registers (saturation synchronizers, configuration, handshake hold) gets one APB cluster of four flops.
+The drive clusters stand beside the sequencer, the harmonic sum and the alignment delay, whose nets cross the band, and the read clusters beside the drivers of ``apb_prdata``.
+The cluster kinds are those of the compact derivative.
+As built there are 97 clusters (81 gate, 3 drive, 8 core, 3 apb, 2 read), 3,856 um² or 2.12%, and every site lies within 141.0 um of a cluster.
+The chains hold 6 x 347 and 2 x 346 flops on core_clk and 134 on apb_clk.
+
+``make floorplan_check_fast`` runs the floorplan check with ``--outline fast``, which holds the grade to the base's targets with this spare plan: within 150 um of each likely change, 2 core_clk flops at each lane, the receiver, the saturation flags, the sequencer, the alignment delay and the harmonic sum, 4 apb_clk flops at each group of APB registers, 2 inv_4 at the sequencer, the harmonic sum and the alignment delay, and 8 mux2 at the read path.
+It fails against a netlist of twice the cells (``make floorplan_check_fast_bad_share``).
+
 Names
 -----
 
@@ -740,7 +843,8 @@ item               name
 =================  ==========================================================================
 level and top      ``cfb``
 sign-off           ``signoff/cfb.toml`` with the locked ``signoff/cfb.limits.toml``, ``signoff/cfb_revb.toml``,
-                   ``signoff/cfb_compact.toml`` with the locked ``signoff/cfb_compact.limits.toml``
+                   ``signoff/cfb_compact.toml`` with the locked ``signoff/cfb_compact.limits.toml``,
+                   ``signoff/cfb_fast.toml`` with the locked ``signoff/cfb_fast.limits.toml``
 modes              ``func``, ``shift``, ``capture``
 clocks             ``core_clk`` on ``clk``, ``apb_clk`` on ``apb_pclk``
 port prefixes      ``probe_``, ``drive_``, ``apb_``, ``scan_``

@@ -288,8 +288,13 @@ FAST_PINS_BAD = $(FAST_DIR)/checks/pins_bad
 
 .PHONY: fast-pins fast-pins-bad
 
-fast-pins: $(HANDOFF_DIR)/base/cfb.lef $(FAST_LEF) scripts/compare_pins.py
+fast-pins: $(HANDOFF_DIR)/base/cfb.lef $(FAST_LEF) scripts/compare_pins.py $(FLOW_DIR)/final.def $(FAST_FLOW_DIR)/final.def
 	python3 scripts/compare_pins.py $(HANDOFF_DIR)/base/cfb.lef $(FAST_LEF)
+	grep ' sky130_sram_[^ ]* + FIXED ' $(FLOW_DIR)/final.def > $(FAST_DIR)/memories_base.txt
+	grep ' sky130_sram_[^ ]* + FIXED ' $(FAST_FLOW_DIR)/final.def > $(FAST_DIR)/memories_fast.txt
+	test $$(wc -l < $(FAST_DIR)/memories_base.txt) -eq 10
+	diff $(FAST_DIR)/memories_base.txt $(FAST_DIR)/memories_fast.txt
+	@echo "MEMORIES EQUAL: the 10 memories at the base's positions and orientations"
 
 fast-pins-bad: $(HANDOFF_DIR)/base/cfb.lef $(FAST_LEF) scripts/compare_pins.py
 	mkdir -p $(FAST_PINS_BAD)
