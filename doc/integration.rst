@@ -4,14 +4,14 @@ Lindesberg-CFB integration notes
 The block is one flat hard macro, ``cfb``, of 2,679.96 x 1,784.32 um on sky130 with the sky130_fd_sc_hd cells and ten sky130_sram_1kbyte_1rw1r_32x256_8 memories.
 It sits between the probe down-converter on its west side and the cavity loop and drive on its east side, and both neighbours run on the same 75 MHz clock.
 It comes in two revisions with the same outline, pins and cells: the base, and revision B, a metal-only change of the base layout.
-A compact derivative, ``cfb_compact``, is a separate mask set with revision B's function in a smaller outline (section Compact derivative below).
+A compact derivative, ``cfb_compact``, is a separate mask set with revision B's function in a smaller outline (section Compact derivative below), and the speed grade ``cfb_fast`` is another with revision B's function at 90 MHz in the base's outline (section Speed grade at 90 MHz below).
 Ports, registers and cycle timing are specified in *Lindesberg-CFB ports and registers*, revision B in its section "Revision B".
 The floorplan, the clock tree and the budgets are derived in *Lindesberg-CFB design plan*.
 
 Views
 -----
 
-``make handoff`` writes the views of both revisions from their routed layouts, the base into ``build/handoff/base/`` and revision B into ``build/handoff/revb/``, and those of the compact derivative into ``build/handoff/compact/``.
+``make handoff`` writes the views of both revisions from their routed layouts, the base into ``build/handoff/base/`` and revision B into ``build/handoff/revb/``, those of the compact derivative into ``build/handoff/compact/`` and those of the speed grade into ``build/handoff/fast-views/fast/``.
 
 =========================  ==========================================================================
 file                       content
@@ -138,3 +138,36 @@ Hold across the boundary must therefore be checked at ff with the derivative's o
 
 Scan has nine chains as in the base: chains 0 to 7 on ``clk`` with 347 flops, and chain 8 on ``apb_pclk`` with 146 flops, spare flops included (18 on ``clk``, 24 on ``apb_pclk``).
 Against release 1.0, the derivative differs in its outline, its memory arrangement and pin positions, its chains and spare cells, and its netlist, which is synthesized from the patched RTL rather than made by a metal change; its function and registers are those of revision B.
+
+Speed grade at 90 MHz
+---------------------
+
+``cfb_fast`` is revision B's function, registers and cycle timing with ``clk`` at 90 MHz (11.111 ns), and a drop-in for the base: the same outline, pins and memory positions, with its own netlist and layout.
+The probe down-converter and the cavity loop must move to the same 90 MHz clock, because both streams are sampled on ``clk`` with no crossing, and they keep the base's budgets in ns (6.0 ns for the probe inputs and 6.7 ns for the drive outputs).
+``apb_pclk`` stays at 25 MHz, and shift and capture at 50 ns.
+Its views have the same file names and cell name as the base's, so a chip takes one of the two, never both.
+
+``make fast-pins`` compares the grade's abstract LEF with the base's, pin by pin, and the memories' placements in the two final DEF files:
+
+.. code-block:: text
+
+   PINS EQUAL: 181 pins, 307 shapes on met2, met3, met5, same names, directions, layers and positions
+   MEMORIES EQUAL: the 10 memories at the base's positions and orientations
+
+The grade's clock tree is built with the base's settings and arrives later than the base's:
+
+======  ======================  ======================  ======================
+corner  base, mean / latest     grade, mean / latest    grade less base
+======  ======================  ======================  ======================
+ss      2.885 / 3.018 ns        3.021 / 3.162 ns        +0.136 / +0.144 ns
+tt      1.598 / 1.663 ns        1.676 / 1.727 ns        +0.078 / +0.064 ns
+ff      1.071 / 1.111 ns        1.125 / 1.155 ns        +0.054 / +0.044 ns
+======  ======================  ======================  ======================
+
+Both are under the 3.5 ns figure to which the neighbours build.
+The grade's outputs reach a neighbour about 0.05 ns later at ff than the base's, which adds to the hold margin of the paths that it captures from ``drive_*`` and takes the same from their setup margin, and its inputs are captured later by the same amount.
+The neighbours' paths must be checked at 11.111 ns with the grade's own views.
+
+* The grid, pins and supply straps are the base's.
+  The block's own static drop at the workload is FAST_IR of each rail, with each memory at 3 mW, and the workload power in sign-off's power check is FAST_POWER, an estimate as for the base (80.4 mW at 75 MHz).
+* Scan has nine chains: chains 0 to 7 on ``clk`` with 347 or 346 flops, and chain 8 on ``apb_pclk`` with 134 flops.

@@ -1,8 +1,5 @@
-# WORST PATH PER LOOP STAGE
-# One mode at one corner: the worst setup path into each stage of the lane loop, from
-# each operand into M1, into the harmonic sum, from and to the memories, and at the
-# ports, with its start and end point. PARASITICS is placement (estimates, ideal clock),
-# global_route (on the routed guides, propagated clock) or a SPEF file (propagated clock).
+# DESIGN
+# PARASITICS is placement (estimates with an ideal clock), global_route or a SPEF file.
 set libraries [dict create \
   slow    sky130_fd_sc_hd__ss_100C_1v60.lib \
   typical sky130_fd_sc_hd__tt_025C_1v80.lib \

@@ -170,6 +170,20 @@ cells, synthesized and placed            17,609, 23,929                        1
 The derivative's netlist is revision B's function, so its synthesized count matches revision B's (17,679).
 It holds 16 more spare flops than the base (42 against 26), in clusters on both clocks beside its own likely changes.
 
+Skew at ss
+----------
+
+The derivative's skew at ss (0.365 ns against the base's 0.294 ns) was traced after release 1.1 from the routed trees of the release run, without rebuilding either layout.
+Arrivals are read as ``scripts/clock_insertion.tcl`` reads them (latest arrival at every flop and memory clock pin, derates in), which gives the recorded spans of 2.513 to 2.878 ns and 2.724 to 3.018 ns.
+The cause is the gated branches.
+In the derivative every sink outside a clock gate is eight cells from ``clk``, and the eleven clock gates that drive two more buffer levels (the eight entry gates of the receiver and the register file's capture, pending and the harmonic sum's gates, 345 flops) sit at level 7, so their flops are nine cells deep.
+The clock reaches those gates at 1.902 ns, the same time as the ungated level-7 buffers (1.898 ns), and nothing upstream makes up for the extra level.
+The gated flops arrive at 2.768 to 2.878 ns and the others at 2.513 to 2.727 ns, and all 300 sinks within 50 ps of the latest are behind a gate.
+In the base the same kind of gates sit one level higher and are reached 0.118 ns before the ungated level-6 buffers, so their flops end only 0.036 ns after the latest ungated one.
+Without the gated flops the derivative's skew would be 0.214 ns and the base's 0.258 ns.
+The early side is alike in both trees, the shorter trunk is common to every sink, and the leaf nets on the latest paths are light (18.8 fF against the base's 27.0 fF), so none of them explains the difference.
+Why the tree builder put the derivative's gates one level deeper was not traced.
+
 Worst paths
 -----------
 
