@@ -24,3 +24,6 @@ compact_ends_mouths,compact derivative at global route: ends with band channel m
 compact_ends_kept,compact derivative at global route: ends as kept (spares at 2%),3,17679,2880,,1.700,0,0.100,2,,runs/compact.rst
 compact_ends_south,compact derivative at global route: ends_south,3,17679,2880,,1.284,0,0.077,10,,runs/compact.rst
 compact_east,compact derivative at global route: east,3,17679,2880,,0.545,0,0.098,5,,runs/compact.rst
+fast_attempt0,speed grade routed: first pass with the compact derivative's spare plan (2.42%),3,18192,2880,,0.974,0,0.089,0,,runs/fast.rst
+fast_attempt1,speed grade routed: its own spare plan (2.12%); link reset spread 1.180 ns at ss,3,18192,2880,242050,0.574,0,0.092,0,0,runs/fast.rst
+fast_kept,speed grade routed: link reset ends on one net; spread 0.282 ns at ss,3,18192,2880,,0.573,0,0.092,0,,runs/fast.rst
