@@ -308,15 +308,16 @@ fast-pins-bad: $(HANDOFF_DIR)/base/cfb.lef $(FAST_LEF) scripts/compare_pins.py
 # WORST PATH PER STAGE
 # Each mode at ss in a session of its own, on the placed database (estimated wires, ideal
 # clock), at global route and on the final database with its extraction.
-FAST_STAGES_RUN = SRAM_LIB=$(FAST_SRAM_LIB) SDC=$(FAST_SDC) CORNER=slow ROUTING_LAYERS=flow/global_route_setup.tcl \
+FAST_STAGES_RUN = CORNER=slow ROUTING_LAYERS=flow/global_route_setup.tcl \
 	CFB_PADDING_TCL=flow/padding.tcl MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
 	$(OPENROAD_EXE) -exit -no_splash -threads 4 fast/stages.tcl
 
-# $(call fast_stages,DB,PARASITICS,OUT_DIR)
+# $(call fast_stages,DB,PARASITICS,OUT_DIR[,SDC,SRAM_LIB])
 define fast_stages
 	mkdir -p $(3)
 	for mode in $(TIMING_MODES); do \
-		DB=$(1) PARASITICS=$(2) MODE=$$mode REPORT_PREFIX=$(3)/$$mode $(FAST_STAGES_RUN) > $(3)/$$mode.log 2>&1 || exit 1; \
+		DB=$(1) PARASITICS=$(2) MODE=$$mode REPORT_PREFIX=$(3)/$$mode SDC=$(or $(4),$(FAST_SDC)) \
+		SRAM_LIB=$(or $(5),$(FAST_SRAM_LIB)) $(FAST_STAGES_RUN) > $(3)/$$mode.log 2>&1 || exit 1; \
 		grep '^STAGE' $(3)/$$mode.log || exit 1; \
 	done > $(3)/stages.txt.new
 	mv $(3)/stages.txt.new $(3)/stages.txt
@@ -340,5 +341,16 @@ fast-stages-global-route: $(FAST_FLOW_DIR)/stages/global_route/stages.txt
 	@cat $<
 
 fast-stages: $(FAST_FLOW_DIR)/stages/final/stages.txt
+	@cat $<
+	! grep -q '^STAGE .* none' $<
+
+# The same report on the base's final layout at its own clock, for the grade's comparison
+# with the base.
+.PHONY: fast-stages-base
+
+$(FAST_FLOW_DIR)/stages/base/stages.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/timing/slow.spef fast/stages.tcl $(FLOW_SDC)
+	$(call fast_stages,$<,$(FLOW_DIR)/timing/slow.spef,$(@D),$(FLOW_SDC),$(FLOW_SRAM_LIB))
+
+fast-stages-base: $(FAST_FLOW_DIR)/stages/base/stages.txt
 	@cat $<
 	! grep -q '^STAGE .* none' $<
