@@ -101,3 +101,133 @@ Clock tree
 
 The kept tree reaches the flops in 2.816 to 3.162 ns at ss (mean 3.021, skew 0.346 ns), 1.569 to 1.727 ns at tt (mean 1.676) and 1.055 to 1.155 ns at ff (mean 1.125), against the base's 3.018, 1.663 and 1.111 ns at the latest.
 As in the compact derivative, the latest flops are those of the receiver's entry registers behind their clock gates (latest ``u_probe_rx.g_entry[3].word[27]``).
+
+Release 1.2
+-----------
+
+The release run was ``make signoff FAST_SIGNOFF_FLAGS=--record`` in a fresh clone of 5eb81f0 with an empty build folder, four threads a tool.
+The base, revision B and the compact derivative ran without ``--record``, so their record checks compared them with their recorded figures; the grade recorded its own.
+It confirmed the released inputs, rebuilt the four configurations from the committed files, built their hand-off views, ran the four sign-off runs side by side and passed every project check beside them::
+
+    inputs of the base and revision B equal 0903425
+    inputs of the compact derivative equal 777847e
+    frozen_inputs fails on a changed flow/pdn.tcl
+    frozen_inputs fails on a changed flow/compact/macros.tcl
+    PASS every layer through li1 is equal
+    every bad copy failed the layer XOR
+    floorplan check: PASS
+    CLOCK INSERTION PASS: 3.162 ns at slow against the 3.500 ns cap, skew 0.346 ns
+    RESET SPREAD slow: 14 flops, widest bound 0.282 ns (release, source u_core_link_reset.stage2), within the 0.700 ns window of the skew bench
+    PINS EQUAL: 181 pins, 307 shapes on met2, met3, met5, same names, directions, layers and positions
+    MEMORIES EQUAL: the 10 memories at the base's positions and orientations
+    PINS DIFFER: 1 of 181 pins
+    SIGNOFF PASS cfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_revb: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cfb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    sign-off and the project checks passed
+
+(The floorplan, insertion and spread lines above are the grade's; the log holds the same lines for the base and the derivative, and the ``PINS DIFFER`` line is the bad-input run of ``make fast-pins-bad``, which must fail.)
+The record checks of the base, revision B and the compact derivative passed 17 of 17 items each, so their released figures stand.
+The grade's goals passed 4 of 4, and it recorded::
+
+    figures: bench_lane_cycles=134 bench_drive_latency_cycles=161 synth_cells=18192 die_area_um2=4.7819e+06 core_area_um2=4.638e+06 cell_area_um2=2.4207e+05 wire_length_um=1.5037e+06 power_mw=90.304 period_ns=11.111 setup_slack_ns=0.79892 hold_slack_ns=0.084157 timed_endpoints=20455 exceptions=8 excepted_endpoints=2750 max_delays_ns=11.111
+
+The run took 67 minutes: about 14 for the four layouts and their views, then the four sign-off runs side by side, 53 minutes for the grade's, most of it DRC, while the project checks ran beside them.
+Its stage, insertion, reset-spread and spare figures equal those of the kept layout above.
+
+The release runs followed on the same build, four side by side (52 minutes), with the grade's figures now recorded::
+
+    signoff run signoff/cfb.toml --release
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/cfb_revb.toml --release
+    PASS  frozen       7 of 7 items passed, 804 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cfb_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+    signoff run signoff/cfb_compact.toml --release
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cfb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/cfb_fast.toml --release
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cfb_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The grade's sign-off run, item by item (``build/signoff-fast``)::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  structure    7 of 7 items passed, 82 s
+    PASS  equiv        6 of 6 items passed, 382 s
+    PASS  antenna      1 of 1 items passed, 457 s
+    PASS  grid         7 of 7 items passed, 468 s
+    PASS  coverage     3 of 3 items passed, 549 s
+    PASS  bench        16 of 16 items passed, 717 s
+    PASS  parasitics   3 of 3 items passed, 725 s
+    PASS  electrical   28 of 28 items passed, 728 s
+    PASS  macros       7 of 7 items passed, 767 s
+    PASS  slack        66 of 66 items passed, 769 s
+    PASS  crossings    10 of 10 items passed, 775 s
+    PASS  rtl          6 of 6 items passed, 827 s
+    PASS  corners      15 of 15 items passed, 837 s
+    PASS  placement    4 of 4 items passed, 976 s
+    PASS  gatesim      24 of 24 items passed, 976 s
+    PASS  constrained  26 of 26 items passed, 1074 s
+    PASS  exceptions   3 of 3 items passed, 1079 s
+    PASS  clocks       24 of 24 items passed, 1080 s
+    PASS  sdc          33 of 33 items passed, 1085 s
+    PASS  power        4 of 4 items passed, 1090 s
+    PASS  mutants      2 of 2 items passed, 1208 s
+    PASS  routing      6 of 6 items passed, 1208 s
+    PASS  ir           2 of 2 items passed, 1381 s
+    PASS  lvs          10 of 10 items passed, 2102 s
+    PASS  drc          3 of 3 items passed, 3166 s
+    PASS  goals        4 of 4 items passed, 0 s
+
+Grade and base
+~~~~~~~~~~~~~~
+
+Both columns come from the release 1.2 build.
+``make fast-stages-base`` was added after the release commit and run on the release build, as were ``make fast-stages-placed`` and ``fast-stages-global-route``, which gave the plan's placed and global-route figures to the picosecond.
+Sign-off figures are from the ``make signoff`` run; the stage figures are the flow's own (``make fast-stages`` on the grade, ``make fast-stages-base`` on the base's final database, both with their own SDC, func at ss), whose worst func path reads 0.13 ns (base) and 0.23 ns (grade) more pessimistic than sign-off's.
+
+==============================================  =================================  =================================
+figure                                          base (75 MHz)                      grade (90 MHz)
+==============================================  =================================  =================================
+core clock                                      13.333 ns                          11.111 ns
+func setup at ss, sign-off                      +1.949 ns (M1, operand_w_q[9])     +0.799 ns (leak, leak_shift[0])
+func setup at tt / ff, sign-off                 +5.078 / +5.467 ns                 +2.899 / +3.296 ns
+stage I                                         +2.333 ns                          +0.744 ns
+stage M1, from the weight / the data            +1.837 / +1.926 ns                 +0.688 / +0.724 ns
+stage M2                                        +1.820 ns                          +0.804 ns
+leak                                            +1.863 ns                          +0.734 ns
+stage A                                         +1.844 ns                          +0.663 ns
+stage R, into the partial sum                   +1.863 ns                          +0.573 ns
+harmonic sum                                    +2.029 ns                          +0.830 ns
+SRAM read data / SRAM inputs                    +4.567 / +6.236 ns                 +3.370 / +4.196 ns
+probe input / drive output                      +4.911 / +3.796 ns                 +2.555 / +1.786 ns
+``apb_paddr`` to ``apb_prdata``                 +3.006 ns                          +3.044 ns
+shift and capture at ss, ``rst_n`` recovery     +3.792 ns sign-off, +3.511 flow    +3.106 ns sign-off, +2.942 flow
+hold at ff, every mode                          +0.075 ns (a scan stitch)          +0.084 ns (``apb_paddr[6]``)
+insertion at ss / tt / ff, latest flop          3.018 / 1.663 / 1.111 ns           3.162 / 1.727 / 1.155 ns
+skew at ss                                      0.294 ns                           0.346 ns
+synthesized cells / registers                   17,609 / 2,868                     18,192 / 2,880
+placed cells / utilization                      23,929 / 47.3%                     24,363 / 47.3%
+global-route overflow, final                    5 tracks on 4 gcell edges          0
+wire, routed                                    1,511 mm                           1,504 mm
+power on the workload at tt                     80.4 mW                            90.3 mW
+IR drop, worst rail                             0.28% (5.00 mV)                    0.31% (5.53 mV)
+spares                                          2.16%, 100 clusters, 141.4 um      2.12%, 97 clusters, 141.0 um
+scan chains on clk / apb_pclk                   4 x 346 and 4 x 345 / 130          6 x 347 and 2 x 346 / 134
+reset spread at ss                              0.459 ns                           0.282 ns
+DRC, LVS, router, antennas                      0, clean, 0, 0                     0, clean, 0, 0
+==============================================  =================================  =================================
+
+The grade carries revision B's function, 12 flops and 70 synthesized cells more than the base, and 513 cells more than revision B's netlist, which synthesis maps for delay against 11.111 ns.
+Its tree is 0.144 ns later at ss and 0.052 ns wider; as in the compact derivative (run record *Compact derivative*, section Skew at ss), its latest flops are the receiver's entry registers behind their clock gates.
+Sign-off's worst func path at ss is the leak path (+0.799 ns), where the flow's own extraction puts R (+0.573 ns) first.
+The base's final global route leaves 5 tracks of overflow on 4 gcell edges, which the detailed router clears; the run table's base rows of release 1.0 gave 0 there, and are corrected to 5.

@@ -13,9 +13,9 @@ signoff_second_reading_first,whole sign-off (two surviving mutants),3,17873,2868
 signoff_second_reading,whole sign-off,3,17873,2868,262827,2.143,0,0.081,0,0,runs/second_reading.rst
 signoff_second_reading_rebuild,whole sign-off from a clean clone,3,17873,2868,262827,2.143,0,0.081,0,0,runs/second_reading.rst
 closure_first_lattice_eco,revision B ECO on the first spare lattice (own timing; 73 slew misses),3,17619,2868,,0.756,0,0.066,0,,runs/closure.rst
-closure_signoff_base,whole sign-off from a clean clone,3,17609,2868,245035,1.949,0,0.075,0,0,runs/closure.rst
+closure_signoff_base,whole sign-off from a clean clone,3,17609,2868,245035,1.949,0,0.075,5,0,runs/closure.rst
 closure_signoff_revb,whole sign-off of revision B from a clean clone,3,17679,2880,245035,1.951,0,0.079,0,0,runs/closure.rst
-release_base,release sign-off (--release) after the clean-clone run,3,17609,2868,245035,1.949,0,0.075,0,0,runs/closure.rst
+release_base,release sign-off (--release) after the clean-clone run,3,17609,2868,245035,1.949,0,0.075,5,0,runs/closure.rst
 release_revb,release sign-off of revision B (--release) after the clean-clone run,3,17679,2880,245035,1.951,0,0.079,0,0,runs/closure.rst
 compact_ends_first,compact derivative at global route: ends (first run),3,17679,2880,,2.083,0,0.105,8,,runs/compact.rst
 compact_ends_density40,compact derivative at global route: ends with placement density 0.40,3,17679,2880,,1.851,0,0.097,7,,runs/compact.rst
@@ -27,3 +27,5 @@ compact_east,compact derivative at global route: east,3,17679,2880,,0.545,0,0.09
 fast_attempt0,speed grade routed: first pass with the compact derivative's spare plan (2.42%),3,18192,2880,,0.974,0,0.089,0,,runs/fast.rst
 fast_attempt1,speed grade routed: its own spare plan (2.12%); link reset spread 1.180 ns at ss,3,18192,2880,242050,0.574,0,0.092,0,0,runs/fast.rst
 fast_kept,speed grade routed: link reset ends on one net; spread 0.282 ns at ss,3,18192,2880,,0.573,0,0.092,0,,runs/fast.rst
+release12_fast,whole sign-off of the speed grade from a clean clone (make signoff at 5eb81f0),3,18192,2880,242075,0.799,0,0.084,0,0,runs/fast.rst
+release12_fast_release,release sign-off of the speed grade (--release) after the clean-clone run,3,18192,2880,242075,0.799,0,0.084,0,0,runs/fast.rst

@@ -29,6 +29,21 @@ cfb_compact,setup_slack_ns,1.87647
 cfb_compact,synth_cells,17679
 cfb_compact,timed_endpoints,20497
 cfb_compact,wire_length_um,1.33341e+06
+cfb_fast,bench_drive_latency_cycles,161
+cfb_fast,bench_lane_cycles,134
+cfb_fast,cell_area_um2,242075
+cfb_fast,core_area_um2,4.63803e+06
+cfb_fast,die_area_um2,4.78191e+06
+cfb_fast,excepted_endpoints,2750
+cfb_fast,exceptions,8
+cfb_fast,hold_slack_ns,0.084157
+cfb_fast,max_delays_ns,11.111
+cfb_fast,period_ns,11.111
+cfb_fast,power_mw,90.3044
+cfb_fast,setup_slack_ns,0.798916
+cfb_fast,synth_cells,18192
+cfb_fast,timed_endpoints,20455
+cfb_fast,wire_length_um,1.50373e+06
 cfb_revb,bench_drive_latency_cycles,161
 cfb_revb,bench_lane_cycles,134
 cfb_revb,cell_area_um2,245035
