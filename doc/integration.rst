@@ -169,5 +169,5 @@ The grade's outputs reach a neighbour about 0.05 ns later at ff than the base's,
 The neighbours' paths must be checked at 11.111 ns with the grade's own views.
 
 * The grid, pins and supply straps are the base's.
-  The block's own static drop at the workload is 5.5 mV (0.31%) of each rail, with each memory at 3 mW, and the workload power in sign-off's power check is 90.3 mW, an estimate as for the base (80.4 mW at 75 MHz).
+  The block's own static drop at the workload is 5.5 mV (0.31%) on VDD and 4.9 mV (0.27%) on VSS, with each memory at 3 mW (release 1.2 run), and the workload power in sign-off's power check is 90.3 mW, an estimate as for the base (80.4 mW at 75 MHz).
 * Scan has nine chains: chains 0 to 7 on ``clk`` with 347 or 346 flops, and chain 8 on ``apb_pclk`` with 134 flops.
