@@ -193,13 +193,17 @@ signoff:
 # RELEASED INPUTS
 # Every input that the stages of the base and revision B read must equal release 1.0, and
 # every input of the compact derivative release 1.1, or the released layouts would be
-# rebuilt differently and their records and the layer XOR could still pass. Each bad-input
-# run changes one script in a clone and must fail.
+# rebuilt differently and their records and the layer XOR could still pass. The speed
+# grade's constraints, settings, hooks and spare plan must equal release 1.2; its build and
+# report rules (fast.mk, stages.tcl) may gain reports. Each bad-input run changes one script
+# in a clone and must fail.
 RELEASED_COMMIT = 0903425
 RELEASED_INPUTS = rtl constraints design.json eco tb tests/cases tools/synth.tcl tools/tools.mk tools/equiv.sh \
 	flow ':(exclude)flow/compact'
 COMPACT_RELEASED_COMMIT = 777847e
 COMPACT_RELEASED_INPUTS = flow/compact
+FAST_RELEASED_COMMIT = 5eb81f0
+FAST_RELEASED_INPUTS = fast ':(exclude)fast/fast.mk' ':(exclude)fast/stages.tcl'
 FROZEN_BAD_DIR = $(BUILD)/checks/frozen-bad
 
 frozen_inputs:
@@ -207,6 +211,8 @@ frozen_inputs:
 	@echo "inputs of the base and revision B equal $(RELEASED_COMMIT)"
 	git diff --exit-code --stat $(COMPACT_RELEASED_COMMIT) -- $(COMPACT_RELEASED_INPUTS)
 	@echo "inputs of the compact derivative equal $(COMPACT_RELEASED_COMMIT)"
+	git diff --exit-code --stat $(FAST_RELEASED_COMMIT) -- $(FAST_RELEASED_INPUTS)
+	@echo "inputs of the speed grade equal $(FAST_RELEASED_COMMIT)"
 
 frozen_inputs_bad:
 	rm -rf $(FROZEN_BAD_DIR)
@@ -220,6 +226,11 @@ frozen_inputs_bad:
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-compact.log 2>&1
 	grep -q 'flow/compact/macros.tcl' $(FROZEN_BAD_DIR)-compact.log
 	@echo "frozen_inputs fails on a changed flow/compact/macros.tcl"
+	git -C $(FROZEN_BAD_DIR) checkout --quiet flow/compact/macros.tcl
+	echo '# changed' >> $(FROZEN_BAD_DIR)/fast/global_route_hook.tcl
+	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-fast.log 2>&1
+	grep -q 'fast/global_route_hook.tcl' $(FROZEN_BAD_DIR)-fast.log
+	@echo "frozen_inputs fails on a changed fast/global_route_hook.tcl"
 
 # FLOORPLAN CHECK
 # Holds the placed DEF and the flow's settings to the floorplan, scan and spare targets.

@@ -742,7 +742,7 @@ For chip integration the change is then the station's clock and the two neighbou
 It is a mask set of its own with its own netlist.
 Its files are in ``fast/``: the SDC (``cfb_fast.sdc``), the flow settings (``config.mk``), the spare plan (``spares_chains.tcl``), the global-route hook (``global_route_hook.tcl``), the build rules (``fast.mk``) and the stage report (``stages.tcl``).
 Every other hook is the base's, read unchanged.
-``make frozen_inputs`` holds the inputs of the base and revision B to release 1.0 and those of the compact derivative (``flow/compact``) to release 1.1.
+``make frozen_inputs`` holds the inputs of the base and revision B to release 1.0, those of the compact derivative (``flow/compact``) to release 1.1, and, since release 1.2, the grade's constraints, flow settings, hooks and spare plan (``fast/`` but for its build and report rules) to that release.
 
 Stage budget
 ~~~~~~~~~~~~
