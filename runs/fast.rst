@@ -231,3 +231,5 @@ The grade carries revision B's function, 12 flops and 70 synthesized cells more 
 Its tree is 0.144 ns later at ss and 0.052 ns wider; as in the compact derivative (run record *Compact derivative*, section Skew at ss), its latest flops are the receiver's entry registers behind their clock gates.
 Sign-off's worst func path at ss is the leak path (+0.799 ns), where the flow's own extraction puts R (+0.573 ns) first.
 The base's final global route leaves 5 tracks of overflow on 4 gcell edges, which the detailed router clears; the run table's base rows of release 1.0 gave 0 there, and are corrected to 5.
+
+After the release, ``make frozen_inputs`` also holds the grade's constraints, settings, hooks and spare plan to 5eb81f0; run at a4870f6 it passed, and ``make frozen_inputs_bad`` failed it on a changed ``fast/global_route_hook.tcl`` as it must.
