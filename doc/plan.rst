@@ -835,6 +835,107 @@ The chains hold 6 x 347 and 2 x 346 flops on core_clk and 134 on apb_clk.
 ``make floorplan_check_fast`` runs the floorplan check with ``--outline fast``, which holds the grade to the base's targets with this spare plan: within 150 um of each likely change, 2 core_clk flops at each lane, the receiver, the saturation flags, the sequencer, the alignment delay and the harmonic sum, 4 apb_clk flops at each group of APB registers, 2 inv_4 at the sequencer, the harmonic sum and the alignment delay, and 8 mux2 at the read path.
 It fails against a netlist of twice the cells (``make floorplan_check_fast_bad_share``).
 
+Low-power revision
+------------------
+
+``cfb_lp`` is revision B's function at the requirements' 75 MHz, with every target unchanged, as a drop-in for the base: the base's die, pins and memory positions.
+Its goal is a sign-off workload power of at most 60 mW (``signoff/cfb_lp.limits.toml``, the base's limits with a goal on ``power_mw``).
+The power is sign-off's power check: the bench's run ``test=workload`` taken whole, at tt, in func, as for the base, so the two figures compare.
+It is a mask set of its own with its own netlist.
+Its files are in ``lp/``: the revision's units (``lp/rtl``, laid over revision B's patched copy by ``make lp-sources``), its bench additions (``lp/tb``), flow settings (``config.mk``), spare plan (``spares_chains.tcl``) and build rules (``lp.mk``).
+It reads the base's SDC and every other hook unchanged.
+
+Measured power of the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check of the released base (release 1.2's run of release 1.0's inputs), read by ``scripts/power_breakdown.py``:
+
+==============================  =========
+figure                          mW
+==============================  =========
+total                           80.424
+internal                        40.869
+switching                       9.459
+leakage                         0.096
+clock network                   5.470
+sequential                      7.988
+combinational                   8.075
+macro                           58.891
+==============================  =========
+
+The macro figure is the memories' Liberty power, 28.891 mW, and the specification's 3 mW a memory for the ten, which no design change moves.
+Each memory's Liberty power is 2.887 to 2.891 mW, of which 2.877 mW is internal power on its clock pins: the typical view charges 9.589 pJ on each edge of clk0 and of clk1 whatever csb does, so a clocked port costs 1.438 mW at 75 MHz.
+The workload's own simulation (sign-off's activity file) gives each port's share of the run with csb low:
+
+================================  ===========  ===========
+memory                            port 0       port 1
+================================  ===========  ===========
+state, lanes 0 and 1 (4)          42.1%        0
+state, lane 2 (2)                 38.4%        0
+coefficients, each lane (3)       21.7%        0
+alignment delay                   3.7%         0
+================================  ===========  ===========
+
+These agree with the schedule: 88 state cycles in 208 (42.3%), 80 for lane 2 (38.5%), 44 coefficient cycles (21.2%) with the register file's accesses on top, and 8 alignment cycles (3.8%).
+The ten port 0 selects come to 3.143 memory-runs, or 653 port-cycles a frame.
+
+The cells take 50.424 - 28.891 = 21.533 mW: flops 7.988 mW, the clock network 5.629 mW (buffers, inverters and the project's clock gates), combinational cells 7.915 mW.
+A flop's power is mostly its clock pin: the lanes' stage registers, loaded every cycle, cost 3.9 uW a flop (5.043 mW for 1,461 flops in the three lanes), and the gated ``partial_i`` and ``partial_q`` 0.7 uW a flop.
+
+Moves
+~~~~~
+
+* Port 1: each memory's ``clk1`` comes from a kit clock gate (``sdlclkp_4``) whose enable is tied low and whose test enable is ``scan_en``, with ``csb1`` high as before.
+  The pin stays on the tree and timed in every mode (a tie cell would leave an unclocked register pin on each memory), and in func it never toggles.
+  Saving 10 x 1.438 = 14.38 mW.
+* Port 0: each memory's ``clk0`` comes from its own kit clock gate beside the memory, whose enable is the wrapper's ``enable``, the net that drives ``csb0`` through its inverter, and whose test enable is ``scan_en``.
+  The gate is open in exactly the cycles in which the memory is selected, including reset and the first cycle after it (the sequencer's sweep holds every state and coefficient memory selected at address 0 from reset on) and the register file's coefficient accesses.
+  No look-ahead flop is used.
+  From the measured shares port 0 keeps 1.438 x 3.143 = 4.52 mW, a saving of 9.86 mW.
+* Lane stage registers: a lane issues in 135 of the 208 cycles of a frame and idles in 73 (35.1%), but its stage registers load every cycle.
+  Each lane gets a kit clock gate for each stage group, enabled by that group's valid, which is the lane's issue delayed through the pipeline: the operand register (I) by the issue itself, the multiplier's two register stages (M1 and M2) by one gate that is open while either holds an issue, the leak register by the state read two cycles back, and A and R by the issue at their depth.
+  A held operand register also holds the multiplier's inputs, so its tree does not toggle in idle cycles.
+  From the breakdown the flops alone save 0.351 x 5.043 = 1.77 mW, and the tree's leaves behind the gates stop with them, so the move is worth more than 1 mW and is taken.
+  Every consumer of a stage register reads it only in the cycle after a valid load, where the gated register holds the same value as revision B's.
+* Not taken: the memories' read-data registers (0.948 mW for 320 flops) would save at most (1 - share) of that, about 0.65 mW, under the 1 mW bar.
+
+Estimate: 80.42 - 14.38 - 9.86 = 56.2 mW with the memory moves, and about 54 mW with the lane gates, against the 60 mW goal.
+The 20 memory gates and the lane gates add about 3 uW each at their clock pins.
+Each attempt is judged by sign-off's power check run with ``--only`` on the laid-out database, with the workload's activity, and recorded in the run record with its breakdown.
+
+Function
+~~~~~~~~
+
+The revision is cycle for cycle revision B at every port and at every memory access, and the locked bench with the revision B patch runs on it unchanged.
+The lockstep check (``make lp-lockstep``) runs the same bench on a wrapper that holds both the revision and revision B, driven alike, and fails on the first cycle in which any output differs or any memory's port 0 select, write, address or write data differs while selected.
+The gates are in the RTL, as instances of the kit's gate cell behind the revision's own module ``cfb_lp_clock_gate``, so that equivalence holds between the RTL and the netlists.
+Each memory wrapper asserts in simulation, at every rising clock edge, that a memory selected at that edge sees its gated clock rise, during reset too.
+The assertion must fail the bench on a copy whose gate enable is a registered look-ahead that resets to 0 (``make lp-gate-assert-bad``).
+The test modes follow the project's rule for its clock gates: every gate's test enable is ``scan_en``, so in shift every memory pin is clocked and timed, and memory contents are not kept across a scan test.
+
+Units: ``cfb_sram`` gains a ``test_enable`` port and the two gates, so the revision has its own ``cfb_sram`` and passes ``scan_en`` to it from ``cfb_lane`` and ``cfb_align``; ``cfb_lane`` also holds the lane gates.
+The multiplier keeps its ports and takes its clock from its gate.
+The released ``cfb_sram`` has no unit check of its own; the revision's wrapper gets one (``make lp-sram-check``), which drives selects, writes, reads and scan shift into the wrapper and its model and must fail on a wrapper whose port 0 gate takes a look-ahead enable.
+
+Timing
+~~~~~~
+
+The project's tree builder treats a clock gate as a buffer level, so each memory gate takes the place of the leaf buffer that drives the memory's clock pin: a gate in series would put the memory pins at 3.4 to 3.7 ns, over the 3.5 ns cap that holds flops and memory pins alike.
+The gate's enable has the select-to-memory path's slack (about 5.9 ns at ss), less the latch's setup (about 0.45 ns) and the gate's clock arriving ahead of the memory's (about 0.4 ns).
+The gate's delay adds setup to the memory inputs and takes hold from them at ff, where the flow repairs with its 0.1 ns margin.
+The read data leave the memory after the falling edge of its gated clock and are captured at the next rising edge of the wrapper's clock; that half period (4.43 ns for the macro and its wire at ss) had about 4.5 ns of slack and loses the gate's delay.
+The lane gates' enables come from flops and have most of a period.
+Flops and memory pins are read at ss, tt and ff by ``make lp-clock-insertion`` before routing is judged.
+
+Floorplan and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision reads the base's outline, macro, row, pin, grid, tap-cell, scan and clock-tree scripts unchanged, and the speed grade's global-route hook, which puts the flops of each link end on one reset net.
+Its pins and memory positions are compared with the base's by ``make lp-pins``.
+The spare plan is the revision's own: 2.0% +- 0.2% of its synthesized cell area, every site within 150 um of a cluster, on the base's lattice and channels.
+Its likely late changes are a gate's enable (a term added to or taken from a memory select or a stage valid) and timing fixes on the core clock, so a gate cluster stands beside each memory's clock gates and each lane's stage gates, with the speed grade's core, drive, APB and read clusters.
+``make floorplan_check_lp`` runs the floorplan check with ``--outline lp``, which holds these targets, and must fail against a netlist of twice the cells.
+
 Names
 -----
 
