@@ -146,26 +146,38 @@ lint:
 -include flow/eco.mk
 -include flow/compact/compact.mk
 -include fast/fast.mk
+-include lp/lp.mk
 
 # SIGN-OFF
 # Checks that the released inputs are those of their releases, rebuilds the base, revision
-# B, the compact derivative and the speed grade with the hand-off views of all four, then
-# runs sign-off on the four side by side and the project's own checks beside them. Every
-# step runs after a failure, and the failed steps are listed at the end.
+# B, the compact derivative, the speed grade and the low-power revision with the hand-off
+# views of all five, then runs sign-off on the five side by side and the project's own
+# checks beside them. Every step runs after a failure, and the failed steps are listed at
+# the end.
 SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb \
 	xcheck xcheck_revb reset_skew cmul_check overflow_sim equiv-final equiv-revb layer_xor layer_xor_bad \
 	floorplan_check_compact floorplan_check_compact_bad_share compact-equiv-synth compact-equiv-placed compact-equiv-final \
 	compact-clock-insertion compact-reset-spread compact-scan-sim compact-xcheck \
 	floorplan_check_fast floorplan_check_fast_bad_share fast-equiv-synth fast-equiv-placed fast-equiv-final \
-	fast-clock-insertion fast-reset-spread fast-scan-sim fast-xcheck fast-pins fast-pins-bad fast-stages
+	fast-clock-insertion fast-reset-spread fast-scan-sim fast-xcheck fast-pins fast-pins-bad fast-stages \
+	floorplan_check_lp floorplan_check_lp_bad_share lp-equiv-synth lp-equiv-placed lp-equiv-final \
+	lp-clock-insertion lp-reset-spread lp-scan-sim lp-xcheck lp-pins lp-pins-bad \
+	lp-lockstep lp-lockstep-bad lp-sram-check lp-sram-check-bad
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
+SIGNOFF_RUNS = signoff signoff-revb signoff-compact signoff-fast signoff-lp
 
 .PHONY: signoff scan_sim_revb xcheck_revb frozen_inputs frozen_inputs_bad
 
-# The derivative and the grade record their figures on their own, so that the released
-# ones are compared.
+# The derivative, the grade and the low-power revision record their figures on their own,
+# so that the released ones are compared.
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# A recipe line that names $(MAKE) runs even under make -n, so in a dry run the sign-off
+# recipe names the plain command and only prints what it would run.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+SIGNOFF_MAKE = $(if $(DRY_RUN),make,$(MAKE))
 
 # $(call signoff_background,NAME,CONFIGURATION,FLAGS,OUT)
 signoff_background = { signoff run $(2) $(3) --out $(4) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
@@ -173,17 +185,18 @@ signoff_background = { signoff run $(2) $(3) --out $(4) > $(SIGNOFF_LOGS)/$(1).l
 
 signoff:
 	@failed=""; \
-	$(MAKE) frozen_inputs || failed="$$failed frozen_inputs"; \
-	$(MAKE) synth final revb-sources revb-synth revb-final compact-synth compact-final compact-placed-def \
-		fast-synth fast-final fast-placed-def handoff || failed="$$failed layout"; \
+	$(SIGNOFF_MAKE) frozen_inputs || failed="$$failed frozen_inputs"; \
+	$(SIGNOFF_MAKE) synth final revb-sources revb-synth revb-final compact-synth compact-final compact-placed-def \
+		fast-synth fast-final fast-placed-def lp-synth lp-final lp-placed-def handoff || failed="$$failed layout"; \
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	$(call signoff_background,signoff,signoff/cfb.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff) \
 	$(call signoff_background,signoff-revb,signoff/cfb_revb.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff-revb) \
 	$(call signoff_background,signoff-compact,signoff/cfb_compact.toml,$(COMPACT_SIGNOFF_FLAGS),$(BUILD)/signoff-compact) \
 	$(call signoff_background,signoff-fast,signoff/cfb_fast.toml,$(FAST_SIGNOFF_FLAGS),$(BUILD)/signoff-fast) \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	$(call signoff_background,signoff-lp,signoff/cfb_lp.toml,$(LP_SIGNOFF_FLAGS),$(BUILD)/signoff-lp) \
+	for check in $(SIGNOFF_CHECKS); do $(SIGNOFF_MAKE) $$check || failed="$$failed $$check"; done; \
 	wait; \
-	for run in signoff signoff-revb signoff-compact signoff-fast; do \
+	for run in $(SIGNOFF_RUNS); do \
 		echo "=== $$run"; cat $(SIGNOFF_LOGS)/$$run.log; \
 		[ "$$(cat $(SIGNOFF_LOGS)/$$run.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
 	done; \
@@ -264,8 +277,8 @@ floorplan_check_compact_bad_share: $(COMPACT_FLOW_DIR)/cfb_placed.def $(COMPACT_
 		> $(CHECKS_DIR)/compact/bad_share.log 2>&1
 	grep '^FAIL  spare area' $(CHECKS_DIR)/compact/bad_share.log
 
-# The speed grade has the base's outline with its own spare plan, and its spare share must
-# fail in the same way.
+# The speed grade and the low-power revision have the base's outline with their own spare
+# plans, and their spare shares must fail in the same way.
 .PHONY: floorplan_check_fast floorplan_check_fast_bad_share
 
 floorplan_check_fast: $(FAST_FLOW_DIR)/cfb_placed.def $(FAST_NETLIST)
@@ -278,6 +291,19 @@ floorplan_check_fast_bad_share: $(FAST_FLOW_DIR)/cfb_placed.def $(FAST_NETLIST)
 	! $(MAKE) --no-print-directory floorplan_check_fast FLOORPLAN_CHECK_FAST_NETLIST=$(CHECKS_DIR)/fast/twice.v \
 		> $(CHECKS_DIR)/fast/bad_share.log 2>&1
 	grep '^FAIL  spare area' $(CHECKS_DIR)/fast/bad_share.log
+
+.PHONY: floorplan_check_lp floorplan_check_lp_bad_share
+
+floorplan_check_lp: $(LP_FLOW_DIR)/cfb_placed.def $(LP_NETLIST)
+	FLOW_BUILD=$(abspath $(LP_FLOW_DIR)) CFB_LANES=3 python3 scripts/check_floorplan.py --outline lp \
+		--def $< --config $(LP_CONFIG) --netlist $(or $(FLOORPLAN_CHECK_LP_NETLIST),$(LP_NETLIST))
+
+floorplan_check_lp_bad_share: $(LP_FLOW_DIR)/cfb_placed.def $(LP_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/lp
+	cat $(LP_NETLIST) $(LP_NETLIST) > $(CHECKS_DIR)/lp/twice.v
+	! $(MAKE) --no-print-directory floorplan_check_lp FLOORPLAN_CHECK_LP_NETLIST=$(CHECKS_DIR)/lp/twice.v \
+		> $(CHECKS_DIR)/lp/bad_share.log 2>&1
+	grep '^FAIL  spare area' $(CHECKS_DIR)/lp/bad_share.log
 
 # SCAN AND RESET CHECKS
 # The scan shift check takes the routed netlist once it exists, else the placed one.

@@ -16,7 +16,8 @@ import numpy as np
 # One set per outline. The base set holds the released layout (flow/config.mk) to its
 # targets; the compact set holds the derivative of flow/compact to its own and takes
 # the base's values where the derivative keeps them; the fast set holds the speed grade
-# of fast/ to the base's outline, macros and pins and to its own spare plan.
+# of fast/ and the lp set the low-power revision of lp/ to the base's outline, macros and
+# pins and to their own spare plans.
 @dataclass(frozen=True)
 class BandMemory:
     """A memory that stands in the band between the rows, with a column to one core edge."""
@@ -32,6 +33,12 @@ class BandMemory:
 @dataclass(frozen=True)
 class Flops:
     """Spare plan anchor at the centre of the flops whose plain names match the pattern."""
+    pattern: str
+
+
+@dataclass(frozen=True)
+class Each:
+    """Spare plan anchors at every placed cell whose plain name matches the pattern, each held on its own."""
     pattern: str
 
 
@@ -217,7 +224,25 @@ FAST = replace(
     ],
 )
 
-OUTLINES = {targets.name: targets for targets in (BASE, COMPACT, FAST)}
+# The low-power revision (lp/config.mk): the base's outline, memory rows and pins, with
+# revision B's function and clock gates on the memories and the lanes' stage registers.
+# Its likely late changes are a term added to or taken from a gate's enable, so every
+# memory clock gate and each lane's stage gates have a gate cluster within reach, beside
+# the speed grade's timing clusters.
+LP = replace(
+    FAST,
+    name="lp",
+    title="the low-power revision",
+    config="lp/config.mk",
+    spare_plan=FAST.spare_plan + [
+        ("memory clock gate", Each("*.u_clock0_gate.u_gate"), "a21oi", 1),
+        ("lane 0 stage gates", Each("u_lane[0].u_*_stage_gate.u_gate"), "a21oi", 1),
+        ("lane 1 stage gates", Each("u_lane[1].u_*_stage_gate.u_gate"), "a21oi", 1),
+        ("lane 2 stage gates", Each("u_lane[2].u_*_stage_gate.u_gate"), "a21oi", 1),
+    ],
+)
+
+OUTLINES = {targets.name: targets for targets in (BASE, COMPACT, FAST, LP)}
 
 # Facts of the design rather than targets: the clock ports and the synchronizer names.
 CLOCK_PORTS = {"clk": "core_clk", "apb_pclk": "apb_clk"}
@@ -526,6 +551,20 @@ def channel_box(design, macro, side, depth):
 
 def band_memory(targets, macro):
     return next((entry for entry in targets.band if re.search(entry.pattern, plain(macro))), None)
+
+
+def spare_count(design, domain, cells, wanted):
+    """Spare cells of a cluster that serve as the wanted kind: a clock domain's flops or a cell type."""
+    found = 0
+    for cell in cells:
+        master = design.master(cell)
+        if wanted in ("core_clk", "apb_clk"):
+            found += FLOP.search(master) is not None and domain.get(cell) == wanted
+        elif re.search(r"_\d+$", wanted):
+            found += master.endswith("__" + wanted)
+        else:
+            found += re.sub(r"^.*__|_\d+$", "", master) == wanted
+    return found
 
 
 def flop_centre(design, pattern):
@@ -900,6 +939,22 @@ def check_spares(design, cell_area, macros, channels, core, domain, targets):
     lines = []
     for group, anchors, wanted, count in targets.spare_plan:
         anchor_points = []
+        if isinstance(anchors, Each):
+            members = [name for name, component in design.d["components"].items()
+                       if component["place"] is not None and glob_match(anchors.pattern, plain(name))]
+            if not members:
+                short.append(f"{group}: no cell matches {anchors.pattern}")
+                continue
+            fewest = None
+            for member in members:
+                mx, my = design.centre(member)
+                found = sum(spare_count(design, domain, cells, wanted) for key, cells in cells_of.items()
+                            if math.hypot(centres[key][0] - mx, centres[key][1] - my) <= reach)
+                fewest = found if fewest is None else min(fewest, found)
+            lines.append(f"{group} {wanted} {fewest}/{count} at each of {len(members)}")
+            if fewest < count:
+                short.append(f"{group}: {fewest} {wanted} within {reach:.0f} um of one of them, {count} needed")
+            continue
         if isinstance(anchors, Flops):
             centre, _ = flop_centre(design, anchors.pattern)
             if centre is None:
@@ -923,14 +978,7 @@ def check_spares(design, cell_area, macros, channels, core, domain, targets):
             cx, cy = centres[key]
             if min(math.hypot(cx - ax, cy - ay) for ax, ay in anchor_points) > reach:
                 continue
-            for cell in cells:
-                master = design.master(cell)
-                if wanted in ("core_clk", "apb_clk"):
-                    found += FLOP.search(master) is not None and domain.get(cell) == wanted
-                elif re.search(r"_\d+$", wanted):
-                    found += master.endswith("__" + wanted)
-                else:
-                    found += re.sub(r"^.*__|_\d+$", "", master) == wanted
+            found += spare_count(design, domain, cells, wanted)
         lines.append(f"{group} {wanted} {found}/{count}")
         if found < count:
             short.append(f"{group}: {found} {wanted} within {reach:.0f} um, {count} needed")
@@ -944,11 +992,11 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan, scan and spare checks of a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF written by the flow")
     parser.add_argument("--config", help="flow settings (default: those of the target set, flow/config.mk, "
-                        "flow/compact/config.mk or fast/config.mk)")
+                        "flow/compact/config.mk, fast/config.mk or lp/config.mk)")
     parser.add_argument("--netlist", nargs="*", help="synthesized netlist (default: SYNTH_NETLIST_FILES)")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="base",
-                        help="target set: base (the released layout), compact (the derivative) or fast (the speed grade)")
+                        help="target set: base (the released layout), compact (the derivative), fast (the speed grade) or lp (the low-power revision)")
     arguments = parser.parse_args()
     targets = OUTLINES[arguments.outline]
     config_path = arguments.config or targets.config

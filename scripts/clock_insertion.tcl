@@ -32,7 +32,10 @@ set memories {}
 foreach pin [all_registers -clock_pins -clock $clock_name] {
   set cell [get_property [get_property $pin instance] ref_name]
   if {[string match sky130_sram_* $cell]} {
-    lappend memories $pin
+    # A pin behind a shut gate is listed with no arrival.
+    if {[get_property $pin arrival_max_rise] > -1e30} {
+      lappend memories $pin
+    }
   } elseif {[get_property $pin is_register_clock]} {
     lappend flops $pin
   }
@@ -56,6 +59,31 @@ proc summary {label pins} {
   return [list $low $high]
 }
 
+# STOPPED PINS
+# A memory clock pin that carries no clock fails, unless its pin name is one that
+# CLOCK_STOPPED allows, as the low-power revision's port 1 clocks, whose gates are shut.
+set allowed [expr {[info exists ::env(CLOCK_STOPPED)] ? $::env(CLOCK_STOPPED) : ""}]
+set clocked [lmap pin $memories {get_full_name $pin}]
+set stopped {}
+set missing {}
+foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+  foreach port {clk0 clk1} {
+    set name [get_full_name $inst]/$port
+    if {$name in $clocked} {
+      continue
+    }
+    if {$port in $allowed} {
+      lappend stopped $name
+    } else {
+      lappend missing $name
+    }
+  }
+}
+if {[llength $missing] > 0} {
+  puts "CLOCK INSERTION FAIL: SRAM clock pins without $clock_name: [join $missing { }]"
+  exit 2
+}
+
 if {[llength $flops] == 0 || [llength $memories] == 0} {
   puts "CLOCK INSERTION FAIL: [llength $flops] flops and [llength $memories] SRAM clock pins found on $clock_name"
   exit 2
@@ -66,6 +94,9 @@ puts "Clock insertion of $clock_name at $corner, late arrival from the clk port"
 lassign [summary flops $flops] flop_low flop_high
 lassign [summary sram $memories] sram_low sram_high
 lassign [summary all [concat $flops $memories]] low high
+if {[llength $stopped] > 0} {
+  puts "stopped  [llength $stopped] SRAM clock pins carry no clock: [join [lsort -dictionary $stopped] { }]"
+}
 
 set verdict [expr {$high <= $cap ? "PASS" : "FAIL"}]
 puts [format "CLOCK INSERTION %s: %.3f ns at %s against the %.3f ns cap, skew %.3f ns" $verdict $high $corner $cap [expr {$high - $low}]]
