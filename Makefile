@@ -34,11 +34,12 @@ all: synth equiv bench lint
 
 # CONTENT STAMPS
 # $(call stamp,STAMP,FILES,WORDS) rewrites STAMP only when the hashes of FILES
-# or the WORDS change, so a later stage follows content and not dates.
+# or the WORDS change, so a later stage follows content and not dates. The new
+# hashes go to a file of the shell's own, since CI runs makes side by side.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ echo "$(3)"; sha256sum $(2); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ echo "$(3)"; sha256sum $(2); } > $(1).new.$$$$ && \
+		if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 # SRAM VIEWS
@@ -162,7 +163,7 @@ SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_rou
 	fast-clock-insertion fast-reset-spread fast-scan-sim fast-xcheck fast-pins fast-pins-bad fast-stages \
 	floorplan_check_lp floorplan_check_lp_bad_share lp-equiv-synth lp-equiv-placed lp-equiv-final \
 	lp-clock-insertion lp-reset-spread lp-scan-sim lp-xcheck lp-pins lp-pins-bad \
-	lp-lockstep lp-lockstep-bad lp-sram-check lp-sram-check-bad
+	lp-bench-simulator lp-gate-assert-bad lp-lockstep lp-lockstep-bad lp-sram-check lp-sram-check-bad
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
 SIGNOFF_RUNS = signoff signoff-revb signoff-compact signoff-fast signoff-lp
 

@@ -47,6 +47,10 @@ step lint make lint
 step sram-views make sram-views
 step revb-sources make revb-sources
 step fast-sources make fast-sources
+step lp-sources make lp-sources
+# A dry run of make signoff must print the five sign-off runs and start none of them.
+step signoff-dry-run bash -c 'rm -rf build/signoff-logs && make -n signoff > build/ci/signoff-dry-run.txt &&
+    [ "$(grep -o "signoff run signoff/cfb[a-z_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 5 ] && [ ! -e build/signoff-logs ]'
 
 # FUNCTION AND BASE LAYOUT
 base_group() {
@@ -103,15 +107,40 @@ fast_layout_group() {
     step fast-floorplan-share-bad make floorplan_check_fast_bad_share
 }
 
+# LOW-POWER REVISION
+# The revision's RTL with revision B's bench runs, coverage and mutants, its select assertion
+# and memory wrapper check, the lockstep run against revision B, each with its bad input, and
+# its own synthesis through placement with its floorplan targets.
+lp_function_group() {
+    step lp-function signoff run signoff/cfb_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-lp
+    step lp-bench-simulator make lp-bench-simulator
+    step lp-gate-assert-bad make lp-gate-assert-bad
+    step lp-sram-check make lp-sram-check
+    step lp-sram-check-bad make lp-sram-check-bad
+    step lp-lockstep make lp-lockstep
+    step lp-lockstep-bad make lp-lockstep-bad
+}
+
+lp_layout_group() {
+    step lp-place make lp-placed-def
+    step lp-equiv-placed make lp-equiv-placed
+    step lp-early make lp-early
+    step lp-floorplan-check make floorplan_check_lp
+    step lp-floorplan-share-bad make floorplan_check_lp_bad_share
+}
+
+# The layouts run one after another, since all three check revision B's sources.
 layouts_group() {
     compact_group
     fast_layout_group
+    lp_layout_group
 }
 
 start_group base base_group
 start_group revb revb_group
 start_group fast-function fast_function_group
 start_group layouts layouts_group
+start_group lp-function lp_function_group
 wait
 
 for name in "${groups[@]}"; do
