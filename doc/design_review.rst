@@ -6,6 +6,7 @@ Each finding below came with a failing case.
 The plan was corrected as stated, and a row is closed only when the test or run in its last column has landed and passes.
 Rows 19 to 23 come from a review of release 1.0 and of the plan for the compact derivative, made before the derivative was built.
 Rows 24 to 27 come from a review of the architecture's speed grade plan after release 1.1, and rows 28 to 33 from a review of the project's own speed grade plan (plan, section *Speed grade at 90 MHz*) against the requirements, made after its first layout and before its RTL was fixed.
+Rows 34 to 36 come from a review of the architecture's plan for the low-power revision after release 1.2, and rows 37 to 40 from a review of the project's own plan for it (plan, section *Low-power revision*) against the requirements, the released RTL and the base's measured power, made before the revision's RTL was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +250,48 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - low
      - Rules for the stage reports are added, ``make fast-pins`` also compares the memories' placements with the base's, and the plan counts cells without the memories (17,679 and 18,192).
      - ``make fast-stages`` and ``make fast-pins`` in ``make signoff``
+     - closed
+   * - 34
+     - With ``clk1`` on a tie cell, each of the ten memories has an unclocked register pin, which the flow's constraint check and sign-off's constrained check stop on. ``clk1`` on port 0's gated clock instead costs about 4.5 mW more and misses the goal.
+     - high
+     - ``clk1`` comes from a kit clock gate whose enable is tied low and whose test enable is ``scan_en``, with ``csb1`` held high.
+     - sign-off's constrained and clocks checks on ``signoff/cfb_lp.toml``; the workload power with ``clk1``'s toggle count (``make lp-power``)
+     - closed
+   * - 35
+     - A gate in series with the leaf buffer of a memory's clock pin puts the memory pins at 3.4 to 3.7 ns at ss, over the 3.5 ns insertion cap, which holds memory pins as well as flops.
+     - medium
+     - The gate is a sink of the tree, which the tree builder balances as a buffer level, and the insertion check reads flops and memory pins at ss, tt and ff.
+     - ``make lp-clock-insertion``
+     - closed
+   * - 36
+     - An enable flop that resets to 0 keeps the gates shut through the reset sweep, so word 0 is never cleared and cavity 0's first bins drive from random memory contents.
+     - medium
+     - The gate's enable is the select that drives ``csb0``, with no look-ahead, and each memory wrapper asserts that a select is never lost, during reset too.
+     - ``make lp-bench`` and sign-off's gate simulation from random starts; ``make lp-gate-assert-bad`` (a registered look-ahead fails the assertion)
+     - closed
+   * - 37
+     - Behind a gate whose enable is tied low the timers carry no clock, so ``clk1`` is untimed in every mode, not timed as the plan said, and the insertion check would report ten memory pins at no arrival.
+     - medium
+     - The plan states that ``clk1`` is a stopped clock pin, safe because port 1 never makes an access. The flow's constraint check accepts exactly those ten pins, and the insertion check lists them by name and fails on any other memory clock pin without a clock.
+     - ``make lp-clock-insertion`` (10 clocked ``clk0`` pins, 10 stopped ``clk1`` pins named); sign-off's constrained and clocks checks in all three modes
+     - closed
+   * - 38
+     - The plan's wording opened the multiplier's gate one stage late (while M1 or M2 holds an issue), which at a frame's first demodulation would load M1 from the next issue's operands.
+     - low
+     - The plan gives each stage group's enable and open cycle in a table, counted from the issue. The RTL already had the right enable.
+     - ``make lp-lockstep`` (revision and revision B in lockstep on the twelve bench runs)
+     - closed
+   * - 39
+     - The first wrapper assertion compared the select with the gate's enable net, which is the select itself, so it could not fail on the design and never looked at the gated clock.
+     - low
+     - The assertion checks the gated clock: at each falling edge it must still be high if the memory was selected at the rising edge before.
+     - ``make lp-gate-assert-bad``; ``make lp-bench``
+     - closed
+   * - 40
+     - The plan mixed sign-off's power classes with the instance table's, and counted gated and control flops among the stage registers (5.043 mW for 1,461 flops).
+     - low
+     - The plan quotes sign-off's classes, says how the instance table splits them, and gives the stage registers alone (4.885 mW for 1,284 flops).
+     - ``scripts/power_breakdown.py`` on the base's and the revision's sign-off runs (run record)
      - closed
 
 Mutant outside the ports' reach

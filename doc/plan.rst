@@ -879,24 +879,44 @@ alignment delay                   3.7%         0
 These agree with the schedule: 88 state cycles in 208 (42.3%), 80 for lane 2 (38.5%), 44 coefficient cycles (21.2%) with the register file's accesses on top, and 8 alignment cycles (3.8%).
 The ten port 0 selects come to 3.143 memory-runs, or 653 port-cycles a frame.
 
-The cells take 50.424 - 28.891 = 21.533 mW: flops 7.988 mW, the clock network 5.629 mW (buffers, inverters and the project's clock gates), combinational cells 7.915 mW.
-A flop's power is mostly its clock pin: the lanes' stage registers, loaded every cycle, cost 3.9 uW a flop (5.043 mW for 1,461 flops in the three lanes), and the gated ``partial_i`` and ``partial_q`` 0.7 uW a flop.
+The cells take 80.424 - 58.891 = 21.533 mW in sign-off's classes: sequential 7.988 mW, clock network 5.470 mW and combinational 8.075 mW.
+The instance table splits the same 13.545 mW of clock network and combinational cells as 5.629 and 7.915 mW, because it counts every clock buffer and inverter by cell name.
+A flop's power is mostly its clock pin.
+The lanes' stage registers (operands, multiplier, leak, A and R), loaded every cycle, cost 3.8 uW a flop (4.885 mW for 1,284 flops in the three lanes), and the gated ``partial_i`` and ``partial_q`` 0.7 uW a flop.
 
 Moves
 ~~~~~
 
 * Port 1: each memory's ``clk1`` comes from a kit clock gate (``sdlclkp_4``) whose enable is tied low and whose test enable is ``scan_en``, with ``csb1`` high as before.
-  The pin stays on the tree and timed in every mode (a tie cell would leave an unclocked register pin on each memory), and in func it never toggles.
+  In func and capture it never toggles, and in shift it toggles with the tree.
+  A tie cell would leave the pin unclocked, which the timers report as an unclocked register pin.
+  Behind the shut gate the timers carry no clock to ``clk1`` either, in any mode (the router's timer reports the ten pins as unclocked, sign-off's timer gives them no clock without a report), so ``clk1`` is a stopped clock pin and is not timed.
+  That is safe because ``csb1`` is held high, ``addr1`` is tied and ``dout1`` has no reader, so port 1 never makes an access.
+  The revision's constraint check in the flow accepts exactly these ten pins, and the insertion check lists them by name and fails on any other memory clock pin without a clock.
   Saving 10 x 1.438 = 14.38 mW.
 * Port 0: each memory's ``clk0`` comes from its own kit clock gate beside the memory, whose enable is the wrapper's ``enable``, the net that drives ``csb0`` through its inverter, and whose test enable is ``scan_en``.
   The gate is open in exactly the cycles in which the memory is selected, including reset and the first cycle after it (the sequencer's sweep holds every state and coefficient memory selected at address 0 from reset on) and the register file's coefficient accesses.
   No look-ahead flop is used.
   From the measured shares port 0 keeps 1.438 x 3.143 = 4.52 mW, a saving of 9.86 mW.
 * Lane stage registers: a lane issues in 135 of the 208 cycles of a frame and idles in 73 (35.1%), but its stage registers load every cycle.
-  Each lane gets a kit clock gate for each stage group, enabled by that group's valid, which is the lane's issue delayed through the pipeline: the operand register (I) by the issue itself, the multiplier's two register stages (M1 and M2) by one gate that is open while either holds an issue, the leak register by the state read two cycles back, and A and R by the issue at their depth.
+  Each lane gets a kit clock gate for each stage group, enabled by the lane's real issue (``issue_real``, which leaves out lane 2's idle last slot) delayed to the cycle before the group loads.
   A held operand register also holds the multiplier's inputs, so its tree does not toggle in idle cycles.
-  From the breakdown the flops alone save 0.351 x 5.043 = 1.77 mW, and the tree's leaves behind the gates stop with them, so the move is worth more than 1 mW and is taken.
-  Every consumer of a stage register reads it only in the cycle after a valid load, where the gated register holds the same value as revision B's.
+  From the breakdown the flops alone save 0.351 x 4.885 = 1.71 mW, and the tree's leaves behind the gates stop with them, so the move is worth more than 1 mW and is taken.
+  Every consumer of a stage register reads it only in the cycle after a load that an issue brought, where the gated register holds the same value as revision B's.
+
+  For an issue in cycle c each gate is open, and its group loads at the end of, these cycles:
+
+  ================  ======================================  ===============
+  stage group       gate enable                             open in cycle
+  ================  ======================================  ===============
+  operands (I)      ``issue_real``                          c
+  M1 and M2         ``issue_real`` delayed 1 or 2           c+1 and c+2
+  leak              demodulation read delayed 2             c+2
+  A                 ``issue_real`` delayed 3                c+3
+  R                 ``issue_real`` delayed 4                c+4
+  ================  ======================================  ===============
+
+  The correction of the bin issues at c+5 and reads ``r_i``, the remodulation at c+10 reads ``r_i`` again, and the partial sum takes ``a_i`` four cycles after the remodulation.
 * Not taken: the memories' read-data registers (0.948 mW for 320 flops) would save at most (1 - share) of that, about 0.65 mW, under the 1 mW bar.
 
 Estimate: 80.42 - 14.38 - 9.86 = 56.2 mW with the memory moves, and about 54 mW with the lane gates, against the 60 mW goal.
@@ -907,9 +927,10 @@ Function
 ~~~~~~~~
 
 The revision is cycle for cycle revision B at every port and at every memory access, and the locked bench with the revision B patch runs on it unchanged.
-The lockstep check (``make lp-lockstep``) runs the same bench on a wrapper that holds both the revision and revision B, driven alike, and fails on the first cycle in which any output differs or any memory's port 0 select, write, address or write data differs while selected.
+The lockstep check (``make lp-lockstep``) runs the same bench on a wrapper that holds both the revision and revision B, driven alike, and fails on the first cycle in which any output differs, any memory's port 0 select differs, its write enable or address differs while it is selected, its write data or mask differ in a write, or a memory takes a different number of accesses at its own clock.
+Write data are compared in writes only, because a read ignores them and the gated R register keeps its last load where revision B's loads every cycle, so ``din0`` differs in reads.
 The gates are in the RTL, as instances of the kit's gate cell behind the revision's own module ``cfb_lp_clock_gate``, so that equivalence holds between the RTL and the netlists.
-Each memory wrapper asserts in simulation, at every rising clock edge, that a memory selected at that edge sees its gated clock rise, during reset too.
+Each memory wrapper asserts in simulation, at every falling clock edge, that the gated clock is still high if the memory was selected at the rising edge before it, during reset too.
 The assertion must fail the bench on a copy whose gate enable is a registered look-ahead that resets to 0 (``make lp-gate-assert-bad``).
 The test modes follow the project's rule for its clock gates: every gate's test enable is ``scan_en``, so in shift every memory pin is clocked and timed, and memory contents are not kept across a scan test.
 
@@ -920,7 +941,10 @@ The released ``cfb_sram`` has no unit check of its own; the revision's wrapper g
 Timing
 ~~~~~~
 
-The project's tree builder treats a clock gate as a buffer level, so each memory gate takes the place of the leaf buffer that drives the memory's clock pin: a gate in series would put the memory pins at 3.4 to 3.7 ns, over the 3.5 ns cap that holds flops and memory pins alike.
+A gate in series with the leaf buffer that drives a memory's clock pin in the base would put the memory pins at 3.4 to 3.7 ns, over the 3.5 ns cap that holds flops and memory pins alike.
+The project's tree builder balances a clock gate's branch against the rest of the tree, so the memory gates and the lane gates are sinks of a tree that is built for them rather than buffers added to the base's.
+In the routed revision each memory gate hangs on a leaf buffer with five other sinks, and the memory pins arrive at 3.080 to 3.286 ns at ss, under the latest flop (3.413 ns, a lane's multiplier register behind its gate) and the cap.
+The router's repair sizes the memory gates down to ``sdlclkp_1``, which drives the one pin.
 The gate's enable has the select-to-memory path's slack (about 5.9 ns at ss), less the latch's setup (about 0.45 ns) and the gate's clock arriving ahead of the memory's (about 0.4 ns).
 The gate's delay adds setup to the memory inputs and takes hold from them at ff, where the flow repairs with its 0.1 ns margin.
 The read data leave the memory after the falling edge of its gated clock and are captured at the next rising edge of the wrapper's clock; that half period (4.43 ns for the macro and its wire at ss) had about 4.5 ns of slack and loses the gate's delay.
@@ -934,7 +958,12 @@ The revision reads the base's outline, macro, row, pin, grid, tap-cell, scan and
 Its pins and memory positions are compared with the base's by ``make lp-pins``.
 The spare plan is the revision's own: 2.0% +- 0.2% of its synthesized cell area, every site within 150 um of a cluster, on the base's lattice and channels.
 Its likely late changes are a gate's enable (a term added to or taken from a memory select or a stage valid) and timing fixes on the core clock, so a gate cluster stands beside each memory's clock gates and each lane's stage gates, with the speed grade's core, drive, APB and read clusters.
-``make floorplan_check_lp`` runs the floorplan check with ``--outline lp``, which holds these targets, and must fail against a netlist of twice the cells.
+Every memory's gates lie within reach of the gate cluster in its channel, and each lane gets one more gate cluster beside its stage registers.
+As built there are 99 clusters (83 gate, 3 drive, 8 core, 3 apb, 2 read), 3,916 um² or 2.14% of the revision's 182,732 um² of synthesized cells, and every site lies within 141.8 um of a cluster.
+The chains hold 8 x 349 flops on core_clk and 134 on apb_clk.
+
+``make floorplan_check_lp`` runs the floorplan check with ``--outline lp``, which holds the speed grade's targets and, within 150 um, an ``a21oi`` beside every memory clock gate and every lane stage gate.
+It must fail against a netlist of twice the cells (``make floorplan_check_lp_bad_share``).
 
 Names
 -----

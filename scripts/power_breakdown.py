@@ -9,7 +9,8 @@ toggle rate and share of time high, from the workload's own simulation). Prints:
     which its port 0 and port 1 are selected (csb low) and its clk0 and clk1 toggle rates;
   - the instance table summed by class (memory, clock network, flop, combinational,
     physical) and by unit;
-  - the flops of each lane summed by register, and the lanes' stage registers in total.
+  - the flops of each lane summed by register, and the lanes' stage registers (operands,
+    multiplier, leak, A and R) in total.
 
 Usage: python3 scripts/power_breakdown.py SIGNOFF_RUN_DIR
 Every section must be found, or the script fails.
@@ -112,10 +113,15 @@ for name, cell, *_, power in rows:
         register = re.sub(r"^u_lane\[\d\]\.", "u_lane[*].", register)
         lane_registers[register][0] += 1
         lane_registers[register][1] += power
-stage_sum = 0.0
+stage = [0, 0.0]
 for register, (count, power) in sorted(lane_registers.items(), key=lambda item: -item[1][1]):
-    memory_read = ".read_data" in register
-    if not memory_read:
-        stage_sum += power
-    print(f"  {register:36s} {count:4d} {power * 1e3:7.3f}{'  (memory read data)' if memory_read else ''}")
-print(f"  stage registers of the three lanes      {stage_sum * 1e3:7.3f}")
+    if ".read_data" in register:
+        role = "memory read data"
+    elif re.search(r"\.(partial_|host_|issue_delay|read_delay)", register):
+        role = "gated or control"
+    else:
+        role = "stage register"
+        stage[0] += count
+        stage[1] += power
+    print(f"  {register:36s} {count:4d} {power * 1e3:7.3f}  {role}")
+print(f"  stage registers of the three lanes  {stage[0]:4d} {stage[1] * 1e3:7.3f}")
