@@ -44,6 +44,21 @@ cfb_fast,setup_slack_ns,0.798916
 cfb_fast,synth_cells,18192
 cfb_fast,timed_endpoints,20455
 cfb_fast,wire_length_um,1.50373e+06
+cfb_lp,bench_drive_latency_cycles,161
+cfb_lp,bench_lane_cycles,134
+cfb_lp,cell_area_um2,241557
+cfb_lp,core_area_um2,4.63803e+06
+cfb_lp,die_area_um2,4.78191e+06
+cfb_lp,excepted_endpoints,2822
+cfb_lp,exceptions,8
+cfb_lp,hold_slack_ns,0.072792
+cfb_lp,max_delays_ns,13.333
+cfb_lp,period_ns,13.333
+cfb_lp,power_mw,53.2931
+cfb_lp,setup_slack_ns,0.906291
+cfb_lp,synth_cells,17788
+cfb_lp,timed_endpoints,20692
+cfb_lp,wire_length_um,1.53557e+06
 cfb_revb,bench_drive_latency_cycles,161
 cfb_revb,bench_lane_cycles,134
 cfb_revb,cell_area_um2,245035
