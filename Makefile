@@ -208,9 +208,10 @@ signoff:
 # Every input that the stages of the base and revision B read must equal release 1.0, and
 # every input of the compact derivative release 1.1, or the released layouts would be
 # rebuilt differently and their records and the layer XOR could still pass. The speed
-# grade's constraints, settings, hooks and spare plan must equal release 1.2; its build and
-# report rules (fast.mk, stages.tcl) may gain reports. Each bad-input run changes one script
-# in a clone and must fail.
+# grade's constraints, settings, hooks and spare plan must equal release 1.2, and the
+# low-power revision's units, settings, hooks and spare plan release 1.3; their build, check
+# and report rules (fast.mk, stages.tcl, lp.mk, checks.mk, memory_paths.tcl) may gain
+# reports. Each bad-input run changes one script in a clone and must fail.
 RELEASED_COMMIT = 0903425
 RELEASED_INPUTS = rtl constraints design.json eco tb tests/cases tools/synth.tcl tools/tools.mk tools/equiv.sh \
 	flow ':(exclude)flow/compact'
@@ -218,6 +219,8 @@ COMPACT_RELEASED_COMMIT = 777847e
 COMPACT_RELEASED_INPUTS = flow/compact
 FAST_RELEASED_COMMIT = 5eb81f0
 FAST_RELEASED_INPUTS = fast ':(exclude)fast/fast.mk' ':(exclude)fast/stages.tcl'
+LP_RELEASED_COMMIT = c7f9d95
+LP_RELEASED_INPUTS = lp ':(exclude)lp/lp.mk' ':(exclude)lp/checks.mk' ':(exclude)lp/memory_paths.tcl'
 FROZEN_BAD_DIR = $(BUILD)/checks/frozen-bad
 
 frozen_inputs:
@@ -227,6 +230,8 @@ frozen_inputs:
 	@echo "inputs of the compact derivative equal $(COMPACT_RELEASED_COMMIT)"
 	git diff --exit-code --stat $(FAST_RELEASED_COMMIT) -- $(FAST_RELEASED_INPUTS)
 	@echo "inputs of the speed grade equal $(FAST_RELEASED_COMMIT)"
+	git diff --exit-code --stat $(LP_RELEASED_COMMIT) -- $(LP_RELEASED_INPUTS)
+	@echo "inputs of the low-power revision equal $(LP_RELEASED_COMMIT)"
 
 frozen_inputs_bad:
 	rm -rf $(FROZEN_BAD_DIR)
@@ -245,6 +250,11 @@ frozen_inputs_bad:
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-fast.log 2>&1
 	grep -q 'fast/global_route_hook.tcl' $(FROZEN_BAD_DIR)-fast.log
 	@echo "frozen_inputs fails on a changed fast/global_route_hook.tcl"
+	git -C $(FROZEN_BAD_DIR) checkout --quiet fast/global_route_hook.tcl
+	echo '// changed' >> $(FROZEN_BAD_DIR)/lp/rtl/cfb_sram.v
+	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-lp.log 2>&1
+	grep -q 'lp/rtl/cfb_sram.v' $(FROZEN_BAD_DIR)-lp.log
+	@echo "frozen_inputs fails on a changed lp/rtl/cfb_sram.v"
 
 # FLOORPLAN CHECK
 # Holds the placed DEF and the flow's settings to the floorplan, scan and spare targets.

@@ -396,3 +396,25 @@ lp-power-breakdown:
 	python3 scripts/power_breakdown.py $(BUILD)/signoff-lp
 
 -include lp/checks.mk
+
+# ROUTED PICTURE
+# The final layout drawn as the placed one is, for the run record.
+$(LP_FLOW_DIR)/cfb_routed.png: $(LP_FLOW_DIR)/final.def $(LP_SRAM_LEF) flow/picture.tcl
+	DEF=$< PNG=$@ SRAM_LEF=$(LP_SRAM_LEF) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/picture.tcl
+
+.PHONY: lp-routed-picture
+
+lp-routed-picture: $(LP_FLOW_DIR)/cfb_routed.png
+
+# MEMORY PATHS
+# The worst path at the memories' port 0 inputs, the clock gates' enables and the read
+# data, at ss, tt and ff on the final layout.
+.PHONY: lp-memory-paths
+
+lp-memory-paths: $(LP_FLOW_DIR)/final.odb $(foreach corner,$(TIMING_CORNERS),$(LP_TIMING)/$(corner).spef) lp/memory_paths.tcl
+	for corner in $(TIMING_CORNERS); do \
+		CORNER=$$corner DB=$< SDC=$(LP_SDC) SRAM_LIB=$(LP_SRAM_LIB) SPEF=$(LP_TIMING)/$$corner.spef \
+			$(OPENROAD_EXE) -exit -no_splash -threads 4 lp/memory_paths.tcl > $(LP_TIMING)/memory_paths_$$corner.txt 2>&1 || exit 1; \
+		grep '^MEMORY' $(LP_TIMING)/memory_paths_$$corner.txt | sed "s/^/$$corner /"; \
+		! grep -q '^MEMORY .* none' $(LP_TIMING)/memory_paths_$$corner.txt || exit 1; \
+	done
