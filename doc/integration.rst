@@ -11,7 +11,7 @@ The floorplan, the clock tree and the budgets are derived in *Lindesberg-CFB des
 Views
 -----
 
-``make handoff`` writes the views of both revisions from their routed layouts, the base into ``build/handoff/base/`` and revision B into ``build/handoff/revb/``, those of the compact derivative into ``build/handoff/compact/`` and those of the speed grade into ``build/handoff/fast-views/fast/``.
+``make handoff`` writes the views of both revisions from their routed layouts, the base into ``build/handoff/base/`` and revision B into ``build/handoff/revb/``, those of the compact derivative into ``build/handoff/compact/``, those of the speed grade into ``build/handoff/fast-views/fast/`` and those of the low-power revision into ``build/handoff/lp-views/lp/``.
 
 =========================  ==========================================================================
 file                       content
@@ -171,3 +171,50 @@ The neighbours' paths must be checked at 11.111 ns with the grade's own views.
 * The grid, pins and supply straps are the base's.
   The block's own static drop at the workload is 5.5 mV (0.31%) on VDD and 4.9 mV (0.27%) on VSS, with each memory at 3 mW (release 1.2 run), and the workload power in sign-off's power check is 90.3 mW, an estimate as for the base (80.4 mW at 75 MHz).
 * Scan has nine chains: chains 0 to 7 on ``clk`` with 347 or 346 flops, and chain 8 on ``apb_pclk`` with 134 flops.
+
+Low-power revision
+------------------
+
+``cfb_lp`` is revision B's function, registers and cycle timing at 75 MHz with clock gates on the memories and the lanes' stage registers, and a drop-in for the base: the same outline, pins, memory positions, clocks, port budgets and test modes, with its own netlist and layout.
+Its views have the same file names and cell name as the base's, so a chip takes one of the two, never both.
+``make lp-pins`` compares its abstract LEF with the base's and the memories' placements in the two final DEF files:
+
+.. code-block:: text
+
+   PINS EQUAL: 181 pins, 307 shapes on met2, met3, met5, same names, directions, layers and positions
+   MEMORIES EQUAL: the 10 memories at the base's positions and orientations
+
+The workload power in sign-off's power check is 53.3 mW against the base's 80.4 mW, an estimate as for the base:
+
+======================  ==========  ==========
+power, mW               base        cfb_lp
+======================  ==========  ==========
+total                   80.4        53.3
+memories, Liberty       28.9        4.4
+memories, 3 mW each     30.0        30.0
+clock network           5.5         5.0
+sequential              8.0         6.2
+combinational           8.1         7.6
+======================  ==========  ==========
+
+Each memory's ``clk0`` is gated by its select and pulses only when the memory is accessed, and ``clk1`` is held still in normal operation.
+The block's own static drop at the workload is 3.05 mV (0.17%) on the worse rail, with each memory at 3 mW, which leaves 2.8% of the 3% budget for the chip grid.
+
+The core clock arrives later than in the base, because the lanes' stage registers and the memories sit behind gates:
+
+======  ======================  ======================  ==========================
+corner  base, mean / latest     cfb_lp, mean / latest   cfb_lp memory pins, latest
+======  ======================  ======================  ==========================
+ss      2.885 / 3.018 ns        3.284 / 3.413 ns        3.286 ns
+tt      1.598 / 1.663 ns        1.811 / 1.885 ns        1.800 ns
+ff      1.071 / 1.111 ns        1.214 / 1.265 ns        1.201 ns
+======  ======================  ======================  ==========================
+
+Both are under the 3.5 ns figure to which the neighbours build, flops and memory pins alike.
+The revision's outputs reach a neighbour up to 0.15 ns later at ff than the base's, which adds to the hold margin of the paths that it captures from ``drive_*`` and takes the same from their setup margin, and its inputs are captured later by the same amount.
+The neighbours' paths must be checked with the revision's own views.
+
+* Scan has nine chains: chains 0 to 7 on ``clk`` with 349 flops, and chain 8 on ``apb_pclk`` with 134 flops.
+  In shift every clock gate is open on ``scan_en``, so the memories are clocked and take whatever the shifting flops select: memory contents are not kept across a scan test, and software must reload the coefficients after one (a core reset clears both banks).
+* Port 1 of each memory is never selected, and its clock is a stopped pin behind a shut gate in every mode; the timing views carry no clock to it.
+

@@ -878,6 +878,7 @@ alignment delay                   3.7%         0
 
 These agree with the schedule: 88 state cycles in 208 (42.3%), 80 for lane 2 (38.5%), 44 coefficient cycles (21.2%) with the register file's accesses on top, and 8 alignment cycles (3.8%).
 The ten port 0 selects come to 3.143 memory-runs, or 653 port-cycles a frame.
+Revision B stores no state for a frame in the abort gap, so in its sign-off run of the same workload the state memories are selected in 39.7% of the run (36.2% in lane 2), and its port 0 selects come to 3.000 memory-runs; its power is 80.387 mW, since the memories' clocks are charged alike.
 
 The cells take 80.424 - 58.891 = 21.533 mW in sign-off's classes: sequential 7.988 mW, clock network 5.470 mW and combinational 8.075 mW.
 The instance table splits the same 13.545 mW of clock network and combinational cells as 5.629 and 7.915 mW, because it counts every clock buffer and inverter by cell name.
@@ -897,7 +898,7 @@ Moves
 * Port 0: each memory's ``clk0`` comes from its own kit clock gate beside the memory, whose enable is the wrapper's ``enable``, the net that drives ``csb0`` through its inverter, and whose test enable is ``scan_en``.
   The gate is open in exactly the cycles in which the memory is selected, including reset and the first cycle after it (the sequencer's sweep holds every state and coefficient memory selected at address 0 from reset on) and the register file's coefficient accesses.
   No look-ahead flop is used.
-  From the measured shares port 0 keeps 1.438 x 3.143 = 4.52 mW, a saving of 9.86 mW.
+  From the base's measured shares port 0 keeps 1.438 x 3.143 = 4.52 mW, a saving of 9.86 mW (4.31 mW kept with revision B's shares).
 * Lane stage registers: a lane issues in 135 of the 208 cycles of a frame and idles in 73 (35.1%), but its stage registers load every cycle.
   Each lane gets a kit clock gate for each stage group, enabled by the lane's real issue (``issue_real``, which leaves out lane 2's idle last slot) delayed to the cycle before the group loads.
   A held operand register also holds the multiplier's inputs, so its tree does not toggle in idle cycles.
