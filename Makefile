@@ -180,21 +180,28 @@ LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 SIGNOFF_MAKE = $(if $(DRY_RUN),make,$(MAKE))
 
-# $(call signoff_background,NAME,CONFIGURATION,FLAGS,OUT)
-signoff_background = { signoff run $(2) $(3) --out $(4) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
-	echo $$? > $(SIGNOFF_LOGS)/$(1).status; } &
+# Five sign-off runs side by side with the project's checks ran out of the machine's 47 GB
+# in the release 1.3 run, so at most SIGNOFF_JOBS of them run at once, in the order below.
+SIGNOFF_JOBS ?= 3
 
+# $(call signoff_queue,NAME,CONFIGURATION,FLAGS,OUT) starts one run once a place is free.
+signoff_queue = run_one $(1) $(2) "$(3)" $(4);
+
+signoff: SHELL = /bin/bash
 signoff:
 	@failed=""; \
 	$(SIGNOFF_MAKE) frozen_inputs || failed="$$failed frozen_inputs"; \
 	$(SIGNOFF_MAKE) synth final revb-sources revb-synth revb-final compact-synth compact-final compact-placed-def \
 		fast-synth fast-final fast-placed-def lp-synth lp-final lp-placed-def handoff || failed="$$failed layout"; \
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	$(call signoff_background,signoff,signoff/cfb.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff) \
-	$(call signoff_background,signoff-revb,signoff/cfb_revb.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff-revb) \
-	$(call signoff_background,signoff-compact,signoff/cfb_compact.toml,$(COMPACT_SIGNOFF_FLAGS),$(BUILD)/signoff-compact) \
-	$(call signoff_background,signoff-fast,signoff/cfb_fast.toml,$(FAST_SIGNOFF_FLAGS),$(BUILD)/signoff-fast) \
-	$(call signoff_background,signoff-lp,signoff/cfb_lp.toml,$(LP_SIGNOFF_FLAGS),$(BUILD)/signoff-lp) \
+	run_one() { while [ "$$(jobs -rp | wc -l)" -ge $(SIGNOFF_JOBS) ]; do wait -n; done; \
+		{ signoff run $$2 $$3 --out $$4 > $(SIGNOFF_LOGS)/$$1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$1.status; } & }; \
+	{ $(call signoff_queue,signoff,signoff/cfb.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff) \
+	  $(call signoff_queue,signoff-lp,signoff/cfb_lp.toml,$(LP_SIGNOFF_FLAGS),$(BUILD)/signoff-lp) \
+	  $(call signoff_queue,signoff-revb,signoff/cfb_revb.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff-revb) \
+	  $(call signoff_queue,signoff-compact,signoff/cfb_compact.toml,$(COMPACT_SIGNOFF_FLAGS),$(BUILD)/signoff-compact) \
+	  $(call signoff_queue,signoff-fast,signoff/cfb_fast.toml,$(FAST_SIGNOFF_FLAGS),$(BUILD)/signoff-fast) \
+	  wait; } & \
 	for check in $(SIGNOFF_CHECKS); do $(SIGNOFF_MAKE) $$check || failed="$$failed $$check"; done; \
 	wait; \
 	for run in $(SIGNOFF_RUNS); do \

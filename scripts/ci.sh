@@ -50,7 +50,7 @@ step fast-sources make fast-sources
 step lp-sources make lp-sources
 # A dry run of make signoff must print the five sign-off runs and start none of them.
 step signoff-dry-run bash -c 'rm -rf build/signoff-logs && make -n signoff > build/ci/signoff-dry-run.txt &&
-    [ "$(grep -o "signoff run signoff/cfb[a-z_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 5 ] && [ ! -e build/signoff-logs ]'
+    [ "$(grep -o "run_one [a-z-]* signoff/cfb[a-z_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 5 ] && [ ! -e build/signoff-logs ]'
 
 # FUNCTION AND BASE LAYOUT
 base_group() {
