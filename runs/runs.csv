@@ -31,3 +31,5 @@ release12_fast,whole sign-off of the speed grade from a clean clone (make signof
 release12_fast_release,release sign-off of the speed grade (--release) after the clean-clone run,3,18192,2880,242075,0.799,0,0.084,0,0,runs/fast.rst
 lp_attempt1,low-power revision routed: memory clock gates alone (56.222 mW; flow's own timing),3,,2880,,2.028,0,0.101,3,,runs/lp.rst
 lp_attempt2,low-power revision routed: memory clock gates and lane stage gates (53.293 mW; sign-off --record at c7f9d95),3,17788,2898,241557,0.906,0,0.073,3,0,runs/lp.rst
+release13_lp,whole sign-off of the low-power revision from a clean clone (make signoff at c7f9d95),3,17788,2898,241557,0.906,0,0.073,3,0,runs/lp.rst
+release13_lp_release,release sign-off of the low-power revision (--release) after the clean-clone run,3,17788,2898,241557,0.906,0,0.073,3,0,runs/lp.rst
