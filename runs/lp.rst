@@ -141,3 +141,42 @@ Function and checks
 * ``make lp-pins``: 181 pins equal to the base's in name, direction, layer and position, and the 10 memories at the base's positions and orientations; ``make lp-pins-bad`` fails on a pin moved by a track.
 
 Not checked: the lockstep bench holds ``scan_en`` at 0, so the gates' test enables are exercised only by the memory wrapper's unit check and the scan shift check; port 1's clocks are stopped and untimed by design; the memories' timing and power rest on their typical view.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit c7f9d95.
+In a fresh clone of it with an empty build folder, ``make signoff`` (82 minutes, 14:05 to 15:27) confirmed that the inputs of the base and revision B equal 0903425, those of the compact derivative 777847e and those of the speed grade 5eb81f0, rebuilt all five configurations, and ran every project check of the list, which all passed, the bad inputs among them.
+Its five sign-off runs side by side ran out of the machine's 47 GB while the project's checks ran beside them, and the kernel killed the runs of revision B and the compact derivative (``Out of memory: Killed process``), so the recipe ended with ``failed: signoff-revb signoff-compact``.
+The three others passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each record check passed 17 of 17, and the revision's figures are those recorded at c7f9d95 (53.293 mW, setup +0.906 ns at ss, hold +0.073 ns at ff).
+The revision's final DEF equals the one of the working build that was signed off with ``--record``, and those of the other four equal the final DEF files of the release 1.2 run.
+The two killed runs were started again by hand on the same build, each with the ``--out`` folder that ``make signoff`` gives it, before the release runs below began:
+
+.. code-block:: text
+
+   SIGNOFF PASS cfb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Both record checks passed 17 of 17, and revision B's frozen check 7 of 7.
+Since then ``make signoff`` runs at most three sign-off runs at once (``SIGNOFF_JOBS``, commit 2881136), which has not been run whole.
+
+On the same build ``signoff run signoff/NAME.toml --release`` then passed for all five, at most five at a time, between 15:30 and 16:46:
+
+.. code-block:: text
+
+   SIGNOFF PASS cfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_revb: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS cfb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every record check passed 17 of 17, revision B's frozen check 7 of 7, and the revision's goals 5 of 5 (``power_mw`` 53.293, at most 60).
+CI (``.ci/run``, 52 steps) passed on fresh clones of c24f399 in 914 s and of b40b86f in 830 s, each time beside sign-off runs.
