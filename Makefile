@@ -148,13 +148,15 @@ lint:
 -include flow/compact/compact.mk
 -include fast/fast.mk
 -include lp/lp.mk
+-include twolane/twolane.mk
+-include twolane/cases.mk
 
 # SIGN-OFF
 # Checks that the released inputs are those of their releases, rebuilds the base, revision
-# B, the compact derivative, the speed grade and the low-power revision with the hand-off
-# views of all five, then runs sign-off on the five side by side and the project's own
-# checks beside them. Every step runs after a failure, and the failed steps are listed at
-# the end.
+# B, the compact derivative, the speed grade, the low-power revision and the two-lane
+# derivative with the hand-off views of all six, then runs sign-off on the six, at most
+# SIGNOFF_JOBS at a time, and the project's own checks beside them. Every step runs after a
+# failure, and the failed steps are listed at the end.
 SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb \
 	xcheck xcheck_revb reset_skew cmul_check overflow_sim equiv-final equiv-revb layer_xor layer_xor_bad \
 	floorplan_check_compact floorplan_check_compact_bad_share compact-equiv-synth compact-equiv-placed compact-equiv-final \
@@ -163,17 +165,22 @@ SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_rou
 	fast-clock-insertion fast-reset-spread fast-scan-sim fast-xcheck fast-pins fast-pins-bad fast-stages \
 	floorplan_check_lp floorplan_check_lp_bad_share lp-equiv-synth lp-equiv-placed lp-equiv-final \
 	lp-clock-insertion lp-reset-spread lp-scan-sim lp-xcheck lp-pins lp-pins-bad \
-	lp-bench-simulator lp-gate-assert-bad lp-lockstep lp-lockstep-bad lp-sram-check lp-sram-check-bad
+	lp-bench-simulator lp-gate-assert-bad lp-lockstep lp-lockstep-bad lp-sram-check lp-sram-check-bad \
+	cases-check cases-check-bad floorplan_check_twolane floorplan_check_twolane_bad_share floorplan_check_twolane_bad_row \
+	twolane-equiv-synth twolane-equiv-placed twolane-equiv-final twolane-clock-insertion twolane-reset-spread \
+	twolane-scan-sim twolane-xcheck twolane-bench-simulator twolane-gate-assert-bad twolane-lockstep \
+	twolane-lockstep-bad twolane-sram-check twolane-sram-check-bad
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
-SIGNOFF_RUNS = signoff signoff-revb signoff-compact signoff-fast signoff-lp
+SIGNOFF_RUNS = signoff signoff-revb signoff-compact signoff-fast signoff-lp signoff-twolane
 
 .PHONY: signoff scan_sim_revb xcheck_revb frozen_inputs frozen_inputs_bad
 
-# The derivative, the grade and the low-power revision record their figures on their own,
+# The derivatives, the grade and the low-power revision record their figures on their own,
 # so that the released ones are compared.
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+TWOLANE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # A recipe line that names $(MAKE) runs even under make -n, so in a dry run the sign-off
 # recipe names the plain command and only prints what it would run.
@@ -192,7 +199,8 @@ signoff:
 	@failed=""; \
 	$(SIGNOFF_MAKE) frozen_inputs || failed="$$failed frozen_inputs"; \
 	$(SIGNOFF_MAKE) synth final revb-sources revb-synth revb-final compact-synth compact-final compact-placed-def \
-		fast-synth fast-final fast-placed-def lp-synth lp-final lp-placed-def handoff || failed="$$failed layout"; \
+		fast-synth fast-final fast-placed-def lp-synth lp-final lp-placed-def twolane-synth twolane-final \
+		twolane-placed-def handoff || failed="$$failed layout"; \
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	run_one() { while [ "$$(jobs -rp | wc -l)" -ge $(SIGNOFF_JOBS) ]; do wait -n; done; \
 		{ signoff run $$2 $$3 --out $$4 > $(SIGNOFF_LOGS)/$$1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$1.status; } & }; \
@@ -201,6 +209,7 @@ signoff:
 	  $(call signoff_queue,signoff-revb,signoff/cfb_revb.toml,$(SIGNOFF_FLAGS),$(BUILD)/signoff-revb) \
 	  $(call signoff_queue,signoff-compact,signoff/cfb_compact.toml,$(COMPACT_SIGNOFF_FLAGS),$(BUILD)/signoff-compact) \
 	  $(call signoff_queue,signoff-fast,signoff/cfb_fast.toml,$(FAST_SIGNOFF_FLAGS),$(BUILD)/signoff-fast) \
+	  $(call signoff_queue,signoff-twolane,signoff/cfb_2lane.toml,$(TWOLANE_SIGNOFF_FLAGS),$(BUILD)/signoff-twolane) \
 	  wait; } & \
 	for check in $(SIGNOFF_CHECKS); do $(SIGNOFF_MAKE) $$check || failed="$$failed $$check"; done; \
 	wait; \
@@ -218,10 +227,11 @@ signoff:
 # grade's constraints, settings, hooks and spare plan must equal release 1.2, and the
 # low-power revision's units, settings, hooks and spare plan release 1.3; their build, check
 # and report rules (fast.mk, stages.tcl, lp.mk, checks.mk, memory_paths.tcl) may gain
-# reports. Each bad-input run changes one script in a clone and must fail.
+# reports. The two-lane derivative's cases (tests/cases/lanes2_*) and its folder twolane/
+# are its own. Each bad-input run changes one script in a clone and must fail.
 RELEASED_COMMIT = 0903425
-RELEASED_INPUTS = rtl constraints design.json eco tb tests/cases tools/synth.tcl tools/tools.mk tools/equiv.sh \
-	flow ':(exclude)flow/compact'
+RELEASED_INPUTS = rtl constraints design.json eco tb tests/cases ':(exclude)tests/cases/lanes2_*' tools/synth.tcl \
+	tools/tools.mk tools/equiv.sh flow ':(exclude)flow/compact'
 COMPACT_RELEASED_COMMIT = 777847e
 COMPACT_RELEASED_INPUTS = flow/compact
 FAST_RELEASED_COMMIT = 5eb81f0
@@ -322,6 +332,32 @@ floorplan_check_lp_bad_share: $(LP_FLOW_DIR)/cfb_placed.def $(LP_NETLIST)
 	! $(MAKE) --no-print-directory floorplan_check_lp FLOORPLAN_CHECK_LP_NETLIST=$(CHECKS_DIR)/lp/twice.v \
 		> $(CHECKS_DIR)/lp/bad_share.log 2>&1
 	grep '^FAIL  spare area' $(CHECKS_DIR)/lp/bad_share.log
+
+# The two-lane derivative has targets of its own. Its spare share must fail in the same
+# way, and a copy of its DEF with the alignment memory moved from the east end of the north
+# row down into the band (y 552 um), where the three-lane layouts have it, must fail the
+# macro rows.
+.PHONY: floorplan_check_twolane floorplan_check_twolane_bad_share floorplan_check_twolane_bad_row
+
+floorplan_check_twolane: $(TWOLANE_FLOW_DIR)/cfb_placed.def $(TWOLANE_NETLIST)
+	FLOW_BUILD=$(abspath $(TWOLANE_FLOW_DIR)) CFB_LANES=$(TWOLANE_LANES) python3 scripts/check_floorplan.py --outline twolane \
+		--def $(or $(FLOORPLAN_CHECK_TWOLANE_DEF),$<) --config $(TWOLANE_CONFIG) \
+		--netlist $(or $(FLOORPLAN_CHECK_TWOLANE_NETLIST),$(TWOLANE_NETLIST))
+
+floorplan_check_twolane_bad_share: $(TWOLANE_FLOW_DIR)/cfb_placed.def $(TWOLANE_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/twolane
+	cat $(TWOLANE_NETLIST) $(TWOLANE_NETLIST) > $(CHECKS_DIR)/twolane/twice.v
+	! $(MAKE) --no-print-directory floorplan_check_twolane FLOORPLAN_CHECK_TWOLANE_NETLIST=$(CHECKS_DIR)/twolane/twice.v \
+		> $(CHECKS_DIR)/twolane/bad_share.log 2>&1
+	grep '^FAIL  spare area' $(CHECKS_DIR)/twolane/bad_share.log
+
+floorplan_check_twolane_bad_row: $(TWOLANE_FLOW_DIR)/cfb_placed.def $(TWOLANE_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/twolane
+	sed '/^ *- u_align\.u_delay\.u_macro /s/( \([0-9]*\) [0-9]* )/( \1 552000 )/' $< > $(CHECKS_DIR)/twolane/band.def
+	grep -q '^ *- u_align\.u_delay\.u_macro .*( [0-9]* 552000 )' $(CHECKS_DIR)/twolane/band.def
+	! $(MAKE) --no-print-directory floorplan_check_twolane FLOORPLAN_CHECK_TWOLANE_DEF=$(CHECKS_DIR)/twolane/band.def \
+		> $(CHECKS_DIR)/twolane/bad_row.log 2>&1
+	grep '^FAIL  macro rows .*u_align\.u_delay\.u_macro in the band row, not the north' $(CHECKS_DIR)/twolane/bad_row.log
 
 # SCAN AND RESET CHECKS
 # The scan shift check takes the routed netlist once it exists, else the placed one.

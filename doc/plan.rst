@@ -966,6 +966,122 @@ The chains hold 8 x 349 flops on core_clk and 134 on apb_clk.
 ``make floorplan_check_lp`` runs the floorplan check with ``--outline lp``, which holds the speed grade's targets and, within 150 um, an ``a21oi`` beside every memory clock gate and every lane stage gate.
 It must fail against a netlist of twice the cells (``make floorplan_check_lp_bad_share``).
 
+Two-lane derivative
+-------------------
+
+``cfb_2lane`` is the low-power revision at the sizing parameter's planned value, ``LANES = 2``: seven memories, 16 bins a lane and 64 bin updates a lane in each frame.
+Every target of the specification holds unchanged, with the low-power revision's 60 mW goal, a planned size of 25,600 cells and a die goal of 3,345,000 to 3,415,000 um² (``signoff/cfb_2lane.limits.toml``).
+It is a mask set of its own with its own netlist, outline and pin positions, so it is not a drop-in for the base, and the pin names, directions and edges are the base's.
+Its files are in ``twolane/``, its cases are ``tests/cases/lanes2_*``, and it reads the low-power revision's units, the base's SDC and the base's layout scripts unchanged.
+
+Top and cases
+~~~~~~~~~~~~~
+
+Sign-off's bench, coverage, mutants and RTL check read the design with its parameter defaults, so ``make twolane-sources`` copies the low-power revision's RTL and changes one line of the top, the default of ``LANES`` from 3 to 2, and the derivative's design file lists that copy.
+The ID register then reads 0x43464220.
+
+The locked cases were made at three lanes, and several of them depend on the lane period (frames that arrive while the lanes are busy, dropped frames, the abort gap, the saturation flag cycles).
+The case generator takes the lane count as an argument, and every spacing that it derives from the lane period follows it (the flags case builds its state with frames ``PERIOD + 5`` cycles apart, 140 at three lanes and 200 at two).
+At three lanes it writes the locked files byte for byte, which ``make cases-check`` holds.
+At two lanes it writes the same scenarios with the same seeds, against the revision B model, as ``tests/cases/lanes2_*``, and the derivative's bench runs name them with ``+case=``.
+
+Schedule
+~~~~~~~~
+
+A lane issues 13 groups of five bins (the last holds four) in 195 of the 208 cycles of a frame, so the bench's ``lane_cycles`` figure, the period less one, is 194 against the limit of 195.
+Probe to drive at D = 0 is 209 to 221 cycles, and a frame that waits behind a busy lane reaches the drive at most 2 x 195 + 9 = 399 cycles after its probe beat (limit 416).
+A lane idles in 13 cycles of 208, so the lane stage gates save little at two lanes and the memory gates carry the saving.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative's RTL gave 12,713 cells and seven memories, 131,784 um² of cells, 2,283 flops and 45 clock gates (17,788 cells and 2,898 flops at three lanes).
+The outline follows the base's rule, 45% utilization at 3:2 with the memories counted:
+
+    A_core = (131,784 + 7 x 190,712) / 0.45 = 3,259,493 um²
+
+The height is taken among the row counts near 1,474 um at which both memory rows cover the outer core row and have their top edges 0.8 um above a multiple of 6.9 um.
+540 rows (1,468.80 um) is the nearest, and 4,824 sites (2,219.04 um) then give 3,259,326 um², 45.00% and an aspect of 1.51.
+
+=============  ==============================  ==============
+item           value                           note
+=============  ==============================  ==============
+core           16.10 16.32 2,235.14 1,485.12   4,824 x 540
+die            2,251.24 x 1,501.44 um          3,380,103 um²
+utilization    45.00%                          131,784 um² of cells
+=============  ==============================  ==============
+
+The die is 70.7% of the base's and lies inside the die goal.
+
+Memory rows
+~~~~~~~~~~~
+
+The arrangement is the base scripts' two-lane case, which the memory script picks from the memory count and which stops on a count that is not a whole number of lanes.
+Port 0 faces the band, and each memory has its 60 um channel on its west, address side.
+
+========  =============================================  ======  ====================  ===================
+row       memories, west to east                         orient  y, bottom to top       x
+========  =============================================  ======  ====================  ===================
+north     lane 0 state_i, state_q, coef, alignment       R0      1,086.80 to 1,484.30  76.36 to 2,176.26
+south     lane 1 state_i, state_q, coef                  MX      17.30 to 414.80       76.36 to 1,636.22
+========  =============================================  ======  ====================  ===================
+
+The north row takes 2,160.16 um of the 2,219.04 um core for four memories and their channels, which leaves 58.88 um east of the alignment memory, so the alignment memory stays in the row and the band is free.
+The band is 672.0 um high.
+The south row leaves 598.9 um of the south edge free at its east end, where the APB and scan pins and the register file lie.
+
+Pins, grid and clock
+~~~~~~~~~~~~~~~~~~~~
+
+The base's pin script places the probe pins at the middle of the west edge, the drive pins on the east edge at the band's mid-height, ``clk`` in the south channel nearest the centre line (x 1,126.31 um) and the APB and scan pins on the free south edge east of the south row.
+The base's grid script gives the same met4 and met5 straps and the same feeds at the met5 strap ends on the west and east edges.
+At about 40 mW the rails carry 25 mA each, so the drop stays well inside 3%.
+
+The base's clock-tree script builds the trunk from ``clk`` into the band and the tree from the sources.
+At clock tree synthesis the latest flop is reached 2.899 ns after the ``clk`` edge at ss and the latest memory clock pin 2.854 ns, against the 3.5 ns cap (3.413 and 3.286 ns in the low-power revision's routed layout).
+
+Each lane stage gate is a sink of the upper tree, and its flops hang from it through about two levels of cluster buffers, where a free flop lies about seven buffer levels from the root.
+``twolane/gate_balance.tcl`` measures the sinks behind each kind of gate at clock tree synthesis, at ss:
+
+==========================  =====  =====  =====  =====
+sinks                       count  min    mean   max
+==========================  =====  =====  =====  =====
+free                        747    2.569  2.658  2.833
+behind lane stage gates     856    2.722  2.825  2.899
+behind memory gates         7      2.658  2.722  2.854
+behind other gates          572    2.686  2.765  2.894
+==========================  =====  =====  =====  =====
+
+The gated flops end 0.167 ns after the free ones on average and 0.066 ns at the latest, inside the tree's 0.330 ns spread (at three lanes 0.090 and 0.045 ns).
+The tree builder counts a gate as one buffer level, but the gate and its cluster buffers are slower than the level that they replace.
+Moving each stage gate up one level, onto the net that feeds its buffer, brought the gated flops 0.204 ns earlier on average but overshot in lane 0 (its A stage 0.32 ns before the free flops) and loaded the upper tree, so the latest free flop moved to 3.139 ns and a memory pin to 3.161 ns.
+That move is not taken, and the gated flops stay 0.167 ns late on average.
+At global route the worst func setup path at ss has +1.804 ns.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare plan is the low-power revision's without lane 2, on the same lattice and channels, with its gate clusters at its likely change points: a gate cluster in each memory's channel beside its clock gate and one beside each lane's stage gates, and core, drive, APB and read clusters for timing fixes on the clocks.
+Over the smaller core the low-power revision's six-cell gate cluster gave 2.58%, so a gate cluster holds an inverter, a ``nor2b`` and an ``a21oi``, which make any gate of two inputs.
+As placed there are 84 clusters (69 gate, 3 drive, 7 core, 3 apb, 2 read), 2,619 um² or 1.99% of the synthesized cell area.
+
+Power
+~~~~~
+
+Each state memory's port 0 is selected in 128 cycles of a frame (62%), each coefficient memory in 64 plus the register file's accesses, and the alignment memory in 8.
+With the low-power revision's figures (1.438 mW a clocked port, 3.8 uW a loaded stage flop) the estimate is:
+
+===========================  ===========  ===========
+figure                       cfb_lp, mW   cfb_2lane, mW
+===========================  ===========  ===========
+memories at 3 mW             30.0         21.0
+memories' Liberty power      4.444        about 4.5
+cells                        18.850       about 14
+total                        53.293       about 40
+===========================  ===========  ===========
+
+The cells scale with the cell count (0.71), and the stage registers save less because a lane idles in 13 cycles rather than 73.
+
 Names
 -----
 
@@ -975,7 +1091,9 @@ item               name
 level and top      ``cfb``
 sign-off           ``signoff/cfb.toml`` with the locked ``signoff/cfb.limits.toml``, ``signoff/cfb_revb.toml``,
                    ``signoff/cfb_compact.toml`` with the locked ``signoff/cfb_compact.limits.toml``,
-                   ``signoff/cfb_fast.toml`` with the locked ``signoff/cfb_fast.limits.toml``
+                   ``signoff/cfb_fast.toml`` with the locked ``signoff/cfb_fast.limits.toml``,
+                   ``signoff/cfb_lp.toml`` with the locked ``signoff/cfb_lp.limits.toml``,
+                   ``signoff/cfb_2lane.toml`` with the locked ``signoff/cfb_2lane.limits.toml``
 modes              ``func``, ``shift``, ``capture``
 clocks             ``core_clk`` on ``clk``, ``apb_clk`` on ``apb_pclk``
 port prefixes      ``probe_``, ``drive_``, ``apb_``, ``scan_``

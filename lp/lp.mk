@@ -325,7 +325,7 @@ $(LP_JUDGE)/summary.txt: $(LP_RESULTS)/5_1_grt.odb flow/compact/judge.tcl flow/g
 	mkdir -p $(@D)
 	{ grep -h -A 9 'Final congestion report' $(LP_LOGS)/5_1_grt.log | tail -n 7; \
 	  grep -h 'GRT-0018' $(LP_LOGS)/5_1_grt.log | tail -n 1; \
-	  for mode in $(TIMING_MODES); do for corner in slow lp; do \
+	  for mode in $(TIMING_MODES); do for corner in slow fast; do \
 		DB=$< MODE=$$mode CORNER=$$corner REPORT_PREFIX=$(@D)/$$mode-$$corner $(LP_JUDGE_RUN) > $(@D)/$$mode-$$corner.log 2>&1 || exit 1; \
 		grep '^JUDGE' $(@D)/$$mode-$$corner.log || exit 1; \
 	  done; done; } > $@.new

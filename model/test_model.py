@@ -1,6 +1,7 @@
 import sys
 
 import cfb_model as m
+import gen_cases as gen
 
 failures = []
 
@@ -300,6 +301,60 @@ run = flag_run(m.REVISION_B, [clear(sums[1]), status(sums[1] + 100)])
 check("saturation in the cycle of a clear survives it", run.results[1].rdata & 0xF00, 0x200)
 run = flag_run(m.REVISION_B, [clear(sums[1] + 1), status(sums[1] + 100)])
 check("clear after the saturation", run.results[1].rdata & 0xF00, 0)
+
+
+# TWO-LANE CASES
+# The generator's two-lane cases keep the scenarios of the three-lane ones, seed for seed,
+# and only their timing follows the lane period.
+def build_case(lanes, builder):
+    gen.set_lanes(lanes)
+    built = builder()
+    return built[0], built[1]
+
+
+def shape(case, run):
+    frames = [(f.arrival, f.n, f.turn, f.gap, f.bank, f.leak, f.delay) for f in run.frames]
+    return ([(b.cavity, b.turn, b.gap, b.data) for b in case.beats], [(op.write, op.address, op.data) for op in case.ops],
+            [bit for cycle, bit in run.errors], frames, [(b.frame, b.data) for b in run.drive])
+
+
+check("lane period at two lanes", m.LANE_PERIOD[2], 195)
+check("sums at two lanes", m.SUM_WRITE[2], (62, 108, 154, 200))
+
+case, run = build_case(2, lambda: gen.workload(m.REVISION_B))
+latency, lane_cycles = gen.zero_delay_figures(run)
+check("two-lane case name", case.name, "lanes2_workload")
+check("two-lane workload lane_cycles", set(lane_cycles), {194})
+check("two-lane workload latency", (min(latency), max(latency)), (209, 221))
+check("two-lane workload frames idle", [f.index for f in run.frames if f.start != f.last + 2], [])
+
+three = build_case(3, lambda: gen.errors(m.REVISION_B))[1]
+case, run = build_case(2, lambda: gen.errors(m.REVISION_B))
+latency, lane_cycles = gen.zero_delay_figures(run)
+waiting = [f for f in run.frames if f.start > f.last + 2]
+check("two-lane errors, one frame waits", len(waiting), 1)
+check("two-lane errors, wait ends with the lane period", waiting[0].start,
+      run.frames[waiting[0].index - 1].start + 195)
+check("two-lane errors latency", max(latency), 364)
+check("two-lane latency within 2P + 9", max(latency) <= 2 * 195 + 9, True)
+check("two-lane errors, same stream errors", error_names(run.errors), error_names(three.errors))
+
+case, run = build_case(2, gen.flags)
+check("two-lane flags, build frames P + 5 apart", case.beats[4].cycle - case.beats[0].cycle, 200)
+check("two-lane flags, no frame dropped", (len(run.frames), run.frames[-1].arrival), (424, 423))
+check("two-lane flags, saturated frames a cavity",
+      [sum(cavity == c for cycle, cavity in run.saturations) for c in range(4)], [2, 2, 2, 3])
+clears = [case.ops[number].cycle + m.SERVE_LATENCY for number in sorted(case.aligned)]
+sums = [cycle for cycle, cavity in run.saturations]
+check("two-lane flags, CLEARs in and after the sum cycles",
+      [(clears[index] in sums, clears[index + 1] - 1 in sums) for index in range(0, 8, 2)], [(True, True)] * 4)
+
+for name, builder in (("delays", lambda: gen.delays(m.REVISION_B)),
+                      ("drops", lambda: gen.drops(m.REVISION_B)),
+                      ("random1", lambda: gen.random_case("random1", 5101, m.REVISION_B)),
+                      ("gap", gen.gap)):
+    check(f"{name} has the same shape at two lanes", shape(*build_case(2, builder)), shape(*build_case(3, builder)))
+gen.set_lanes(3)
 
 if failures:
     print(f"{len(failures)} check(s) failed")

@@ -41,16 +41,17 @@ start_group() {
 
 # SHARED INPUTS
 step model python3 model/test_model.py
-step cases bash -c 'python3 model/gen_cases.py > /dev/null && git diff --exit-code --stat tests/cases'
+step cases make cases-check
+step cases-bad make cases-check-bad
 step docs bash -c 'for file in README.rst doc/*.rst runs/*.rst; do python3 -m docutils --halt=warning "$file" /dev/null || exit 1; done'
 step lint make lint
 step sram-views make sram-views
 step revb-sources make revb-sources
 step fast-sources make fast-sources
 step lp-sources make lp-sources
-# A dry run of make signoff must print the five sign-off runs and start none of them.
+# A dry run of make signoff must print the six sign-off runs and start none of them.
 step signoff-dry-run bash -c 'rm -rf build/signoff-logs && make -n signoff > build/ci/signoff-dry-run.txt &&
-    [ "$(grep -o "run_one [a-z-]* signoff/cfb[a-z_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 5 ] && [ ! -e build/signoff-logs ]'
+    [ "$(grep -o "run_one [a-z-]* signoff/cfb[a-z0-9_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 6 ] && [ ! -e build/signoff-logs ]'
 
 # FUNCTION AND BASE LAYOUT
 base_group() {
