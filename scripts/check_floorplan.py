@@ -17,7 +17,8 @@ import numpy as np
 # targets; the compact set holds the derivative of flow/compact to its own and takes
 # the base's values where the derivative keeps them; the fast set holds the speed grade
 # of fast/ and the lp set the low-power revision of lp/ to the base's outline, macros and
-# pins and to their own spare plans.
+# pins and to their own spare plans. The twolane set holds the low-power revision at two
+# lanes (twolane/config.mk) to an outline of its own with no memory in the band.
 @dataclass(frozen=True)
 class BandMemory:
     """A memory that stands in the band between the rows, with a column to one core edge."""
@@ -28,6 +29,15 @@ class BandMemory:
     orientations: tuple = None  # None: those of the band row, with port 0 facing as set for it
     facing: str = None
     lanes: int = 3              # fewest lanes at which it must stand in the band
+
+
+@dataclass(frozen=True)
+class RowEnd:
+    """A memory that is no lane's and stands at one end of a macro row."""
+    pattern: str                # on the plain instance name
+    label: str
+    row: str
+    end: str                    # west or east
 
 
 @dataclass(frozen=True)
@@ -60,6 +70,7 @@ class Targets:
     row_counts: dict            # memories in each row, or None
     coefficients_east: bool     # a lane's coefficients east of its state memories in a shared row
     band: tuple
+    row_ends: tuple
     pair_gap: float
     signal_layers: tuple
     pin_sides: list
@@ -96,6 +107,7 @@ BASE = Targets(
     row_counts=None,
     coefficients_east=True,
     band=(BandMemory(r"u_align\.u_delay\.u_macro$", "alignment memory", "east", 150.0),),
+    row_ends=(),
     pair_gap=20.0,
     signal_layers=("met1", "met4"),
     pin_sides=[
@@ -242,7 +254,26 @@ LP = replace(
     ],
 )
 
-OUTLINES = {targets.name: targets for targets in (BASE, COMPACT, FAST, LP)}
+# The two-lane derivative (twolane/config.mk): the low-power revision at LANES = 2 on an
+# outline of 45% from its own cell area. flow/macros.tcl puts lane 0 and the alignment
+# memory in the north row, with the alignment memory at its east end, and lane 1 in the
+# south row, so the band holds no memory. Its gate clusters are four cells, which keep the
+# lattice over the smaller core near 2% of the cell area.
+TWOLANE = replace(
+    LP,
+    name="twolane",
+    title="the two-lane derivative",
+    config="twolane/config.mk",
+    row_orientations={"north": ("N",), "south": ("FS",)},
+    row_facing={"north": "south", "south": "north"},
+    row_counts={"north": 4, "south": 3, "band": 0},
+    band=(),
+    row_ends=(RowEnd(r"u_align\.u_delay\.u_macro$", "alignment memory", "north", "east"),),
+    spare_kinds={**LP.spare_kinds, "gate": Counter({"conb": 1, "inv": 1, "nor2b": 1, "a21oi": 1})},
+    spare_plan=[entry for entry in LP.spare_plan if not entry[0].startswith("lane 2")],
+)
+
+OUTLINES = {targets.name: targets for targets in (BASE, COMPACT, FAST, LP, TWOLANE)}
 
 # Facts of the design rather than targets: the clock ports and the synchronizer names.
 CLOCK_PORTS = {"clk": "core_clk", "apb_pclk": "apb_clk"}
@@ -553,6 +584,10 @@ def band_memory(targets, macro):
     return next((entry for entry in targets.band if re.search(entry.pattern, plain(macro))), None)
 
 
+def row_end(targets, macro):
+    return next((entry for entry in targets.row_ends if re.search(entry.pattern, plain(macro))), None)
+
+
 def spare_count(design, domain, cells, wanted):
     """Spare cells of a cluster that serve as the wanted kind: a clock domain's flops or a cell type."""
     found = 0
@@ -653,6 +688,7 @@ def check_floorplan(design, cell_area, targets):
     groups = defaultdict(list)
     for macro, row in rows.items():
         entry = band_memory(targets, macro)
+        end = row_end(targets, macro)
         match = re.search(r"lane\[(\d+)\]\.u_(state_i|state_q|coef)\.u_macro$", plain(macro))
         if match:
             lane, role = int(match.group(1)), match.group(2)
@@ -663,6 +699,15 @@ def check_floorplan(design, cell_area, targets):
         elif entry is not None:
             if lanes >= entry.lanes and row != "band":
                 misplaced.append(f"{plain(macro)} in the {row} row, not the band")
+        elif end is not None:
+            box = design.box(macro)
+            beyond = [other for other, other_row in rows.items() if other != macro and other_row == row
+                      and (design.box(other)[2] > box[2] if end.end == "east" else design.box(other)[0] < box[0])]
+            if row != end.row:
+                misplaced.append(f"{plain(macro)} in the {row} row, not the {end.row}")
+            elif beyond:
+                misplaced.append(f"{plain(macro)} not at the {end.end} end of the {row} row, "
+                                 f"{', '.join(plain(other) for other in beyond)} beyond it")
         else:
             misplaced.append(f"{plain(macro)} is no memory of the floorplan")
         if entry is not None and row == "band":
@@ -680,8 +725,12 @@ def check_floorplan(design, cell_area, targets):
     for row, count in (targets.row_counts or {}).items():
         if counted[row] != count:
             misplaced.append(f"{counted[row]} memories in the {row_names[row]}, not {count}")
+    for end in targets.row_ends:
+        if not any(re.search(end.pattern, plain(macro)) for macro in rows):
+            misplaced.append(f"no {end.label} placed")
     described = [f"{entry.label} {'in the band' if lanes >= entry.lanes else 'in the north row'}"
                  + (f" at its {entry.end} end" if targets.row_counts else "") for entry in targets.band]
+    described += [f"{end.label} at the {end.end} end of the {row_names[end.row]}" for end in targets.row_ends]
     described += [f"{counted[row]} in the {row_names[row]}" for row in (targets.row_counts or {})]
     results.append(("macro rows", bool(macros) and not misplaced,
                     f"{lanes} lanes, {', '.join(described)}"
@@ -992,11 +1041,12 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan, scan and spare checks of a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF written by the flow")
     parser.add_argument("--config", help="flow settings (default: those of the target set, flow/config.mk, "
-                        "flow/compact/config.mk, fast/config.mk or lp/config.mk)")
+                        "flow/compact/config.mk, fast/config.mk, lp/config.mk or twolane/config.mk)")
     parser.add_argument("--netlist", nargs="*", help="synthesized netlist (default: SYNTH_NETLIST_FILES)")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="base",
-                        help="target set: base (the released layout), compact (the derivative), fast (the speed grade) or lp (the low-power revision)")
+                        help="target set: base (the released layout), compact (the derivative), fast (the speed grade), "
+                        "lp (the low-power revision) or twolane (the two-lane derivative)")
     arguments = parser.parse_args()
     targets = OUTLINES[arguments.outline]
     config_path = arguments.config or targets.config
