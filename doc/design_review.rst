@@ -7,6 +7,7 @@ The plan was corrected as stated, and a row is closed only when the test or run 
 Rows 19 to 23 come from a review of release 1.0 and of the plan for the compact derivative, made before the derivative was built.
 Rows 24 to 27 come from a review of the architecture's speed grade plan after release 1.1, and rows 28 to 33 from a review of the project's own speed grade plan (plan, section *Speed grade at 90 MHz*) against the requirements, made after its first layout and before its RTL was fixed.
 Rows 34 to 36 come from a review of the architecture's plan for the low-power revision after release 1.2, and rows 37 to 40 from a review of the project's own plan for it (plan, section *Low-power revision*) against the requirements, the released RTL and the base's measured power, made before the revision's RTL was fixed.
+Rows 41 to 43 come from a review of the architecture's plan for the two-lane derivative after release 1.3, and rows 44 on from a review of the project's own plan for it (plan, section *Two-lane derivative*) against the requirements, made after its first layout and before its release.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +293,24 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - low
      - The plan quotes sign-off's classes, says how the instance table splits them, and gives the stage registers alone (4.885 mW for 1,284 flops).
      - ``scripts/power_breakdown.py`` on the base's and the revision's sign-off runs (run record)
+     - closed
+   * - 41
+     - The patched top defaults to ``LANES = 3``, and sign-off's bench, coverage, mutants and RTL check read the design with its defaults, so a two-lane derivative set only at synthesis would be checked as three lanes (ID 0x43464230, ``lane_cycles`` 134) while its seven-memory netlist fails the same runs.
+     - high
+     - ``make twolane-sources`` copies the revision's RTL and sets the top's ``LANES`` default to 2, and the derivative's design file lists that copy. The lockstep check against revision B has a two-lane copy.
+     - sign-off's bench, rtl and gatesim checks on ``signoff/cfb_2lane.toml`` (ID 0x43464220 and ``FIGURE lane_cycles 194`` in the workload log); ``make twolane-lockstep``
+     - closed
+   * - 42
+     - The case generator builds the flags case with frames 140 cycles apart, the three-lane period plus five, so at two lanes 38 of 136 build frames are dropped and the generator stops. The locked bench opens cases only under ``tests/cases/``, which the frozen-input check holds.
+     - medium
+     - The generator takes the lane count, the flags spacing is the period plus five, and the two-lane cases are ``tests/cases/lanes2_*``, excluded by name from the frozen-input check and named by ``+case=`` in the derivative's runs.
+     - ``make cases-check`` (the 54 locked three-lane files and the 30 two-lane files byte for byte) and ``make cases-check-bad``; the twelve two-lane runs in sign-off
+     - closed
+   * - 43
+     - Sign-off reads ``cells`` as the planned size and allows 1.5 times it, so a limit of 25,600 admits a three-lane netlist.
+     - low
+     - No change to the limit. The die goal and the memory script, which arranges memories by lane count, catch a wrong lane count, and the floorplan check holds seven memories in their rows.
+     - ``make floorplan_check_twolane``; sign-off's goals check on ``die_area_um2``
      - closed
 
 Mutant outside the ports' reach

@@ -989,7 +989,8 @@ Schedule
 ~~~~~~~~
 
 A lane issues 13 groups of five bins (the last holds four) in 195 of the 208 cycles of a frame, so the bench's ``lane_cycles`` figure, the period less one, is 194 against the limit of 195.
-Probe to drive at D = 0 is 209 to 221 cycles, and a frame that waits behind a busy lane reaches the drive at most 2 x 195 + 9 = 399 cycles after its probe beat (limit 416).
+Probe to drive at D = 0 is 209 to 221 cycles.
+A frame whose cavity 0 beat comes in the cycle after the last beat of a frame that found the lanes idle waits a whole period, and its first drive beat leaves 2 x 195 + 10 = 400 cycles after its probe beat (limit 416), which the model's own tests hold at both lane counts.
 A lane idles in 13 cycles of 208, so the lane stage gates save little at two lanes and the memory gates carry the saving.
 
 Size and outline
@@ -1035,7 +1036,7 @@ Pins, grid and clock
 
 The base's pin script places the probe pins at the middle of the west edge, the drive pins on the east edge at the band's mid-height, ``clk`` in the south channel nearest the centre line (x 1,126.31 um) and the APB and scan pins on the free south edge east of the south row.
 The base's grid script gives the same met4 and met5 straps and the same feeds at the met5 strap ends on the west and east edges.
-At about 40 mW the rails carry 25 mA each, so the drop stays well inside 3%.
+At about 42 mW the rails carry about 27 mA each, so the drop stays well inside 3%.
 
 The base's clock-tree script builds the trunk from ``clk`` into the band and the tree from the sources.
 At clock tree synthesis the latest flop is reached 2.899 ns after the ``clk`` edge at ss and the latest memory clock pin 2.854 ns, against the 3.5 ns cap (3.413 and 3.286 ns in the low-power revision's routed layout).
@@ -1061,7 +1062,9 @@ At global route the worst func setup path at ss has +1.804 ns.
 Spare cells
 ~~~~~~~~~~~
 
-The spare plan is the low-power revision's without lane 2, on the same lattice and channels, with its gate clusters at its likely change points: a gate cluster in each memory's channel beside its clock gate and one beside each lane's stage gates, and core, drive, APB and read clusters for timing fixes on the clocks.
+The spare plan is the low-power revision's without lane 2, on the same lattice and channels: a gate cluster in each memory's channel and one beside each lane's stage gates, and core, drive, APB and read clusters for timing fixes on the clocks.
+The channel clusters sit at the middle of the memory rows, while each memory's clock gate is placed at the memory's band edge, about 213 um away, so the gate clusters of the lattice and of the band serve the memory gates.
+The floorplan check holds an ``a21oi`` within 150 um of every memory clock gate and every lane stage gate.
 Over the smaller core the low-power revision's six-cell gate cluster gave 2.58%, so a gate cluster holds an inverter, a ``nor2b`` and an ``a21oi``, which make any gate of two inputs.
 As placed there are 84 clusters (69 gate, 3 drive, 7 core, 3 apb, 2 read), 2,619 um² or 1.99% of the synthesized cell area.
 
@@ -1069,6 +1072,8 @@ Power
 ~~~~~
 
 Each state memory's port 0 is selected in 128 cycles of a frame (62%), each coefficient memory in 64 plus the register file's accesses, and the alignment memory in 8.
+The work a frame does not change with the lane count: both configurations issue 384 real passes a frame, so the stage registers, loaded in 192 of 208 cycles, cost about 3.0 mW as at three lanes, and the multiplier's switching stays.
+Only the free flops, the tree and the read-data registers shrink with the lanes.
 With the low-power revision's figures (1.438 mW a clocked port, 3.8 uW a loaded stage flop) the estimate is:
 
 ===========================  ===========  ===========
@@ -1076,11 +1081,11 @@ figure                       cfb_lp, mW   cfb_2lane, mW
 ===========================  ===========  ===========
 memories at 3 mW             30.0         21.0
 memories' Liberty power      4.444        about 4.5
-cells                        18.850       about 14
-total                        53.293       about 40
+cells                        18.850       about 16.5
+total                        53.293       about 42
 ===========================  ===========  ===========
 
-The cells scale with the cell count (0.71), and the stage registers save less because a lane idles in 13 cycles rather than 73.
+At about 42 mW each rail carries about 27 mA.
 
 Names
 -----

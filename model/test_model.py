@@ -336,7 +336,7 @@ check("two-lane errors, one frame waits", len(waiting), 1)
 check("two-lane errors, wait ends with the lane period", waiting[0].start,
       run.frames[waiting[0].index - 1].start + 195)
 check("two-lane errors latency", max(latency), 364)
-check("two-lane latency within 2P + 9", max(latency) <= 2 * 195 + 9, True)
+check("two-lane latency within 2P + 10", max(latency) <= 2 * 195 + 10, True)
 check("two-lane errors, same stream errors", error_names(run.errors), error_names(three.errors))
 
 case, run = build_case(2, gen.flags)
@@ -355,6 +355,20 @@ for name, builder in (("delays", lambda: gen.delays(m.REVISION_B)),
                       ("gap", gen.gap)):
     check(f"{name} has the same shape at two lanes", shape(*build_case(2, builder)), shape(*build_case(3, builder)))
 gen.set_lanes(3)
+
+
+# WORST WAIT
+# A frame whose first beat follows the last beat of a frame that found the lanes idle waits
+# a whole lane period, so its first drive beat leaves 2P + 10 cycles after its probe beat.
+samples = [0x03E80000, 0x000003E8, 0xFC180000, 0x0000FC18]
+for lanes in (2, 3):
+    period = m.LANE_PERIOD[lanes]
+    model = m.CfbModel(lanes, revision=m.REVISION_B)
+    run = model.run(m.frame_beats(1000, samples, turn=1) + m.frame_beats(1004, samples), [])
+    second = run.frames[1]
+    first_drive = next(beat.cycle for beat in run.drive if beat.frame == second.index)
+    check(f"worst wait at {lanes} lanes", first_drive - 1004, 2 * period + 10)
+check("worst wait at two lanes within the limit of 416", 2 * m.LANE_PERIOD[2] + 10 <= 416, True)
 
 if failures:
     print(f"{len(failures)} check(s) failed")

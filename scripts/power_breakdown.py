@@ -12,8 +12,9 @@ toggle rate and share of time high, from the workload's own simulation). Prints:
   - the flops of each lane summed by register, and the lanes' stage registers (operands,
     multiplier, leak, A and R) in total.
 
-Usage: python3 scripts/power_breakdown.py SIGNOFF_RUN_DIR
-Every section must be found, or the script fails.
+Usage: python3 scripts/power_breakdown.py [--lanes N] SIGNOFF_RUN_DIR
+N is 3 by default and 2 for the two-lane derivative. Every section must be found, and the
+instance table must hold exactly N lanes and 3N + 1 memories, or the script fails.
 """
 
 import json
@@ -21,7 +22,15 @@ import re
 import sys
 from collections import defaultdict
 
-run = sys.argv[1]
+args = sys.argv[1:]
+LANES = 3
+if args[:1] == ["--lanes"] and len(args) == 3:
+    LANES = int(args[1])
+    args = args[2:]
+if len(args) != 1:
+    sys.exit("usage: python3 scripts/power_breakdown.py [--lanes N] SIGNOFF_RUN_DIR")
+MEMORIES = 3 * LANES + 1
+run = args[0]
 report = json.load(open(f"{run}/report.json"))
 figures = report["figures"]
 NAMES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
@@ -76,7 +85,7 @@ by_kind = defaultdict(float)
 by_unit = defaultdict(float)
 for name, cell, *_, power in rows:
     by_kind[kind(name, cell)] += power
-    match = re.match(r"(u_lane\[\d\]|u_[a-z_]+)\.", name)
+    match = re.match(r"(u_lane\[\d+\]|u_[a-z_]+)\.", name)
     by_unit[(match.group(1) if match else "top level", kind(name, cell))] += power
 for key in sorted(by_kind):
     print(f"  {key:26s} {by_kind[key] * 1e3:8.3f}")
@@ -88,8 +97,11 @@ for (unit, what), power in sorted(by_unit.items()):
 # MEMORIES
 print("\nMEMORIES: instance power (mW), share of the run selected on each port, clock toggles per second")
 memories = [row for row in rows if "sram" in row[1]]
-if len(memories) != 10:
-    sys.exit(f"FAIL: {len(memories)} memories in the instance table, not 10")
+lane_rows = sorted({match.group(1) for match in (re.match(r"(u_lane\[\d+\])\.", row[0]) for row in rows) if match})
+if lane_rows != [f"u_lane[{lane}]" for lane in range(LANES)]:
+    sys.exit(f"FAIL: lanes {', '.join(lane_rows)} in the instance table, not lanes 0 to {LANES - 1}")
+if len(memories) != MEMORIES:
+    sys.exit(f"FAIL: {len(memories)} memories in the instance table, not {MEMORIES}")
 memory_sum = 0.0
 for name, cell, internal, switching, leakage, power in sorted(memories):
     pins = {}
@@ -110,7 +122,7 @@ for name, cell, *_, power in rows:
     if name.startswith("u_lane[") and kind(name, cell) == "flop":
         register = re.sub(r"\$.*$", "", name)
         register = re.sub(r"(\[\d+\])+$", "", register)
-        register = re.sub(r"^u_lane\[\d\]\.", "u_lane[*].", register)
+        register = re.sub(r"^u_lane\[\d+\]\.", "u_lane[*].", register)
         lane_registers[register][0] += 1
         lane_registers[register][1] += power
 stage = [0, 0.0]
@@ -124,4 +136,4 @@ for register, (count, power) in sorted(lane_registers.items(), key=lambda item: 
         stage[0] += count
         stage[1] += power
     print(f"  {register:36s} {count:4d} {power * 1e3:7.3f}  {role}")
-print(f"  stage registers of the three lanes  {stage[0]:4d} {stage[1] * 1e3:7.3f}")
+print(f"  stage registers of the {LANES} lanes      {stage[0]:4d} {stage[1] * 1e3:7.3f}")

@@ -64,7 +64,9 @@ export CFB_PADDING_TCL = $(BASE_SOURCE)/padding.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(BASE_SOURCE)/cts_setup.tcl
+export PRE_CTS_TCL = $(TWOLANE_SOURCE)/cts_setup.tcl
+export CFB_BASE_CTS_TCL = $(BASE_SOURCE)/cts_setup.tcl
+export CFB_GATE_LEAF ?= 20
 export POST_CTS_TCL = $(BASE_SOURCE)/cts_repair.tcl
 export CFB_PORT_BUFFERS_TCL = $(BASE_SOURCE)/port_buffers.tcl
 export CFB_TEST_CONTROLS_TCL = $(BASE_SOURCE)/test_controls.tcl

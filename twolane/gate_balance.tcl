@@ -1,4 +1,5 @@
 set corner $::env(CLOCK_CORNER)
+set limit $::env(BALANCE_LIMIT)
 
 # LIBRARIES AND DESIGN
 set libraries [dict create \
@@ -81,6 +82,7 @@ foreach pin [all_registers -clock_pins -clock core_clk] {
   dict lappend groups $group [list $arrival $levels]
 }
 
+set means [dict create]
 foreach group {ungated stage memory other} {
   if {![dict exists $groups $group]} {
     continue
@@ -97,6 +99,7 @@ foreach group {ungated stage memory other} {
     incr level_sum $level
   }
   set count [llength $arrivals]
+  dict set means $group [expr {$sum / $count}]
   puts [format "BALANCE %-8s %5d sinks  min %6.3f  mean %6.3f  max %6.3f ns  buffer levels below the gate %.1f" \
     $group $count [lindex $arrivals 0] [expr {$sum / $count}] [lindex $arrivals end] [expr {double($level_sum) / $count}]]
 }
@@ -112,3 +115,17 @@ foreach inst [$block getInsts] {
 set gate_arrivals [lsort -real -index 0 $gate_arrivals]
 puts [format "BALANCE gates    %5d at CLK  min %6.3f  max %6.3f ns" [llength $gate_arrivals] \
   [lindex $gate_arrivals 0 0] [lindex $gate_arrivals end 0]]
+
+# VERDICT
+# The flops behind the lane stage gates must end, on average, within the limit of the free
+# ones.
+if {![dict exists $means stage] || ![dict exists $means ungated]} {
+  puts "BALANCE FAIL: no flops behind lane stage gates or none free"
+  exit 1
+}
+set lag [expr {[dict get $means stage] - [dict get $means ungated]}]
+if {abs($lag) > $limit} {
+  puts [format "BALANCE FAIL: flops behind the lane stage gates end %+.3f ns from the free ones on average, limit %.3f ns" $lag $limit]
+  exit 1
+}
+puts [format "BALANCE PASS: flops behind the lane stage gates end %+.3f ns from the free ones on average, limit %.3f ns" $lag $limit]

@@ -83,7 +83,7 @@ TWOLANE_FLOORPLAN_FILES = $(TWOLANE_NETLIST) $(TWOLANE_SDC) $(TWOLANE_SRAM_LEF) 
 	flow/pdn.tcl flow/pdn_pins.tcl flow/scan_swap.tcl
 TWOLANE_PLACE_FILES = flow/global_place_hook.tcl flow/checks.tcl lp/checks.tcl flow/sdc_check.tcl flow/padding.tcl \
 	flow/detail_place_hook.tcl twolane/spares_chains.tcl
-TWOLANE_CTS_FILES = flow/cts_setup.tcl flow/macro_rows.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/test_controls.tcl
+TWOLANE_CTS_FILES = twolane/cts_setup.tcl flow/cts_setup.tcl flow/macro_rows.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/test_controls.tcl
 TWOLANE_GRT_FILES = fast/global_route_hook.tcl tb/cfb_reset_skew_tb.sv flow/global_route_setup.tcl flow/antenna_repair.tcl \
 	flow/test_controls.tcl flow/padding.tcl
 TWOLANE_DRT_FILES = flow/padding.tcl
@@ -300,11 +300,30 @@ TWOLANE_POWER_OUT = $(BUILD)/signoff-power-twolane
 
 twolane-power: $(TWOLANE_FLOW_DIR)/final.def $(TWOLANE_FLOW_DIR)/final.gds $(TWOLANE_NETLIST)
 	signoff run signoff/cfb_2lane.toml --only power --out $(TWOLANE_POWER_OUT)
-	python3 scripts/power_breakdown.py $(TWOLANE_POWER_OUT)
+	python3 scripts/power_breakdown.py --lanes 2 $(TWOLANE_POWER_OUT)
 
 twolane-power-breakdown:
 	python3 scripts/power_breakdown.py $(BUILD)/signoff-lp
-	python3 scripts/power_breakdown.py $(BUILD)/signoff-twolane
+	python3 scripts/power_breakdown.py --lanes 2 $(BUILD)/signoff-twolane
+
+# GATE BALANCE
+# The flops behind the lane stage gates against the free ones at clock tree synthesis, at
+# ss, and the same check on the low-power revision's tree, whose gates drive their flops
+# through cluster buffers, which must fail.
+TWOLANE_BALANCE_LIMIT = 0.05
+twolane_balance_run = CLOCK_CORNER=slow CLOCK_DB=$(1) CLOCK_SDC=$(TWOLANE_SDC) SRAM_LIB=$(TWOLANE_SRAM_LIB) \
+	BALANCE_LIMIT=$(TWOLANE_BALANCE_LIMIT) $(OPENROAD_EXE) -exit -no_splash -threads 4 twolane/gate_balance.tcl > $(2) 2>&1
+
+.PHONY: twolane-gate-balance twolane-gate-balance-bad
+
+twolane-gate-balance: $(TWOLANE_RESULTS)/4_cts.odb twolane/gate_balance.tcl $(TWOLANE_SRAM_LIB)
+	$(call twolane_balance_run,$<,$(TWOLANE_REPORTS)/gate_balance.txt) || { grep '^BALANCE' $(TWOLANE_REPORTS)/gate_balance.txt; false; }
+	grep '^BALANCE' $(TWOLANE_REPORTS)/gate_balance.txt
+
+twolane-gate-balance-bad: $(LP_RESULTS)/4_cts.odb twolane/gate_balance.tcl $(TWOLANE_SRAM_LIB)
+	mkdir -p $(TWOLANE_DIR)/checks
+	! $(call twolane_balance_run,$<,$(TWOLANE_DIR)/checks/gate_balance_lp.txt)
+	grep '^BALANCE FAIL: flops behind the lane stage gates' $(TWOLANE_DIR)/checks/gate_balance_lp.txt
 
 # ROUTED PICTURE
 # The final layout drawn as the placed one is, for the run record.
