@@ -167,6 +167,7 @@ SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_rou
 	lp-clock-insertion lp-reset-spread lp-scan-sim lp-xcheck lp-pins lp-pins-bad \
 	lp-bench-simulator lp-gate-assert-bad lp-lockstep lp-lockstep-bad lp-sram-check lp-sram-check-bad \
 	cases-check cases-check-bad floorplan_check_twolane floorplan_check_twolane_bad_share floorplan_check_twolane_bad_row \
+	floorplan_check_twolane_final twolane-gate-balance twolane-gate-balance-bad twolane-power-breakdown-bad \
 	twolane-equiv-synth twolane-equiv-placed twolane-equiv-final twolane-clock-insertion twolane-reset-spread \
 	twolane-scan-sim twolane-xcheck twolane-bench-simulator twolane-gate-assert-bad twolane-lockstep \
 	twolane-lockstep-bad twolane-sram-check twolane-sram-check-bad
@@ -337,12 +338,17 @@ floorplan_check_lp_bad_share: $(LP_FLOW_DIR)/cfb_placed.def $(LP_NETLIST)
 # way, and a copy of its DEF with the alignment memory moved from the east end of the north
 # row down into the band (y 552 um), where the three-lane layouts have it, must fail the
 # macro rows.
-.PHONY: floorplan_check_twolane floorplan_check_twolane_bad_share floorplan_check_twolane_bad_row
+.PHONY: floorplan_check_twolane floorplan_check_twolane_bad_share floorplan_check_twolane_bad_row floorplan_check_twolane_final
 
 floorplan_check_twolane: $(TWOLANE_FLOW_DIR)/cfb_placed.def $(TWOLANE_NETLIST)
 	FLOW_BUILD=$(abspath $(TWOLANE_FLOW_DIR)) CFB_LANES=$(TWOLANE_LANES) python3 scripts/check_floorplan.py --outline twolane \
 		--def $(or $(FLOORPLAN_CHECK_TWOLANE_DEF),$<) --config $(TWOLANE_CONFIG) \
 		--netlist $(or $(FLOORPLAN_CHECK_TWOLANE_NETLIST),$(TWOLANE_NETLIST))
+
+# The memory and stage gates move and multiply after placement, so the spare plan is held
+# on the routed DEF as well.
+floorplan_check_twolane_final: $(TWOLANE_FLOW_DIR)/final.def $(TWOLANE_NETLIST)
+	$(MAKE) --no-print-directory floorplan_check_twolane FLOORPLAN_CHECK_TWOLANE_DEF=$<
 
 floorplan_check_twolane_bad_share: $(TWOLANE_FLOW_DIR)/cfb_placed.def $(TWOLANE_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/twolane

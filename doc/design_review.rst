@@ -312,6 +312,30 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - No change to the limit. The die goal and the memory script, which arranges memories by lane count, catch a wrong lane count, and the floorplan check holds seven memories in their rows.
      - ``make floorplan_check_twolane``; sign-off's goals check on ``die_area_um2``
      - closed
+   * - 44
+     - A frame whose cavity 0 beat comes in the cycle after the last beat of a frame that found the lanes idle waits a whole lane period, so its first drive beat leaves 2P + 10 = 400 cycles after its probe beat at two lanes, not the plan's 2P + 9 = 399.
+     - low
+     - The plan states 2P + 10, still inside the limit of 416.
+     - the model's test *worst wait* at two and three lanes (``python3 model/test_model.py``, CI step model)
+     - closed
+   * - 45
+     - The power estimate scaled the cells by the cell count, but both lane counts issue 384 real passes a frame, so the stage registers and the multiplier's switching do not shrink with the lanes.
+     - low
+     - The plan scales only the free flops, the tree and the read-data registers, about 42 mW in all and 27 mA a rail.
+     - sign-off's power check on ``signoff/cfb_2lane.toml`` with ``scripts/power_breakdown.py --lanes 2`` (run record *Two-lane derivative*)
+     - closed
+   * - 46
+     - The plan put a gate cluster beside each memory's clock gate, but the channel clusters sit at the middle of the memory rows and the gates at the band edges, about 213 um away, and the gates move after placement.
+     - low
+     - The plan describes the coverage as it is, by the lattice and band clusters, and the floorplan check holds an ``a21oi`` within 150 um of every memory clock gate and stage gate copy on the routed DEF too.
+     - ``make floorplan_check_twolane_final``
+     - closed
+   * - 47
+     - The gated-flop figures and the rejected tree change could not be reproduced: no make target ran the balance script and no run record held the trial.
+     - low
+     - ``make twolane-gate-balance`` measures and judges the balance on the clock-tree database (``make twolane-gate-balance-bad`` fails on the low-power revision's tree), and the run record keeps both trials with their figures.
+     - ``make twolane-gate-balance`` in ``make signoff``; run record *Two-lane derivative*
+     - closed
 
 Mutant outside the ports' reach
 -------------------------------

@@ -1039,25 +1039,35 @@ The base's grid script gives the same met4 and met5 straps and the same feeds at
 At about 42 mW the rails carry about 27 mA each, so the drop stays well inside 3%.
 
 The base's clock-tree script builds the trunk from ``clk`` into the band and the tree from the sources.
-At clock tree synthesis the latest flop is reached 2.899 ns after the ``clk`` edge at ss and the latest memory clock pin 2.854 ns, against the 3.5 ns cap (3.413 and 3.286 ns in the low-power revision's routed layout).
+At clock tree synthesis the latest flop is reached 2.997 ns after the ``clk`` edge at ss and the latest memory clock pin 2.956 ns, against the 3.5 ns cap (3.413 and 3.286 ns in the low-power revision's routed layout).
 
-Each lane stage gate is a sink of the upper tree, and its flops hang from it through about two levels of cluster buffers, where a free flop lies about seven buffer levels from the root.
-``twolane/gate_balance.tcl`` measures the sinks behind each kind of gate at clock tree synthesis, at ss:
+Each lane stage gate is a sink of the upper tree, and in the first layout its flops hung from it through about two levels of cluster buffers, where a free flop lies about seven buffer levels from the root.
+``make twolane-gate-balance`` measures the flops behind each kind of gate at clock tree synthesis, at ss, and fails if those behind the lane stage gates end more than 0.05 ns from the free ones on average:
 
-==========================  =====  =====  =====  =====
-sinks                       count  min    mean   max
-==========================  =====  =====  =====  =====
-free                        747    2.569  2.658  2.833
-behind lane stage gates     856    2.722  2.825  2.899
-behind memory gates         7      2.658  2.722  2.854
-behind other gates          572    2.686  2.765  2.894
-==========================  =====  =====  =====  =====
+==========================  =====  =====================  =====================
+sinks                       count  first layout           leaf copies (kept)
+                                   min / mean / max, ns   min / mean / max, ns
+==========================  =====  =====================  =====================
+free                        747    2.569 / 2.658 / 2.833  2.742 / 2.847 / 2.949
+behind lane stage gates     856    2.722 / 2.825 / 2.899  2.770 / 2.872 / 2.997
+behind memory gates         7      2.658 / 2.722 / 2.854  2.789 / 2.857 / 2.956
+behind other gates          572    2.686 / 2.765 / 2.894  2.834 / 2.907 / 2.976
+==========================  =====  =====================  =====================
 
-The gated flops end 0.167 ns after the free ones on average and 0.066 ns at the latest, inside the tree's 0.330 ns spread (at three lanes 0.090 and 0.045 ns).
-The tree builder counts a gate as one buffer level, but the gate and its cluster buffers are slower than the level that they replace.
-Moving each stage gate up one level, onto the net that feeds its buffer, brought the gated flops 0.204 ns earlier on average but overshot in lane 0 (its A stage 0.32 ns before the free flops) and loaded the upper tree, so the latest free flop moved to 3.139 ns and a memory pin to 3.161 ns.
-That move is not taken, and the gated flops stay 0.167 ns late on average.
-At global route the worst func setup path at ss has +1.804 ns.
+In the first layout the gated flops ended 0.167 ns after the free ones on average (0.090 ns at three lanes, where the same check fails).
+The tree builder counts a gate as one buffer level, but a gate with two levels of cluster buffers below it is slower than the level that it replaces.
+Two fixes were tried at clock tree synthesis:
+
+* Each gate moved up one level, onto the net that feeds its buffer.
+  The gated flops came 0.204 ns earlier on average, but lane 0's gates overshot (its A stage 0.32 ns before the free flops), and the extra loads on the upper tree moved the latest free flop to 3.139 ns and a memory pin to 3.161 ns.
+  Not taken.
+* Before the tree is built, each gate is copied once for every cluster of at most 20 of its flops, and each copy is placed at its cluster's centre with the gate's enable, test enable and clock (``twolane/cts_setup.tcl``), so that a copy takes a leaf buffer's place, as the memory gates do.
+  The ten gates become 64, with 0.9 buffer levels below a gate on average, and the gated flops end 0.025 ns after the free ones.
+  Clusters of 40 left 0.093 ns, and of 30 gave 0.007 ns but the latest sink at 3.047 ns.
+  Taken with 20.
+
+With the copies, func setup at ss at global route rose from +1.804 to +2.125 ns and global-route overflow fell from 1 to 0, for a latest sink 0.1 ns later.
+The synthesized, placed and final netlists are proved equal to the RTL with the copies in the final one.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1072,6 +1082,7 @@ Power
 ~~~~~
 
 Each state memory's port 0 is selected in 128 cycles of a frame (62%), each coefficient memory in 64 plus the register file's accesses, and the alignment memory in 8.
+The workload's own simulation in sign-off's power check of the first layout gives 57.2% for each state memory (revision B stores no state for a frame in the abort gap), 31.1% for each coefficient memory and 3.7% for the alignment memory, 3.11 memory-runs in all.
 The work a frame does not change with the lane count: both configurations issue 384 real passes a frame, so the stage registers, loaded in 192 of 208 cycles, cost about 3.0 mW as at three lanes, and the multiplier's switching stays.
 Only the free flops, the tree and the read-data registers shrink with the lanes.
 With the low-power revision's figures (1.438 mW a clocked port, 3.8 uW a loaded stage flop) the estimate is:

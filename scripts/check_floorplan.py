@@ -270,7 +270,13 @@ TWOLANE = replace(
     band=(),
     row_ends=(RowEnd(r"u_align\.u_delay\.u_macro$", "alignment memory", "north", "east"),),
     spare_kinds={**LP.spare_kinds, "gate": Counter({"conb": 1, "inv": 1, "nor2b": 1, "a21oi": 1})},
-    spare_plan=[entry for entry in LP.spare_plan if not entry[0].startswith("lane 2")],
+    # The stage gates are copied once for each cluster of their flops before the clock tree
+    # is built, so on a routed DEF every copy (u_gate_leafN) counts as a gate.
+    spare_plan=[entry for entry in FAST.spare_plan if not entry[0].startswith("lane 2")] + [
+        ("memory clock gate", Each("*.u_clock0_gate.u_gate"), "a21oi", 1),
+        ("lane 0 stage gates", Each("u_lane[0].u_*_stage_gate.u_gate*"), "a21oi", 1),
+        ("lane 1 stage gates", Each("u_lane[1].u_*_stage_gate.u_gate*"), "a21oi", 1),
+    ],
 )
 
 OUTLINES = {targets.name: targets for targets in (BASE, COMPACT, FAST, LP, TWOLANE)}

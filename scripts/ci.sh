@@ -49,6 +49,7 @@ step sram-views make sram-views
 step revb-sources make revb-sources
 step fast-sources make fast-sources
 step lp-sources make lp-sources
+step twolane-sources make twolane-sources
 # A dry run of make signoff must print the six sign-off runs and start none of them.
 step signoff-dry-run bash -c 'rm -rf build/signoff-logs && make -n signoff > build/ci/signoff-dry-run.txt &&
     [ "$(grep -o "run_one [a-z-]* signoff/cfb[a-z0-9_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 6 ] && [ ! -e build/signoff-logs ]'
@@ -130,6 +131,29 @@ lp_layout_group() {
     step lp-floorplan-share-bad make floorplan_check_lp_bad_share
 }
 
+# TWO-LANE DERIVATIVE
+# The derivative's top with its own bench runs on the two-lane cases, coverage and mutants,
+# the lockstep run against revision B at two lanes and the gate checks, each with its bad
+# input, and its own synthesis through placement with its floorplan targets.
+twolane_function_group() {
+    step twolane-function signoff run signoff/cfb_2lane.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-twolane
+    step twolane-bench-simulator make twolane-bench-simulator
+    step twolane-gate-assert-bad make twolane-gate-assert-bad
+    step twolane-sram-check make twolane-sram-check
+    step twolane-sram-check-bad make twolane-sram-check-bad
+    step twolane-lockstep make twolane-lockstep
+    step twolane-lockstep-bad make twolane-lockstep-bad
+}
+
+twolane_layout_group() {
+    step twolane-place make twolane-placed-def
+    step twolane-equiv-placed make twolane-equiv-placed
+    step twolane-early make twolane-early
+    step twolane-floorplan-check make floorplan_check_twolane
+    step twolane-floorplan-share-bad make floorplan_check_twolane_bad_share
+    step twolane-floorplan-row-bad make floorplan_check_twolane_bad_row
+}
+
 # The layouts run one after another, since all three check revision B's sources.
 layouts_group() {
     compact_group
@@ -142,6 +166,8 @@ start_group revb revb_group
 start_group fast-function fast_function_group
 start_group layouts layouts_group
 start_group lp-function lp_function_group
+start_group twolane-function twolane_function_group
+start_group twolane-layout twolane_layout_group
 wait
 
 for name in "${groups[@]}"; do
