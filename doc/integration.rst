@@ -218,3 +218,56 @@ The neighbours' paths must be checked with the revision's own views.
   In shift every clock gate is open on ``scan_en``, so the memories are clocked and take whatever the shifting flops select: memory contents are not kept across a scan test, and software must reload the coefficients after one (a core reset clears both banks).
 * Port 1 of each memory is never selected, and its clock is a stopped pin behind a shut gate in every mode; the timing views carry no clock to it.
 
+
+Two-lane derivative
+-------------------
+
+``cfb_2lane`` is the low-power revision at two lanes: the same registers, function and clock gates, with seven memories, in an outline of its own.
+It is a mask set of its own and not a drop-in for the base: the pin names, directions, layers and edges are the base's, their positions are its own.
+Its views are built by ``make handoff`` in ``build/handoff/twolane-views/twolane/``, with the same file names and cell name as the base's.
+The ID register reads 0x43464220 (two lanes).
+
+==========================  ====================================================
+item                        value
+==========================  ====================================================
+die                         2,251.24 x 1,501.44 um (3,380,102 um²), core 16.10 um in from the west and east edges, 16.32 um from the south and north
+probe inputs                west edge, met3, y 677.62 to 824.50 um
+drive outputs               east edge, met3, y 677.62 to 824.50 um
+``clk``                     south edge, met2, x 1,126.31 um
+APB pins                    south edge, met2, x 1,656.23 to 2,033.43 um, 4.6 um apart
+``rst_n``, scan pins        south edge, met2, x 2,056.43 to 2,148.43 um
+``VDD``, ``VSS``            met5, the ends of the met5 straps on the west and east edges
+==========================  ====================================================
+
+The workload power in sign-off's power check is 43.5 mW, an estimate as for the other configurations:
+
+======================  ==========  ==========
+power, mW               cfb_lp      cfb_2lane
+======================  ==========  ==========
+total                   53.3        43.5
+memories, Liberty       4.4         4.3
+memories, 3 mW each     30.0        21.0
+clock network           5.0         4.9
+sequential              6.2         5.9
+combinational           7.6         7.4
+======================  ==========  ==========
+
+The block's own static drop at the workload is 2.53 mV (0.14%) on the worse rail, with each memory at 3 mW, which leaves 2.86% of the 3% budget for the chip grid.
+
+The core clock arrives earlier than in the low-power revision, because the trunk is shorter:
+
+======  ======================  ========================  =============================
+corner  cfb_lp, mean / latest   cfb_2lane, mean / latest  cfb_2lane memory pins, latest
+======  ======================  ========================  =============================
+ss      3.284 / 3.413 ns        2.852 / 3.020 ns          2.838 ns
+tt      1.811 / 1.885 ns        1.575 / 1.654 ns          1.555 ns
+ff      1.214 / 1.265 ns        1.058 / 1.109 ns          1.043 ns
+======  ======================  ========================  =============================
+
+Both are under the 3.5 ns figure to which the neighbours build, flops and memory pins alike, and the neighbours' paths must be checked with the derivative's own views.
+
+* Throughput: a lane takes 195 of the 208 cycles of a frame (the bench's ``lane_cycles`` figure is 194), so every frame at the nominal turn spacing is processed.
+  Probe to drive at D = 0 is 209 to 221 cycles, and at most 400 cycles for a frame whose first beat follows the last beat of a frame that found the lanes idle, which then waits a whole lane period (limit 416).
+* Scan has nine chains: chains 0 to 6 on ``clk`` with 272 flops, chain 7 with 271, and chain 8 on ``apb_pclk`` with 134 flops.
+  As in the low-power revision, memory contents are not kept across a scan test, and software must reload the coefficients after one.
+* Port 1 of each memory is never selected, and its clock is a stopped pin behind a shut gate in every mode.

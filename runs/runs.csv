@@ -33,3 +33,5 @@ lp_attempt1,low-power revision routed: memory clock gates alone (56.222 mW; flow
 lp_attempt2,low-power revision routed: memory clock gates and lane stage gates (53.293 mW; sign-off --record at c7f9d95),3,17788,2898,241557,0.906,0,0.073,3,0,runs/lp.rst
 release13_lp,whole sign-off of the low-power revision from a clean clone (make signoff at c7f9d95),3,17788,2898,241557,0.906,0,0.073,3,0,runs/lp.rst
 release13_lp_release,release sign-off of the low-power revision (--release) after the clean-clone run,3,17788,2898,241557,0.906,0,0.073,3,0,runs/lp.rst
+twolane_attempt1,two-lane derivative routed: base clock tree with the lane stage gates as they are (42.328 mW; whole sign-off at 46706b7 with the spare plan of 76a9011; record not yet written),2,12713,2283,176741,1.850,0,0.084,1,0,runs/twolane.rst
+twolane_attempt2,two-lane derivative routed: lane stage gates copied per cluster of at most 20 flops (43.499 mW; sign-off --record at f3400c4),2,12713,2283,184351,2.218,0,0.078,0,0,runs/twolane.rst

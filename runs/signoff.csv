@@ -14,6 +14,21 @@ cfb,setup_slack_ns,1.94893
 cfb,synth_cells,17609
 cfb,timed_endpoints,20365
 cfb,wire_length_um,1.51058e+06
+cfb_2lane,bench_drive_latency_cycles,221
+cfb_2lane,bench_lane_cycles,194
+cfb_2lane,cell_area_um2,184351
+cfb_2lane,core_area_um2,3.25933e+06
+cfb_2lane,die_area_um2,3.3801e+06
+cfb_2lane,excepted_endpoints,2758
+cfb_2lane,exceptions,8
+cfb_2lane,hold_slack_ns,0.07815
+cfb_2lane,max_delays_ns,13.333
+cfb_2lane,period_ns,13.333
+cfb_2lane,power_mw,43.499
+cfb_2lane,setup_slack_ns,2.21761
+cfb_2lane,synth_cells,12713
+cfb_2lane,timed_endpoints,16705
+cfb_2lane,wire_length_um,971534
 cfb_compact,bench_drive_latency_cycles,161
 cfb_compact,bench_lane_cycles,134
 cfb_compact,cell_area_um2,239385

@@ -134,7 +134,8 @@ lp_layout_group() {
 # TWO-LANE DERIVATIVE
 # The derivative's top with its own bench runs on the two-lane cases, coverage and mutants,
 # the lockstep run against revision B at two lanes and the gate checks, each with its bad
-# input, and its own synthesis through placement with its floorplan targets.
+# input, the unit check on its mutant survivor, and its own synthesis through placement with
+# its floorplan targets.
 twolane_function_group() {
     step twolane-function signoff run signoff/cfb_2lane.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-twolane
     step twolane-bench-simulator make twolane-bench-simulator
@@ -143,6 +144,7 @@ twolane_function_group() {
     step twolane-sram-check-bad make twolane-sram-check-bad
     step twolane-lockstep make twolane-lockstep
     step twolane-lockstep-bad make twolane-lockstep-bad
+    step twolane-cmul-survivor make twolane-cmul-survivor
 }
 
 twolane_layout_group() {

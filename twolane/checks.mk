@@ -160,3 +160,31 @@ twolane-power-breakdown-bad: scripts/power_breakdown.py
 	mkdir -p $(TWOLANE_POWER_BAD_DIR)
 	! python3 $(TWOLANE_POWER_BREAKDOWN) $(BUILD)/signoff-lp > $(TWOLANE_POWER_BAD_DIR)/lp.log 2>&1
 	grep -x 'FAIL: lanes u_lane\[0\], u_lane\[1\], u_lane\[2\] in the instance table, not lanes 0 to 1' $(TWOLANE_POWER_BAD_DIR)/lp.log
+
+# MULTIPLIER SURVIVOR
+# Sign-off's mutant draw on the derivative left one survivor: bit 2 of the doubled multiple
+# in one partial-product row of lane 0's imaginary product stuck at 0, which the bench runs
+# leave below their rounding. The lane multiplier's unit check must catch that fault in each
+# of the sixteen imaginary rows.
+TWOLANE_SURVIVOR_DIR = $(TWOLANE_DIR)/checks/cmul_survivor
+
+.PHONY: twolane-cmul-survivor
+
+twolane-cmul-survivor: rtl/cfb_cmul.v $(CMUL_BENCH)
+	rm -rf $(TWOLANE_SURVIVOR_DIR)
+	mkdir -p $(TWOLANE_SURVIVOR_DIR)
+	sed -e '/^    function \[34:0\] neg_row;/i\    function [34:0] booth_row_cut;\n        input [17:0] data;\n        input        one;\n        input        two;\n        input        neg;\n        input [2:0]  position;\n        reg   [19:0] multiple;\n        reg   [19:0] selected;\n        begin\n            multiple = one ? {{2{data[17]}}, data} : two ? ({data[17], data, 1'"'"'b0} \& 20'"'"'hffffb) : 20'"'"'d0;\n            selected = multiple ^ {20{neg}};\n            booth_row_cut = {15'"'"'d0, ~selected[19], selected[18:0]} << (2 * position);\n        end\n    endfunction\n' \
+		rtl/cfb_cmul.v > $(TWOLANE_SURVIVOR_DIR)/template.v
+	grep -q 'function \[34:0\] booth_row_cut;' $(TWOLANE_SURVIVOR_DIR)/template.v
+	for row in $$(seq 0 15); do \
+		if [ $$row -lt 8 ]; then index=$$row; line='imag_rows\[row\]     = booth_row(x_i'; \
+		else index=$$((row - 8)); line='imag_rows\[row + 8\] = booth_row(x_q'; fi; \
+		sed "s/^\( *\)\($$line\)\(.*\)$$/\1\2\3\n\1if (row == $$index) \2\3/; s/if (row == $$index) \(imag_rows\[[^]]*\] *= *\)booth_row(/if (row == $$index) \1booth_row_cut(/" \
+			$(TWOLANE_SURVIVOR_DIR)/template.v > $(TWOLANE_SURVIVOR_DIR)/row$$row.v || exit 1; \
+		test $$(grep -c 'booth_row_cut(x_' $(TWOLANE_SURVIVOR_DIR)/row$$row.v) -eq 1 || { echo "row $$row: no mutant"; exit 1; }; \
+		! $(MAKE) --no-print-directory cmul_check CMUL_RTL=$(TWOLANE_SURVIVOR_DIR)/row$$row.v \
+			CMUL_LOG=$(TWOLANE_SURVIVOR_DIR)/row$$row.log > $(TWOLANE_SURVIVOR_DIR)/row$$row.make.log 2>&1 || \
+			{ echo "row $$row: the unit check passed the mutant"; exit 1; }; \
+		grep -qx 'CMUL FAIL' $(TWOLANE_SURVIVOR_DIR)/row$$row.log || { echo "row $$row: no CMUL FAIL"; exit 1; }; \
+		echo "row $$row: $$(grep -m 1 -o '[0-9]* mismatches' $(TWOLANE_SURVIVOR_DIR)/row$$row.log) in the unit check"; \
+	done
