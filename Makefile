@@ -167,11 +167,12 @@ SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_rou
 	lp-clock-insertion lp-reset-spread lp-scan-sim lp-xcheck lp-pins lp-pins-bad \
 	lp-bench-simulator lp-gate-assert-bad lp-lockstep lp-lockstep-bad lp-sram-check lp-sram-check-bad \
 	cases-check cases-check-bad floorplan_check_twolane floorplan_check_twolane_bad_share floorplan_check_twolane_bad_row \
-	floorplan_check_twolane_final twolane-gate-balance twolane-gate-balance-bad twolane-power-breakdown-bad \
-	twolane-cmul-survivor \
+	floorplan_check_twolane_final twolane-gate-balance twolane-gate-balance-bad twolane-cmul-survivor \
 	twolane-equiv-synth twolane-equiv-placed twolane-equiv-final twolane-clock-insertion twolane-reset-spread \
 	twolane-scan-sim twolane-xcheck twolane-bench-simulator twolane-gate-assert-bad twolane-lockstep \
 	twolane-lockstep-bad twolane-sram-check twolane-sram-check-bad
+# Checks that read the sign-off runs' reports run once every run has ended.
+SIGNOFF_AFTER_CHECKS = twolane-power-breakdown twolane-power-breakdown-bad
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
 SIGNOFF_RUNS = signoff signoff-revb signoff-compact signoff-fast signoff-lp signoff-twolane
 
@@ -215,6 +216,7 @@ signoff:
 	  wait; } & \
 	for check in $(SIGNOFF_CHECKS); do $(SIGNOFF_MAKE) $$check || failed="$$failed $$check"; done; \
 	wait; \
+	for check in $(SIGNOFF_AFTER_CHECKS); do $(SIGNOFF_MAKE) $$check || failed="$$failed $$check"; done; \
 	for run in $(SIGNOFF_RUNS); do \
 		echo "=== $$run"; cat $(SIGNOFF_LOGS)/$$run.log; \
 		[ "$$(cat $(SIGNOFF_LOGS)/$$run.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \

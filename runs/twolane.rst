@@ -96,3 +96,26 @@ The fault moves a product by one unit in the last place in a few of its operands
 Sign-off allows at most twelve bench runs, so no run was added.
 The better test is the lane multiplier's unit check with its 300,000 random pairs: ``make twolane-cmul-survivor`` plants the fault in each of the sixteen imaginary rows in turn, and the unit check fails on every one (3 mismatches in row 0, the least significant, up to 40,148 in row 15).
 The bench runs alone still miss it, which is listed in the README.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit f4a1258.
+In a fresh clone of it with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` took 108 minutes (6,463 s) with at most three sign-off runs at once.
+It confirmed the frozen inputs (the base and revision B equal to 0903425, the compact derivative to 777847e, the speed grade to 5eb81f0, the low-power revision to c7f9d95, each bad-input run failing as it must), rebuilt all six layouts and their views, and ran every sign-off run as a release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS cfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_revb: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS cfb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_2lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each run's record check passed 17 of 17, so the five released configurations' figures and the derivative's first record stand, and the goals passed (``die_area_um2`` 3,380,102 um² and ``power_mw`` 43.499 for the derivative).
+Every project check passed but one, so the recipe ended with ``failed: twolane-power-breakdown-bad``.
+That check reads the low-power revision's sign-off report, which the run had not yet written when the check's turn came.
+It passed when run by hand on the same build after the runs had ended, and ``make signoff`` now runs the checks that read sign-off reports after every run has ended.
+The derivative's final DEF equals that of the working build, and the other five equal those of release 1.3's build.
+The derivative's figures in the tables above are those of this run too, since its layout is the same: its mutant draw again left the one survivor in the lane multiplier.
