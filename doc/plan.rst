@@ -1008,7 +1008,7 @@ The height is taken among the row counts near 1,474 um at which both memory rows
 item           value                           note
 =============  ==============================  ==============
 core           16.10 16.32 2,235.14 1,485.12   4,824 x 540
-die            2,251.24 x 1,501.44 um          3,380,103 um²
+die            2,251.24 x 1,501.44 um          3,380,102 um²
 utilization    45.00%                          131,784 um² of cells
 =============  ==============================  ==============
 
@@ -1097,6 +1097,7 @@ total                        53.293       about 42
 ===========================  ===========  ===========
 
 At about 42 mW each rail carries about 27 mA.
+Sign-off's power check measured 42.328 mW on the first layout and 43.499 mW with the stage gate copies (run record *Two-lane derivative*).
 
 Names
 -----
