@@ -36,3 +36,4 @@ release13_lp_release,release sign-off of the low-power revision (--release) afte
 twolane_attempt1,two-lane derivative routed: base clock tree with the lane stage gates as they are (42.328 mW; whole sign-off at 46706b7 with the spare plan of 76a9011; record not yet written),2,12713,2283,176741,1.850,0,0.084,1,0,runs/twolane.rst
 twolane_attempt2,two-lane derivative routed: lane stage gates copied per cluster of at most 20 flops (43.499 mW; sign-off --record at f3400c4),2,12713,2283,184351,2.218,0,0.078,0,0,runs/twolane.rst
 release14_twolane_release,release sign-off of the two-lane derivative from a clean clone (make signoff SIGNOFF_FLAGS=--release at f4a1258),2,12713,2283,184351,2.218,0,0.078,0,0,runs/twolane.rst
+release14_check_twolane,whole make signoff from a clean clone after the ordering fix (577fa62; all six pass with every project check),2,12713,2283,184351,2.218,0,0.078,0,0,runs/twolane.rst

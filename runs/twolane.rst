@@ -119,3 +119,6 @@ That check reads the low-power revision's sign-off report, which the run had not
 It passed when run by hand on the same build after the runs had ended, and ``make signoff`` now runs the checks that read sign-off reports after every run has ended.
 The derivative's final DEF equals that of the working build, and the other five equal those of release 1.3's build.
 The derivative's figures in the tables above are those of this run too, since its layout is the same: its mutant draw again left the one survivor in the lane multiplier.
+
+The fix was checked by a second whole run: plain ``make signoff`` in a fresh clone of 577fa62 with an empty build folder ended with ``sign-off and the project checks passed`` in 100 minutes (5,981 s), with ``SIGNOFF PASS`` and 17 of 17 record items for all six configurations (cfb 30, cfb_revb 31, cfb_compact 30, cfb_fast 30, cfb_lp 30, cfb_2lane 30 passed).
+Commits after 577fa62 change only documents.
