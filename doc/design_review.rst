@@ -7,7 +7,8 @@ The plan was corrected as stated, and a row is closed only when the test or run 
 Rows 19 to 23 come from a review of release 1.0 and of the plan for the compact derivative, made before the derivative was built.
 Rows 24 to 27 come from a review of the architecture's speed grade plan after release 1.1, and rows 28 to 33 from a review of the project's own speed grade plan (plan, section *Speed grade at 90 MHz*) against the requirements, made after its first layout and before its RTL was fixed.
 Rows 34 to 36 come from a review of the architecture's plan for the low-power revision after release 1.2, and rows 37 to 40 from a review of the project's own plan for it (plan, section *Low-power revision*) against the requirements, the released RTL and the base's measured power, made before the revision's RTL was fixed.
-Rows 41 to 43 come from a review of the architecture's plan for the two-lane derivative after release 1.3, and rows 44 on from a review of the project's own plan for it (plan, section *Two-lane derivative*) against the requirements, made after its first layout and before its release.
+Rows 41 to 43 come from a review of the architecture's plan for the two-lane derivative after release 1.3, and rows 44 to 47 from a review of the project's own plan for it (plan, section *Two-lane derivative*) against the requirements, made after its first layout and before its release.
+Rows 48 to 51 come from a review of the architecture's plan for revision C after release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +337,30 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - ``make twolane-gate-balance`` measures and judges the balance on the clock-tree database (``make twolane-gate-balance-bad`` fails on the low-power revision's tree), and the run record keeps both trials with their figures.
      - ``make twolane-gate-balance`` in ``make signoff``; run record *Two-lane derivative*
      - closed
+   * - 48
+     - CONFIG writes are accepted while an apply is pending, so an interlock bit taken through the two-step apply samples a changing register, and one loaded at a request's arrival turns on with a CLEAR.
+     - high
+     - INTERLOCK is a control level, not an applied field: a spare flop on ``apb_pclk`` loaded by CONFIG's write select, read by the core through a two-flop synchronizer of spare flops, 0 after an APB reset; a core reset clears the synchronizer and every sticky error, so nothing is held after it until a new error.
+     - revision C bench runs turning the interlock on with errors set and off while they are set, and both resets alone; sign-off's crossings check with the synchronizer's own entry
+     - open
+   * - 49
+     - At D = 0 the only register of a release is loaded at the frame's own lane start, before its cavity 3 beat's TURN or MISMATCH is set, so the same frame is sent at D = 0 and held at D = 2.
+     - high
+     - One decision for every D in the cycle of the release's first read (``s_g + 16``, or ``s_f + P + 6`` at D = 0), held in one more core flop for the four beats and applied to the beat before the drive registers.
+     - revision C bench runs at D = 0 and D > 0, the frame whose own beat sets TURN, and an error between a frame's first read and its last beat
+     - open
+   * - 50
+     - At D > 0 a CLEAR lets the frames that the alignment delay still holds leave at their normal times, including frames taken after the fault with the wrong index, and 30 cells cannot flag 64 slots.
+     - high
+     - The interface states that frames are judged at release and that software writes CLEAR no sooner than D frames after the last error, or resets the core.
+     - revision C bench run with a CLEAR within D frames of an error, showing the held frames leave
+     - open
+   * - 51
+     - The base's gate clusters hold only inverters, nand2, nor2, nor2b and a21oi, core flops remain only beside the harmonic sum and the receiver, and CONFIG's read select may no longer be a net, so the change as first counted does not fit.
+     - high
+     - Before the ECO script, a table of every tap by net name and driver in revision B's routed database and every cell by spare instance, master and distance (plan, section *Revision C*). CONFIG's read select survives as a net, so the read-back stays in CONFIG.
+     - the ECO's cell report, sign-off's goals of no cell added, removed or moved, and sign-off timing of the ``apb_paddr`` to ``apb_prdata`` path
+     - open
 
 Mutant outside the ports' reach
 -------------------------------

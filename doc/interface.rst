@@ -435,3 +435,122 @@ Figures that the base gives in time change with the clock:
 * An access that needs the core (APPLY, CLEAR and the coefficient window) waits for a fixed number of ``clk`` cycles, so it ends one ``apb_pclk`` cycle earlier at some phases of the two clocks, after about five or six ``apb_pclk`` cycles.
   Software must poll ``apb_pready`` as for the base and never count on a fixed wait.
 * A saturation flag or a cleared flag is sure to show in a read from the fourth rising edge of ``apb_pclk`` after the change, 160 ns or about 14 ``clk`` cycles.
+
+Revision C
+----------
+
+Revision C is a second metal-only change of the base design, made on revision B's layout.
+It adds a drive interlock: when software has turned it on, a frame whose drive would leave while any sticky error is set sends nothing, so that after the block has lost the turn, the frame order or the gap bit the cavity loop sees missing frames instead of a correction at the wrong phase.
+Everything that this note gives for revision B holds for revision C except where this section says otherwise.
+ID is unchanged.
+Software can tell revision C from revision B by writing 1 to CONFIG.INTERLOCK and reading it back, and must then write CONFIG back, since the write sets BANK, LEAK and DELAY too.
+
+Register
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 60
+
+   * - offset
+     - name
+     - access
+     - content in revision C
+   * - 0x004
+     - CONFIG
+     - RW
+     - [0] BANK, [7:4] LEAK, [13:8] DELAY, [31] INTERLOCK, other bits 0; reset 0
+
+INTERLOCK is written with the other CONFIG fields by every CONFIG write that is not refused, and reads back as written.
+A write with DELAY = 1 is refused whole, so it leaves INTERLOCK unchanged too.
+INTERLOCK is a control level, not an applied field: APPLY plays no part in it.
+An APB reset clears it.
+A core reset leaves it, as it leaves the rest of CONFIG, but clears the interlock's own core flops and every sticky error, so the interlock holds nothing after a core reset until an error is set again.
+The first error after the memory sweep then holds releases again with no new CONFIG write.
+
+Interlock in force
+~~~~~~~~~~~~~~~~~~
+
+INTERLOCK reaches the core through a two-stage synchronizer on ``clk``, and the value that the core acts on is called the interlock in force below.
+Let E be the rising edge of ``apb_pclk`` that ends the access phase of a CONFIG write, and C1, C2 and C3 the first three rising edges of ``clk`` after E.
+The interlock in force takes the written value in every core cycle that begins on C3 or later, keeps the old value in cycles that begin on C1 or earlier, and may show either in the cycle that begins on C2, since the first stage may take the change one edge later where the two clock edges come close.
+An APB reset acts on the interlock in force in the same way, with E taken as the fall of ``apb_presetn``.
+C3 comes at most 40 ns after E, so a write is in force for every release judged after the next rising edge of ``apb_pclk``.
+A core reset sets the interlock in force to 0 as soon as ``rst_n`` falls, and it takes INTERLOCK again from the third core cycle after the reset has ended (the cycle that begins on the second rising edge of ``clk`` after the release edge).
+
+Decision
+~~~~~~~~
+
+Each release of a frame is judged once, in its decision cycle, which is the cycle of its first release read:
+
+* D = 0: cycle ``s_f + P + 6``, three cycles before its first drive beat.
+* D from 2 to 63: cycle ``s_g + 16``, three cycles before its first drive beat.
+
+A release is held when, in its decision cycle, the interlock in force is 1 and any of the five sticky errors (STATUS[4:0] as the core holds them, ORDER, SPREAD, OVERRUN, TURN and MISMATCH) is 1.
+The saturation flags take no part.
+A held release sends none of its four beats.
+``drive_valid`` stays low for those four cycles and ``drive_data``, ``drive_cavity``, ``drive_turn`` and ``drive_gap`` stay 0, as for a dropped frame.
+A release that is not held sends all four beats, whatever happens after its decision cycle, so the interlock never cuts a frame short.
+Only a core reset can, as in revision B.
+Only the drive ports change: the alignment slot, the sample index, learning, the saturation flags and the errors behave as in revision B, and the frame's slot is neither emptied nor rewritten by the decision.
+A release with nothing to send (frame f dropped, its slot never written since the last core reset, or frame g dropped) sends nothing as before.
+
+An error's sticky bit is 1 in the core from these cycles on:
+
+* ORDER, OVERRUN, TURN or MISMATCH caused by a probe beat in cycle p: from cycle p + 3.
+* SPREAD of a frame whose cavity 0 beat came in cycle p0: from cycle p0 + 18.
+
+A frame's own cavity 3 beat (p3, with ``s_f >= p3 + 2``) therefore sets TURN or MISMATCH from ``p3 + 3``, well before the frame's decision cycle at any D, so the frame that shows the fault is held too when the interlock is on.
+STATUS shows an error through its synchronizer later than the core acts on it, so software must not count on a STATUS read to tell which frames were held.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let r be a release's decision cycle, with the interlock in force and no sticky error set unless the case says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - error bit set from cycle r or earlier (interlock in force 1)
+     - held
+   * - error bit set from cycle r + 1 or later
+     - sent whole; later releases are judged with the error set
+   * - CLEAR acting in core cycle K = r - 1 (errors 0 from r on)
+     - sent, unless an error is set again from cycle r
+   * - CLEAR acting in core cycle K = r or r + 1 (errors still 1 in r)
+     - held; the next release is judged with the errors clear
+   * - an error whose bit is set from cycle K + 1 and a CLEAR acting in cycle K (an error and a CLEAR in the same core cycle, as in revision B)
+     - the error's bit stays set, so a release with its decision in K + 1 or later is held; a beat in cycle K - 2 sets such an error, and one in K - 3 is cleared
+   * - CONFIG write of INTERLOCK whose C1 begins cycle r or r + 1
+     - judged on the old value
+   * - CONFIG write of INTERLOCK whose C1 begins cycle r - 1 (C2 begins r)
+     - judged on either value
+   * - CONFIG write of INTERLOCK whose C1 begins cycle r - 2 or earlier
+     - judged on the new value
+   * - core reset asserted in cycle r - 1, r or r + 1
+     - the release is lost: the slots and drive registers are reset, ``drive_valid`` is low at once and stays low
+   * - core reset asserted in cycle r + 2 to r + 6
+     - the beats already sent stand, and ``drive_valid`` is low from the reset on, as in revision B
+   * - APB reset asserted with C1 beginning cycle r or r + 1
+     - judged on INTERLOCK as it was before the reset
+   * - APB reset asserted with C1 beginning cycle r - 1 (C2 begins r)
+     - judged on either value
+   * - APB reset asserted with C1 beginning cycle r - 2 or earlier
+     - judged with the interlock off, so sent
+
+A CLEAR acts in core cycle K as given for the saturation flags in revision B, and the write ends only after K, so a frame whose decision cycle comes after the CLEAR has completed is judged with the errors clear, unless a new error has been set.
+The first access after a core reset or an APB reset is served as in revision B, and reads INTERLOCK as it stands (kept by the core reset, 0 after the APB reset).
+
+Limits
+~~~~~~
+
+* Frames are judged at release, not when they were taken.
+  The frames that the alignment delay holds when a CLEAR acts leave at their normal times after it, including the frame whose beat set the error and those taken after the fault but before its error was set, and so with the wrong sample index or order.
+  Software must therefore write CLEAR so that it acts after the decision cycle of the release of the frame whose beat set the last error (``s_g + 16`` with g the D-th frame after it as the receiver counts them, dropped frames included, or ``s_f + P + 6`` at D = 0), or reset the core, which empties every slot but also zeroes both coefficient banks and the active configuration.
+  At D = 0 that decision comes 143 cycles after the frame's cavity 3 beat when the lanes were idle, so a CLEAR written as soon as STATUS shows the error can still release the faulty frame.
+* Software that writes ones to CONFIG's reserved bits, as revision B allows, turns the interlock on in revision C.
+
+With INTERLOCK at 0, revision C equals revision B at every port except the read-back of CONFIG[31].
