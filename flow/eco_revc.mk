@@ -9,7 +9,7 @@ REVC_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(OPENROAD_EXE)
 
 .PHONY: revc-eco revc-final revc-timing revc-synth equiv-revc revc-layer-xor revc-layer-xor-bad \
-	scan_sim_revc xcheck_revc revc-picture
+	scan_sim_revc xcheck_revc revc-picture revc-paths
 
 $(REVC_RESULTS)/6_1_fill.odb: $(REVB_FLOW_DIR)/final.odb flow/eco_revc.tcl
 	mkdir -p $(@D) $(REVC_FLOW_DIR)/reports
@@ -116,3 +116,20 @@ revc-layer-xor-bad: $(REVC_XOR_WORK)/revc_moved_cell.gds
 $(eval $(call handoff_revision,revc,$(REVC_FLOW_DIR)))
 
 handoff: handoff-revc
+
+# NEW PATHS
+# Setup and hold of each path that the change adds, in func mode at each corner.
+REVC_PATHS = $(REVC_FLOW_DIR)/paths
+
+$(REVC_PATHS)/summary.txt: $(foreach corner,$(TIMING_CORNERS),$(REVC_FLOW_DIR)/timing/$(corner).spef) flow/revc_paths.tcl \
+		flow/corner_session.tcl $(REVC_FLOW_DIR)/reports/eco_cells.rpt $(FLOW_SDC) $(FLOW_SRAM_LIB)
+	for corner in $(TIMING_CORNERS); do \
+		CORNER=$$corner DB=$(REVC_FLOW_DIR)/final.odb SPEF=$(REVC_FLOW_DIR)/timing/$$corner.spef SDC=$(FLOW_SDC) \
+		SRAM_LIB=$(FLOW_SRAM_LIB) REPORT_DIR=$(REVC_PATHS) ECO_REPORT=$(REVC_FLOW_DIR)/reports/eco_cells.rpt \
+			$(OPENROAD_EXE) -exit -no_splash -threads 4 flow/revc_paths.tcl > $(REVC_PATHS)-$$corner.log 2>&1 \
+			|| { tail -n 5 $(REVC_PATHS)-$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(TIMING_CORNERS),$(REVC_PATHS)/$(corner).txt) > $@
+
+revc-paths: $(REVC_PATHS)/summary.txt
+	@cat $<
