@@ -8,7 +8,7 @@ Rows 19 to 23 come from a review of release 1.0 and of the plan for the compact 
 Rows 24 to 27 come from a review of the architecture's speed grade plan after release 1.1, and rows 28 to 33 from a review of the project's own speed grade plan (plan, section *Speed grade at 90 MHz*) against the requirements, made after its first layout and before its RTL was fixed.
 Rows 34 to 36 come from a review of the architecture's plan for the low-power revision after release 1.2, and rows 37 to 40 from a review of the project's own plan for it (plan, section *Low-power revision*) against the requirements, the released RTL and the base's measured power, made before the revision's RTL was fixed.
 Rows 41 to 43 come from a review of the architecture's plan for the two-lane derivative after release 1.3, and rows 44 to 47 from a review of the project's own plan for it (plan, section *Two-lane derivative*) against the requirements, made after its first layout and before its release.
-Rows 48 to 51 come from a review of the architecture's plan for revision C after release 1.4.
+Rows 48 to 51 come from a review of the architecture's plan for revision C after release 1.4, and rows 52 to 60 from a review of the project's own specification of revision C (interface, section *Revision C*) against that plan, made before the ECO script was written, by a reviewer who worked concrete cases through it and through the RTL patch.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +360,60 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - high
      - Before the ECO script, a table of every tap by net name and driver in revision B's routed database and every cell by spare instance, master and distance (plan, section *Revision C*). CONFIG's read select survives as a net, so the read-back stays in CONFIG.
      - the ECO's cell report, sign-off's goals of no cell added, removed or moved, and sign-off timing of the ``apb_paddr`` to ``apb_prdata`` path
+     - open
+   * - 52
+     - At D = 0 a frame whose cavity 3 beat sets TURN in cycle p3 + 3 is judged in p3 + 143; a CLEAR written as soon as STATUS shows the error acts near p3 + 40, so the rule "no sooner than D frames after the last error" lets the faulty frame itself leave, and at D = 32 a CLEAR 32 frames later can act 16 cycles before that frame's decision.
+     - medium
+     - The interface states the exact rule: the CLEAR must act after the decision cycle of the release of the frame whose beat set the last error, or software resets the core.
+     - revision C bench run ``test=interlock_clear`` (a CLEAR acting before and after the faulty frame's own decision)
+     - open
+   * - 53
+     - The plan gives the interlock as 0 after a core reset, but CONFIG, and with it INTERLOCK, survives a core reset, so the first error after the sweep holds releases again with no CONFIG write.
+     - medium
+     - The interface and the plan (section *Revision C*) state that a core reset keeps INTERLOCK and clears the synchronizer, the decision and every sticky error.
+     - revision C bench run ``test=interlock_resets`` (CONFIG[31] read after a core reset, a release held after the first new error)
+     - open
+   * - 54
+     - The new crossing entry named a placeholder, so the INTERLOCK flop would fall to revision B's entry for its spare flops and pass for the wrong reason.
+     - medium
+     - The entry names the INTERLOCK flop as the ECO finds it (``spare_1819_490_sdfrtp_3``), ahead of the ``spare_*`` entry.
+     - sign-off's crossings check on ``signoff/cfb_revc.toml``
+     - open
+   * - 55
+     - The bench patch, the lockstep check and the ECO script did not exist when the section was read, so no run backed it.
+     - medium
+     - Bench patch with the interlock runs, lockstep check against revision B with its bad input, and the ECO as a scripted stage.
+     - ``make revc-bench``, ``make revc-lockstep``, ``make revc-lockstep-bad``, ``make revc-final``
+     - open
+   * - 56
+     - The interface said that a frame is never cut short, but a core reset in r + 4 cuts a sent frame after its first beat.
+     - low
+     - The interface says that the interlock never cuts a frame short and only a core reset can, as in revision B, and gives the outcome of a core reset from r + 2 to r + 6.
+     - revision C bench run ``test=interlock_resets``
+     - open
+   * - 57
+     - The outcome table mixed its cycle conventions (an error "set from r - 1 or r", and an error and a CLEAR "in the same cycle K").
+     - low
+     - Rows reworded in the bit's own terms: an error set from cycle r or earlier holds, and one set from K + 1 with a CLEAR in K stays set (a beat in K - 2 survives, one in K - 3 is cleared).
+     - revision C bench run ``test=interlock_clear``
+     - open
+   * - 58
+     - The interface's bound of C3 needs the INTERLOCK bit to reach the first synchronizer stage before C2, and the crossing's bound ignores clock latency.
+     - low
+     - The plan gives the crossing's slack and the two clocks' insertion at the two flops; the data arrive about 2 ns after the flop's edge, well before C2.
+     - ``make revc-paths`` (crossing +11.281 ns at ss against 13.333 ns)
+     - open
+   * - 59
+     - The first choice of spares ran the error OR north to a nor3b and back to a nor2b, and took the INTERLOCK load mux about 600 um from its flop, with about 0.9 mm of wire on _1 cells.
+     - low
+     - The error OR is built in the gate cluster beside the sticky flops and crosses through an inv_2 and an inv_4, and the INTERLOCK bit and its next value cross through inverter pairs; the ECO's report gives each cell's reach.
+     - the ECO's cell report and the flow's electrical report at ss (no slew or capacitance miss, against 29 and 3 before)
+     - open
+   * - 60
+     - The interface gave no time bound for the write, did not tell software to restore CONFIG after probing for the revision, did not say that a core reset also zeroes the coefficient banks, and stated the reserved-bit limit twice.
+     - low
+     - Wording of the interface's section *Revision C* corrected.
+     - none (documentation)
      - open
 
 Mutant outside the ports' reach

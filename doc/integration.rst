@@ -3,7 +3,7 @@ Lindesberg-CFB integration notes
 
 The block is one flat hard macro, ``cfb``, of 2,679.96 x 1,784.32 um on sky130 with the sky130_fd_sc_hd cells and ten sky130_sram_1kbyte_1rw1r_32x256_8 memories.
 It sits between the probe down-converter on its west side and the cavity loop and drive on its east side, and both neighbours run on the same 75 MHz clock.
-It comes in two revisions with the same outline, pins and cells: the base, and revision B, a metal-only change of the base layout.
+It comes in three revisions with the same outline, pins and cells: the base, revision B, a metal-only change of the base layout, and revision C, a second metal-only change made on revision B's layout.
 A compact derivative, ``cfb_compact``, is a separate mask set with revision B's function in a smaller outline (section Compact derivative below), and the speed grade ``cfb_fast`` is another with revision B's function at 90 MHz in the base's outline (section Speed grade at 90 MHz below).
 Ports, registers and cycle timing are specified in *Lindesberg-CFB ports and registers*, revision B in its section "Revision B".
 The floorplan, the clock tree and the budgets are derived in *Lindesberg-CFB design plan*.
@@ -11,7 +11,7 @@ The floorplan, the clock tree and the budgets are derived in *Lindesberg-CFB des
 Views
 -----
 
-``make handoff`` writes the views of both revisions from their routed layouts, the base into ``build/handoff/base/`` and revision B into ``build/handoff/revb/``, those of the compact derivative into ``build/handoff/compact/``, those of the speed grade into ``build/handoff/fast-views/fast/`` and those of the low-power revision into ``build/handoff/lp-views/lp/``.
+``make handoff`` writes the views of the three revisions from their routed layouts, the base into ``build/handoff/base/``, revision B into ``build/handoff/revb/`` and revision C into ``build/handoff/revc/``, those of the compact derivative into ``build/handoff/compact/``, those of the speed grade into ``build/handoff/fast-views/fast/`` and those of the low-power revision into ``build/handoff/lp-views/lp/``.
 
 =========================  ==========================================================================
 file                       content
@@ -82,6 +82,29 @@ It is made from the signed-off base layout by ``flow/eco_revb.tcl``, which conne
 No cell is added, removed, moved or resized, and the clock tree, pins and outline are the base's, as sign-off's frozen check confirms against the base DEF.
 The layer XOR of the two GDS files finds every layer through li1 equal, and differences only on mcon, met1 to met4 and their vias (run record *Closure: spare lattice, taps and revision B*).
 Revision B's views therefore have the base's pins, size and obstructions, and its timing views differ only where the new logic sits.
+
+Revision C
+----------
+
+Revision C adds the drive interlock (*Lindesberg-CFB ports and registers*, section "Revision C").
+Software sees one new control, CONFIG[31] (INTERLOCK), which reads back as written and reads 0 in the base and revision B.
+With INTERLOCK at 1, every release of a frame whose decision cycle finds any sticky error (STATUS[4:0]) set sends nothing: ``drive_valid`` stays low for its four cycles and the other drive outputs stay 0, as for a dropped frame.
+The cavity loop must therefore treat a missing frame as it treats a dropped one.
+The decision is made three cycles before the frame's first drive beat, so a frame is sent whole or not at all.
+
+The interlock is off after reset.
+An APB reset clears INTERLOCK.
+A core reset keeps it, as it keeps the rest of CONFIG, but clears the sticky errors, so nothing is held until a new error is set.
+Software that writes ones to CONFIG's reserved bits, as revision B allows, turns the interlock on.
+
+At D > 0 frames are judged at release, and the alignment delay still holds up to D frames when an error is seen.
+Software must therefore write CLEAR so that it acts only after the release of the frame whose beat set the last error has been judged (its decision cycle is given in the interface, section "Revision C"), or reset the core.
+At D = 0 that is 143 cycles after the frame's last probe beat when the lanes were idle, so a CLEAR written as soon as STATUS shows the error can let the faulty frame itself leave.
+A CLEAR written earlier lets the held-back frames leave with the sample index and order that the fault gave them.
+
+It is made from revision B's signed-off layout by ``flow/eco_revc.tcl``, which connects 19 more spare cells and reroutes only the nets it touches.
+No cell is added, removed, moved or resized against the base, the clock tree is the base's, and the layer XOR against the base finds every layer through li1 equal.
+Revision C's views therefore have the base's pins, size and obstructions.
 
 Compact derivative
 ------------------

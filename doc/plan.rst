@@ -549,6 +549,199 @@ total                                               27
 
 Revision B has its own sign-off configuration with the base limits, a table of frozen items and its own goals.
 
+Revision C
+----------
+
+Revision C is a second metal-only change of the base mask set, made on revision B's routed database with spare cells only.
+It adds the drive interlock of the interface's section *Revision C*: CONFIG[31] (INTERLOCK) reaches the core through a two-flop synchronizer, and each release is judged in the cycle of its first alignment read on the interlock in force and the five sticky errors.
+The base's RTL is frozen and only the nets of the tap list are kept by name, so the change taps the nets that revision B's routed database has and finds each by query (``flow/revc_plan.tcl``).
+The ECO (``flow/eco_revc.tcl``) connects 19 spare cells, adds, removes and moves none, and leaves the clock tree and every layer through li1 as in the base.
+
+Two points of the architecture's plan changed on the way:
+
+* The plan gives the interlock as 0 after either reset.
+  INTERLOCK is a CONFIG field, and the register file keeps CONFIG through a core reset, so we keep INTERLOCK too.
+  The core reset clears the synchronizer, the decision flop and every sticky error, so nothing is held until a new error after the reset.
+  Clearing an APB flop from ``rst_n`` would add a reset crossing for no gain.
+* The plan asks software to clear no sooner than D frames after the last error.
+  At D = 0 that lets the faulty frame itself leave, so the interface states the exact rule: the CLEAR must act after the decision cycle of the release of the frame whose beat set the last error.
+
+Taps
+~~~~
+
+Every tap, by its net name in revision B's routed database, as the ECO finds it.
+CONFIG's read select survives as a net (the partner of CONFIG.BANK on the gate that drives ``apb_prdata[0]``), so the read-back stays in CONFIG and the STATUS fallback of the architecture's plan is not needed.
+Its write select is the enable of CONFIG's clock gate.
+
+==========================  ===============================  ======================================  ==========  ==================
+tap                         net                              driver                                  master      driver x, y (um)
+==========================  ===============================  ======================================  ==========  ==================
+CONFIG write select         ``net6314``                      ``load_slew6314``                       buf_6       2,158.1, 156.4
+CONFIG read select          ``_00675_``                      ``_17299_``                             and2_4      2,152.1, 161.8
+write data bit 31           ``net277``                       ``input277``                            buf_2       2,217.2, 197.2
+read word bit 31            ``port_net_apb_prdata_31_8209``  ``rebuffer3746``                        inv_4       2,179.2, 156.4
+ORDER to MISMATCH           ``u_regs.sticky_error[0..4]``    their flops                             sdfrtp_1/2  1,650.9 to 1,709.4, 567 to 575
+first beat pending          ``u_align.beat_pending[0]``      its flop                                sdfrtp_1    1,807.6, 763.0
+second beat pending         ``u_align.beat_pending[1]``      its flop                                sdfrtp_1    1,826.4, 760.2
+APB reset leaf              ``net2284``                      ``rebuffer2284``                        buf_4       2,046.1, 466.5
+core reset leaf             ``net7485``                      ``rebuffer7657``                        buf_4       1,662.4, 754.8
+==========================  ===============================  ======================================  ==========  ==================
+
+Cells
+~~~~~
+
+The gate clusters hold only inv_2, nand2, nor2, nor2b and a21oi, the core_clk spare flops remain in three chained pairs (two beside the harmonic sum, one at the receiver), the APB spare flops in two clusters west of the register file, and the mux2 cells in one cluster by ``apb_prdata``.
+Before the ECO, revision B leaves free 6 core_clk and 8 apb_clk flops, 4 mux2, 3 and3b, 6 a21o, 4 nor3b, 4 inv_4 and 83 to 183 of each gate-cluster kind.
+Distance is Manhattan, from the cell to the farthest other pin of any net that it joins in function (scan, clock and reset pins left out), as the ECO's report gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 12 18 14
+
+   * - cell
+     - spare
+     - master
+     - x, y (um)
+     - reach (um)
+   * - INTERLOCK
+     - ``spare_1819_490_sdfrtp_3``
+     - sdfrtp_4
+     - 1,825.7, 488.2
+     - 566.4
+   * - INTERLOCK load
+     - ``spare_2116_186_mux2_0``
+     - mux2_2
+     - 2,111.6, 189.0
+     - 401.7
+   * - INTERLOCK read-back
+     - ``spare_2116_186_mux2_3``
+     - mux2_2
+     - 2,119.9, 186.3
+     - 412.7
+   * - INTERLOCK out, first
+     - ``spare_1955_422_inv_0``
+     - inv_2
+     - 1,955.2, 431.1
+     - 695.6
+   * - INTERLOCK out, second
+     - ``spare_1955_422_inv_1``
+     - inv_2
+     - 1,949.2, 428.4
+     - 412.7
+   * - next value, first
+     - ``spare_2198_295_inv_1``
+     - inv_2
+     - 2,197.2, 297.8
+     - 194.4
+   * - next value, second
+     - ``spare_2198_295_inv_0``
+     - inv_2
+     - 2,199.0, 295.1
+     - 566.4
+   * - synchronizer 1
+     - ``spare_1680_844_sdfrtp_0``
+     - sdfrtp_4
+     - 1,678.5, 850.0
+     - 695.6
+   * - synchronizer 2
+     - ``spare_1680_844_sdfrtp_1``
+     - sdfrtp_4
+     - 1,677.2, 844.6
+     - 107.0
+   * - no ORDER, TURN
+     - ``spare_1592_507_nor2_0``
+     - nor2_1
+     - 1,594.1, 510.0
+     - 230.2
+   * - no ORDER, OVERRUN, TURN
+     - ``spare_1592_507_nor2b_0``
+     - nor2b_1
+     - 1,585.8, 510.0
+     - 237.8
+   * - no SPREAD, MISMATCH
+     - ``spare_1592_507_a21oi_0``
+     - a21oi_1
+     - 1,583.8, 510.0
+     - 175.2
+   * - any error
+     - ``spare_1592_507_nand2_0``
+     - nand2_1
+     - 1,587.7, 510.0
+     - 3.9
+   * - any error, first
+     - ``spare_1592_507_inv_0``
+     - inv_2
+     - 1,590.5, 510.0
+     - 282.8
+   * - any error, second
+     - ``spare_1647_733_inv_3``
+     - inv_4
+     - 1,647.5, 735.8
+     - 282.8
+   * - hold request
+     - ``spare_1752_817_and3b_0``
+     - and3b_1
+     - 1,759.7, 820.1
+     - 196.6
+   * - hold next
+     - ``spare_1752_817_a21o_1``
+     - a21o_1
+     - 1,762.7, 817.4
+     - 120.8
+   * - hold
+     - ``spare_1680_817_sdfrtp_1``
+     - sdfrtp_4
+     - 1,679.5, 817.4
+     - 109.7
+   * - beat gate
+     - ``spare_1752_844_and3b_0``
+     - and3b_1
+     - 1,759.3, 847.3
+     - 171.7
+
+The change takes 19 cells, within the goal of 30: four sdfrtp_4 (the INTERLOCK flop on ``apb_pclk``, two synchronizer stages and the hold on ``clk``), two mux2_2, five inv_2, one inv_4, two and3b_1, one a21o_1, and one each of nor2_1, nor2b_1, a21oi_1 and nand2_1.
+The APB spare flops stand about 600 um from CONFIG's decode and the read port, so the bit goes out to the two mux2 cells and its next value comes back through a pair of inv_2 each way.
+The error OR is built in the gate cluster beside the sticky flops (an a21oi with one error on both inputs of its AND serves as a nor2) and crosses about 280 um to the decision through an inv_2 and an inv_4.
+The first ECO drove those long nets straight from nor2, nor3b and nor2b cells and missed the 0.75 ns slew limit on 29 pins at ss (worst 2.11 ns); the repeaters and the move of the OR beside the flops cleared every one.
+The synchronizer's first stage feeds only the second, whose scan input it already was, and the sign-off configuration names the INTERLOCK flop in a crossing entry of its own ahead of revision B's entry for its spare flops.
+
+New paths, routed, in func mode from the flow's own extraction (``make revc-paths``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - path
+     - setup at ss (ns)
+     - hold at ff (ns)
+     - bound
+   * - ``apb_paddr`` to ``apb_prdata[31]`` through the read-back mux's select
+     - +2.948
+     - +0.543
+     - the APB output budget
+   * - the base's read word through the mux to ``apb_prdata[31]``
+     - +3.757
+     - +0.575
+     - the APB output budget
+   * - CONFIG's write select and ``apb_pwdata[31]`` into INTERLOCK
+     - +17.046
+     - +0.549
+     - 40 ns
+   * - INTERLOCK to the synchronizer's first stage
+     - +11.281
+     - none (false between the clocks)
+     - 13.333 ns, ignoring clock latency
+   * - the sticky errors through the OR into the hold
+     - +8.952
+     - +0.325
+     - 13.333 ns
+   * - the hold through the beat gate into the drive registers
+     - +7.464
+     - +0.585
+     - 13.333 ns
+
+The crossing's data arrive about 2 ns after the INTERLOCK flop's clock edge at ss, and the core's clock reaches the first stage later than ``apb_pclk`` reaches the flop (about 3.0 ns against 1.6 ns of insertion), so a write is sure to be taken by the second rising edge of ``clk`` after it, as the interface's C2 and C3 assume.
+
 RTL freeze
 ----------
 
