@@ -1,0 +1,54 @@
+Lindesberg-CFB make targets
+===========================
+
+The block, its revisions and its derivatives are built, checked and signed off from the top-level Makefile.
+The tools that the targets need are listed in the `README <../README.rst>`__, section Building, and `Tools <../tools/README.rst>`__ gives their versions and which tool runs each step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - result
+   * - ``make ci``
+     - the test command: model self-check, the case generator's byte-for-byte check at three and two lanes (and on a changed case, which must fail), documents, lint, the patched copies of revision B, the speed grade, the low-power revision and the two-lane derivative and a dry run of ``make signoff`` first, then seven groups side by side: (1) sign-off of lock, design, bench, coverage and mutants, both simulators, the overflow run, synthesis with its equivalence proof, the flow through placement with the placed netlist's equivalence proof, early sign-off on the placed DEF, the floorplan check, the scan shift simulation, the four-state reset check, the reset-skew check, the multiplier check and the tap check, with the floorplan, tap, reset-skew and multiplier checks once more on a bad input, which must fail; (2) revision B's sign-off of lock, design, bench, coverage and mutants; (3) the same for the speed grade; (4) the compact derivative, the speed grade and the low-power revision through placement, each with its placed netlist's equivalence proof, early sign-off, floorplan check and spare share on a bad input; (5) the low-power revision's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator, its wrapper assertion on a bad input, its memory wrapper check and the lockstep check against revision B, each also on a bad input; (6) the same for the two-lane derivative on its two-lane cases, with the multiplier's unit check on its mutant survivor; (7) the two-lane derivative's synthesis through placement, with its placed netlist's equivalence proof, early sign-off, floorplan check, and the check on a twice-cell netlist and on a misplaced memory; prints ``N passed, N failed in N s`` (68 steps, about 15 minutes, 854 s on a fresh clone of f4a1258)
+   * - ``make signoff``
+     - checks that every input of the base and revision B equals release 1.0, every input of the compact derivative release 1.1, the speed grade's constraints, settings, hooks and spare plan release 1.2 and the low-power revision's units, settings, hooks and spare plan release 1.3 (``make frozen_inputs``), rebuilds the base from the committed files to GDS, applies the revision B ECO, lays out the compact derivative, the speed grade, the low-power revision and the two-lane derivative, builds the hand-off views of all six, then runs the whole sign-off on the six, at most three at once (``SIGNOFF_JOBS``), (``signoff/cfb.toml``, ``signoff/cfb_revb.toml``, ``signoff/cfb_compact.toml``, ``signoff/cfb_fast.toml``, ``signoff/cfb_lp.toml``, ``signoff/cfb_2lane.toml``) and the project's own checks beside them, the layer XOR and its bad inputs among them; 108 minutes in the release 1.4 run and 100 minutes in the whole run of 577fa62, with six configurations, at most three at once, most of it the six DRC runs. ``COMPACT_SIGNOFF_FLAGS``, ``FAST_SIGNOFF_FLAGS``, ``LP_SIGNOFF_FLAGS`` and ``TWOLANE_SIGNOFF_FLAGS`` (for example ``--record``) apply to one configuration alone, so that the released figures are compared, and ``SIGNOFF_FLAGS=--release`` makes every run a release run. ``make -n signoff`` prints the commands and runs none
+   * - ``make synth`` / ``make synth-lanes``
+     - netlist at ``LANES`` = 3 (or both lane counts) in ``build/synth/``
+   * - ``make bench``
+     - every bench run in Verilator and in the simulator
+   * - ``make place``, ``make cts``, ``make final``
+     - placement, clock tree, routed GDS of the base in ``build/flow/``
+   * - ``make revb-sources``, ``make revb-bench``, ``make eco``, ``make revb-final``
+     - the patched RTL and bench in ``build/revb/``, its bench runs, the ECO on the routed base and revision B's GDS and timing in ``build/revb/flow/``
+   * - ``make compact-synth``, ``make compact-place``, ``make compact-judge``, ``make compact-final``
+     - the compact derivative in ``build/compact/``: synthesis of the patched RTL, placement, the arrangement figures at global route (``COMPACT_ARRANGEMENT`` names one of ``flow/compact/macros.tcl``), and its routed GDS and timing
+   * - ``make floorplan_check_compact``, ``make compact-early``
+     - the derivative's floorplan check and early sign-off on its placed DEF
+   * - ``make fast-synth``, ``make fast-place``, ``make fast-final``, ``make fast-stages``
+     - the speed grade in ``build/fast/``: synthesis of its RTL against ``fast/cfb_fast.sdc``, placement, its routed GDS and timing, and the worst path per loop stage and mode at ss (``fast-stages-placed`` and ``fast-stages-global-route`` on the earlier databases, ``fast-stages-base`` on the base's final layout at 75 MHz)
+   * - ``make floorplan_check_fast``, ``make fast-early``, ``make fast-pins``
+     - the grade's floorplan check, early sign-off on its placed DEF, and the comparison of its pins and memory placements with the base's (``fast-pins-bad`` moves one pin and must fail)
+   * - ``make lp-synth``, ``make lp-place``, ``make lp-final``, ``make lp-power``
+     - the low-power revision in ``build/lp/``: synthesis of its RTL (revision B's patched copy with ``lp/rtl`` laid over it), placement, its routed GDS and timing, and sign-off's power check alone on its final layout with the breakdown of ``scripts/power_breakdown.py``
+   * - ``make lp-bench``, ``make lp-lockstep``, ``make lp-sram-check``, ``make lp-gate-assert-bad``
+     - the revision's bench runs in both simulators, the lockstep run against revision B, the memory wrapper's unit check and the wrapper assertion on a bad input (``lp-lockstep-bad`` and ``lp-sram-check-bad`` must fail on theirs)
+   * - ``make floorplan_check_lp``, ``make lp-early``, ``make lp-pins``, ``make lp-clock-insertion``, ``make lp-memory-paths``
+     - the revision's floorplan check, early sign-off on its placed DEF, the comparison of its pins and memory placements with the base's, its clock insertion with the memory pins at ss, tt and ff, and the worst paths at the memories
+   * - ``make twolane-synth``, ``make twolane-place``, ``make twolane-final``, ``make twolane-power``
+     - the two-lane derivative in ``build/twolane/``: synthesis of its RTL (the low-power revision's with the top's ``LANES`` default set to 2), placement, its routed GDS and timing, and sign-off's power check alone on its final layout with the breakdown of ``scripts/power_breakdown.py --lanes 2``
+   * - ``make cases-check``, ``make twolane-bench``, ``make twolane-lockstep``, ``make twolane-sram-check``, ``make twolane-gate-assert-bad``, ``make twolane-cmul-survivor``
+     - the case generator's check of the locked and two-lane cases, the derivative's bench runs in both simulators, the lockstep run against revision B at two lanes, the memory wrapper's unit check, the wrapper assertion on a bad input and the multiplier's unit check on the mutant survivor (``cases-check-bad``, ``twolane-lockstep-bad`` and ``twolane-sram-check-bad`` must fail on theirs)
+   * - ``make floorplan_check_twolane``, ``make twolane-early``, ``make twolane-gate-balance``, ``make twolane-clock-insertion``, ``make twolane-memory-paths``
+     - the derivative's floorplan check (``floorplan_check_twolane_final`` on the routed DEF), early sign-off on its placed DEF, the balance of the gated and free flops at clock tree synthesis (``twolane-gate-balance-bad`` must fail on the low-power revision's tree), its clock insertion with the memory pins at ss, tt and ff, and the worst paths at the memories
+   * - ``make handoff``
+     - GDS, LEF, Liberty at ss, tt and ff, SPEF, netlists with and without supply pins and one SDC per mode, for each revision and the derivative in ``build/handoff/base/``, ``build/handoff/revb/`` and ``build/handoff/compact/``, for the speed grade in ``build/handoff/fast-views/fast/``, for the low-power revision in ``build/handoff/lp-views/lp/`` and for the two-lane derivative in ``build/handoff/twolane-views/twolane/``
+   * - ``make layer_xor``, ``make layer_xor_bad``
+     - the XOR of the two GDS files through li1, and the same XOR on bad copies, which must fail
+   * - ``make early``
+     - ``signoff run --early`` on the placed DEF
+   * - ``make reset_skew``, ``make cmul_check``, ``make overflow_sim``
+     - the reset-skew check of the request crossing, the unit check of the lane multiplier, and the long bench run that drives every correction into its clamp
+
+``build/`` may be a link to a cache folder; every stage reruns when the content of its inputs changes.
