@@ -144,7 +144,10 @@ lint:
 # LAYOUT
 -include flow/flow.mk
 -include eco/revb.mk
+-include eco/revc.mk
+-include eco/revc_checks.mk
 -include flow/eco.mk
+-include flow/eco_revc.mk
 -include flow/compact/compact.mk
 -include fast/fast.mk
 -include lp/lp.mk
@@ -170,11 +173,13 @@ SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_rou
 	floorplan_check_twolane_final twolane-gate-balance twolane-gate-balance-bad twolane-cmul-survivor \
 	twolane-equiv-synth twolane-equiv-placed twolane-equiv-final twolane-clock-insertion twolane-reset-spread \
 	twolane-scan-sim twolane-xcheck twolane-bench-simulator twolane-gate-assert-bad twolane-lockstep \
-	twolane-lockstep-bad twolane-sram-check twolane-sram-check-bad
+	twolane-lockstep-bad twolane-sram-check twolane-sram-check-bad \
+	equiv-revc scan_sim_revc xcheck_revc revc-layer-xor revc-layer-xor-bad revc-bench-simulator \
+	revc-lockstep revc-lockstep-bad
 # Checks that read the sign-off runs' reports run once every run has ended.
 SIGNOFF_AFTER_CHECKS = twolane-power-breakdown twolane-power-breakdown-bad
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
-SIGNOFF_RUNS = signoff signoff-revb signoff-compact signoff-fast signoff-lp signoff-twolane
+SIGNOFF_RUNS = signoff signoff-revb signoff-compact signoff-fast signoff-lp signoff-twolane signoff-revc
 
 .PHONY: signoff scan_sim_revb xcheck_revb frozen_inputs frozen_inputs_bad
 
@@ -184,6 +189,7 @@ COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 TWOLANE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+REVC_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # A recipe line that names $(MAKE) runs even under make -n, so in a dry run the sign-off
 # recipe names the plain command and only prints what it would run.
@@ -203,7 +209,7 @@ signoff:
 	$(SIGNOFF_MAKE) frozen_inputs || failed="$$failed frozen_inputs"; \
 	$(SIGNOFF_MAKE) synth final revb-sources revb-synth revb-final compact-synth compact-final compact-placed-def \
 		fast-synth fast-final fast-placed-def lp-synth lp-final lp-placed-def twolane-synth twolane-final \
-		twolane-placed-def handoff || failed="$$failed layout"; \
+		twolane-placed-def revc-sources revc-synth revc-final handoff || failed="$$failed layout"; \
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	run_one() { while [ "$$(jobs -rp | wc -l)" -ge $(SIGNOFF_JOBS) ]; do wait -n; done; \
 		{ signoff run $$2 $$3 --out $$4 > $(SIGNOFF_LOGS)/$$1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$1.status; } & }; \
@@ -213,6 +219,7 @@ signoff:
 	  $(call signoff_queue,signoff-compact,signoff/cfb_compact.toml,$(COMPACT_SIGNOFF_FLAGS),$(BUILD)/signoff-compact) \
 	  $(call signoff_queue,signoff-fast,signoff/cfb_fast.toml,$(FAST_SIGNOFF_FLAGS),$(BUILD)/signoff-fast) \
 	  $(call signoff_queue,signoff-twolane,signoff/cfb_2lane.toml,$(TWOLANE_SIGNOFF_FLAGS),$(BUILD)/signoff-twolane) \
+	  $(call signoff_queue,signoff-revc,signoff/cfb_revc.toml,$(REVC_SIGNOFF_FLAGS),$(BUILD)/signoff-revc) \
 	  wait; } & \
 	for check in $(SIGNOFF_CHECKS); do $(SIGNOFF_MAKE) $$check || failed="$$failed $$check"; done; \
 	wait; \
@@ -231,17 +238,24 @@ signoff:
 # grade's constraints, settings, hooks and spare plan must equal release 1.2, and the
 # low-power revision's units, settings, hooks and spare plan release 1.3; their build, check
 # and report rules (fast.mk, stages.tcl, lp.mk, checks.mk, memory_paths.tcl) may gain
-# reports. The two-lane derivative's cases (tests/cases/lanes2_*) and its folder twolane/
-# are its own. Each bad-input run changes one script in a clone and must fail.
+# reports. The two-lane derivative's settings, hooks, spare plan and cases
+# (tests/cases/lanes2_*) must equal release 1.4, and its build and check rules may gain
+# reports. Revision C's patches, cases and layout scripts (eco/revc*, tests/cases/revc_*,
+# flow/*revc*) are its own, and it starts from revision B's released layout. Each
+# bad-input run changes one script in a clone and must fail.
 RELEASED_COMMIT = 0903425
-RELEASED_INPUTS = rtl constraints design.json eco tb tests/cases ':(exclude)tests/cases/lanes2_*' tools/synth.tcl \
-	tools/tools.mk tools/equiv.sh flow ':(exclude)flow/compact'
+RELEASED_INPUTS = rtl constraints design.json eco ':(exclude)eco/revc*' tb tests/cases ':(exclude)tests/cases/lanes2_*' \
+	':(exclude)tests/cases/revc_*' tools/synth.tcl tools/tools.mk tools/equiv.sh flow ':(exclude)flow/compact' \
+	':(exclude)flow/*revc*'
 COMPACT_RELEASED_COMMIT = 777847e
 COMPACT_RELEASED_INPUTS = flow/compact
 FAST_RELEASED_COMMIT = 5eb81f0
 FAST_RELEASED_INPUTS = fast ':(exclude)fast/fast.mk' ':(exclude)fast/stages.tcl'
 LP_RELEASED_COMMIT = c7f9d95
 LP_RELEASED_INPUTS = lp ':(exclude)lp/lp.mk' ':(exclude)lp/checks.mk' ':(exclude)lp/memory_paths.tcl'
+TWOLANE_RELEASED_COMMIT = f4a1258
+TWOLANE_RELEASED_INPUTS = twolane ':(exclude)twolane/twolane.mk' ':(exclude)twolane/checks.mk' ':(exclude)twolane/cases.mk' \
+	'tests/cases/lanes2_*'
 FROZEN_BAD_DIR = $(BUILD)/checks/frozen-bad
 
 frozen_inputs:
@@ -253,6 +267,8 @@ frozen_inputs:
 	@echo "inputs of the speed grade equal $(FAST_RELEASED_COMMIT)"
 	git diff --exit-code --stat $(LP_RELEASED_COMMIT) -- $(LP_RELEASED_INPUTS)
 	@echo "inputs of the low-power revision equal $(LP_RELEASED_COMMIT)"
+	git diff --exit-code --stat $(TWOLANE_RELEASED_COMMIT) -- $(TWOLANE_RELEASED_INPUTS)
+	@echo "inputs of the two-lane derivative equal $(TWOLANE_RELEASED_COMMIT)"
 
 frozen_inputs_bad:
 	rm -rf $(FROZEN_BAD_DIR)
@@ -276,6 +292,11 @@ frozen_inputs_bad:
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-lp.log 2>&1
 	grep -q 'lp/rtl/cfb_sram.v' $(FROZEN_BAD_DIR)-lp.log
 	@echo "frozen_inputs fails on a changed lp/rtl/cfb_sram.v"
+	git -C $(FROZEN_BAD_DIR) checkout --quiet lp/rtl/cfb_sram.v
+	echo '# changed' >> $(FROZEN_BAD_DIR)/twolane/spares_chains.tcl
+	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-twolane.log 2>&1
+	grep -q 'twolane/spares_chains.tcl' $(FROZEN_BAD_DIR)-twolane.log
+	@echo "frozen_inputs fails on a changed twolane/spares_chains.tcl"
 
 # FLOORPLAN CHECK
 # Holds the placed DEF and the flow's settings to the floorplan, scan and spare targets.

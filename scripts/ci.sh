@@ -50,9 +50,10 @@ step revb-sources make revb-sources
 step fast-sources make fast-sources
 step lp-sources make lp-sources
 step twolane-sources make twolane-sources
-# A dry run of make signoff must print the six sign-off runs and start none of them.
+step revc-sources make revc-sources
+# A dry run of make signoff must print the seven sign-off runs and start none of them.
 step signoff-dry-run bash -c 'rm -rf build/signoff-logs && make -n signoff > build/ci/signoff-dry-run.txt &&
-    [ "$(grep -o "run_one [a-z-]* signoff/cfb[a-z0-9_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 6 ] && [ ! -e build/signoff-logs ]'
+    [ "$(grep -o "run_one [a-z-]* signoff/cfb[a-z0-9_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 7 ] && [ ! -e build/signoff-logs ]'
 
 # FUNCTION AND BASE LAYOUT
 base_group() {
@@ -156,6 +157,14 @@ twolane_layout_group() {
     step twolane-floorplan-row-bad make floorplan_check_twolane_bad_row
 }
 
+# Revision C's function: sign-off's function groups on the revision's RTL and bench, and
+# the lockstep run against revision B with the interlock off, with its bad input.
+revc_function_group() {
+    step revc-function signoff run signoff/cfb_revc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-revc
+    step revc-lockstep make revc-lockstep
+    step revc-lockstep-bad make revc-lockstep-bad
+}
+
 # The layouts run one after another, since all three check revision B's sources.
 layouts_group() {
     compact_group
@@ -170,6 +179,7 @@ start_group layouts layouts_group
 start_group lp-function lp_function_group
 start_group twolane-function twolane_function_group
 start_group twolane-layout twolane_layout_group
+start_group revc-function revc_function_group
 wait
 
 for name in "${groups[@]}"; do
