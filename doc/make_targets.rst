@@ -42,6 +42,12 @@ The tools that the targets need are listed in the `README <../README.rst>`__, se
      - the case generator's check of the locked and two-lane cases, the derivative's bench runs in both simulators, the lockstep run against revision B at two lanes, the memory wrapper's unit check, the wrapper assertion on a bad input and the multiplier's unit check on the mutant survivor (``cases-check-bad``, ``twolane-lockstep-bad`` and ``twolane-sram-check-bad`` must fail on theirs)
    * - ``make floorplan_check_twolane``, ``make twolane-early``, ``make twolane-gate-balance``, ``make twolane-clock-insertion``, ``make twolane-memory-paths``
      - the derivative's floorplan check (``floorplan_check_twolane_final`` on the routed DEF), early sign-off on its placed DEF, the balance of the gated and free flops at clock tree synthesis (``twolane-gate-balance-bad`` must fail on the low-power revision's tree), its clock insertion with the memory pins at ss, tt and ff, and the worst paths at the memories
+   * - ``make revc-sources``, ``make revc-bench``, ``make revc-lockstep``, ``make revc-synth``
+     - revision C's patched RTL and bench in ``build/revc/`` (revision B's copies with ``eco/revc_rtl.patch`` and ``eco/revc_bench.patch``), its bench runs in both simulators, the lockstep run against revision B with the interlock as the runs leave it (``revc-lockstep-bad`` must fail), and the resynthesis that sign-off compares with
+   * - ``make revc-eco``, ``make revc-final``, ``make revc-paths``, ``make revc-picture``
+     - the ECO on revision B's routed database with its cell report (``build/revc/flow/reports/eco_cells.rpt``), revision C's GDS and timing in ``build/revc/flow/``, the slack of the change's new paths at ss, tt and ff, and its routed picture
+   * - ``make equiv-revc``, ``make scan_sim_revc``, ``make xcheck_revc``, ``make revc-layer-xor``, ``make revc-layer-xor-bad``
+     - revision C's final netlist proved against its RTL, scan shift of every chain, the four-state reset check on its RTL and final netlist, and the layer XOR against the base through li1 (the bad copy moves a cell and must fail)
    * - ``make handoff``
      - GDS, LEF, Liberty at ss, tt and ff, SPEF, netlists with and without supply pins and one SDC per mode, for each revision and the derivative in ``build/handoff/base/``, ``build/handoff/revb/`` and ``build/handoff/compact/``, for the speed grade in ``build/handoff/fast-views/fast/``, for the low-power revision in ``build/handoff/lp-views/lp/`` and for the two-lane derivative in ``build/handoff/twolane-views/twolane/``
    * - ``make layer_xor``, ``make layer_xor_bad``

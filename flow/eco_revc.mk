@@ -11,7 +11,7 @@ REVC_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: revc-eco revc-final revc-timing revc-synth equiv-revc revc-layer-xor revc-layer-xor-bad \
 	scan_sim_revc xcheck_revc revc-picture revc-paths
 
-$(REVC_RESULTS)/6_1_fill.odb: $(REVB_FLOW_DIR)/final.odb flow/eco_revc.tcl
+$(REVC_RESULTS)/6_1_fill.odb: $(REVB_FLOW_DIR)/final.odb flow/eco_revc.tcl flow/revc_plan.tcl
 	mkdir -p $(@D) $(REVC_FLOW_DIR)/reports
 	cp $(REVB_RESULTS)/6_1_fill.sdc $(@D)/
 	cp $(REVB_RESULTS)/5_route.sdc $(@D)/

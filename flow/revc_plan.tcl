@@ -296,7 +296,7 @@ set decision_reset [tree_net_near [[$pending1_flop findITerm RESET_B] getNet] [c
 proc tap_line {role net} {
   set source [driver $net]
   lassign [centre $source] x y
-  return [format "  %-22s %-36s %-34s %-28s %7.1f %7.1f" $role [$net getName] [$source getName] \
+  return [format "  %-24s %-36s %-34s %-28s %7.1f %7.1f" $role [$net getName] [$source getName] \
     [regsub {sky130_fd_sc_hd__} [[$source getMaster] getName] {}] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
 }
 
@@ -329,7 +329,7 @@ proc cell_line {role inst} {
     }
   }
   lassign $here x y
-  return [format "  %-22s %-28s %-10s %7.1f %7.1f %7.1f" $role [$inst getName] \
+  return [format "  %-24s %-28s %-10s %7.1f %7.1f %7.1f" $role [$inst getName] \
     [regsub {sky130_fd_sc_hd__} [[$inst getMaster] getName] {}] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] $far]
 }
 

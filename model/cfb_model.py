@@ -11,11 +11,15 @@ ZERO_DELAY_DRIVE = 9                    # first drive beat after s + P at D = 0
 RELEASE_DRIVE = 19                      # first drive beat after s_g at D >= 2
 SERVE_LATENCY = 12                      # clk cycles from the APB request to the core serving it
 SUM_WRITE = {2: (62, 108, 154, 200), 3: (47, 78, 109, 140)}   # lane start to the sum of each cavity
+DECISION_LEAD = 3                       # revision C: decision cycle to the first drive beat of a release
+ERROR_DELAY = 3                         # probe beat to its sticky bit in the core
+SPREAD_DELAY = 2                        # receiver's SPREAD cycle (cavity 0 + 16) to its sticky bit
 
 # REVISIONS
 BASE = "base"
 REVISION_B = "b"
-REVISIONS = (BASE, REVISION_B)
+REVISION_C = "c"
+REVISIONS = (BASE, REVISION_B, REVISION_C)
 
 # REGISTER MAP
 ID_CODE = 0x434642
@@ -27,6 +31,7 @@ REG_CLEAR = 0x010
 COEF_BASE = 0x400
 COEF_LAST = 0x7FC
 CONFIG_MASK = 0x3FF1
+INTERLOCK = 1 << 31                     # revision C
 
 # STATUS BITS
 ORDER = 1 << 0
@@ -293,6 +298,12 @@ class Run:
     applies: list
     clears: list
     saturations: list = field(default_factory=list)  # (cycle of the sum, cavity)
+    held: list = field(default_factory=list)         # revision C: (decision cycle, frame) of held releases
+
+
+# The first cycle in which an error's sticky bit is 1 in the core.
+def error_set_from(cycle, bit):
+    return cycle + (SPREAD_DELAY if bit == SPREAD else ERROR_DELAY)
 
 
 class CfbModel:
@@ -312,6 +323,8 @@ class CfbModel:
         self.applies = []
         self.clears = []
         self.saturations = []
+        self.interlock_changes = []     # (service cycle, INTERLOCK) of CONFIG writes
+        self.held = []
 
     # frame processing
     def process_frame(self, frame):
@@ -321,9 +334,9 @@ class CfbModel:
             self.pending = None
         frame.bank, frame.leak, frame.delay = self.active
 
-        # In revision B a frame in the abort gap drives from the updated state
-        # but leaves the stored state as it was.
-        store = not (self.revision == REVISION_B and frame.gap)
+        # From revision B on, a frame in the abort gap drives from the updated
+        # state but leaves the stored state as it was.
+        store = not (self.revision != BASE and frame.gap)
 
         frame.sums = []
         frame.drive = []
@@ -349,6 +362,8 @@ class CfbModel:
 
     # register file
     def sticky(self, cycle):
+        if self.revision == REVISION_C:
+            return self.errors_set(cycle)
         bits = 0
         for error_cycle, bit in self.errors:
             if self.last_clear <= error_cycle < cycle:
@@ -365,18 +380,45 @@ class CfbModel:
 
     def status(self, cycle):
         value = self.sticky(cycle)
-        if self.revision == REVISION_B:
+        if self.revision != BASE:
             value |= self.saturation_flags(cycle)
         value |= ACTIVE_BANK if self.active[0] else 0
         value |= APPLY_PENDING if self.pending is not None else 0
         value |= CORE_READY if cycle >= self.ready_cycle else 0
         return value
 
+    # drive interlock
+    # A CONFIG write acts on the interlock from its service cycle. The real
+    # crossing takes a few cycles more, so cases keep decisions clear of it.
+    def interlock(self, cycle):
+        value = 0
+        for change, bit in self.interlock_changes:
+            if change <= cycle:
+                value = bit
+        return value
+
+    # Sticky bits in the core in a cycle. An error bit set from cycle s is cleared
+    # by a CLEAR acting in s to cycle - 1, so one formed in the cycle of a CLEAR stays.
+    def errors_set(self, cycle):
+        bits = 0
+        for error_cycle, bit in self.errors:
+            start = error_set_from(error_cycle, bit)
+            if start <= cycle and not any(start <= clear < cycle for clear in self.clears):
+                bits |= bit
+        return bits
+
+    def release_held(self, decision):
+        return self.revision == REVISION_C and bool(self.interlock(decision)) and self.errors_set(decision)
+
     def _write(self, address, data, cycle):
         if address == REG_CONFIG:
             if (data >> 8) & 0x3F == 1:
                 return 1
-            self.config = data & CONFIG_MASK
+            if self.revision == REVISION_C:
+                self.config = data & (CONFIG_MASK | INTERLOCK)
+                self.interlock_changes.append((cycle, (data >> 31) & 1))
+            else:
+                self.config = data & CONFIG_MASK
             return 0
         if address == REG_APPLY:
             if not data & 1:
@@ -427,9 +469,12 @@ class CfbModel:
     # alignment delay and drive stream
     # D counts frames as they arrive, dropped ones too. The slot of a dropped
     # frame is empty, and a frame whose releasing frame is dropped never leaves.
+    # In revision C a release with something to send is judged once, three
+    # cycles ahead of its first beat, and a held release sends nothing.
     def drive_beats(self, frames):
         taken = {frame.arrival: frame for frame in frames}
         beats = []
+        self.held = []
         for frame in frames:
             if frame.delay == 0:
                 source = frame
@@ -439,6 +484,9 @@ class CfbModel:
                 if source is None:
                     continue
                 first = frame.start + RELEASE_DRIVE
+            if self.release_held(first - DECISION_LEAD):
+                self.held.append((first - DECISION_LEAD, source.index))
+                continue
             for cavity in range(CAVITIES):
                 beats.append(DriveBeat(first + cavity, cavity, source.turn, source.gap,
                                        source.drive[cavity], source.index))
@@ -463,8 +511,9 @@ class CfbModel:
             else:
                 results[index] = self.serve(ops[index], cycle)
 
-        return Run(frames, self.errors, results, self.drive_beats(frames),
-                   self.applies, self.clears, self.saturations)
+        drive = self.drive_beats(frames)
+        return Run(frames, self.errors, results, drive, self.applies, self.clears,
+                   self.saturations, self.held)
 
 
 def frame_beats(first, samples, turn=0, gap=0, offsets=(0, 1, 2, 3)):

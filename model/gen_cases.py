@@ -2,7 +2,7 @@
 
 Run it as ``python3 model/gen_cases.py``. Every seed is fixed, and a rerun gives identical files.
 With ``--lanes 2`` it writes the revision B cases for two lanes as lanes2_<name>, and
-``--output DIR`` writes into another folder."""
+``--output DIR`` writes into another folder. Revision C's cases are written at three lanes only."""
 
 import argparse
 import math
@@ -33,6 +33,7 @@ EFFECT_BEFORE = 40                      # clear of apply effects around bank-dep
 EFFECT_AFTER = 60
 SATURATION_MARGIN = 24                  # revision B: clear of saturated sums around STATUS reads and CLEAR
 TIMED_CLEAR_MARGIN = 20                 # clear of stream errors around a timed CLEAR
+DECISION_MARGIN = 16                    # revision C: clear of release decisions around a CLEAR or CONFIG write
 END_MARGIN = 64
 
 # STIMULUS OPCODES
@@ -41,6 +42,15 @@ OP_PROBE = 0x01
 OP_WRITE = 0x02
 OP_READ = 0x03
 OP_CLEAR_AT = 0x04                      # revision B: CLEAR whose clear acts in the given cycle
+OP_RELEASE = 0x05                       # revision C: release decided in the given cycle, held or sent
+
+# revision C: what a release check is measured from
+CHECK_ERROR = 1                         # an error bit set from the cycle
+CHECK_CLEAR = 2                         # a timed CLEAR acting in the cycle
+CHECK_BOTH = 3                          # a timed CLEAR and an error formed in the same cycle
+CHECK_CONFIG = 4                        # a CONFIG write of INTERLOCK served in the cycle
+CHECK_NAMES = {CHECK_ERROR: "error bit set from", CHECK_CLEAR: "CLEAR acts in",
+               CHECK_BOTH: "error formed and CLEAR acts in", CHECK_CONFIG: "INTERLOCK written, served in"}
 
 
 def clamp16(value):
@@ -93,7 +103,7 @@ def spread_offsets(rng, last=None):
 # CASE BUILDER
 
 class Case:
-    def __init__(self, name, seed, revision=m.BASE):
+    def __init__(self, name, seed, revision=m.BASE, interlock=None):
         self.revision = revision
         if LANES != 3:
             self.name = f"lanes{LANES}_{name}"
@@ -112,6 +122,14 @@ class Case:
         self.description = []
         self.aligned = set()            # CLEAR operations timed to act in an exact cycle
         self.saturations = []           # saturated sums known from a trial run
+
+        # Revision C writes INTERLOCK with every CONFIG write unless told otherwise. While
+        # it can be on, plain CLEARs and CONFIG writes keep clear of release decisions.
+        if interlock is None:
+            interlock = int(revision == m.REVISION_C)
+        self.interlock = interlock
+        self.guard_decisions = revision == m.REVISION_C and bool(interlock)
+        self.checks = []                # (decision, kind, offset, held) of exact release checks
 
     # stream
     def frame(self, first, samples, turn=0, gap=0, offsets=(0, 1, 2, 3)):
@@ -152,6 +170,8 @@ class Case:
     # placement rules
     def _kind(self, write, address, data):
         address &= 0xFFC
+        if address == m.REG_CONFIG and write:
+            return "config"
         if address == m.REG_APPLY and write and data & 1:
             return "apply"
         if address == m.REG_CLEAR and write and data & 1:
@@ -179,11 +199,28 @@ class Case:
             if self._near([sum_cycle for sum_cycle, cavity in self.saturations],
                           served - SATURATION_MARGIN, served + SATURATION_MARGIN):
                 return False
+        if kind in ("clear", "config") and self.guard_decisions:
+            served = cycle + m.SERVE_LATENCY
+            if self._near(self.candidate_decisions(), served - DECISION_MARGIN, served + DECISION_MARGIN):
+                return False
         if kind in ("status", "clear"):
             return not self._near(error_cycles, cycle - ERROR_MARGIN, cycle + ERROR_MARGIN)
         return True
 
+    # Every cycle in which a release could be decided, at D = 0 and at D > 0.
+    def candidate_decisions(self):
+        lead = m.DECISION_LEAD
+        return [cycle for frame in self.frames
+                for cycle in (frame.start + PERIOD + m.ZERO_DELAY_DRIVE - lead, frame.start + m.RELEASE_DRIVE - lead)]
+
+    # revision C: the release decided in this cycle must be held or sent as stated,
+    # and the bench prints what it compared
+    def check_release(self, decision, kind, event, held):
+        self.checks.append((decision, kind, event - decision, held))
+
     def place(self, earliest, write, address, data=0):
+        if write and address & 0xFFC == m.REG_CONFIG and self.interlock:
+            data |= m.INTERLOCK
         cycle = max(earliest, 0)
         if self.ops:
             cycle = max(cycle, self.ops[-1].cycle + APB_SPACING)
@@ -241,9 +278,11 @@ class Case:
         for number, op in enumerate(self.ops):
             kind = self._kind(op.write, op.address, op.data)
             if number in self.aligned:
+                # Revision C's model holds each sticky bit from its exact cycle, so its
+                # timed CLEARs may meet an error on purpose.
                 served = op.cycle + m.SERVE_LATENCY
-                assert not self._near([cycle for cycle, bit in run.errors], served - TIMED_CLEAR_MARGIN,
-                                      served + TIMED_CLEAR_MARGIN), \
+                assert self.revision == m.REVISION_C or not self._near(
+                    [cycle for cycle, bit in run.errors], served - TIMED_CLEAR_MARGIN, served + TIMED_CLEAR_MARGIN), \
                     f"{self.name}: timed CLEAR in cycle {served} races a stream error"
                 continue
             assert self._clear_of_races(kind, op.cycle, run.errors, effects), \
@@ -253,6 +292,13 @@ class Case:
                 assert not self._near([cycle for cycle, cavity in run.saturations],
                                       served - SATURATION_MARGIN, served + SATURATION_MARGIN), \
                     f"{self.name}: {kind} access in cycle {op.cycle} races a saturated sum"
+
+        # every checked decision is a release with something to send, held or sent as planned
+        decisions = {beat.cycle - m.DECISION_LEAD: False for beat in run.drive if beat.cavity == 0}
+        decisions.update({decision: True for decision, frame in run.held})
+        for decision, kind, offset, held in self.checks:
+            assert decisions.get(decision) == held, \
+                f"{self.name}: release decided in {decision} is {decisions.get(decision)}, planned held {held}"
         return run
 
     # output files
@@ -269,9 +315,13 @@ class Case:
                 records.append((op.cycle, 1, OP_WRITE, word_a, op.data))
             else:
                 records.append((op.cycle, 1, OP_READ, word_a | (1 << 17), result.rdata))
+        for decision, kind, offset, held in self.checks:
+            records.append((decision, 2, OP_RELEASE, int(held) | (kind << 8), offset & 0xFFFFFFFF))
         records.sort()
 
         last_drive = run.drive[-1].cycle if run.drive else 0
+        for decision, frame in run.held:
+            last_drive = max(last_drive, decision + m.DECISION_LEAD + m.CAVITIES - 1)
         end = max(last_drive, self.beats[-1].cycle, self.last_op() + 100) + END_MARGIN
         stim_lines = [HEADER]
         for cycle, order, op, word_a, word_b in records:
@@ -327,6 +377,9 @@ class Case:
                                  f"first sum in cycle {cycles[0]}")
             for number in sorted(self.aligned):
                 lines.append(f"CLEAR timed to act in cycle {self.ops[number].cycle + m.SERVE_LATENCY}")
+        if self.revision == m.REVISION_C:
+            sent = sum(beat.cavity == 0 for beat in run.drive)
+            lines.append(f"releases sent: {sent}, held by the interlock: {len(run.held)}")
         for apply in run.applies:
             text = (f"apply served {apply.served}: bank {apply.bank}, leak {apply.leak}, "
                     f"D {apply.delay}, ")
@@ -336,6 +389,11 @@ class Case:
                 frame = next(f.index for f in run.frames if f.start == apply.effect)
                 text += f"takes effect at frame {frame} (cycle {apply.effect})"
             lines.append(text)
+        if self.checks:
+            lines += ["", "release checks (decision cycle r, outcome, event):"]
+            for decision, kind, offset, held in self.checks:
+                sign = "+" if offset >= 0 else "-"
+                lines.append(f"  {decision:6d}  {'held' if held else 'sent'}, {CHECK_NAMES[kind]} r {sign} {abs(offset)}")
         lines += list(notes)
         return "\n".join(lines) + "\n"
 
@@ -477,8 +535,8 @@ def delays(revision=m.BASE):
     return case, run
 
 
-def errors(revision=m.BASE):
-    case = Case("errors", 3303, revision)
+def errors(revision=m.BASE, name="errors", interlock=None):
+    case = Case(name, 3303, revision, interlock)
     rng = case.rng
     source = HarmonicSource(rng, random_harmonics(rng, 3, 1000, 3000), 800)
     slot = 208
@@ -618,8 +676,8 @@ def errors(revision=m.BASE):
     return case, run
 
 
-def drops(revision=m.BASE):
-    case = Case("drops", 6606, revision)
+def drops(revision=m.BASE, name="drops", interlock=None):
+    case = Case(name, 6606, revision, interlock)
     rng = case.rng
     harmonics = random_harmonics(rng, 3, 1500, 3500)
     for cavity in range(m.CAVITIES):
@@ -944,6 +1002,347 @@ def flags(revision=m.REVISION_B):
     return case, run, notes
 
 
+# REVISION C CASES
+# The interlock cases run at three lanes with bank 1 loaded in bins 0 to 7 and leak 6,
+# so that every release carries its own drive. Frames come 208 and 209 cycles apart with
+# their beats in consecutive cycles, so each finds the lanes idle.
+STRAY_SAMPLE = m.join_iq(1234, -1234)
+IDLE_START = 5                          # cavity 0 beat to lane start, beats in consecutive cycles
+
+
+def slot_cycle(first, index):
+    return first + sum(208 + k % 2 for k in range(index))
+
+
+def interlock_source(rng):
+    harmonics = random_harmonics(rng, 3, 1500, 3500)
+    for cavity in range(m.CAVITIES):
+        harmonics[cavity] = [(b % 8, amplitude, phase) for b, amplitude, phase in harmonics[cavity]]
+    return HarmonicSource(rng, harmonics, 1500)
+
+
+def interlock_setup(case, delay):
+    words = [(m.coef_index(cavity, b), coef_word(case.rng.uniform(1.5, 1.95), case.rng.uniform(-90, 90)))
+             for cavity in range(m.CAVITIES) for b in range(8)]
+    cycle = case.load(0, 1, words)
+    return case.apply(cycle, 1, 6, delay)
+
+
+# Frames by arrival. A frame in slips carries the turn bit out of place and restarts the
+# count, one in mismatches carries the gap bit flipped on cavity 1, one in drops has
+# cavity 3 before cavity 2, and abandoned maps a frame to the cycle of the cavity 0 and
+# 1 beats that stand in its place. Returns the cavity 0 cycle of each regular slot.
+def interlock_stream(case, source, first, count, slips=(), mismatches=(), drops=(), abandoned=None):
+    abandoned = abandoned or {}
+    cycle = first
+    n = 0
+    slots = []
+    for index in range(count):
+        if index in slips:
+            n = 0
+        turn = int(n == 0)
+        gap = int(n >= 28)
+        samples = source.frame(n)
+        if index in abandoned:
+            at = abandoned[index]
+            case.beat(at, 0, samples[0], turn, gap)
+            case.beat(at + 1, 1, samples[1], turn, gap)
+        elif index in mismatches:
+            for cavity in range(m.CAVITIES):
+                case.beat(cycle + cavity, cavity, samples[cavity], turn, gap ^ int(cavity == 1))
+        else:
+            case.frame(cycle, samples, turn, gap, (0, 1, 3, 2) if index in drops else (0, 1, 2, 3))
+        slots.append(cycle)
+        n = (n + 1) % m.BINS
+        cycle = slot_cycle(first, index + 1)
+    return slots
+
+
+# Decision cycle of the release that each taken frame makes at its lane start, by arrival.
+def release_decisions(case, delay):
+    lead = (PERIOD + m.ZERO_DELAY_DRIVE if delay == 0 else m.RELEASE_DRIVE) - m.DECISION_LEAD
+    return {frame.arrival: frame.start + lead for frame in case.frames}
+
+
+# An ORDER error from the given cycle, by a cavity 2 beat between frames.
+def stray_error(case, error_from):
+    case.beat(error_from - m.ERROR_DELAY, 2, STRAY_SAMPLE)
+
+
+def interlock_zero():
+    case = Case("interlock_zero", 9101, m.REVISION_C)
+    source = interlock_source(case.rng)
+    first = 2400
+    scenarios = [8, 14, 20, 26, 34, 40, 46, 52]
+    turn_frame, mismatch_frame, spread_frame, late_spread_frame = scenarios[4:]
+
+    # The frame after each SPREAD frame is replaced by cavity 0 and 1 beats placed so
+    # that SPREAD is set from r and r + 1 of the frame before it.
+    lead = IDLE_START + PERIOD + m.ZERO_DELAY_DRIVE - m.DECISION_LEAD
+    spread_lead = m.SPREAD_LIMIT + 1 + m.SPREAD_DELAY
+    abandoned = {spread_frame + 1: slot_cycle(first, spread_frame) + lead - spread_lead,
+                 late_spread_frame + 1: slot_cycle(first, late_spread_frame) + lead - spread_lead + 1}
+    slots = interlock_stream(case, source, first, scenarios[-1] + 6, slips=(turn_frame,),
+                             mismatches=(mismatch_frame,), abandoned=abandoned)
+    case.seal()
+    decision = release_decisions(case, 0)
+    assert all(decision[index] == slots[index] + lead for index in decision), "interlock_zero: lane starts"
+
+    # ORDER from r - 1, r, r + 1 and r + 4 (the second beat), then each fault of a frame's own beat
+    for index, offset in zip(scenarios[:4], (-1, 0, 1, 4)):
+        stray_error(case, decision[index] + offset)
+        case.check_release(decision[index], CHECK_ERROR, decision[index] + offset, offset <= 0)
+        if offset > 0:
+            case.check_release(decision[index + 1], CHECK_ERROR, decision[index] + offset, True)
+    case.seal()
+    case.check_release(decision[turn_frame], CHECK_ERROR, slots[turn_frame] + 3 + m.ERROR_DELAY, True)
+    case.check_release(decision[mismatch_frame], CHECK_ERROR, slots[mismatch_frame] + 1 + m.ERROR_DELAY, True)
+    for index in (spread_frame, late_spread_frame):
+        spread_from = abandoned[index + 1] + spread_lead
+        case.check_release(decision[index], CHECK_ERROR, spread_from, spread_from <= decision[index])
+        case.check_release(decision[index + 2], CHECK_ERROR, spread_from, True)
+
+    # D = 0 from the first frame, and after each fault STATUS, then a CLEAR once two releases are held
+    cycle = interlock_setup(case, 0)
+    case.read(cycle, m.REG_CONFIG)
+    for index in scenarios:
+        following = decision.get(index + 1, decision[index + 2])
+        cycle = case.read(decision[index] + 70, m.REG_STATUS)
+        case.write(max(cycle, following + 40), m.REG_CLEAR, 1)
+    case.read(case.last_op(), m.REG_STATUS)
+
+    run = case.run()
+    case.description = [
+        "Interlock decisions at D = 0. INTERLOCK is written with every CONFIG write, and",
+        "bank 1 (bins 0 to 7, leak 6) is in effect from the first frame. Frames 8 to 26,",
+        "six apart, meet an ORDER error from a stray cavity 2 beat whose bit is set from",
+        "r - 1, r, r + 1 and r + 4 of the frame's decision cycle r. Frame 34 carries the",
+        "turn bit out of place (TURN from its own cavity 3 beat) and frame 40 the gap bit on",
+        "cavity 1 alone (MISMATCH). Frames 47 and 53 stop after cavity 1 and are dropped",
+        "with SPREAD set from r and r + 1 of the frame before them. Each fault is read in",
+        "STATUS and cleared by a CLEAR once two releases have been held.",
+    ]
+    return case, run
+
+
+def interlock_delay():
+    delay = 3
+    case = Case("interlock_delay", 9202, m.REVISION_C)
+    source = interlock_source(case.rng)
+    first = 2400
+    scenarios = [8 + 7 * number for number in range(5)]
+    turn_frame, drop_frame = scenarios[3:]
+    slots = interlock_stream(case, source, first, scenarios[-1] + 8, slips=(turn_frame,), drops=(drop_frame,))
+    case.seal()
+    decision = release_decisions(case, delay)
+
+    # ORDER from r - 1, r and r + 1 of a release
+    for index, offset in zip(scenarios[:3], (-1, 0, 1)):
+        stray_error(case, decision[index] + offset)
+        case.check_release(decision[index], CHECK_ERROR, decision[index] + offset, offset <= 0)
+    case.seal()
+
+    # The frame with the turn slip holds its own start's release and, three frames on, its own.
+    turn_from = slots[turn_frame] + 3 + m.ERROR_DELAY
+    case.check_release(decision[turn_frame], CHECK_ERROR, turn_from, True)
+    case.check_release(decision[turn_frame + delay], CHECK_ERROR, turn_from, True)
+
+    # The dropped frame's cavity 3 beat sets ORDER, and the frame never releases. The
+    # frame three after it releases an empty slot, so the next release judged is its own.
+    drop_from = slots[drop_frame] + 2 + m.ERROR_DELAY
+    case.check_release(decision[drop_frame + 1], CHECK_ERROR, drop_from, True)
+
+    cycle = interlock_setup(case, delay)
+    case.read(cycle, m.REG_CONFIG)
+    for index in scenarios[:3]:
+        cycle = case.read(decision[index] + 70, m.REG_STATUS)
+        case.write(max(cycle, decision[index + 1] + 40), m.REG_CLEAR, 1)
+    cycle = case.read(decision[turn_frame] + 70, m.REG_STATUS)
+    case.write(max(cycle, decision[turn_frame + delay] + 40), m.REG_CLEAR, 1)
+    cycle = case.read(decision[drop_frame - 1] + 200, m.REG_STATUS)
+    case.write(max(cycle, decision[drop_frame + 2] + 40), m.REG_CLEAR, 1)
+    case.read(case.last_op(), m.REG_STATUS)
+
+    run = case.run()
+    assert any(frame == turn_frame for decision_cycle, frame in run.held), "interlock_delay: slipped frame sent"
+    case.description = [
+        "Interlock decisions at D = 3, in effect from the first frame. A release is decided",
+        "at the lane start of the frame that makes it, r = s + 16. Frames 8, 15 and 22 start",
+        "releases that meet an ORDER error set from r - 1, r and r + 1. Frame 29 carries the",
+        "turn bit out of place, so TURN holds the release at its own start and, three frames",
+        "later, its own release. Frame 36 comes with cavity 3 before cavity 2 and is dropped:",
+        "it releases nothing, and its empty slot sends nothing at frame 39 whatever the",
+        "interlock says. Each fault is read in STATUS and cleared once releases were held.",
+    ]
+    return case, run
+
+
+def interlock_clear():
+    case = Case("interlock_clear", 9303, m.REVISION_C)
+    source = interlock_source(case.rng)
+    first = 2400
+    zero = [6 + 5 * number for number in range(4)]
+    delayed = [40, 48]
+    turn_frame = delayed[0]
+    slots = interlock_stream(case, source, first, 58, slips=(turn_frame,))
+    case.seal()
+    decision = release_decisions(case, 0)
+
+    # D = 0: ORDER 100 cycles ahead of a decision, then a CLEAR timed to r - 1, r and r + 1
+    # of the next decision, and once to r - 1 with an ORDER error formed in the same cycle
+    for index in zero:
+        stray_error(case, decision[index] - 100)
+    stray_error(case, decision[zero[3] + 1])
+    case.seal()
+
+    cycle = interlock_setup(case, 0)
+    cycle = case.read(cycle, m.REG_CONFIG)
+    timed = []
+    for index, offset in zip(zero, (-1, 0, 1, -1)):
+        order_from = decision[index] - 100
+        case.read(order_from + 80, m.REG_STATUS)
+        clear = decision[index + 1] + offset
+        case.clear_at(clear)
+        timed.append(clear)
+        case.check_release(decision[index], CHECK_ERROR, order_from, True)
+        if index == zero[3]:
+            case.check_release(decision[index + 1], CHECK_BOTH, clear, True)
+        else:
+            case.check_release(decision[index + 1], CHECK_CLEAR, clear, offset >= 0)
+        if offset >= 0:
+            case.check_release(decision[index + 2], CHECK_CLEAR, clear, False)
+        case.read(clear + 100, m.REG_STATUS)
+    case.write(decision[zero[3] + 2] + 40, m.REG_CLEAR, 1)
+    case.read(case.last_op(), m.REG_STATUS)
+
+    # D = 4 from the turn frame 32
+    delay = 4
+    case.apply(case.frames[28].start, 1, 6, delay)
+    later = release_decisions(case, delay)
+
+    # The slipped frame 40 holds releases from its own start. A CLEAR timed to r - 1 of
+    # the second release after it lets the frames in the delay leave, the slipped one too.
+    turn_from = slots[turn_frame] + 3 + m.ERROR_DELAY
+    case.read(turn_from + 80, m.REG_STATUS)
+    clear = later[turn_frame + 2] - 1
+    case.clear_at(clear)
+    case.check_release(later[turn_frame], CHECK_ERROR, turn_from, True)
+    case.check_release(later[turn_frame + 2], CHECK_CLEAR, clear, False)
+    case.check_release(later[turn_frame + delay], CHECK_CLEAR, clear, False)
+
+    # ORDER ahead of frame 48's release, and a CLEAR timed to r of the next one
+    index = delayed[1]
+    order_from = later[index] - 80
+    stray_error(case, order_from)
+    case.seal()
+    case.read(order_from + 80, m.REG_STATUS)
+    clear = later[index + 1]
+    case.clear_at(clear)
+    case.check_release(later[index], CHECK_ERROR, order_from, True)
+    case.check_release(later[index + 1], CHECK_CLEAR, clear, True)
+    case.check_release(later[index + 2], CHECK_CLEAR, clear, False)
+    case.read(clear + 100, m.REG_STATUS)
+
+    run = case.run()
+    slipped = next(f.index for f in run.frames if f.arrival == turn_frame)
+    assert any(beat.frame == slipped for beat in run.drive), "interlock_clear: the slipped frame never left"
+    case.description = [
+        "CLEAR against the interlock. At D = 0, frames 6, 11, 16 and 21 meet an ORDER error",
+        "100 cycles ahead of their decision, and a CLEAR is timed to act in r - 1, r and",
+        "r + 1 of the next decision: the release resumes after r - 1 and is still held at",
+        "r and r + 1. The fourth CLEAR acts in r - 1 together with a new ORDER error formed",
+        "in the same cycle, which stays set and holds the release. D = 4 takes effect at",
+        "frame 32. Frame 40 carries the turn bit out of place, and a CLEAR within D frames",
+        "of its TURN lets the frames in the delay leave, frame 40 itself with its wrong",
+        "sample index. Frame 48 meets an ORDER error and a CLEAR timed to r of the next",
+        "release at D = 4.",
+    ]
+    return case, run, [""] + [f"timed CLEARs at D = 0 act in cycles {', '.join(str(cycle) for cycle in timed)}"]
+
+
+def interlock_toggle():
+    case = Case("interlock_toggle", 9404, m.REVISION_C, interlock=0)
+    case.guard_decisions = True
+    source = interlock_source(case.rng)
+    first = 2400
+    interlock_stream(case, source, first, 52)
+    case.seal()
+    decision = release_decisions(case, 0)
+    first_order, second_order = decision[6] - 100, decision[40] - 100
+    stray_error(case, first_order)
+    stray_error(case, second_order)
+    case.seal()
+
+    fields = config_word(1, 6, 0)
+    words = [(m.coef_index(cavity, b), coef_word(case.rng.uniform(1.5, 1.95), case.rng.uniform(-90, 90)))
+             for cavity in range(m.CAVITIES) for b in range(8)]
+    cycle = case.load(0, 1, words)
+    cycle = case.apply(cycle, 1, 6, 0)
+
+    def next_decision(cycle):
+        return min(d for d in decision.values() if d > cycle + m.SERVE_LATENCY)
+
+    def toggle(earliest, data, held, expect_error=False):
+        cycle = case.write(earliest, m.REG_CONFIG, data)
+        if not expect_error:
+            case.check_release(next_decision(cycle), CHECK_CONFIG, cycle + m.SERVE_LATENCY, held)
+        return case.read(cycle, m.REG_CONFIG)
+
+    # ORDER with the interlock off, then on, a refused write, off while ORDER is set
+    cycle = case.read(first_order + 80, m.REG_STATUS)
+    case.check_release(decision[6], CHECK_ERROR, first_order, False)
+    cycle = toggle(decision[8] + 40, fields | m.INTERLOCK, True)
+    cycle = toggle(cycle, config_word(1, 6, 1), True, expect_error=True)
+    cycle = toggle(decision[11] + 40, fields, False)
+    cycle = case.read(cycle, m.REG_STATUS)
+
+    # ones in the reserved bits turn it on, and an apply at turn frame 32 plays no part
+    cycle = toggle(decision[14] + 40, 0xFFFFFFFF, True)
+    cycle = toggle(decision[17] + 40, fields | m.INTERLOCK, True)
+    cycle = case.write(case.frames[28].start, m.REG_APPLY, 1)
+    case.read(cycle, m.REG_STATUS)
+    effect = case.applies[-1][1]
+    case.check_release(next_decision(effect), CHECK_ERROR, first_order, True)
+
+    # CLEAR with the interlock on, then a new error held and turned off
+    cycle = case.write(decision[33] + 40, m.REG_CLEAR, 1)
+    case.read(cycle, m.REG_STATUS)
+    case.read(second_order + 80, m.REG_STATUS)
+    case.check_release(decision[40], CHECK_ERROR, second_order, True)
+    cycle = toggle(decision[43] + 40, fields, False)
+    toggle(decision[46] + 40, fields | m.INTERLOCK, True)
+
+    run = case.run()
+    case.description = [
+        "INTERLOCK as a control level, at D = 0 with bank 1 (bins 0 to 7, leak 6). ORDER is",
+        "set at frame 6 with INTERLOCK at 0, and the frames go on leaving. INTERLOCK is then",
+        "written 1 with the error still set, and the releases are held; a write with",
+        "DELAY = 1 and INTERLOCK 0 is refused and changes nothing; INTERLOCK written 0",
+        "lets them leave again while ORDER is set. A write of all ones turns it on through",
+        "the reserved bits, and an APPLY taking effect at frame 32 leaves it on. A CLEAR",
+        "lets the releases leave with the interlock on. The ORDER error ahead of frame 40",
+        "holds them again until INTERLOCK is written 0, and once more after it is written 1",
+        "for the last frames. CONFIG is read after every write.",
+    ]
+    return case, run
+
+
+def interlock_off():
+    case, run = drops(m.REVISION_C, "interlock_off", interlock=0)
+    revb = drops(m.REVISION_B)[1]
+    stream = lambda beats: [(beat.cycle, beat.cavity, beat.turn, beat.gap, beat.data) for beat in beats]
+    assert stream(run.drive) == stream(revb.drive), "interlock_off: drive differs from revision B"
+    assert [(r.pslverr, r.rdata) for r in run.results] == [(r.pslverr, r.rdata) for r in revb.results], \
+        "interlock_off: register responses differ from revision B"
+    case.description += [
+        "",
+        "INTERLOCK is never written 1, so the ORDER errors of the three dropped frames hold",
+        "nothing. The drive stream and every register response equal revision B's for the",
+        "same stimulus.",
+    ]
+    return case, run
+
+
 # MAIN
 
 def builders_for(lanes):
@@ -959,9 +1358,14 @@ def builders_for(lanes):
                 lambda: random_case("random3", 5303, m.REVISION_B),
                 gap, flags]
 
+    # Revision C repeats three cases with the interlock on, and adds its own.
+    interlocked = [lambda: workload(m.REVISION_C), lambda: errors(m.REVISION_C),
+                   lambda: flags(m.REVISION_C), interlock_zero, interlock_delay, interlock_clear,
+                   interlock_toggle, interlock_off]
+
     # two lanes: revision B only
     if lanes == 3:
-        return base + revised
+        return base + revised + interlocked
     return revised
 
 
@@ -980,9 +1384,9 @@ def main(argv=None):
         notes = built[2] if len(built) > 2 else ()
         end = case.write_files(args.output, run, notes)
         total += end
-        print(f"{case.name:17s} {end:7d} cycles  {len(case.beats):5d} beats  "
+        print(f"{case.name:21s} {end:7d} cycles  {len(case.beats):5d} beats  "
               f"{len(case.ops):4d} APB  {len(run.drive):5d} drive beats")
-    print(f"{'total':17s} {total:7d} cycles")
+    print(f"{'total':21s} {total:7d} cycles")
     return 0
 
 

@@ -266,7 +266,7 @@ check("gap bits of cavities 1 to 3 alone do not", gap_run(m.REVISION_B, [0, "cav
       gap_run(m.REVISION_B, [0, 0])[0].state)
 check("gap frames keep their bit in the drive", [beat.gap for beat in held.drive[4:8]], [1, 1, 1, 1])
 try:
-    m.CfbModel(revision="c")
+    m.CfbModel(revision="d")
     check("unknown revision refused", False, True)
 except AssertionError:
     pass
@@ -301,6 +301,140 @@ run = flag_run(m.REVISION_B, [clear(sums[1]), status(sums[1] + 100)])
 check("saturation in the cycle of a clear survives it", run.results[1].rdata & 0xF00, 0x200)
 run = flag_run(m.REVISION_B, [clear(sums[1] + 1), status(sums[1] + 100)])
 check("clear after the saturation", run.results[1].rdata & 0xF00, 0)
+
+
+# REVISION C: DRIVE INTERLOCK
+# Frames 208 cycles apart with their beats in consecutive cycles find the lanes idle at
+# three lanes, so frame k starts in s = 105 + 208k. At D = 0 its release is decided in
+# s + P + 6 = 246 + 208k, and at D > 0 the release made at its start in s + 16 = 121 + 208k.
+# A cavity 2 beat between frames sets ORDER from three cycles after it.
+def release_decision(k, delay=0):
+    return 105 + 208 * k + (141 if delay == 0 else 16)
+
+
+def stray(error_from):
+    return m.Beat(error_from - m.ERROR_DELAY, 2, 0, 0, 0)
+
+
+def interlock_run(extra=(), ops=(), delay=0, count=8, interlock=1, revision=m.REVISION_C, replace=None):
+    model = m.CfbModel(3, revision=revision)
+    model.active = (0, 14, delay)
+    beats = turn_frames(100, [ZERO] * count)
+    if replace is not None:
+        beats = [beat for beat in beats if not replace[0] <= beat.cycle < replace[0] + 4]
+        beats += replace[1]
+    setup = [m.ApbOp(-m.SERVE_LATENCY, True, m.REG_CONFIG, interlock << 31)]
+    return model.run(beats + list(extra), setup + list(ops))
+
+
+def sent(run):
+    return [beat.frame for beat in run.drive[::4]]
+
+
+def held(run):
+    return [frame for decision, frame in run.held]
+
+
+clear_in = lambda cycle: m.ApbOp(cycle - m.SERVE_LATENCY, True, m.REG_CLEAR, 1)
+config_in = lambda cycle, data: m.ApbOp(cycle - m.SERVE_LATENCY, True, m.REG_CONFIG, data)
+
+check("revision C sticky bit delays", (m.error_set_from(100, m.ORDER), m.error_set_from(100, m.SPREAD)), (103, 102))
+run = interlock_run()
+check("decision at D = 0", [decision - beat.cycle for decision, beat in
+                            zip([release_decision(k) for k in range(8)], run.drive[::4])], [-3] * 8)
+check("no error, nothing held", (sent(run), held(run)), (list(range(8)), []))
+
+# decision at D = 0: an error from r - 1 or r holds the release, one from r + 1 does not
+run = interlock_run([stray(release_decision(2))])
+check("D = 0, error from r", (sent(run), held(run)), ([0, 1], [2, 3, 4, 5, 6, 7]))
+check("D = 0, held decisions", [decision for decision, frame in run.held][:2], [release_decision(2), release_decision(3)])
+run = interlock_run([stray(release_decision(2) - 1)])
+check("D = 0, error from r - 1", held(run)[:1], [2])
+run = interlock_run([stray(release_decision(2) + 1)])
+check("D = 0, error from r + 1", (sent(run), held(run)), ([0, 1, 2], [3, 4, 5, 6, 7]))
+run = interlock_run([stray(release_decision(2) + 4)])
+check("D = 0, error in the second beat, frame sent whole", [beat.frame for beat in run.drive][8:12], [2, 2, 2, 2])
+run = interlock_run([stray(release_decision(2))], interlock=0)
+check("interlock off sends every frame", (sent(run), held(run)), (list(range(8)), []))
+base_run = interlock_run([stray(release_decision(2))], interlock=0, revision=m.REVISION_B)
+check("interlock off drives as revision B", [(b.cycle, b.data, b.frame) for b in run.drive],
+      [(b.cycle, b.data, b.frame) for b in base_run.drive])
+
+# decision at D > 0: frame g releases frame g - D
+run = interlock_run([stray(release_decision(4, 2))], delay=2)
+check("D = 2, error from r", (sent(run), held(run)), ([0, 1], [2, 3, 4, 5]))
+run = interlock_run([stray(release_decision(4, 2) + 1)], delay=2)
+check("D = 2, error from r + 1", (sent(run), held(run)), ([0, 1, 2], [3, 4, 5]))
+run = interlock_run([stray(release_decision(4, 2) - 1)], delay=2)
+check("D = 2, error from r - 1", held(run)[:1], [2])
+run = interlock_run([stray(release_decision(3, 2))], delay=2, count=9,
+                    replace=(100 + 208 * 6, m.frame_beats(100 + 208 * 6, ZERO, 0, 0, (0, 1, 3, 2))))
+check("D = 2, a dropped frame's release is not judged", (sent(run), held(run)), ([0], [1, 2, 3, 5]))
+
+# CLEAR in K = r - 1 lets the release go, in K = r it is still held
+error = stray(release_decision(2))
+run = interlock_run([error], [clear_in(release_decision(4) - 1)])
+check("CLEAR in r - 1", (sent(run), held(run)), ([0, 1, 4, 5, 6, 7], [2, 3]))
+run = interlock_run([error], [clear_in(release_decision(4))])
+check("CLEAR in r", (sent(run), held(run)), ([0, 1, 5, 6, 7], [2, 3, 4]))
+run = interlock_run([error], [clear_in(release_decision(4) + 1)])
+check("CLEAR in r + 1", (sent(run), held(run)), ([0, 1, 5, 6, 7], [2, 3, 4]))
+run = interlock_run([error, stray(release_decision(4))], [clear_in(release_decision(4) - 1)])
+check("error and CLEAR in the same cycle r - 1", (sent(run), held(run)), ([0, 1], [2, 3, 4, 5, 6, 7]))
+
+# the frame whose own beat sets the error is held
+def turn_slip(count):
+    return [m.Beat(beat.cycle, beat.cavity, 1, 0, 0) if 100 + 208 * 3 <= beat.cycle < 104 + 208 * 3 else beat
+            for beat in turn_frames(100, [ZERO] * count)]
+
+
+beats = turn_frames(100, [ZERO] * 8)
+model = m.CfbModel(3, revision=m.REVISION_C)
+run = model.run(turn_slip(8), [m.ApbOp(0, True, m.REG_CONFIG, m.INTERLOCK)])
+check("own cavity 3 beat sets TURN", error_names(run.errors), [(103 + 208 * 3, "TURN")])
+check("own frame held", (sent(run), held(run)), ([0, 1, 2], [3, 4, 5, 6, 7]))
+
+# A CLEAR within D frames of the fault lets the frames in the delay leave, the faulty frame 3 too.
+model = m.CfbModel(3, revision=m.REVISION_C)
+model.active = (0, 14, 3)
+run = model.run(turn_slip(10), [m.ApbOp(0, True, m.REG_CONFIG, m.INTERLOCK), clear_in(release_decision(6, 3) - 1)])
+check("CLEAR within D frames", (sent(run), held(run)), ([3, 4, 5, 6], [0, 1, 2]))
+mismatch = [m.Beat(beat.cycle, beat.cavity, 0, int(beat.cavity == 1), 0)
+            if 100 + 208 * 3 <= beat.cycle < 104 + 208 * 3 else beat for beat in beats]
+run = m.CfbModel(3, revision=m.REVISION_C).run(mismatch, [m.ApbOp(0, True, m.REG_CONFIG, m.INTERLOCK)])
+check("own cavity 1 beat sets MISMATCH, frame held", held(run)[:1], [3])
+
+# SPREAD from cavity 0 + 18: a frame abandoned after cavity 1 in place of frame 3
+def abandoned(first):
+    return (100 + 208 * 3, [m.Beat(first, 0, 0, 0, 0), m.Beat(first + 1, 1, 0, 0, 0)])
+
+
+run = interlock_run(replace=abandoned(release_decision(2) - 18))
+check("SPREAD from r", (error_names(run.errors), held(run)[:1]), ([(release_decision(2) - 2, "SPREAD")], [2]))
+# Frames are named by their count of taken frames, so the one after the dropped frame is 3.
+run = interlock_run(replace=abandoned(release_decision(2) - 17))
+check("SPREAD from r + 1", (sent(run)[:3], held(run)[:1]), ([0, 1, 2], [3]))
+
+# INTERLOCK is a control level: on with an error already set, off while it is set
+decision = release_decision(4)
+run = interlock_run([error], [config_in(decision, m.INTERLOCK), config_in(release_decision(6), 0)], interlock=0)
+check("turned on with an error set, and off", (sent(run), held(run)), ([0, 1, 2, 3, 6, 7], [4, 5]))
+run = interlock_run([error], [config_in(decision + 1, m.INTERLOCK)], interlock=0)
+check("turned on after the decision", sent(run)[:5], [0, 1, 2, 3, 4])
+run = interlock_run([error], [config_in(decision - 100, 0x100)])
+check("CONFIG with DELAY = 1 leaves INTERLOCK", (sent(run), held(run)), ([0, 1], [2, 3, 4, 5, 6, 7]))
+run = interlock_run([error], [config_in(decision - 100, 0xFFFFFFFF)], interlock=0)
+check("reserved bits written as ones turn it on", held(run), [4, 5, 6, 7])
+
+# CONFIG read-back and saturation flags
+ops = [m.ApbOp(0, True, m.REG_CONFIG, 0xFFFFFFFF), m.ApbOp(60, False, m.REG_CONFIG),
+       m.ApbOp(120, True, m.REG_CONFIG, 0x100), m.ApbOp(180, False, m.REG_CONFIG),
+       m.ApbOp(240, True, m.REG_CONFIG, 0x0000_0251), m.ApbOp(300, False, m.REG_CONFIG)]
+check("revision C CONFIG read-back", [(r.pslverr, r.rdata) for r in m.CfbModel(3, revision=m.REVISION_C).run([], ops).results],
+      [(0, 0), (0, 0x8000_3FF1), (1, 0), (0, 0x8000_3FF1), (0, 0), (0, 0x251)])
+check("revision B CONFIG read-back", m.CfbModel(3, revision=m.REVISION_B).run([], ops).results[1].rdata, 0x3FF1)
+run = flag_run(m.REVISION_C, [m.ApbOp(0, True, m.REG_CONFIG, m.INTERLOCK)])
+check("saturation flags take no part", (len(run.saturations), len(run.drive), run.held), (2, 4, []))
 
 
 # TWO-LANE CASES
