@@ -341,80 +341,80 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - CONFIG writes are accepted while an apply is pending, so an interlock bit taken through the two-step apply samples a changing register, and one loaded at a request's arrival turns on with a CLEAR.
      - high
      - INTERLOCK is a control level, not an applied field: a spare flop on ``apb_pclk`` loaded by CONFIG's write select, read by the core through a two-flop synchronizer of spare flops, 0 after an APB reset; a core reset clears the synchronizer and every sticky error, so nothing is held after it until a new error.
-     - revision C bench runs turning the interlock on with errors set and off while they are set, and both resets alone; sign-off's crossings check with the synchronizer's own entry
-     - open
+     - revision C bench runs ``test=interlock_toggle`` and ``test=interlock_resets`` (turned on with ORDER set, 3 releases held; off while set; kept over a core reset; cleared by an APB reset); sign-off's crossings check binds the INTERLOCK flop to its own entry
+     - closed
    * - 49
      - At D = 0 the only register of a release is loaded at the frame's own lane start, before its cavity 3 beat's TURN or MISMATCH is set, so the same frame is sent at D = 0 and held at D = 2.
      - high
      - One decision for every D in the cycle of the release's first read (``s_g + 16``, or ``s_f + P + 6`` at D = 0), held in one more core flop for the four beats and applied to the beat before the drive registers.
-     - revision C bench runs at D = 0 and D > 0, the frame whose own beat sets TURN, and an error between a frame's first read and its last beat
-     - open
+     - revision C bench runs ``test=interlock_zero`` and ``test=interlock_delay`` (error bit from r held, from r + 1 sent, the frame whose own beat set TURN held at D = 0 and D = 3, an error from r + 1 and r + 4 leaving its frame whole and holding the next)
+     - closed
    * - 50
      - At D > 0 a CLEAR lets the frames that the alignment delay still holds leave at their normal times, including frames taken after the fault with the wrong index, and 30 cells cannot flag 64 slots.
      - high
      - The interface states that frames are judged at release and that software writes CLEAR no sooner than D frames after the last error, or resets the core.
-     - revision C bench run with a CLEAR within D frames of an error, showing the held frames leave
-     - open
+     - revision C bench run ``test=interlock_clear`` (at D = 4 a CLEAR within D frames of a TURN lets the delayed frames leave, the faulty frame among them)
+     - closed
    * - 51
      - The base's gate clusters hold only inverters, nand2, nor2, nor2b and a21oi, core flops remain only beside the harmonic sum and the receiver, and CONFIG's read select may no longer be a net, so the change as first counted does not fit.
      - high
      - Before the ECO script, a table of every tap by net name and driver in revision B's routed database and every cell by spare instance, master and distance (plan, section *Revision C*). CONFIG's read select survives as a net, so the read-back stays in CONFIG.
-     - the ECO's cell report, sign-off's goals of no cell added, removed or moved, and sign-off timing of the ``apb_paddr`` to ``apb_prdata`` path
-     - open
+     - the ECO's cell report (19 cells); sign-off's goals of no cell added, removed or moved on ``signoff/cfb_revc.toml``; ``make revc-paths`` (``apb_paddr`` to ``apb_prdata[31]`` +2.948 ns at ss)
+     - closed
    * - 52
      - At D = 0 a frame whose cavity 3 beat sets TURN in cycle p3 + 3 is judged in p3 + 143; a CLEAR written as soon as STATUS shows the error acts near p3 + 40, so the rule "no sooner than D frames after the last error" lets the faulty frame itself leave, and at D = 32 a CLEAR 32 frames later can act 16 cycles before that frame's decision.
      - medium
      - The interface states the exact rule: the CLEAR must act after the decision cycle of the release of the frame whose beat set the last error, or software resets the core.
-     - revision C bench run ``test=interlock_clear`` (a CLEAR acting before and after the faulty frame's own decision)
-     - open
+     - revision C bench run ``test=interlock_clear`` (CLEAR acting in r - 1 sends, in r and r + 1 holds; a CLEAR 418 cycles before the faulty frame's own decision lets it leave)
+     - closed
    * - 53
      - The plan gives the interlock as 0 after a core reset, but CONFIG, and with it INTERLOCK, survives a core reset, so the first error after the sweep holds releases again with no CONFIG write.
      - medium
      - The interface and the plan (section *Revision C*) state that a core reset keeps INTERLOCK and clears the synchronizer, the decision and every sticky error.
-     - revision C bench run ``test=interlock_resets`` (CONFIG[31] read after a core reset, a release held after the first new error)
-     - open
+     - revision C bench run ``test=interlock_resets`` (CONFIG reads 80000041 in the first cycle after a core reset, and with ORDER set again 3 releases are held)
+     - closed
    * - 54
      - The new crossing entry named a placeholder, so the INTERLOCK flop would fall to revision B's entry for its spare flops and pass for the wrong reason.
      - medium
      - The entry names the INTERLOCK flop as the ECO finds it (``spare_1819_490_sdfrtp_3``), ahead of the ``spare_*`` entry.
      - sign-off's crossings check on ``signoff/cfb_revc.toml``
-     - open
+     - closed
    * - 55
      - The bench patch, the lockstep check and the ECO script did not exist when the section was read, so no run backed it.
      - medium
      - Bench patch with the interlock runs, lockstep check against revision B with its bad input, and the ECO as a scripted stage.
-     - ``make revc-bench``, ``make revc-lockstep``, ``make revc-lockstep-bad``, ``make revc-final``
-     - open
+     - ``make revc-bench`` (12 runs in both simulators), ``make revc-lockstep`` (12 runs, only the CONFIG[31] read-back differs), ``make revc-lockstep-bad``, ``make revc-final``
+     - closed
    * - 56
      - The interface said that a frame is never cut short, but a core reset in r + 4 cuts a sent frame after its first beat.
      - low
      - The interface says that the interlock never cuts a frame short and only a core reset can, as in revision B, and gives the outcome of a core reset from r + 2 to r + 6.
-     - revision C bench run ``test=interlock_resets``
+     - revision C bench run ``test=interlock_resets`` covers a core reset in the decision cycle r only; a core reset in r - 1, r + 1 or r + 2 to r + 6, and a CONFIG write of INTERLOCK or an APB reset whose C1 falls in r - 2 to r + 1, have no cycle-exact check
      - open
    * - 57
      - The outcome table mixed its cycle conventions (an error "set from r - 1 or r", and an error and a CLEAR "in the same cycle K").
      - low
      - Rows reworded in the bit's own terms: an error set from cycle r or earlier holds, and one set from K + 1 with a CLEAR in K stays set (a beat in K - 2 survives, one in K - 3 is cleared).
-     - revision C bench run ``test=interlock_clear``
-     - open
+     - revision C bench run ``test=interlock_clear`` (a CLEAR in r - 1 with an error formed in the same cycle holds, without it sends)
+     - closed
    * - 58
      - The interface's bound of C3 needs the INTERLOCK bit to reach the first synchronizer stage before C2, and the crossing's bound ignores clock latency.
      - low
      - The plan gives the crossing's slack and the two clocks' insertion at the two flops; the data arrive about 2 ns after the flop's edge, well before C2.
      - ``make revc-paths`` (crossing +11.281 ns at ss against 13.333 ns)
-     - open
+     - closed
    * - 59
      - The first choice of spares ran the error OR north to a nor3b and back to a nor2b, and took the INTERLOCK load mux about 600 um from its flop, with about 0.9 mm of wire on _1 cells.
      - low
      - The error OR is built in the gate cluster beside the sticky flops and crosses through an inv_2 and an inv_4, and the INTERLOCK bit and its next value cross through inverter pairs; the ECO's report gives each cell's reach.
-     - the ECO's cell report and the flow's electrical report at ss (no slew or capacitance miss, against 29 and 3 before)
-     - open
+     - the ECO's cell report and the flow's electrical report at ss (no slew or capacitance miss, against 29 and 3 before); sign-off's electrical check
+     - closed
    * - 60
      - The interface gave no time bound for the write, did not tell software to restore CONFIG after probing for the revision, did not say that a core reset also zeroes the coefficient banks, and stated the reserved-bit limit twice.
      - low
      - Wording of the interface's section *Revision C* corrected.
      - none (documentation)
-     - open
+     - closed
 
 Mutant outside the ports' reach
 -------------------------------
