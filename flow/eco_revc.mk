@@ -54,7 +54,11 @@ revc-final: $(REVC_FLOW_DIR)/final.gds $(REVC_FLOW_DIR)/final.def $(REVC_FLOW_DI
 $(REVC_FLOW_DIR)/final.png: $(REVC_FLOW_DIR)/final.def $(FLOW_SRAM_LEF) flow/picture.tcl
 	DEF=$< PNG=$@ SRAM_LEF=$(FLOW_SRAM_LEF) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 4 flow/picture.tcl
 
-revc-picture: $(REVC_FLOW_DIR)/final.png
+# The run record keeps a copy at the size and palette of the base's picture.
+$(REVC_FLOW_DIR)/revc_routed.png: $(REVC_FLOW_DIR)/final.png
+	convert $< -strip -resize 900x613 -colors 256 PNG8:$@
+
+revc-picture: $(REVC_FLOW_DIR)/revc_routed.png
 
 # RESYNTHESIS OF THE PATCHED RTL
 # Sign-off's equivalence check compares the revision C layout with this netlist.

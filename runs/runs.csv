@@ -37,3 +37,6 @@ twolane_attempt1,two-lane derivative routed: base clock tree with the lane stage
 twolane_attempt2,two-lane derivative routed: lane stage gates copied per cluster of at most 20 flops (43.499 mW; sign-off --record at f3400c4),2,12713,2283,184351,2.218,0,0.078,0,0,runs/twolane.rst
 release14_twolane_release,release sign-off of the two-lane derivative from a clean clone (make signoff SIGNOFF_FLAGS=--release at f4a1258),2,12713,2283,184351,2.218,0,0.078,0,0,runs/twolane.rst
 release14_check_twolane,whole make signoff from a clean clone after the ordering fix (577fa62; all six pass with every project check),2,12713,2283,184351,2.218,0,0.078,0,0,runs/twolane.rst
+revc_eco1,revision C ECO on revision B's routed database: nearest spare of each kind (12 cells; 29 slew and 3 capacitance misses at ss in the flow's timing),3,17722,,,1.820,0,,,0,runs/revc.rst
+revc_eco2,revision C ECO: error OR beside the sticky flops and inverter pairs on the long nets (19 cells; 6 slew misses at ss on TURN's flop),3,17722,,,1.820,0,,,0,runs/revc.rst
+revc_eco3,revision C ECO as kept: TURN on a single input (19 cells; sign-off --record at c071748),3,17722,,245035,1.950,0,0.079,,0,runs/revc.rst

@@ -89,3 +89,18 @@ cfb_revb,setup_slack_ns,1.95064
 cfb_revb,synth_cells,17679
 cfb_revb,timed_endpoints,20413
 cfb_revb,wire_length_um,1.5179e+06
+cfb_revc,bench_drive_latency_cycles,161
+cfb_revc,bench_lane_cycles,134
+cfb_revc,cell_area_um2,245035
+cfb_revc,core_area_um2,4.63803e+06
+cfb_revc,die_area_um2,4.78191e+06
+cfb_revc,excepted_endpoints,2772
+cfb_revc,exceptions,8
+cfb_revc,hold_slack_ns,0.079475
+cfb_revc,max_delays_ns,13.333
+cfb_revc,period_ns,13.333
+cfb_revc,power_mw,80.3876
+cfb_revc,setup_slack_ns,1.95027
+cfb_revc,synth_cells,17722
+cfb_revc,timed_endpoints,20437
+cfb_revc,wire_length_um,1.52203e+06
