@@ -175,7 +175,7 @@ SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_rou
 	twolane-scan-sim twolane-xcheck twolane-bench-simulator twolane-gate-assert-bad twolane-lockstep \
 	twolane-lockstep-bad twolane-sram-check twolane-sram-check-bad \
 	equiv-revc scan_sim_revc xcheck_revc revc-layer-xor revc-layer-xor-bad revc-bench-simulator \
-	revc-lockstep revc-lockstep-bad
+	revc-lockstep revc-lockstep-bad revc-edges revc-edges-bad
 # Checks that read the sign-off runs' reports run once every run has ended.
 SIGNOFF_AFTER_CHECKS = twolane-power-breakdown twolane-power-breakdown-bad
 SIGNOFF_LOGS = $(BUILD)/signoff-logs

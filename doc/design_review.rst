@@ -389,8 +389,8 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - The interface said that a frame is never cut short, but a core reset in r + 4 cuts a sent frame after its first beat.
      - low
      - The interface says that the interlock never cuts a frame short and only a core reset can, as in revision B, and gives the outcome of a core reset from r + 2 to r + 6.
-     - revision C bench run ``test=interlock_resets`` covers a core reset in the decision cycle r only; a core reset in r - 1, r + 1 or r + 2 to r + 6, and a CONFIG write of INTERLOCK or an APB reset whose C1 falls in r - 2 to r + 1, have no cycle-exact check
-     - open
+     - ``make revc-edges``: a directed harness (``eco/revc_edges.sv``) runs 29 cases in both simulators, a CONFIG write of INTERLOCK either way and an APB reset with C1 in r + 1, r, r - 1 and r - 2 or earlier, and a core reset in r - 1 to r + 6, each against the table; ``make revc-edges-bad`` fails on a one-stage synchronizer
+     - closed
    * - 57
      - The outcome table mixed its cycle conventions (an error "set from r - 1 or r", and an error and a CLEAR "in the same cycle K").
      - low

@@ -76,3 +76,80 @@ revc-lockstep-bad: $(REVC_LOCKSTEP_BAD_DIR)/Vcfb_tb
 	grep -m 1 '^LOCKSTEP FAIL' $(REVC_LOCKSTEP_BAD_DIR)/$(REVC_LOCKSTEP_BAD_RUN).log \
 		| grep -q 'drive frame held at .* with INTERLOCK not written 1'
 	! grep -q '^LOCKSTEP PASS' $(REVC_LOCKSTEP_BAD_DIR)/$(REVC_LOCKSTEP_BAD_RUN).log
+
+# EDGES
+# Directed cases of the interlock around a release's decision cycle r: a CONFIG write of
+# INTERLOCK and an APB reset whose first clk edge begins r - 3 to r + 1, and a core reset
+# in r - 1 to r + 6. The bench places apb_pclk against clk itself and takes no plusargs.
+REVC_EDGES_DIR = $(REVC_DIR)/edges
+REVC_EDGES_BENCH = eco/revc_edges.sv $(SRAM_MODEL)
+REVC_EDGES_INPUTS = $(REVC_RTL) $(REVC_EDGES_BENCH) eco/revc_checks.mk $(TOOLS_DIR)/tools.mk
+
+.PHONY: revc-edges revc-edges-bad
+
+# $(call revc_edges_build,DIR,RTL) builds the bench in Verilator into DIR.
+define revc_edges_build
+	rm -rf $(1)/obj $(1)/Vcfb_tb
+	mkdir -p $(1)
+	$(VERILATOR) --binary --timing -Wno-fatal --build-jobs 4 --timescale 1ns/1ps --top-module cfb_tb -Mdir $(1)/obj \
+		$(CELL_MODELS) $(REVC_EDGES_BENCH) $(2) > $(1)/build.log 2>&1 \
+		|| { grep '%Error' $(1)/build.log | head -n 20; exit 1; }
+	cp $(1)/obj/Vcfb_tb $(1)/Vcfb_tb
+endef
+
+# $(call revc_edges_passed,LOG) requires a last line of EDGES PASS and no failed case.
+define revc_edges_passed
+	grep '^EDGES' $(1) | tail -n 1 | grep -qx 'EDGES PASS'
+	! grep -q 'FAIL' $(1)
+	grep -q '^pass ' $(1)
+endef
+
+$(REVC_EDGES_DIR)/inputs.sha: $(REVC_DIR)/sources.done FORCE
+	$(call stamp,$@,$(REVC_EDGES_INPUTS),$$($(VERILATOR) --version) $$($(SIMULATOR) --version))
+
+$(REVC_EDGES_DIR)/verilator/Vcfb_tb: $(REVC_EDGES_DIR)/inputs.sha
+	$(call revc_edges_build,$(@D),$(REVC_RTL))
+
+$(REVC_EDGES_DIR)/verilator/edges.passed: $(REVC_EDGES_DIR)/verilator/Vcfb_tb
+	rm -f $@
+	$< > $(@D)/edges.log 2>&1 || { grep '^FAIL\|^EDGES\|%Error' $(@D)/edges.log | head -n 20; exit 1; }
+	$(call revc_edges_passed,$(@D)/edges.log)
+	touch $@
+
+$(REVC_EDGES_DIR)/simulator/edges.passed: private RTL = $(REVC_RTL)
+$(REVC_EDGES_DIR)/simulator/edges.passed: private BENCH = $(REVC_EDGES_BENCH)
+$(REVC_EDGES_DIR)/simulator/edges.passed: $(REVC_EDGES_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	rm -f $@
+	$(call sim_run,$(@D)/edges.log,) || { grep '^FAIL\|^EDGES' $(@D)/edges.log | head -n 20; exit 1; }
+	$(call revc_edges_passed,$(@D)/edges.log)
+	touch $@
+
+revc-edges: $(REVC_EDGES_DIR)/verilator/edges.passed $(REVC_EDGES_DIR)/simulator/edges.passed
+	@for log in $(REVC_EDGES_DIR)/verilator/edges.log $(REVC_EDGES_DIR)/simulator/edges.log; do \
+		echo "$$log:"; grep '^pass \|^EDGES' $$log; \
+	done
+
+# The check must stop on a copy of revision C whose interlock synchronizer has one
+# stage, so that a CONFIG write with C1 in the decision cycle already acts in it.
+REVC_EDGES_BAD_DIR = $(REVC_EDGES_DIR)/bad
+REVC_EDGES_BAD_RTL = $(addprefix $(REVC_EDGES_BAD_DIR)/rtl/,$(notdir $(REVC_RTL)))
+
+$(REVC_EDGES_BAD_DIR)/inputs.sha: $(REVC_DIR)/sources.done FORCE
+	$(call stamp,$@,$(REVC_EDGES_INPUTS),one-stage synchronizer $$($(VERILATOR) --version))
+
+$(REVC_EDGES_BAD_DIR)/Vcfb_tb: $(REVC_EDGES_BAD_DIR)/inputs.sha
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(REVC_RTL) $(@D)/rtl/
+	sed -i 's/^\( *assign drive_interlock = \)interlock_on\( & (|sticky_error);\)$$/\1u_interlock_sync.stage1\2/' $(@D)/rtl/cfb_regs.v
+	grep -qx ' *assign drive_interlock = u_interlock_sync.stage1 & (|sticky_error);' $(@D)/rtl/cfb_regs.v
+	$(call revc_edges_build,$(@D),$(REVC_EDGES_BAD_RTL))
+
+revc-edges-bad: $(REVC_EDGES_BAD_DIR)/Vcfb_tb
+	! $< > $(REVC_EDGES_BAD_DIR)/edges.log 2>&1
+	grep -m 1 '^FAIL' $(REVC_EDGES_BAD_DIR)/edges.log
+	grep -m 1 '^FAIL' $(REVC_EDGES_BAD_DIR)/edges.log \
+		| grep -q '^FAIL CONFIG write of INTERLOCK 0 to 1, ORDER set: C1 begins r, .*expected sent, .*seen no beat$$'
+	grep -qx 'EDGES FAIL' $(REVC_EDGES_BAD_DIR)/edges.log
+	! grep -q '^EDGES PASS' $(REVC_EDGES_BAD_DIR)/edges.log

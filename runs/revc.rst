@@ -137,8 +137,21 @@ All twelve runs pass, and the only difference counted is ``config_readback`` twi
 
    LOCKSTEP FAIL: drive frame held at 38948.614 ns (cycle 2899) with INTERLOCK not written 1: drive_valid 0 in revision C, 1 in revision B
 
-Not checked cycle for cycle: a CONFIG write of INTERLOCK or an APB reset whose first ``clk`` edge falls from r - 2 to r + 1 of a decision (the cases keep CONFIG writes 16 cycles clear of decisions), and a core reset in r - 1, r + 1 or r + 2 to r + 6.
-A core reset in the decision cycle r is run.
+The twelve runs keep CONFIG writes 16 cycles clear of decisions and reset the core only in a decision cycle, so the remaining rows of the interface's table are checked by a directed harness of their own, ``make revc-edges`` (``eco/revc_edges.sv``, added after the first sign-off).
+It places ``apb_pclk``'s edge E or the fall of ``apb_presetn`` half a ``clk`` period (or 0.1 ns, for the row that allows either value) before the wanted C1, and runs 29 cases in both simulators, for example:
+
+.. code-block:: text
+
+   pass CONFIG write of INTERLOCK 0 to 1, ORDER set: C1 begins r, 6.666 ns after E (r = 2524), expected sent, beats in r+3 to r+6, seen sent, beats in r+3 to r+6
+   pass CONFIG write of INTERLOCK 0 to 1, ORDER set: C1 begins r-2, 6.666 ns after E (r = 4028), expected held, no beat, seen no beat
+   pass APB reset with INTERLOCK 1, ORDER set: C1 begins r-1, 0.100 ns after the fall (r = 9574), expected sent whole or held, seen sent, beats in r+3 to r+6
+   pass core reset with INTERLOCK 1, no error: rst_n falls in r+1 (r = 12116), expected lost, no beat, seen no beat
+   pass core reset with INTERLOCK 1, no error: rst_n falls in r+5 (r = 14120), expected beats in r+3 to r+4 only, seen 2 beats
+   29 cases, 0 failed, 0 harness errors
+   EDGES PASS
+
+``make revc-edges-bad`` shortens the synchronizer to one stage and must fail, which it does first on ``CONFIG write of INTERLOCK 0 to 1, ORDER set: C1 begins r ... expected sent, beats in r+3 to r+6, seen no beat``.
+The harness's clocks have no delays, so in the row that allows either value the synchronizer always takes the new value, and a fault that adds a stage passes, since the interface allows a change to take effect as late as C3.
 
 Checks of the layout
 --------------------
@@ -202,6 +215,6 @@ Every figure equals revision B's within a few picoseconds, since the change adds
 Open
 ----
 
-* The interface's outcomes for a CONFIG write of INTERLOCK or an APB reset near a decision (first ``clk`` edge from r - 2 to r + 1) and for a core reset in r - 1, r + 1 or r + 2 to r + 6 have no cycle-exact bench check (design review row 56).
+* The decision-edge harness runs outside sign-off's twelve bench runs, which have no room left, and sees the row that allows either value only with the new value.
 * Memory timing and power rest on the typical-only SRAM view, as for every configuration.
 * The change used 19 of the spare plan's cells near its taps, so a third change of this kind would start from fewer free flops on ``clk`` (3 of 6 left) and mux2 cells (2 of 4 left).

@@ -157,12 +157,15 @@ twolane_layout_group() {
     step twolane-floorplan-row-bad make floorplan_check_twolane_bad_row
 }
 
-# Revision C's function: sign-off's function groups on the revision's RTL and bench, and
-# the lockstep run against revision B with the interlock off, with its bad input.
+# Revision C's function: sign-off's function groups on the revision's RTL and bench, the
+# lockstep run against revision B with the interlock off and the decision-edge harness,
+# each with its bad input.
 revc_function_group() {
     step revc-function signoff run signoff/cfb_revc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-revc
     step revc-lockstep make revc-lockstep
     step revc-lockstep-bad make revc-lockstep-bad
+    step revc-edges make revc-edges
+    step revc-edges-bad make revc-edges-bad
 }
 
 # The layouts run one after another, since all three check revision B's sources.
