@@ -218,3 +218,28 @@ Open
 * The decision-edge harness runs outside sign-off's twelve bench runs, which have no room left, and sees the row that allows either value only with the new value.
 * Memory timing and power rest on the typical-only SRAM view, as for every configuration.
 * The change used 19 of the spare plan's cells near its taps, so a third change of this kind would start from fewer free flops on ``clk`` (3 of 6 left) and mux2 cells (2 of 4 left).
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 2ca6293.
+In a fresh clone of it with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` took 137 minutes (8,239 s) with at most three sign-off runs at once.
+It confirmed the frozen inputs (the base and revision B equal to 0903425, the compact derivative to 777847e, the speed grade to 5eb81f0, the low-power revision to c7f9d95, the two-lane derivative to f4a1258, each bad-input run failing as it must), rebuilt all seven layouts and their views, and ran every sign-off run as a release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS cfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_revb: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS cfb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_2lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS cfb_revc: 31 passed; not applicable: rebuilt, levels, faults
+   sign-off and the project checks passed
+
+Each run's record check passed 17 of 17, so the six released configurations' figures and revision C's first record stand, and revision C's frozen check (7 of 7) and goals (7 of 7, 0 cells added, removed or moved) passed as release checks.
+Every project check passed, revision C's among them: its equivalence proof, scan shift, four-state reset check, layer XOR and its bad copy, bench runs in the simulator, and the lockstep run with its bad input.
+The final DEF files of the six released configurations equal those of release 1.4's build.
+Revision C's final DEF equals that of the working build, on which its record was made.
+Commits after 2ca6293 add the decision-edge harness (``make revc-edges``, run by CI and by ``make signoff`` from 4968cd3 on, so not by this run), the tools' table and documents.
+CI passed 74 steps in 1,081 s on a fresh clone of 4968cd3 beside this run's sign-off phase.

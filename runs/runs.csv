@@ -40,3 +40,4 @@ release14_check_twolane,whole make signoff from a clean clone after the ordering
 revc_eco1,revision C ECO on revision B's routed database: nearest spare of each kind (12 cells; 29 slew and 3 capacitance misses at ss in the flow's timing),3,17722,,,1.820,0,,,0,runs/revc.rst
 revc_eco2,revision C ECO: error OR beside the sticky flops and inverter pairs on the long nets (19 cells; 6 slew misses at ss on TURN's flop),3,17722,,,1.820,0,,,0,runs/revc.rst
 revc_eco3,revision C ECO as kept: TURN on a single input (19 cells; sign-off --record at c071748),3,17722,,245035,1.950,0,0.079,,0,runs/revc.rst
+release15_revc_release,release sign-off of revision C from a clean clone (make signoff SIGNOFF_FLAGS=--release at 2ca6293; all seven pass with every project check in 137 min),3,17722,,245035,1.950,0,0.079,,0,runs/revc.rst
