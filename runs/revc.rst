@@ -242,4 +242,4 @@ Every project check passed, revision C's among them: its equivalence proof, scan
 The final DEF files of the six released configurations equal those of release 1.4's build.
 Revision C's final DEF equals that of the working build, on which its record was made.
 Commits after 2ca6293 add the decision-edge harness (``make revc-edges``, run by CI and by ``make signoff`` from 4968cd3 on, so not by this run), the tools' table and documents.
-CI passed 74 steps in 1,081 s on a fresh clone of 4968cd3 beside this run's sign-off phase.
+CI passed 74 steps in 1,081 s on a fresh clone of 4968cd3 beside this run's sign-off phase, and in 808 s on a fresh clone of bfeddfe on its own.
