@@ -153,6 +153,7 @@ lint:
 -include lp/lp.mk
 -include twolane/twolane.mk
 -include twolane/cases.mk
+-include merged/merged.mk
 
 # SIGN-OFF
 # Checks that the released inputs are those of their releases, rebuilds the base, revision
