@@ -241,9 +241,11 @@ signoff:
 # and report rules (fast.mk, stages.tcl, lp.mk, checks.mk, memory_paths.tcl) may gain
 # reports. The two-lane derivative's settings, hooks, spare plan and cases
 # (tests/cases/lanes2_*) must equal release 1.4, and its build and check rules may gain
-# reports. Revision C's patches, cases and layout scripts (eco/revc*, tests/cases/revc_*,
-# flow/*revc*) are its own, and it starts from revision B's released layout. Each
-# bad-input run changes one script in a clone and must fail.
+# reports. Revision C's patches, bench files, cases and ECO scripts must equal release 1.5,
+# and its build, check and report rules (revc.mk, revc_checks.mk, eco_revc.mk,
+# revc_paths.tcl) and the decision-edge harness added after it may gain reports. The
+# merged-memory derivative's files (merged/) are its own. Each bad-input run changes one
+# script in a clone and must fail.
 RELEASED_COMMIT = 0903425
 RELEASED_INPUTS = rtl constraints design.json eco ':(exclude)eco/revc*' tb tests/cases ':(exclude)tests/cases/lanes2_*' \
 	':(exclude)tests/cases/revc_*' tools/synth.tcl tools/tools.mk tools/equiv.sh flow ':(exclude)flow/compact' \
@@ -257,6 +259,9 @@ LP_RELEASED_INPUTS = lp ':(exclude)lp/lp.mk' ':(exclude)lp/checks.mk' ':(exclude
 TWOLANE_RELEASED_COMMIT = f4a1258
 TWOLANE_RELEASED_INPUTS = twolane ':(exclude)twolane/twolane.mk' ':(exclude)twolane/checks.mk' ':(exclude)twolane/cases.mk' \
 	'tests/cases/lanes2_*'
+REVC_RELEASED_COMMIT = 2ca6293
+REVC_RELEASED_INPUTS = 'eco/revc*' ':(exclude)eco/revc.mk' ':(exclude)eco/revc_checks.mk' ':(exclude)eco/revc_edges.sv' \
+	'tests/cases/revc_*' 'flow/*revc*' ':(exclude)flow/eco_revc.mk' ':(exclude)flow/revc_paths.tcl'
 FROZEN_BAD_DIR = $(BUILD)/checks/frozen-bad
 
 frozen_inputs:
@@ -270,6 +275,8 @@ frozen_inputs:
 	@echo "inputs of the low-power revision equal $(LP_RELEASED_COMMIT)"
 	git diff --exit-code --stat $(TWOLANE_RELEASED_COMMIT) -- $(TWOLANE_RELEASED_INPUTS)
 	@echo "inputs of the two-lane derivative equal $(TWOLANE_RELEASED_COMMIT)"
+	git diff --exit-code --stat $(REVC_RELEASED_COMMIT) -- $(REVC_RELEASED_INPUTS)
+	@echo "inputs of revision C equal $(REVC_RELEASED_COMMIT)"
 
 frozen_inputs_bad:
 	rm -rf $(FROZEN_BAD_DIR)
@@ -298,6 +305,11 @@ frozen_inputs_bad:
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-twolane.log 2>&1
 	grep -q 'twolane/spares_chains.tcl' $(FROZEN_BAD_DIR)-twolane.log
 	@echo "frozen_inputs fails on a changed twolane/spares_chains.tcl"
+	git -C $(FROZEN_BAD_DIR) checkout --quiet twolane/spares_chains.tcl
+	echo '# changed' >> $(FROZEN_BAD_DIR)/flow/eco_revc.tcl
+	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-revc.log 2>&1
+	grep -q 'flow/eco_revc.tcl' $(FROZEN_BAD_DIR)-revc.log
+	@echo "frozen_inputs fails on a changed flow/eco_revc.tcl"
 
 # FLOORPLAN CHECK
 # Holds the placed DEF and the flow's settings to the floorplan, scan and spare targets.
