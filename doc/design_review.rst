@@ -9,6 +9,7 @@ Rows 24 to 27 come from a review of the architecture's speed grade plan after re
 Rows 34 to 36 come from a review of the architecture's plan for the low-power revision after release 1.2, and rows 37 to 40 from a review of the project's own plan for it (plan, section *Low-power revision*) against the requirements, the released RTL and the base's measured power, made before the revision's RTL was fixed.
 Rows 41 to 43 come from a review of the architecture's plan for the two-lane derivative after release 1.3, and rows 44 to 47 from a review of the project's own plan for it (plan, section *Two-lane derivative*) against the requirements, made after its first layout and before its release.
 Rows 48 to 51 come from a review of the architecture's plan for revision C after release 1.4, and rows 52 to 60 from a review of the project's own specification of revision C (interface, section *Revision C*) against that plan, made before the ECO script was written, by a reviewer who worked concrete cases through it and through the RTL patch.
+Rows 61 and 62 come from a review of the architecture's plan for the merged-memory derivative after release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +416,18 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - Wording of the interface's section *Revision C* corrected.
      - none (documentation)
      - closed
+   * - 61
+     - If ``rst_n`` rises in cycle c, the sweep's last write is in c + 257, and a turn-marked cavity 0 beat in c + 257 with the other beats back to back gives the first demodulations in c + 263 and coefficient reads from c + 266. Only c + 258 to c + 265 are left for the ten state reads of the first group, so bin 4 misses its words, port 1 has no spare cycle in a group to catch up, and the datapath flops have no reset, so the drive differs from revision B from the next frame on.
+     - high
+     - The sweep leaves every state word at zero, so the staging buffer is cleared while the sweep runs and its counts reset to five and five, which marks it as holding the first group. The read-ahead cursor leaves reset at group 1, so the first frame reads nothing ahead for group 0 (plan, section *Merged-memory derivative*).
+     - ``make merged-directed`` (the first frame after a core reset with its cavity 0 beat in c + 257 and a second frame waiting behind it); ``make merged-lockstep`` run ``test=core_reset`` against revision B
+     - open
+   * - 62
+     - Each correction issue makes a bin's new I and Q in one cycle and port 0 writes one word a cycle, so cycles 5 to 9 of every group make ten words and can write five. Five words wait at the end of cycle 9 with no register traffic and six when a coefficient access is served in cycle 8 or 9, one of which can spill into the next group's cycles 0 to 4. The size estimate left out the queues (about 700 flops), and with them the die comes to about 2.34 mm², close to the 2.40 mm² of the first die goal.
+     - medium
+     - The plan makes the write queue part of every group, six words deep, with the count per cycle and the bound. The estimate is about 21,000 cells and 245,000 um² of cells, the cell limit 42,000 and the die goal 2,200,000 to 2,500,000 um².
+     - ``make merged-directed`` (register accesses served in every cycle of a group, with the queue's greatest count printed); ``make merged-proof`` (the depth of six) and ``make merged-proof-bad``; the derivative's floorplan check and sign-off's goal on ``die_area_um2``
+     - open
 
 Mutant outside the ports' reach
 -------------------------------

@@ -554,3 +554,11 @@ Limits
 * Software that writes ones to CONFIG's reserved bits, as revision B allows, turns the interlock on in revision C.
 
 With INTERLOCK at 0, revision C equals revision B at every port except the read-back of CONFIG[31].
+
+Merged-memory derivative
+------------------------
+
+``cfb_merged`` is revision B's design at three lanes with each lane's state and coefficients in one memory, in a mask set of its own.
+Everything that this note gives for revision B holds for it cycle for cycle: the ports, the probe stream rules, the lane schedule and the drive timing, the alignment memory timing, the registers with the timing of ``apb_pready``, ``apb_prdata`` and ``apb_pslverr``, the saturation flags and every reset.
+ID reads 0x43464230, revision B's value at three lanes, so software cannot tell the derivative from revision B.
+Only the pin positions and the outline differ, and the pin names, directions and edges are the base's.

@@ -1292,6 +1292,375 @@ total                        53.293       about 42
 At about 42 mW each rail carries about 27 mA.
 Sign-off's power check measured 42.328 mW on the first layout and 43.499 mW with the stage gate copies (run record *Two-lane derivative*).
 
+Merged-memory derivative
+------------------------
+
+``cfb_merged`` is revision B's function at three lanes with each lane's state I, state Q and both coefficient banks in one memory, so the block holds four memories instead of ten.
+In the base a lane memory uses at most 44 or 88 of its 256 words, and only through port 0.
+A lane's 176 words fit one macro, and the macro's second port, which can only read, gives back the read bandwidth of the lane's three memories.
+It is a mask set of its own with its own netlist, outline and pin positions, so it is not a drop-in for the base, and the pin names, directions and edges are the base's.
+Every target of the specification holds unchanged, with a cell limit of 42,000 and a die goal of 2,200,000 to 2,500,000 um² (``signoff/cfb_merged.limits.toml``).
+Its files are in ``merged/``: the derivative's units in ``merged/rtl``, which ``make merged-sources`` lays over revision B's patched copy, its lockstep bench in ``merged/tb``, its proof in ``merged/proof``, and its build, check and layout rules and scripts.
+
+====================  ===================  ==============================================================================
+unit                  module               function
+====================  ===================  ==============================================================================
+top                   ``cfb``              revision B's top with the memory schedule added
+memory schedule       ``cfb_mem_sched``    port 1 read-ahead cursor and staging buffer strobes, shared by the lanes
+rotator lane          ``cfb_lane``         revision B's lane with one lane memory, stage L fed from the staging buffer
+lane memory           ``cfb_lane_mem``     staging buffer, write queue and the selects of both ports
+memory wrapper        ``cfb_sram_dual``    both ports of the macro, read data of each registered
+====================  ===================  ==============================================================================
+
+The receiver, sequencer, harmonic sum, alignment delay with its ``cfb_sram`` and the register file are revision B's.
+
+Memory map
+~~~~~~~~~~
+
+A lane memory is addressed as {region, cavity, slot}, with two, two and four bits.
+
+======  ===================  ================
+region  content              words used
+======  ===================  ================
+0       state I              4 x 11 = 44
+1       state Q              44
+2       coefficient bank 0   44
+3       coefficient bank 1   44
+======  ===================  ================
+
+Slots 0 to 10 are used at three lanes, and lane 2 has no bin at slot 10.
+The register file's coefficient window (bank k, cavity c, bin b) goes to lane b mod 3 at slot b div 3, as in the base.
+The register file sends a five-bit slot and the lane drops its top bit, which is always 0 at three lanes.
+The sweep after a core reset writes zero to all 256 words through port 0.
+The alignment memory is the base's.
+
+Schedule
+~~~~~~~~
+
+The sequencer is revision B's, cycle for cycle.
+A group of five bins takes 15 cycles, with the demodulation issues in cycles 0 to 4, the corrections in 5 to 9 and the remodulations in 10 to 14, and a frame has 9 groups, the last of them with four bins.
+The lane period stays 135 cycles.
+In the locked bench's workload run on the derivative (``make merged-bench``, ``test=workload``), ``lane_cycles`` is 134 and the drive latency 161 cycles, the same as revision B's.
+
+A group needs 15 reads and 10 writes.
+Port 1 reads in every cycle of a group.
+The group's own five coefficients are read in cycles 3 to 7, three cycles after each demodulation issue and two before its correction, as in the base.
+The other ten cycles read the state words of the next group, I before Q for each bin, in the order in which stage L takes them.
+A cursor in ``cfb_mem_sched`` names the bin read ahead as {cavity, slot} and steps after each Q read.
+It is set to cavity 0, slot 0 when the frame enters its last group, which has no next group and reads group 0 of the next frame instead.
+After a core reset it starts at slot 5, which is group 1.
+
+Port 0 serves the sweep first, then the register file, then the write queue.
+The register file is served in exactly revision B's cycles, which are the first cycle after the request in which the lane reads no coefficient, so ``apb_pready`` and ``apb_prdata`` keep revision B's timing.
+A register access can therefore take any cycle but 3 to 7, and it delays the queue's words by one cycle.
+Read data of either port are registered at the rising edge after the macro gives them, so a word read in cycle t is in the port's read data register in cycle t + 2, as in the base.
+
+Both ports in a middle group, with no register access:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 34 34
+
+   * - cycle
+     - issue
+     - port 1 reads
+     - port 0 writes
+   * - 0
+     - demodulation, bin 0
+     - next group, bin 0, state I
+     - queued words of the group before, if any
+   * - 1
+     - demodulation, bin 1
+     - next group, bin 0, state Q
+     - as in cycle 0
+   * - 2
+     - demodulation, bin 2
+     - next group, bin 1, state I
+     - nothing
+   * - 3
+     - demodulation, bin 3
+     - coefficient of bin 0
+     - nothing
+   * - 4
+     - demodulation, bin 4
+     - coefficient of bin 1
+     - nothing
+   * - 5
+     - correction, bin 0
+     - coefficient of bin 2
+     - bin 0, state I
+   * - 6
+     - correction, bin 1
+     - coefficient of bin 3
+     - bin 0, state Q
+   * - 7
+     - correction, bin 2
+     - coefficient of bin 4
+     - bin 1, state I
+   * - 8
+     - correction, bin 3
+     - next group, bin 1, state Q
+     - bin 1, state Q
+   * - 9
+     - correction, bin 4
+     - next group, bin 2, state I
+     - bin 2, state I
+   * - 10
+     - remodulation, bin 0
+     - next group, bin 2, state Q
+     - bin 2, state Q
+   * - 11
+     - remodulation, bin 1
+     - next group, bin 3, state I
+     - bin 3, state I
+   * - 12
+     - remodulation, bin 2
+     - next group, bin 3, state Q
+     - bin 3, state Q
+   * - 13
+     - remodulation, bin 3
+     - next group, bin 4, state I
+     - bin 4, state I
+   * - 14
+     - remodulation, bin 4
+     - next group, bin 4, state Q
+     - bin 4, state Q
+
+Other groups differ from it as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - group
+     - port 1
+     - port 0
+   * - last group of a frame (four bins)
+     - Cycles 0 to 2 and 8 to 14 read group 0 of the next frame (cavity 0, slots 0 to 4). Coefficients are read in cycles 3 to 6, and cycle 7 is idle.
+     - Eight words in cycles 5 to 12. Cycle 7 can also serve a register access.
+   * - group with lane 2's idle slot (slot 10: bin 0 of group 2, bin 1 of group 4, bin 2 of group 6, bin 3 of group 8)
+     - The idle bin's words are read ahead and popped and its coefficient is read, as for any bin, and none of them is used.
+     - ``issue_real`` is low, so the correction stores nothing and lane 2's queue holds two words fewer from that cycle.
+   * - first frame after a core reset, group 0
+     - No state word of group 0 is read, because the staging buffer already holds them. Group 1 (cavity 0, slots 5 to 9) is read from cycle 0 as in any group.
+     - The write queue starts empty.
+
+Between frames port 1 is idle and port 0 serves the register file in any cycle.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+Each lane holds two queues of five 32-bit words, one for state I and one for state Q.
+Entry 0 of each queue is the head, a register that feeds the leak stage directly.
+Stage L subtracts the leak from the head into the leaked register, and stage A adds the product to that, exactly as the base does from its memory's read data register.
+No mux stands in front of stage L, so stage A gains no mux level.
+
+Stage L takes a bin two cycles after its demodulation issue, so in cycles 2 to 6 of a group.
+In each of those cycles both queues shift by one entry, whether the position holds a bin or not, so every group pops five bins.
+A word read ahead in cycle t enters the queue at the end of cycle t + 2, in the entry after the last valid one, counted after the same cycle's pop.
+``cfb_mem_sched`` keeps the counts (``count_i``, ``count_q``) and gives each lane the same one-hot load strobes, and each entry takes either the strobed word or the entry behind it.
+Words held at the end of each cycle of a middle group:
+
+=====  =====================  ==========================  =======  =======
+cycle  pop                    load                        I words  Q words
+=====  =====================  ==========================  =======  =======
+0                             this group, bin 4, state I  5        4
+1                             this group, bin 4, state Q  5        5
+2      bin 0 of this group    next group, bin 0, state I  5        4
+3      bin 1                  next group, bin 0, state Q  4        4
+4      bin 2                  next group, bin 1, state I  4        3
+5      bin 3                                              3        2
+6      bin 4                                              2        1
+7-9                                                       2        1
+10                            next group, bin 1, state Q  2        2
+11                            next group, bin 2, state I  3        2
+12                            next group, bin 2, state Q  3        3
+13                            next group, bin 3, state I  4        3
+14                            next group, bin 3, state Q  4        4
+=====  =====================  ==========================  =======  =======
+
+At the end of the last group the buffer holds group 0 of the next frame, and keeps it while the lane is idle, since the last two loads come in the two cycles after the group.
+The group before the last reads five bins ahead, so its cursor runs past cavity 3, slot 10 to cavity 0, slot 0 for the fifth.
+That entry is popped in the last group's cycle 6 and not used.
+``cfb_mem_sched`` asserts in simulation that no pop finds a queue empty and no load goes past the fifth entry ("staging buffer out of range").
+
+Write queue
+~~~~~~~~~~~
+
+A correction issue makes a bin's new I and Q in one cycle, and port 0 writes one word a cycle.
+Cycles 5 to 9 therefore make ten words and can write five, so the write queue is part of every group, not only of a busy one.
+Port 0 writes the oldest word in each cycle that the sweep and the register file leave free, which is the queue's head, or the new I word itself when the queue is empty.
+Each lane memory has a queue of ``QUEUE_DEPTH`` = 6 entries, each with a 32-bit word and a 7-bit address (state I or Q, cavity, slot).
+The queue takes a bin only where revision B stores it, so a frame in the abort gap (``frame_gap_hold``) adds nothing, and a dropped frame does not start the lanes at all.
+
+Words in the queue at the end of each cycle:
+
+=====================  ================  =============================  =============================
+cycle                  no access         register access in cycle 8     register access in cycle 9
+=====================  ================  =============================  =============================
+0 to 4                 0                 0                              0
+5                      1                 1                              1
+6                      2                 2                              2
+7                      3                 3                              3
+8                      4                 5                              4
+9                      5                 6                              6
+10                     4                 5                              5
+11                     3                 4                              4
+12                     2                 3                              3
+13                     1                 2                              2
+14                     0                 1                              1
+0 of the next group    0                 0                              0
+=====================  ================  =============================  =============================
+
+The depth of six follows from this count:
+
+* Only a correction issue adds to the queue, two words in each of cycles 5 to 9, and port 0 writes a word in every cycle but those that the register file takes.
+  The sweep runs only while no frame does.
+* A lane serves a register access only in a cycle in which it reads no coefficient, so never in cycles 3 to 7 of a group other than the last, and two serves of a lane are at least five cycles apart (``host_busy``).
+  At most one serve therefore falls in cycles 5 to 9, and it can only be in cycle 8 or 9.
+* With the queue empty at the end of cycle 4, it holds at most 5 + 1 = 6 words at the end of cycle 9.
+* Cycles 10 to 14 and 0 to 4 of the next group add nothing, and no serve falls in cycles 3 and 4.
+  After a serve in cycle 8 or 9 only one more fits before cycle 5 of the next group, so six words are written in cycles 10 to 14, 0 and 1.
+  Without one, five words meet at most two serves in the same seven cycles.
+  The queue is therefore empty again by the end of cycle 1 of the next group, and the argument holds for every group.
+* The last group makes eight words in cycles 5 to 8 and holds at most five.
+
+Six words are reached only with a serve in cycle 8 or 9.
+A serve in cycles 8 to 14 leaves words for the next group, at most two, which are written in its cycles 0 and 1.
+``cfb_lane_mem`` asserts in simulation at every store that the queue stays within its depth ("write queue over its depth"), and ``make merged-proof`` proves the bound formally (see Verification below).
+
+Core reset
+~~~~~~~~~~
+
+The first group of a frame is read ahead during the last group of the frame before, but after a core reset there is no frame before.
+If ``rst_n`` rises in cycle c, the sweep's last write is in c + 257 and CORE_READY is 1 from c + 258.
+A turn-marked cavity 0 beat in c + 257 with the other beats back to back gives the first demodulations in c + 263 and coefficient reads from c + 266.
+Only c + 258 to c + 265 would be left for the ten state reads of group 0, so bin 4 would miss its words, and the datapath flops have no reset.
+
+The sweep leaves every state word at zero, so the staging buffer is cleared while the sweep runs and its counts reset to five and five, which marks it as holding group 0 of the first frame.
+The cursor leaves reset at slot 5, so the first frame reads nothing ahead for group 0, and its group 0 reads group 1 as in any frame.
+The write queue's count resets to 0.
+Frames are taken only after CORE_READY, so neither port serves a frame during the sweep.
+
+Hazards
+~~~~~~~
+
+The macro does not define a port 1 read of a word that port 0 writes in the same cycle, and a word read ahead must not be older than its last store.
+Neither can happen:
+
+* In group g port 0 writes the bins of group g, queued words of group g - 1 (in cycles 0 and 1 at most) or a word of the idle coefficient bank for the register file.
+  The sweep writes while no frame runs, so port 1 is idle then.
+  The register file's write to the active bank or with an apply pending is refused.
+* Port 1 reads the state words of group g + 1 and the coefficients of group g from the active bank.
+* A frame has 9 groups, so the bins of groups g - 1, g and g + 1 are different words.
+  Across a frame boundary the last group's queued words (cavity 3, slots 7 to 10) never meet the first group's read-ahead of group 1 (cavity 0, slots 5 to 9), and the last group's read-ahead of the next frame's group 0 (cavity 0, slots 0 to 4) meets neither its own bins nor the words that group 7 left queued (cavity 3, slots 2 to 6).
+* A bin is written once a frame, at or after its correction issue, which follows its own demodulation, and the bins of group g + 1 are not written during group g.
+  The words read ahead therefore stay valid until they are used.
+  Dropped frames and frames in the abort gap write no state.
+* Coefficients are never read ahead, so an apply takes effect at the same group as in the base.
+* A register-file read of the active bank can meet port 1's read of the same word, and two reads are defined by the macro.
+
+``cfb_sram_dual`` asserts in simulation, in every cycle, that port 1 never reads the word that port 0 writes ("memory collision"), and ``cfb_lane_mem`` that port 1 is never asked for a coefficient and a state word in one cycle.
+
+Floorplan
+~~~~~~~~~
+
+With both ports in use, a lane memory has pins on all four edges (R0):
+
+=====================  =====================================================================
+edge                   pins
+=====================  =====================================================================
+south, long            port 0 write data, read data and mask, ``clk0``, ``addr0[0]``, and
+                       ``addr1[7:4]`` near x = 415 um
+west, short            ``addr0[7:1]``, ``csb0``, ``web0``
+north, long            port 1 read data, ``clk1``, ``addr1[0]``
+east, short            ``addr1[3:1]``, ``csb1``
+=====================  =====================================================================
+
+A lane memory therefore cannot stand against the die edge as the base's memories do.
+It needs a channel on every edge that carries pins, with its lane's logic around it: the staging buffer on port 1's side and the write queue and write data on port 0's.
+Three lane memories with a 60 um channel on every side take 3 x (479.78 + 120) = 1,799 um, about the whole width of the core (1,832.5 um, see Size and outline), so the memories stand in two rows.
+The alignment memory uses port 0 only, as in the base, and needs its channel on the address side.
+
+The placement follows the data flow.
+The probe pins are at the middle of the west edge with the receiver and the sequencer behind them, the drive pins on the east edge beside the alignment memory, and the APB and scan pins on the south edge beside the register file.
+The schedule's read-ahead address and staging strobes go to all three lanes, as the sequencer's issue signals do.
+Turning the lane memories by 90 degrees would let both long edges face logic, but a rotated memory's met4 supply rings run horizontal under the met5 straps, so its supply connection must then be checked at global route as for the compact derivative's arrangements.
+The layout sets the exact outline, the memory positions and orientations and the pin coordinates from these rules.
+
+Port 1 read-data budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Port 1 gives its read data after the falling edge as port 0 does, and ``cfb_sram_dual`` captures both ports at the next rising edge, half a period after the macro's clock edge.
+Port 1's read data path is therefore budgeted exactly as the base's SRAM read data (5.54 ns at ss, about 4.5 ns of slack, row *SRAM read data to register* of the timing budgets).
+The figure is an estimate, since the memory has only a typical view.
+The staging buffer loads from that register a cycle later, and the coefficient reaches the issue mux from it as in the base.
+Port 1's address comes from the schedule's cursor or the sequencer's coefficient address through one select in each lane and has a whole period.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The staging buffers were expected to add about 960 flops and the write queues about 700, with their load selects, so about 21,000 cells and 245,000 um² of cells in all.
+The first synthesis of the derivative (``make merged-synth``) gives:
+
+========================  =================  =================  ==============================
+figure                    revision B         estimate           cfb_merged, first synthesis
+========================  =================  =================  ==============================
+cells, without memories   17,679             about 21,000       22,859
+registers                 2,880              about 4,540        4,481
+cell area (A_cells)       181,482 um²        about 245,000 um²  244,547 um²
+memories                  10                 4                  4
+========================  =================  =================  ==============================
+
+Synthesis counts the memories as cells too, 22,863 in all (17,689 for revision B).
+Synthesis's own estimate of the layout meets the 13.333 ns clock with 0.11 ns to spare on the path from the sequencer's ``coef_valid_delay[2]`` to lane 0's A register, the same path that binds revision B (0.04 ns to spare).
+Each staging load strobe drives 96 flop enables across the three lanes, and its buffers are left to the layout.
+
+The outline follows the base's rule at 45% and 3:2, with the four memories counted:
+
+.. code-block:: text
+
+   A_core = (A_cells + 4 x A_macro) / 0.45 = (0.24455 + 4 x 0.19071) / 0.45 = 2.2387 mm²
+   W      = sqrt(1.5 x A_core) = 1,832.5 um,  H = W / 1.5 = 1,221.7 um
+   die    = core + the base's margins = about 1,864.7 x 1,254.3 um, 2.339 mm²
+
+The die is about 49% of the base's and lies inside the die goal.
+The core is rounded to whole sites and rows in the layout.
+
+Power
+~~~~~
+
+Sign-off's power check charges each memory its Liberty power, about 2.89 mW at 75 MHz whatever the selects do, and the specification's 3 mW.
+Revision B measured 80.387 mW with ten memories, so the six memories that go take about 6 x 5.89 = 35.3 mW off.
+The 1,601 added registers cost about 4.7 uW each with their share of the clock tree (the base's 13.458 mW of sequential and clock network power over its 2,868 registers), about 7.5 mW.
+The workload power should therefore be about 53 mW, an estimate that sign-off's power check will replace.
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - check
+   * - ``make merged-bench``
+     - Revision B's locked bench with its patch, unchanged, runs its twelve runs on the base's cases in both simulators. Every run must end on BENCH PASS and none may report a memory collision, a write queue over its depth, a staging buffer out of range or two port 1 reads in one cycle.
+   * - ``make merged-lockstep``
+     - The derivative and revision B run in one simulation, driven alike by revision B's bench on its twelve runs, and the check stops at the first cycle in which any output port differs. No difference is allowed.
+   * - ``make merged-lockstep-bad``
+     - The lockstep must stop on ``drive_data`` in ``test=registers`` for a copy whose write queue gives up its oldest word in a cycle that the register file takes port 0.
+   * - ``make merged-collision-bad``
+     - The collision assertion must stop the workload run in both simulators for a copy whose cursor leaves reset at slot 0.
+   * - ``make merged-directed``, ``make merged-directed-bad``
+     - Directed cases: the first frame after a core reset with its cavity 0 beat in c + 257 and a second frame waiting, the read-ahead of a frame's first group after a dropped frame and after a frame in the abort gap, frames that wait behind a busy lane, register accesses served in every cycle of a group with the queue's greatest count printed, and an apply at a turn boundary. The bad target must fail on a faulty copy.
+   * - ``make merged-proof``, ``make merged-proof-bad``
+     - A formal proof on the schedule, with the probe stream and the register requests left free, that the write queue never holds more than six words. It must fail with a queue of five.
+   * - sign-off on ``signoff/cfb_merged.toml``
+     - The bench on RTL and netlists, coverage of at least 90% of lines and branches and mutants as for the base with the new units among them, equivalence, timing, the layout checks and the goals.
+
+The results are kept in the run record *Merged-memory derivative*.
+
 Names
 -----
 
@@ -1303,7 +1672,8 @@ sign-off           ``signoff/cfb.toml`` with the locked ``signoff/cfb.limits.tom
                    ``signoff/cfb_compact.toml`` with the locked ``signoff/cfb_compact.limits.toml``,
                    ``signoff/cfb_fast.toml`` with the locked ``signoff/cfb_fast.limits.toml``,
                    ``signoff/cfb_lp.toml`` with the locked ``signoff/cfb_lp.limits.toml``,
-                   ``signoff/cfb_2lane.toml`` with the locked ``signoff/cfb_2lane.limits.toml``
+                   ``signoff/cfb_2lane.toml`` with the locked ``signoff/cfb_2lane.limits.toml``,
+                   ``signoff/cfb_merged.toml`` with the locked ``signoff/cfb_merged.limits.toml``
 modes              ``func``, ``shift``, ``capture``
 clocks             ``core_clk`` on ``clk``, ``apb_clk`` on ``apb_pclk``
 port prefixes      ``probe_``, ``drive_``, ``apb_``, ``scan_``
