@@ -17,7 +17,7 @@ module cfb_sram_dual (
     // The macro leaves a port 1 read of the word that port 0 writes in the same cycle
     // undefined. The schedule never makes one, and this holds it to that in every cycle.
     no_collision: assert property (@(posedge clk) (enable0 & write0 & enable1) |-> (address0 != address1))
-        else $error("memory collision: port 1 reads address %0d while port 0 writes it", address1);
+        else $error("memory collision: port 1 reads address %0d while port 0 writes it", $sampled(address1));
 
     wire [31:0] macro_data0;
     wire [31:0] macro_data1;
