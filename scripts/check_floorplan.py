@@ -19,6 +19,8 @@ import numpy as np
 # of fast/ and the lp set the low-power revision of lp/ to the base's outline, macros and
 # pins and to their own spare plans. The twolane set holds the low-power revision at two
 # lanes (twolane/config.mk) to an outline of its own with no memory in the band.
+# The merged set holds the merged-memory derivative (merged/config.mk) to an outline of
+# its own with four memories in two rows clear of the core edges.
 @dataclass(frozen=True)
 class BandMemory:
     """A memory that stands in the band between the rows, with a column to one core edge."""
@@ -38,6 +40,17 @@ class RowEnd:
     label: str
     row: str
     end: str                    # west or east
+
+
+@dataclass(frozen=True)
+class Memory:
+    """A memory of a two-row arrangement: its row, its end of the row and its orientations."""
+    pattern: str                # on the plain instance name
+    label: str
+    row: str                    # north or south of the core's middle
+    end: str                    # west or east of the core's middle
+    orientations: tuple
+    band_pins: tuple            # pins that must face the band between the rows
 
 
 @dataclass(frozen=True)
@@ -88,6 +101,9 @@ class Targets:
     # Cells needed within the reach of each anchor: (group, anchor nets or ports or
     # Flops, cell, cell with its drive, or clock domain, count)
     spare_plan: list
+    # Two rows of memories standing free of the core edges, each with a channel on every
+    # side, in place of the rows on the core edges; empty for the row outlines.
+    memories: tuple = ()
 
 
 BASE = Targets(
@@ -279,7 +295,59 @@ TWOLANE = replace(
     ],
 )
 
-OUTLINES = {targets.name: targets for targets in (BASE, COMPACT, FAST, LP, TWOLANE)}
+# The merged-memory derivative (merged/config.mk): revision B's function at three lanes with
+# each lane's state and coefficients in one memory read through both ports. merged/macros.tcl
+# stands the four memories in two rows of two, clear of the core edges, with port 1 of every
+# lane memory and port 0 of the alignment memory facing the band between the rows, and a
+# channel on each side of every memory. The probe pins enter at the band middle, the drive
+# pins leave beside the alignment memory, and the APB, test and clock pins share the south
+# edge of the central column with the register file behind them.
+MERGED = replace(
+    BASE,
+    name="merged",
+    title="the merged-memory derivative",
+    config="merged/config.mk",
+    row_orientations={},
+    row_facing={},
+    lane_row=None,
+    row_counts=None,
+    coefficients_east=False,
+    band=(),
+    memories=(
+        Memory(r"^u_lane\[0\]\.u_memory\.u_sram\.u_macro$", "lane 0", "north", "west", ("FS",), ("dout1[0]",)),
+        Memory(r"^u_lane\[1\]\.u_memory\.u_sram\.u_macro$", "lane 1", "north", "east", ("S",), ("dout1[0]",)),
+        Memory(r"^u_lane\[2\]\.u_memory\.u_sram\.u_macro$", "lane 2", "south", "west", ("N",), ("dout1[0]",)),
+        Memory(r"^u_align\.u_delay\.u_macro$", "alignment memory", "south", "east", ("FS",), ("clk0",)),
+    ),
+    south_pins="column",
+    register_flops="u_regs.*",
+    register_reach=300.0,
+    spare_kinds=COMPACT.spare_kinds,
+    spare_plan_title="likely changes within reach",
+    spare_plan=[
+        ("harmonic sum", Flops("u_harm_sum.*"), "core_clk", 4),
+        ("harmonic sum", Flops("u_harm_sum.*"), "inv_4", 2),
+        ("saturation flags", Flops("u_regs.saturation_flag*"), "core_clk", 2),
+        ("lane 0", Flops("u_lane[0].*"), "core_clk", 4),
+        ("lane 1", Flops("u_lane[1].*"), "core_clk", 4),
+        ("lane 2", Flops("u_lane[2].*"), "core_clk", 4),
+        ("lane 0 staging buffer", Flops("u_lane[0].u_memory.staged_*"), "core_clk", 4),
+        ("lane 1 staging buffer", Flops("u_lane[1].u_memory.staged_*"), "core_clk", 4),
+        ("lane 2 staging buffer", Flops("u_lane[2].u_memory.staged_*"), "core_clk", 4),
+        ("memory schedule", Flops("u_mem_sched.*"), "core_clk", 4),
+        ("receiver", Flops("u_probe_rx.*"), "core_clk", 4),
+        ("saturation synchronizer", Flops("u_regs.u_saturation_sync.*"), "apb_clk", 8),
+        ("configuration registers", Flops("u_regs.config_*"), "apb_clk", 8),
+        ("handshake hold registers", Flops("u_regs.held_*"), "apb_clk", 8),
+        ("read path", ["apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]"], "mux2", 8),
+        ("sequencer", Flops("u_bin_seq.*"), "inv_4", 2),
+        ("sequencer", Flops("u_bin_seq.*"), "core_clk", 4),
+        ("alignment", Flops("u_align.*"), "inv_4", 2),
+        ("alignment", Flops("u_align.*"), "core_clk", 4),
+    ],
+)
+
+OUTLINES = {targets.name: targets for targets in (BASE, COMPACT, FAST, LP, TWOLANE, MERGED)}
 
 # Facts of the design rather than targets: the clock ports and the synchronizer names.
 CLOCK_PORTS = {"clk": "core_clk", "apb_pclk": "apb_clk"}
@@ -658,6 +726,9 @@ def check_floorplan(design, cell_area, targets):
                     f"core {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um, "
                     f"aspect {ratio:.2f}, target {targets.aspect:.2f}"))
 
+    if targets.memories:
+        return check_memory_rows(design, targets, results, macros, core)
+
     rows = {macro: macro_row(design, macro, core) for macro in macros
             if design.d["components"][macro]["place"] is not None}
     wrong = []
@@ -843,6 +914,140 @@ def check_floorplan(design, cell_area, targets):
                             f"{count} {targets.register_flops} flops centred at "
                             f"({registers[0]:.1f}, {registers[1]:.1f}), {distance:.1f} um from the mouth of the south gap "
                             f"at ({mouth[0]:.1f}, {mouth[1]:.1f}), target {targets.register_reach:.0f} um"))
+
+    highest = int(targets.signal_layers[1][3:])
+    high_layers = sorted(layer for layer in design.d["routed_layers"]
+                         if layer.startswith("met") and int(layer[3:]) > highest)
+    results.append(("signal wires", not high_layers,
+                     f"no signal wire above {targets.signal_layers[1]}" if not high_layers
+                     else f"signal wires on {', '.join(high_layers)}"))
+    return results, macros, channels, core
+
+
+def check_memory_rows(design, targets, results, macros, core):
+    """Memories of a two-row arrangement, their channels, and the pins around them."""
+    middle_x, middle_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
+    found, wrong = {}, []
+    for macro in macros:
+        entry = next((m for m in targets.memories if re.search(m.pattern, plain(macro))), None)
+        place = design.d["components"][macro]["place"]
+        if entry is None:
+            wrong.append(f"{plain(macro)} is no memory of the floorplan")
+            continue
+        if place is None:
+            wrong.append(f"{plain(macro)} unplaced")
+            continue
+        found[entry.label] = macro
+        x, y = design.centre(macro)
+        row, end = "north" if y > middle_y else "south", "east" if x > middle_x else "west"
+        if (row, end) != (entry.row, entry.end):
+            wrong.append(f"{entry.label} at the {row} {end}, not the {entry.row} {entry.end}")
+        if place[2] not in entry.orientations:
+            wrong.append(f"{entry.label} {place[2]}, not {' or '.join(entry.orientations)}")
+            continue
+        facing = "south" if entry.row == "north" else "north"
+        side = pin_side(design, macro, entry.band_pins)
+        if side != facing:
+            wrong.append(f"{entry.label} has {entry.band_pins[0]} on its {side} side, away from the band")
+    missing = [m.label for m in targets.memories if m.label not in found]
+    if missing:
+        wrong.append(f"no {', '.join(missing)}")
+    for row in ("north", "south"):
+        edges = {round(design.box(found[m.label])[1 if row == "north" else 3], 3)
+                 for m in targets.memories if m.row == row and m.label in found}
+        if len(edges) > 1:
+            wrong.append(f"the {row} row's memories stand at different heights")
+    names = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
+    results.append(("macro rows", bool(macros) and not wrong,
+                    f"{len(macros)} memories: "
+                    + ", ".join(f"{m.label} {m.row} {m.end} {'/'.join(names[o] for o in m.orientations)}"
+                                for m in targets.memories)
+                    + ", each with port 1 of a lane or port 0 of the alignment facing the band"
+                    + (f"; wrong: {'; '.join(wrong)}" if wrong else "")))
+
+    # Every memory keeps a channel on each side: inside the core, and two channels from any
+    # memory that it faces.
+    depth = targets.channel_depth
+    blocked = []
+    for macro in macros:
+        box = design.box(macro)
+        for side in ("south", "north", "west", "east"):
+            channel = channel_box(design, macro, side, depth)
+            if channel[0] < core[0] - 0.01 or channel[1] < core[1] - 0.01 \
+                    or channel[2] > core[2] + 0.01 or channel[3] > core[3] + 0.01:
+                blocked.append(f"{plain(macro)} {side} channel leaves the core")
+        for other in macros:
+            if other <= macro:
+                continue
+            other_box = design.box(other)
+            across = max(box[0], other_box[0]) < min(box[2], other_box[2])
+            along = max(box[1], other_box[1]) < min(box[3], other_box[3])
+            gap = max(other_box[1] - box[3], box[1] - other_box[3]) if across \
+                else max(other_box[0] - box[2], box[0] - other_box[2]) if along else None
+            if gap is not None and gap < 2 * depth - 0.01:
+                blocked.append(f"{plain(macro)} and {plain(other)} {gap:.1f} um apart")
+    channels = {macro: channel_box(design, macro, pin_side(design, macro, targets.channel_pins), depth)
+                for macro in macros if design.d["components"][macro]["place"] is not None}
+    results.append(("macro channels", bool(macros) and not blocked,
+                    f"{depth:.0f} um on every side of {len(macros)} memories, inside the core and "
+                    f"{2 * depth:.0f} um between memories that face each other"
+                    + (f", {'; '.join(blocked)}" if blocked else "")))
+
+    # Probe pins at the band middle, drive pins beside the alignment memory, and the south
+    # pins in the central column between the memory columns.
+    boxes = [design.box(m) for m in macros if design.d["components"][m]["place"] is not None]
+    south_top = max((b[3] for b in boxes if (b[1] + b[3]) / 2 < middle_y), default=core[1])
+    north_bottom = min((b[1] for b in boxes if (b[1] + b[3]) / 2 > middle_y), default=core[3])
+    band_middle = (south_top + north_bottom) / 2
+    column = (max((b[2] for b in boxes if (b[0] + b[2]) / 2 < middle_x), default=core[0]),
+              min((b[0] for b in boxes if (b[0] + b[2]) / 2 > middle_x), default=core[2]))
+    align = found.get("alignment memory")
+    align_box = design.box(align) if align else None
+    misplaced, checked, probes, apb = [], 0, [], []
+    dx1, dy1, dx2, dy2 = design.d["die"]
+    for name, pin in design.d["pins"].items():
+        port = plain(name)
+        side = next((s for pattern, s in targets.pin_sides if glob_match(pattern, port)), None)
+        if side is None or pin["special"]:
+            continue
+        checked += 1
+        if pin["place"] is None:
+            misplaced.append(f"{port} unplaced")
+            continue
+        x, y = pin["place"]
+        gaps = {"west": x - dx1, "east": dx2 - x, "south": y - dy1, "north": dy2 - y}
+        actual = min(gaps, key=gaps.get)
+        if actual != side:
+            misplaced.append(f"{port} on {actual}")
+        elif side == "west":
+            probes.append(y)
+            if not south_top <= y <= north_bottom:
+                misplaced.append(f"{port} outside the band")
+        elif side == "east":
+            if align_box is None or not align_box[1] <= y <= align_box[3]:
+                misplaced.append(f"{port} at y {y:.1f}, not beside the alignment memory")
+        elif not column[0] <= x <= column[1]:
+            misplaced.append(f"{port} at x {x:.1f} outside the central column")
+        elif port.startswith("apb_"):
+            apb.append(x)
+    if probes and abs(sum(probes) / len(probes) - band_middle) > 0.05 * (north_bottom - south_top):
+        misplaced.append(f"probe pins centred {sum(probes) / len(probes) - band_middle:.1f} um off the band middle")
+    results.append(("pin sides", checked > 0 and not misplaced,
+                    f"{checked} pins, probe pins about y {band_middle:.1f}, drive pins beside the alignment memory, "
+                    f"south pins in the central column x {column[0]:.1f} to {column[1]:.1f}"
+                    + (f", {len(misplaced)} wrong: {', '.join(misplaced[:5])}" if misplaced else "")))
+
+    registers, count = flop_centre(design, targets.register_flops)
+    if registers is None or not apb:
+        results.append(("register file", False, f"no placed {targets.register_flops} flops" if registers is None
+                        else "no APB pins in the central column"))
+    else:
+        mouth = (sum(apb) / len(apb), core[1])
+        distance = math.hypot(registers[0] - mouth[0], registers[1] - mouth[1])
+        results.append(("register file", distance <= targets.register_reach,
+                        f"{count} {targets.register_flops} flops centred at ({registers[0]:.1f}, {registers[1]:.1f}), "
+                        f"{distance:.1f} um from the APB pins at ({mouth[0]:.1f}, {mouth[1]:.1f}), "
+                        f"target {targets.register_reach:.0f} um"))
 
     highest = int(targets.signal_layers[1][3:])
     high_layers = sorted(layer for layer in design.d["routed_layers"]
@@ -1047,12 +1252,12 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan, scan and spare checks of a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF written by the flow")
     parser.add_argument("--config", help="flow settings (default: those of the target set, flow/config.mk, "
-                        "flow/compact/config.mk, fast/config.mk, lp/config.mk or twolane/config.mk)")
+                        "flow/compact/config.mk, fast/config.mk, lp/config.mk, twolane/config.mk or merged/config.mk)")
     parser.add_argument("--netlist", nargs="*", help="synthesized netlist (default: SYNTH_NETLIST_FILES)")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="base",
                         help="target set: base (the released layout), compact (the derivative), fast (the speed grade), "
-                        "lp (the low-power revision) or twolane (the two-lane derivative)")
+                        "lp (the low-power revision), twolane (the two-lane derivative) or merged (the merged-memory derivative)")
     arguments = parser.parse_args()
     targets = OUTLINES[arguments.outline]
     config_path = arguments.config or targets.config

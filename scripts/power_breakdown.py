@@ -12,9 +12,10 @@ toggle rate and share of time high, from the workload's own simulation). Prints:
   - the flops of each lane summed by register, and the lanes' stage registers (operands,
     multiplier, leak, A and R) in total.
 
-Usage: python3 scripts/power_breakdown.py [--lanes N] SIGNOFF_RUN_DIR
-N is 3 by default and 2 for the two-lane derivative. Every section must be found, and the
-instance table must hold exactly N lanes and 3N + 1 memories, or the script fails.
+Usage: python3 scripts/power_breakdown.py [--lanes N] [--memories M] SIGNOFF_RUN_DIR
+N is 3 by default and 2 for the two-lane derivative. M is 3N + 1 by default, and N + 1 for
+the merged-memory derivative, whose lanes hold one memory each. Every section must be
+found, and the instance table must hold exactly N lanes and M memories, or the script fails.
 """
 
 import json
@@ -24,12 +25,17 @@ from collections import defaultdict
 
 args = sys.argv[1:]
 LANES = 3
-if args[:1] == ["--lanes"] and len(args) == 3:
-    LANES = int(args[1])
+MEMORIES = None
+while args[:1] in (["--lanes"], ["--memories"]) and len(args) >= 3:
+    if args[0] == "--lanes":
+        LANES = int(args[1])
+    else:
+        MEMORIES = int(args[1])
     args = args[2:]
 if len(args) != 1:
-    sys.exit("usage: python3 scripts/power_breakdown.py [--lanes N] SIGNOFF_RUN_DIR")
-MEMORIES = 3 * LANES + 1
+    sys.exit("usage: python3 scripts/power_breakdown.py [--lanes N] [--memories M] SIGNOFF_RUN_DIR")
+if MEMORIES is None:
+    MEMORIES = 3 * LANES + 1
 run = args[0]
 report = json.load(open(f"{run}/report.json"))
 figures = report["figures"]
