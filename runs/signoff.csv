@@ -74,6 +74,21 @@ cfb_lp,setup_slack_ns,0.906291
 cfb_lp,synth_cells,17788
 cfb_lp,timed_endpoints,20692
 cfb_lp,wire_length_um,1.53557e+06
+cfb_merged,bench_drive_latency_cycles,161
+cfb_merged,bench_lane_cycles,134
+cfb_merged,cell_area_um2,332954
+cfb_merged,core_area_um2,2.23817e+06
+cfb_merged,die_area_um2,2.33823e+06
+cfb_merged,excepted_endpoints,2902
+cfb_merged,exceptions,8
+cfb_merged,hold_slack_ns,0.091737
+cfb_merged,max_delays_ns,13.333
+cfb_merged,period_ns,13.333
+cfb_merged,power_mw,55.598
+cfb_merged,setup_slack_ns,2.25568
+cfb_merged,synth_cells,22859
+cfb_merged,timed_endpoints,32308
+cfb_merged,wire_length_um,1.66401e+06
 cfb_revb,bench_drive_latency_cycles,161
 cfb_revb,bench_lane_cycles,134
 cfb_revb,cell_area_um2,245035
