@@ -1,8 +1,8 @@
 Lindesberg-CFB derivatives
 ==========================
 
-Four derivatives carry revision B's function in mask sets of their own.
-The compact and the two-lane derivative have outlines of their own, while the speed grade and the low-power revision keep the base's outline, pins and memory positions as drop-ins for the base.
+Five derivatives carry revision B's function in mask sets of their own.
+The compact, the two-lane and the merged-memory derivative have outlines of their own, while the speed grade and the low-power revision keep the base's outline, pins and memory positions as drop-ins for the base.
 Each was signed off at its own release.
 The routed pictures are drawn to the same scale as the base's picture in the `README <../README.rst>`__, and the base's and revision B's figures are given there.
 
@@ -372,3 +372,99 @@ The bench runs miss one mutant of the lane multiplier, a partial-product bit tha
 The multiplier's unit check catches it in every row (``make twolane-cmul-survivor``), and sign-off's limit of twelve bench runs leaves no room for a further run.
 The bench figure for the drive latency, 221 cycles, comes from the workload, in which no frame waits.
 The bound of 400 cycles for a waiting frame comes from the model's tests.
+
+
+Merged-memory derivative
+------------------------
+
+.. image:: ../runs/merged_routed.png
+   :width: 334
+   :alt: routed layout of the merged-memory derivative
+
+The merged-memory derivative ``cfb_merged`` is revision B's function at three lanes with each lane's state I, state Q and both coefficient banks in one memory read through both ports, so it has four memories instead of ten.
+Its own 3:2 outline at 45% starting utilization is 1,864.74 x 1,253.92 um, 48.9% of the base's die, and it takes 55.6 mW of workload power.
+Its ports and registers are revision B's cycle for cycle (``make merged-lockstep``, ``make merged-directed``), its pin names, directions and edges are the base's and their positions are its own, so it is not a drop-in for the base.
+
+Every figure comes from ``signoff run signoff/cfb_merged.toml --record`` on the layout of e0d7e4d (run record *Merged-memory derivative*) unless the last column names another.
+The limits are the base's with a cell limit of 42,000 and a die goal of 2,200,000 to 2,500,000 um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 36 20
+
+   * - target
+     - limit
+     - measured
+     - run and commit
+   * - core clock, setup
+     - 13.333 ns at ss, 0.40 ns uncertainty
+     - func setup +2.256 ns at ss (``u_lane[1].operand_w_q[14]`` to ``u_lane[1].u_cmul.m1_imag_sum[15]``), +4.813 ns at tt, +5.174 ns at ff; in shift and capture the worst check is the recovery of ``rst_n`` at ``u_align.previous_count[0]`` under its one-period bound, +4.655 ns at ss
+     - record run, e0d7e4d
+   * - memory paths at ss
+     - half a period from the macro's clock to the read data registers
+     - port 1 read data to its register +4.548 ns, port 0 read data +3.865 ns, port 1's register into the staging buffer +8.722 ns, staging head into stage L +3.176 ns, stage L into stage A +3.059 ns, port 0 inputs +4.792 ns, port 1 address +8.155 ns (``make merged-memory-paths``)
+     - flow's extraction, e0d7e4d
+   * - hold
+     - at ss, tt and ff, 0.05 ns uncertainty
+     - +0.092 ns at ff in every mode (``scan_in[8]`` to ``u_regs.read_result[2]``); memory port 0 inputs +0.281 ns and port 1 address +0.437 ns at ff
+     - record run, e0d7e4d
+   * - APB clock, scan shift
+     - 40 ns and 50 ns, asynchronous
+     - met in every mode
+     - record run, e0d7e4d
+   * - core clock insertion, flops and memory pins
+     - at most 3.5 ns at ss
+     - 3.039 ns at ss at the latest flop (skew 0.281 ns) and 2.857 ns at the latest memory pin (lane 0 ``clk1``), 1.663 and 1.591 ns at tt, 1.114 and 1.073 ns at ff; all eight ``clk0`` and ``clk1`` pins of the lane memories are clocked (``make merged-clock-insertion``)
+     - flow's extraction, e0d7e4d
+   * - lane throughput, probe to drive
+     - 195 of 208 cycles, at most 416 cycles
+     - 134 cycles, 161 cycles, revision B's
+     - record run, e0d7e4d
+   * - size
+     - cell limit 42,000
+     - 22,859 synthesized cells (4,481 registers), 29,581 placed; the plan's estimate was about 21,000
+     - record run, e0d7e4d
+   * - outline
+     - 3:2 at 45% from the synthesized cell and macro area, die 2,200,000 to 2,500,000 um²
+     - core 1,832.64 x 1,221.28 um at 45.0% (244,547 um² of cells and 762,850 um² of memories), die 2,338,235 um², 50.0% placed; lane memories north-west (MX), north-east (R180) and south-west (R0) with port 1 toward the band, the alignment memory south-east (MX), 60 um channels on every pin edge (``make floorplan_check_merged``)
+     - record run, e0d7e4d
+   * - layers
+     - signals met1 to met4, grid met4 and met5
+     - as set, checked by sign-off and the floorplan check
+     - record run, e0d7e4d
+   * - IR drop
+     - 3% per rail, SRAMs at 3 mW
+     - 0.155% (2.79 mV), fed at the strap ends only
+     - record run, e0d7e4d
+   * - workload power
+     - none
+     - 55.6 mW (80.4 mW in revision B), of which the memories 23.6 mW (their Liberty power 11.6 mW and the specification's 3 mW each); an estimate, as the memories have only a typical view
+     - record run, e0d7e4d
+   * - spare cells
+     - 2% of the synthesized cell area, every site within 150 um
+     - 1.97% (4,821 um², 82 clusters), worst site 140.5 um
+     - record run, e0d7e4d
+   * - scan
+     - chains on both clocks, every chain shifts
+     - 8 chains of 550 or 551 flops on ``clk``, 146 on ``apb_pclk``, all shift on the final netlist
+     - record run, e0d7e4d
+   * - reset
+     - control outputs never unknown
+     - ``XCHECK PASS`` on the derivative's RTL and final netlist; reset spread 0.159 ns against 0.7 ns
+     - record run, e0d7e4d
+   * - DRC, LVS, routing, antennas
+     - clean
+     - 0 markers, LVS clean, 0 router violations, no antenna violation, no global-route overflow
+     - record run, e0d7e4d
+   * - bench, coverage, mutants
+     - all runs pass, 90% of lines and branches, 85% of mutants and 70% of control mutants
+     - revision B's 12 runs pass on the base's cases, ID 0x43464230; 99.4% of lines and 99.0% of branches; 29 of 30 caught (one survivor, caught by the directed core resets) and every control mutant
+     - record run, e0d7e4d
+   * - equivalence
+     - every netlist equal to its RTL
+     - synthesized, placed and final netlists proved against the derivative's RTL
+     - record run, e0d7e4d
+
+The bench runs miss one mutant of the staging buffer, the sweep's clear of lane 0's second I entry moved to its head entry, because their state words start from all ones, which the leak turns into zero, and their core resets leave no word there that reaches the ports.
+The directed core resets catch it (``make merged-staging-survivor``), and sign-off's limit of twelve bench runs leaves no room for a further run.
+The write queue reaches its specified depth of six in six of the twelve bench runs and in the directed runs, which is the bound the plan derives.

@@ -11,7 +11,7 @@ The floorplan, the clock tree and the budgets are derived in *Lindesberg-CFB des
 Views
 -----
 
-``make handoff`` writes the views of the three revisions from their routed layouts, the base into ``build/handoff/base/``, revision B into ``build/handoff/revb/`` and revision C into ``build/handoff/revc/``, those of the compact derivative into ``build/handoff/compact/``, those of the speed grade into ``build/handoff/fast-views/fast/`` and those of the low-power revision into ``build/handoff/lp-views/lp/``.
+``make handoff`` writes the views of the three revisions from their routed layouts, the base into ``build/handoff/base/``, revision B into ``build/handoff/revb/`` and revision C into ``build/handoff/revc/``, those of the compact derivative into ``build/handoff/compact/``, those of the speed grade into ``build/handoff/fast-views/fast/``, those of the low-power revision into ``build/handoff/lp-views/lp/``, those of the two-lane derivative into ``build/handoff/twolane-views/twolane/`` and those of the merged-memory derivative into ``build/handoff/merged-views/merged/``.
 
 =========================  ==========================================================================
 file                       content
@@ -294,3 +294,38 @@ Both are under the 3.5 ns figure to which the neighbours build, flops and memory
 * Scan has nine chains: chains 0 to 6 on ``clk`` with 272 flops, chain 7 with 271, and chain 8 on ``apb_pclk`` with 134 flops.
   As in the low-power revision, memory contents are not kept across a scan test, and software must reload the coefficients after one.
 * Port 1 of each memory is never selected, and its clock is a stopped pin behind a shut gate in every mode.
+
+
+Merged-memory derivative
+------------------------
+
+``cfb_merged`` is revision B's function at three lanes with each lane's state and coefficients in one memory read through both ports, so it holds four sky130_sram_1kbyte_1rw1r_32x256_8 memories instead of ten, in an outline of its own.
+Its ports and registers are revision B's cycle for cycle, and the ID register reads 0x43464230, as revision B's does.
+It is a mask set of its own and not a drop-in for the base: the pin names, directions, layers and edges are the base's, their positions are its own.
+Its views are built by ``make handoff`` in ``build/handoff/merged-views/merged/``, with the same file names and cell name as the base's.
+
+==========================  ====================================================
+item                        value
+==========================  ====================================================
+die                         1,864.74 x 1,253.92 um (2,338,235 um²), core 16.10 um in from the west and east edges, 16.32 um from the south and north
+memories                    three lane memories and the alignment memory in two rows of two, none against the die edge
+probe inputs                west edge, met3, y 553.18 to 700.06 um
+drive outputs               east edge, met3, y 211.82 to 358.70 um, beside the alignment memory
+APB pins                    south edge, met2, x 799.71 to 1,026.03 um
+``clk``                     south edge, met2, x 1,031.55 um
+``rst_n``, scan pins        south edge, met2, x 1,037.07 to 1,092.27 um
+``VDD``, ``VSS``            met5, the ends of the met5 straps on the west and east edges
+==========================  ====================================================
+
+The workload power in sign-off's power check is 55.6 mW, against 80.4 mW for revision B, an estimate as for the other configurations.
+The four memories take 23.6 mW of it, each its typical view's 2.9 mW and the specification's 3 mW.
+The block's own static drop at the workload is 2.79 mV (0.155%), which leaves 2.85% of the 3% budget for the chip grid.
+
+The core clock reaches the flops at 3.039 ns and the memory clock pins at 2.857 ns at the latest at ss (1.663 and 1.591 ns at tt, 1.114 and 1.073 ns at ff), under the 3.5 ns figure to which the neighbours build.
+Both clock pins of each lane memory are clocked.
+
+* Throughput and latency are revision B's: a lane takes 134 cycles on the bench and probe to drive at D = 0 is 161 cycles.
+* Scan has nine chains: chains 0 to 7 on ``clk`` with 550 or 551 flops, and chain 8 on ``apb_pclk`` with 146 flops.
+  In shift the memories take whatever the shifting flops select, so memory contents are not kept across a scan test, and software must reload the coefficients after one.
+* A core reset clears both coefficient banks and the state, as in the base.
+

@@ -1633,7 +1633,8 @@ Power
 Sign-off's power check charges each memory its Liberty power, about 2.89 mW at 75 MHz whatever the selects do, and the specification's 3 mW.
 Revision B measured 80.387 mW with ten memories, so the six memories that go take about 6 x 5.89 = 35.3 mW off.
 The 1,601 added registers cost about 4.7 uW each with their share of the clock tree (the base's 13.458 mW of sequential and clock network power over its 2,868 registers), about 7.5 mW.
-The workload power should therefore be about 53 mW, an estimate that sign-off's power check will replace.
+The other 3,580 added cells, the staging and queue selects and the load decode, cost about 1.9 mW at revision B's 8.075 mW of combinational power over its 14,799 cells that are not registers.
+The workload power should therefore be about 55 mW, an estimate that sign-off's power check will replace.
 
 Verification
 ~~~~~~~~~~~~
@@ -1653,7 +1654,9 @@ Verification
    * - ``make merged-collision-bad``
      - The collision assertion must stop the workload run in both simulators for a copy whose cursor leaves reset at slot 0.
    * - ``make merged-directed``, ``make merged-directed-bad``
-     - Directed cases: the first frame after a core reset with its cavity 0 beat in c + 257 and a second frame waiting, the read-ahead of a frame's first group after a dropped frame and after a frame in the abort gap, frames that wait behind a busy lane, register accesses served in every cycle of a group with the queue's greatest count printed, and an apply at a turn boundary. The bad target must fail on a faulty copy.
+     - Fourteen directed cases in both simulators, the derivative and revision B side by side with every output port compared before every clock edge: the first frame after a core reset with its cavity 0 beat in c + 257 and a second frame waiting, the read-ahead of a frame's first group after dropped frames (ORDER, SPREAD and OVERRUN) and after frames in the abort gap, frames that wait behind a busy lane, register requests reaching the lane in each of the 15 cycles of a group with the queue's greatest count printed against six, an apply at a turn frame that starts back to back, and an APB reset and a core reset alone in the middle of a group. A request that reaches the lane in cycles 3 to 7 is served in cycle 8 (in the last group, 3 to 6 wait for 7), so serves fall in cycles 0 to 2 and 8 to 14, and the case fails if any arrival cycle or any cycle where a serve can fall is missed. The bad target must fail on a copy whose sweep leaves the staging buffer uncleared, on the core resets in a group.
+   * - ``make merged-staging-survivor``
+     - The directed core resets on sign-off's mutant survivor, lane 0's second I staging entry left uncleared by the sweep, which they must catch.
    * - ``make merged-proof``, ``make merged-proof-bad``
      - A formal proof on the schedule, with the probe stream and the register requests left free, that the write queue never holds more than six words. It must fail with a queue of five.
    * - sign-off on ``signoff/cfb_merged.toml``

@@ -249,6 +249,8 @@ HANDOFF_DIR := $(HANDOFF_SAVED_DIR)
 FLOW_SDC := $(HANDOFF_SAVED_SDC)
 FLOW_SRAM_LIB := $(HANDOFF_SAVED_SRAM_LIB)
 
+handoff: handoff-merged
+
 # POWER
 # Sign-off's power check alone on the derivative's final layout, in a folder of its own,
 # with the breakdown of its three lane memories and the alignment memory.
@@ -257,6 +259,21 @@ MERGED_POWER_OUT = $(BUILD)/signoff-merged-power
 merged-power: $(MERGED_FLOW_DIR)/final.def $(MERGED_FLOW_DIR)/final.gds $(MERGED_NETLIST)
 	signoff run signoff/cfb_merged.toml --only power --out $(MERGED_POWER_OUT)
 	python3 scripts/power_breakdown.py --lanes $(MERGED_LANES) --memories $$(($(MERGED_LANES) + 1)) $(MERGED_POWER_OUT)
+
+# The breakdown of the derivative's whole sign-off run, with the memories' share, and the same
+# breakdown held to the base's ten memories, which must fail.
+MERGED_POWER_BAD_DIR = $(MERGED_DIR)/checks/power_bad
+
+.PHONY: merged-power-breakdown merged-power-breakdown-bad
+
+merged-power-breakdown:
+	python3 scripts/power_breakdown.py --lanes $(MERGED_LANES) --memories $$(($(MERGED_LANES) + 1)) $(BUILD)/signoff-merged
+
+merged-power-breakdown-bad: scripts/power_breakdown.py
+	test -f $(BUILD)/signoff-merged/report.json
+	mkdir -p $(MERGED_POWER_BAD_DIR)
+	! python3 scripts/power_breakdown.py --lanes $(MERGED_LANES) --memories 10 $(BUILD)/signoff-merged > $(MERGED_POWER_BAD_DIR)/ten.log 2>&1
+	grep -x 'FAIL: 4 memories in the instance table, not 10' $(MERGED_POWER_BAD_DIR)/ten.log
 
 # ROUTED PICTURE
 $(MERGED_FLOW_DIR)/cfb_routed.png: $(MERGED_FLOW_DIR)/final.def $(MERGED_SRAM_LEF) flow/picture.tcl
