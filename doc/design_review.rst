@@ -10,6 +10,7 @@ Rows 34 to 36 come from a review of the architecture's plan for the low-power re
 Rows 41 to 43 come from a review of the architecture's plan for the two-lane derivative after release 1.3, and rows 44 to 47 from a review of the project's own plan for it (plan, section *Two-lane derivative*) against the requirements, made after its first layout and before its release.
 Rows 48 to 51 come from a review of the architecture's plan for revision C after release 1.4, and rows 52 to 60 from a review of the project's own specification of revision C (interface, section *Revision C*) against that plan, made before the ECO script was written, by a reviewer who worked concrete cases through it and through the RTL patch.
 Rows 61 and 62 come from a review of the architecture's plan for the merged-memory derivative after release 1.5.
+Rows 63 to 66 come from a review of the project's own specification of the merged-memory derivative (plan, section *Merged-memory derivative*) against that plan, the derivative's first RTL and revision B's units, made after the RTL's first draft while its first layouts were judged, by a reviewer who worked concrete cycles through the schedule with a side-by-side simulation of the derivative and revision B. Row 67 was found while the directed runs were written.
 
 .. list-table::
    :header-rows: 1
@@ -421,13 +422,44 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - high
      - The sweep leaves every state word at zero, so the staging buffer is cleared while the sweep runs and its counts reset to five and five, which marks it as holding the first group. The read-ahead cursor leaves reset at group 1, so the first frame reads nothing ahead for group 0 (plan, section *Merged-memory derivative*).
      - ``make merged-directed`` (the first frame after a core reset with its cavity 0 beat in c + 257 and a second frame waiting behind it); ``make merged-lockstep`` run ``test=core_reset`` against revision B
-     - open
+     - closed
    * - 62
      - Each correction issue makes a bin's new I and Q in one cycle and port 0 writes one word a cycle, so cycles 5 to 9 of every group make ten words and can write five. Five words wait at the end of cycle 9 with no register traffic and six when a coefficient access is served in cycle 8 or 9, one of which can spill into the next group's cycles 0 to 4. The size estimate left out the queues (about 700 flops), and with them the die comes to about 2.34 mm², close to the 2.40 mm² of the first die goal.
      - medium
      - The plan makes the write queue part of every group, six words deep, with the count per cycle and the bound. The estimate is about 21,000 cells and 245,000 um² of cells, the cell limit 42,000 and the die goal 2,200,000 to 2,500,000 um².
      - ``make merged-directed`` (register accesses served in every cycle of a group, with the queue's greatest count printed); ``make merged-proof`` (the depth of six) and ``make merged-proof-bad``; the derivative's floorplan check and sign-off's goal on ``die_area_um2``
      - open
+   * - 63
+     - The plan cited a formal proof of the write queue's depth and a bad variant with a five-word queue, but neither target existed, and the variant set a define that nothing read, so it could not fail.
+     - medium
+     - The proof and its bad variant as make targets, the bad variant with a queue depth that the harness and the unit both take.
+     - ``make merged-proof``, ``make merged-proof-bad``
+     - open
+   * - 64
+     - The plan put the spacing of two serves of a lane down to ``host_busy``, which blocks only the four cycles after a serve and only while the request stays high.
+     - low
+     - The plan gives the register file's hold of the request until the lane's done and the new APB access that the next request needs, at least six cycles in all, and the closest pair seen.
+     - ``make merged-directed`` (register requests in every cycle of a group, the closest serves 21 cycles apart)
+     - closed
+   * - 65
+     - The power estimate counted the added registers but not the 3,580 added selects and decode cells, about 1.9 mW.
+     - low
+     - The estimate adds them, about 55 mW in all.
+     - sign-off's power check on ``signoff/cfb_merged.toml`` (55.6 mW)
+     - closed
+   * - 66
+     - The plan's verification table did not say which fault the directed runs' bad input holds.
+     - low
+     - The table names it: a copy whose sweep leaves the staging buffer uncleared, which must fail on the core resets in a group.
+     - ``make merged-directed-bad``
+     - closed
+   * - 67
+     - The plan asked for coefficient accesses served in every cycle of a group, but a lane serves none in cycles 3 to 7 (3 to 6 in the last group), where it reads coefficients, so that case could not be met as written.
+     - low
+     - The directed case drives a register request into the lane in each of the 15 cycles of a group and fails if any arrival cycle or any cycle where a serve can fall is missed, or a serve falls in cycles 3 to 6. The plan says so.
+     - ``make merged-directed`` (arrivals in all 15 cycles, serves in cycles 0 to 2 and 8 to 14, and 7 in the last group)
+     - closed
+
 
 Mutant outside the ports' reach
 -------------------------------

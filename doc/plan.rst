@@ -1516,7 +1516,9 @@ The depth of six follows from this count:
 
 * Only a correction issue adds to the queue, two words in each of cycles 5 to 9, and port 0 writes a word in every cycle but those that the register file takes.
   The sweep runs only while no frame does.
-* A lane serves a register access only in a cycle in which it reads no coefficient, so never in cycles 3 to 7 of a group other than the last, and two serves of a lane are at least five cycles apart (``host_busy``).
+* A lane serves a register access only in a cycle in which it reads no coefficient, so never in cycles 3 to 7 of a group other than the last.
+  Two serves of a lane are at least six cycles apart, because the register file holds the request until the lane's done (the serve cycle + 3), drops it and its accepted flag in the next cycle, and needs a new APB access through the request crossing before the next; ``host_busy`` keeps the lane from serving one request twice.
+  With the 40 ns APB clock the closest pair seen in the directed runs was 21 cycles apart.
   At most one serve therefore falls in cycles 5 to 9, and it can only be in cycle 8 or 9.
 * With the queue empty at the end of cycle 4, it holds at most 5 + 1 = 6 words at the end of cycle 9.
 * Cycles 10 to 14 and 0 to 4 of the next group add nothing, and no serve falls in cycles 3 and 4.
