@@ -154,12 +154,14 @@ lint:
 -include twolane/twolane.mk
 -include twolane/cases.mk
 -include merged/merged.mk
+-include merged/proof/proof.mk
 
 # SIGN-OFF
-# Checks that the released inputs are those of their releases, rebuilds the base, revision
-# B, the compact derivative, the speed grade, the low-power revision and the two-lane
-# derivative with the hand-off views of all six, then runs sign-off on the six, at most
-# SIGNOFF_JOBS at a time, and the project's own checks beside them. Every step runs after a
+# Checks that the released inputs are those of their releases, rebuilds the base, revisions
+# B and C, the compact derivative, the speed grade, the low-power revision, the two-lane
+# derivative and the merged-memory derivative with the hand-off views of all eight, then
+# runs sign-off on the eight, at most SIGNOFF_JOBS at a time, and the project's own checks
+# beside them. Every step runs after a
 # failure, and the failed steps are listed at the end.
 SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb \
 	xcheck xcheck_revb reset_skew cmul_check overflow_sim equiv-final equiv-revb layer_xor layer_xor_bad \
@@ -176,11 +178,15 @@ SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_rou
 	twolane-scan-sim twolane-xcheck twolane-bench-simulator twolane-gate-assert-bad twolane-lockstep \
 	twolane-lockstep-bad twolane-sram-check twolane-sram-check-bad \
 	equiv-revc scan_sim_revc xcheck_revc revc-layer-xor revc-layer-xor-bad revc-bench-simulator \
-	revc-lockstep revc-lockstep-bad revc-edges revc-edges-bad
+	revc-lockstep revc-lockstep-bad revc-edges revc-edges-bad \
+	floorplan_check_merged floorplan_check_merged_bad_share floorplan_check_merged_bad_channel floorplan_check_merged_final \
+	merged-equiv-synth merged-equiv-placed merged-equiv-final merged-clock-insertion merged-reset-spread merged-scan-sim \
+	merged-xcheck merged-memory-paths merged-bench-simulator merged-lockstep merged-lockstep-bad merged-collision-bad \
+	merged-directed merged-directed-bad merged-staging-survivor
 # Checks that read the sign-off runs' reports run once every run has ended.
-SIGNOFF_AFTER_CHECKS = twolane-power-breakdown twolane-power-breakdown-bad
+SIGNOFF_AFTER_CHECKS = twolane-power-breakdown twolane-power-breakdown-bad merged-power-breakdown merged-power-breakdown-bad
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
-SIGNOFF_RUNS = signoff signoff-revb signoff-compact signoff-fast signoff-lp signoff-twolane signoff-revc
+SIGNOFF_RUNS = signoff signoff-revb signoff-compact signoff-fast signoff-lp signoff-twolane signoff-revc signoff-merged
 
 .PHONY: signoff scan_sim_revb xcheck_revb frozen_inputs frozen_inputs_bad
 
@@ -191,6 +197,7 @@ FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 TWOLANE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 REVC_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+MERGED_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # A recipe line that names $(MAKE) runs even under make -n, so in a dry run the sign-off
 # recipe names the plain command and only prints what it would run.
@@ -210,7 +217,8 @@ signoff:
 	$(SIGNOFF_MAKE) frozen_inputs || failed="$$failed frozen_inputs"; \
 	$(SIGNOFF_MAKE) synth final revb-sources revb-synth revb-final compact-synth compact-final compact-placed-def \
 		fast-synth fast-final fast-placed-def lp-synth lp-final lp-placed-def twolane-synth twolane-final \
-		twolane-placed-def revc-sources revc-synth revc-final handoff || failed="$$failed layout"; \
+		twolane-placed-def revc-sources revc-synth revc-final merged-synth merged-final merged-placed-def handoff \
+		|| failed="$$failed layout"; \
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	run_one() { while [ "$$(jobs -rp | wc -l)" -ge $(SIGNOFF_JOBS) ]; do wait -n; done; \
 		{ signoff run $$2 $$3 --out $$4 > $(SIGNOFF_LOGS)/$$1.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$1.status; } & }; \
@@ -221,6 +229,7 @@ signoff:
 	  $(call signoff_queue,signoff-fast,signoff/cfb_fast.toml,$(FAST_SIGNOFF_FLAGS),$(BUILD)/signoff-fast) \
 	  $(call signoff_queue,signoff-twolane,signoff/cfb_2lane.toml,$(TWOLANE_SIGNOFF_FLAGS),$(BUILD)/signoff-twolane) \
 	  $(call signoff_queue,signoff-revc,signoff/cfb_revc.toml,$(REVC_SIGNOFF_FLAGS),$(BUILD)/signoff-revc) \
+	  $(call signoff_queue,signoff-merged,signoff/cfb_merged.toml,$(MERGED_SIGNOFF_FLAGS),$(BUILD)/signoff-merged) \
 	  wait; } & \
 	for check in $(SIGNOFF_CHECKS); do $(SIGNOFF_MAKE) $$check || failed="$$failed $$check"; done; \
 	wait; \

@@ -51,9 +51,10 @@ step fast-sources make fast-sources
 step lp-sources make lp-sources
 step twolane-sources make twolane-sources
 step revc-sources make revc-sources
-# A dry run of make signoff must print the seven sign-off runs and start none of them.
+step merged-sources make merged-sources
+# A dry run of make signoff must print the eight sign-off runs and start none of them.
 step signoff-dry-run bash -c 'rm -rf build/signoff-logs && make -n signoff > build/ci/signoff-dry-run.txt &&
-    [ "$(grep -o "run_one [a-z-]* signoff/cfb[a-z0-9_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 7 ] && [ ! -e build/signoff-logs ]'
+    [ "$(grep -o "run_one [a-z-]* signoff/cfb[a-z0-9_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 8 ] && [ ! -e build/signoff-logs ]'
 
 # FUNCTION AND BASE LAYOUT
 base_group() {
@@ -168,6 +169,31 @@ revc_function_group() {
     step revc-edges-bad make revc-edges-bad
 }
 
+# MERGED-MEMORY DERIVATIVE
+# Sign-off's function groups on the derivative's RTL with revision B's bench runs, the
+# simulator's runs, the lockstep run against revision B, the collision assertion, the directed
+# runs and the directed core resets on sign-off's mutant survivor, each with its bad input,
+# and its own synthesis through placement with its floorplan targets.
+merged_function_group() {
+    step merged-function signoff run signoff/cfb_merged.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-merged
+    step merged-bench-simulator make merged-bench-simulator
+    step merged-lockstep make merged-lockstep
+    step merged-lockstep-bad make merged-lockstep-bad
+    step merged-collision-bad make merged-collision-bad
+    step merged-directed make merged-directed
+    step merged-directed-bad make merged-directed-bad
+    step merged-staging-survivor make merged-staging-survivor
+}
+
+merged_layout_group() {
+    step merged-place make merged-placed-def
+    step merged-equiv-placed make merged-equiv-placed
+    step merged-early make merged-early
+    step merged-floorplan-check make floorplan_check_merged
+    step merged-floorplan-share-bad make floorplan_check_merged_bad_share
+    step merged-floorplan-channel-bad make floorplan_check_merged_bad_channel
+}
+
 # The layouts run one after another, since all three check revision B's sources.
 layouts_group() {
     compact_group
@@ -183,6 +209,8 @@ start_group lp-function lp_function_group
 start_group twolane-function twolane_function_group
 start_group twolane-layout twolane_layout_group
 start_group revc-function revc_function_group
+start_group merged-function merged_function_group
+start_group merged-layout merged_layout_group
 wait
 
 for name in "${groups[@]}"; do
