@@ -182,7 +182,7 @@ SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_rou
 	floorplan_check_merged floorplan_check_merged_bad_share floorplan_check_merged_bad_channel floorplan_check_merged_final \
 	merged-equiv-synth merged-equiv-placed merged-equiv-final merged-clock-insertion merged-reset-spread merged-scan-sim \
 	merged-xcheck merged-memory-paths merged-bench-simulator merged-lockstep merged-lockstep-bad merged-collision-bad \
-	merged-directed merged-directed-bad merged-staging-survivor
+	merged-directed merged-directed-bad merged-staging-survivor merged-proof merged-proof-bad
 # Checks that read the sign-off runs' reports run once every run has ended.
 SIGNOFF_AFTER_CHECKS = twolane-power-breakdown twolane-power-breakdown-bad merged-power-breakdown merged-power-breakdown-bad
 SIGNOFF_LOGS = $(BUILD)/signoff-logs

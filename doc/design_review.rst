@@ -428,13 +428,13 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - medium
      - The plan makes the write queue part of every group, six words deep, with the count per cycle and the bound. The estimate is about 21,000 cells and 245,000 um² of cells, the cell limit 42,000 and the die goal 2,200,000 to 2,500,000 um².
      - ``make merged-directed`` (register accesses served in every cycle of a group, with the queue's greatest count printed); ``make merged-proof`` (the depth of six) and ``make merged-proof-bad``; the derivative's floorplan check and sign-off's goal on ``die_area_um2``
-     - open
+     - closed
    * - 63
      - The plan cited a formal proof of the write queue's depth and a bad variant with a five-word queue, but neither target existed, and the variant set a define that nothing read, so it could not fail.
      - medium
      - The proof and its bad variant as make targets, the bad variant with a queue depth that the harness and the unit both take.
      - ``make merged-proof``, ``make merged-proof-bad``
-     - open
+     - closed
    * - 64
      - The plan put the spacing of two serves of a lane down to ``host_busy``, which blocks only the four cycles after a serve and only while the request stays high.
      - low

@@ -48,8 +48,16 @@ The tools that the targets need are listed in the `README <../README.rst>`__, se
      - the ECO on revision B's routed database with its cell report (``build/revc/flow/reports/eco_cells.rpt``), revision C's GDS and timing in ``build/revc/flow/``, the slack of the change's new paths at ss, tt and ff, and its routed picture
    * - ``make equiv-revc``, ``make scan_sim_revc``, ``make xcheck_revc``, ``make revc-layer-xor``, ``make revc-layer-xor-bad``
      - revision C's final netlist proved against its RTL, scan shift of every chain, the four-state reset check on its RTL and final netlist, and the layer XOR against the base through li1 (the bad copy moves a cell and must fail)
+   * - ``make merged-sources``, ``make merged-synth``, ``make merged-bench``, ``make merged-lint``
+     - the merged-memory derivative's RTL in ``build/merged/rtl`` (revision B's patched copy with ``merged/rtl`` laid over it), its synthesis, the locked bench with revision B's patch on its twelve runs in both simulators, and lint
+   * - ``make merged-lockstep``, ``make merged-collision-bad``, ``make merged-directed``, ``make merged-staging-survivor``
+     - the lockstep run against revision B on its twelve runs (``merged-lockstep-bad`` must fail on a queue that loses a word), the collision assertion on a read-ahead of the current group, which must fire, the fourteen directed cases in both simulators (``merged-directed-bad`` must fail on an uncleared staging buffer), and the directed core resets on sign-off's mutant survivor, which must catch it
+   * - ``make merged-place``, ``make merged-judge``, ``make merged-final``, ``make merged-clock-insertion``, ``make merged-memory-paths``, ``make merged-power``
+     - the derivative's layout in ``build/merged/flow``: placement, the figures at global route, its routed GDS and timing, its clock insertion at the flops and both clock pins of each memory at ss, tt and ff, the worst paths at the memories with port 1's read path and the staging buffer, and sign-off's power check alone with the breakdown of ``scripts/power_breakdown.py --memories 4``
+   * - ``make floorplan_check_merged``, ``make merged-early``
+     - the derivative's floorplan check (``floorplan_check_merged_final`` on the routed DEF; ``floorplan_check_merged_bad_share`` and ``floorplan_check_merged_bad_channel`` must fail) and early sign-off on its placed DEF
    * - ``make handoff``
-     - GDS, LEF, Liberty at ss, tt and ff, SPEF, netlists with and without supply pins and one SDC per mode, for each revision and the derivative in ``build/handoff/base/``, ``build/handoff/revb/`` and ``build/handoff/compact/``, for the speed grade in ``build/handoff/fast-views/fast/``, for the low-power revision in ``build/handoff/lp-views/lp/`` and for the two-lane derivative in ``build/handoff/twolane-views/twolane/``
+     - GDS, LEF, Liberty at ss, tt and ff, SPEF, netlists with and without supply pins and one SDC per mode, for each revision and the derivative in ``build/handoff/base/``, ``build/handoff/revb/`` and ``build/handoff/compact/``, for the speed grade in ``build/handoff/fast-views/fast/``, for the low-power revision in ``build/handoff/lp-views/lp/``, for the two-lane derivative in ``build/handoff/twolane-views/twolane/`` and for the merged-memory derivative in ``build/handoff/merged-views/merged/``
    * - ``make layer_xor``, ``make layer_xor_bad``
      - the XOR of the two GDS files through li1, and the same XOR on bad copies, which must fail
    * - ``make early``

@@ -1660,7 +1660,7 @@ Verification
    * - ``make merged-staging-survivor``
      - The directed core resets on sign-off's mutant survivor, lane 0's second I staging entry left uncleared by the sweep, which they must catch.
    * - ``make merged-proof``, ``make merged-proof-bad``
-     - A formal proof on the schedule, with the probe stream and the register requests left free, that the write queue never holds more than six words. It must fail with a queue of five.
+     - A formal proof by SymbiYosys on the probe receiver, the sequencer, the schedule and three lanes, with the probe inputs and the register requests free but for one rule: a request that a link reset cuts stays low for at least four cycles, since a new one must pass the link reset's synchronizer and the request crossing. Five tasks prove the frame invariants (a frame starts only in the last cycle of the one before or when the lanes are idle, never in the sweep), the write queue within six words, no port 1 read of a word that port 0 writes or holds in the queue, the staging buffer's counts and loads in range with one port 1 read a cycle, and that each word stage L takes is the I or Q word of the bin that the demodulation issue two cycles before named, zero for group 0 after the sweep. It must fail with a queue of five.
    * - sign-off on ``signoff/cfb_merged.toml``
      - The bench on RTL and netlists, coverage of at least 90% of lines and branches and mutants as for the base with the new units among them, equivalence, timing, the layout checks and the goals.
 

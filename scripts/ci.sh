@@ -172,8 +172,9 @@ revc_function_group() {
 # MERGED-MEMORY DERIVATIVE
 # Sign-off's function groups on the derivative's RTL with revision B's bench runs, the
 # simulator's runs, the lockstep run against revision B, the collision assertion, the directed
-# runs and the directed core resets on sign-off's mutant survivor, each with its bad input,
-# and its own synthesis through placement with its floorplan targets.
+# runs and the directed core resets on sign-off's mutant survivor, the proof of the memory
+# schedule, each with its bad input, and its own synthesis through placement with its
+# floorplan targets.
 merged_function_group() {
     step merged-function signoff run signoff/cfb_merged.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-merged
     step merged-bench-simulator make merged-bench-simulator
@@ -183,6 +184,11 @@ merged_function_group() {
     step merged-directed make merged-directed
     step merged-directed-bad make merged-directed-bad
     step merged-staging-survivor make merged-staging-survivor
+}
+
+merged_proof_group() {
+    step merged-proof make merged-proof
+    step merged-proof-bad make merged-proof-bad
 }
 
 merged_layout_group() {
@@ -210,6 +216,7 @@ start_group twolane-function twolane_function_group
 start_group twolane-layout twolane_layout_group
 start_group revc-function revc_function_group
 start_group merged-function merged_function_group
+start_group merged-proof merged_proof_group
 start_group merged-layout merged_layout_group
 wait
 
