@@ -170,23 +170,26 @@ revc_function_group() {
 }
 
 # MERGED-MEMORY DERIVATIVE
-# Sign-off's function groups on the derivative's RTL with revision B's bench runs, the
-# simulator's runs, the lockstep run against revision B, the collision assertion, the directed
-# runs and the directed core resets on sign-off's mutant survivor, the proof of the memory
-# schedule, each with its bad input, and its own synthesis through placement with its
-# floorplan targets.
+# Sign-off's function groups on the derivative's RTL with revision B's bench runs and the
+# simulator's runs; the lockstep run against revision B and the collision assertion; the
+# directed runs, the directed core resets on sign-off's mutant survivor and the proof of the
+# memory schedule, each with its bad input; and its own synthesis through placement with its
+# floorplan targets. The checks take three groups, since each builds its own simulation.
 merged_function_group() {
     step merged-function signoff run signoff/cfb_merged.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-merged
     step merged-bench-simulator make merged-bench-simulator
+}
+
+merged_lockstep_group() {
     step merged-lockstep make merged-lockstep
     step merged-lockstep-bad make merged-lockstep-bad
     step merged-collision-bad make merged-collision-bad
+}
+
+merged_directed_group() {
     step merged-directed make merged-directed
     step merged-directed-bad make merged-directed-bad
     step merged-staging-survivor make merged-staging-survivor
-}
-
-merged_proof_group() {
     step merged-proof make merged-proof
     step merged-proof-bad make merged-proof-bad
 }
@@ -216,7 +219,8 @@ start_group twolane-function twolane_function_group
 start_group twolane-layout twolane_layout_group
 start_group revc-function revc_function_group
 start_group merged-function merged_function_group
-start_group merged-proof merged_proof_group
+start_group merged-lockstep merged_lockstep_group
+start_group merged-directed merged_directed_group
 start_group merged-layout merged_layout_group
 wait
 
