@@ -385,7 +385,7 @@ The merged-memory derivative ``cfb_merged`` is revision B's function at three la
 Its own 3:2 outline at 45% starting utilization is 1,864.74 x 1,253.92 um, 48.9% of the base's die, and it takes 55.6 mW of workload power.
 Its ports and registers are revision B's cycle for cycle (``make merged-lockstep``, ``make merged-directed``), its pin names, directions and edges are the base's and their positions are its own, so it is not a drop-in for the base.
 
-Every figure comes from ``signoff run signoff/cfb_merged.toml --record`` on the layout of e0d7e4d (run record *Merged-memory derivative*) unless the last column names another.
+Every figure comes from ``signoff run signoff/cfb_merged.toml --record`` on the layout of e0d7e4d (run record *Merged-memory derivative*) unless the last column names another. The release 1.6 run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of b97dfea with an empty build folder, rebuilt the same final DEF and passed within that record.
 The limits are the base's with a cell limit of 42,000 and a die goal of 2,200,000 to 2,500,000 um².
 
 .. list-table::

@@ -35,6 +35,10 @@ The columns are 200 um (west), 503 um (central) and 170 um (east), the band betw
 Soft blockages hold the 60 um channels beside the memories' short edges, where the address pins are.
 The probe pins are on the west edge at the band's middle (y 626.6 um), the drive pins on the east edge beside the alignment memory (about y 285 um), and the APB, ``clk``, ``rst_n`` and scan pins on the south edge in the central column (x 800 to 1,095 um), 102.8 um from the register file's flops.
 
+The placed layout of the kept arrangement:
+
+.. image:: merged_placed.png
+
 Four arrangements were taken to global route (``make merged-judge``, folders ``build/merged/judge-a`` to ``judge-d``):
 
 =========  ===================================  =====================  ================  ==========  ===========
@@ -111,7 +115,30 @@ Function
 * ``make merged-collision-bad`` shows the wrapper's assertion stopping the workload run in both simulators on a read-ahead of the current group ("memory collision: port 1 reads address 65 while port 0 writes it").
 * ``make merged-directed`` runs fourteen directed cases in both simulators, each against revision B at every output port: all pass. Register requests reached the lane in all 15 cycles of a group, and the queue's greatest count was six, the specification's depth. ``make merged-directed-bad`` fails on the three core resets in a group for a copy whose sweep leaves the staging buffer uncleared.
 * Sign-off's mutant draw left one survivor, the sweep's clear of lane 0's second I staging entry moved to its head entry. The bench's runs start from all ones, which the leak turns into zero, so the entry's stale word never reaches the ports there. ``make merged-staging-survivor`` makes the same change in the RTL and the directed core resets catch it.
+* ``make merged-proof`` proves the memory schedule formally in five tasks (about 3.5 minutes): the frame invariants, the write queue within six words, no port 1 read of a word that port 0 writes or still holds, the staging buffer in range, and that every word stage L takes is the word of the bin that the demodulation issue named. The probe inputs and the register requests are free but for one rule, that a request cut by a link reset stays low for four cycles. ``make merged-proof-bad`` fails on a five-word queue ("failed assertion ... u_lane.u_memory.queue_in_range at cfb_lane_mem.v:127.5-128.71 step 272").
 * The synthesized, placed and final netlists are proved equal to the derivative's RTL, scan shift passes on all nine chains and the four-state reset check passes on the RTL and the final netlist.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit b97dfea.
+In a fresh clone of it with an empty build folder (``build`` a link to an empty cache folder), ``make signoff SIGNOFF_FLAGS=--release`` ran from 06:24 to 08:37, 133 minutes (7,971 s), with at most three sign-off runs at once and CI's runs beside it for part of the time.
+It confirmed the frozen inputs of releases 1.0 to 1.5, rebuilt all eight configurations with their hand-off views, ran every project check (the derivative's floorplan, equivalence, clock insertion, reset spread, scan, reset X, memory path, bench, lockstep, collision, directed and survivor checks among them) and ended with ``sign-off and the project checks passed``.
+The memory schedule's proof was added after the release commit (960db44) and is not in this run.
+
+The derivative's verdict lines:
+
+.. code-block:: text
+
+   signoff 1.6d: cfb_merged (block, sky130hd); logs in /var/cache/cfb-rel16/signoff-merged
+   PASS  slack        66 of 66 items passed, 173 s
+   PASS  mutants      2 of 2 items passed, 303 s
+   PASS  power        4 of 4 items passed, 342 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cfb_merged: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The other seven gave ``SIGNOFF PASS`` with ``--release``, each with ``record 17 of 17``: ``cfb`` 30, ``cfb_revb`` 31, ``cfb_compact`` 30, ``cfb_fast`` 30, ``cfb_lp`` 30, ``cfb_2lane`` 30 and ``cfb_revc`` 31 passed.
+The seven released final DEF files equal release 1.5's but for their date lines, and the derivative's equals that of its record run, so the figures above stand for the release.
 
 Open
 ----
