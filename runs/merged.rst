@@ -140,6 +140,9 @@ The derivative's verdict lines:
 The other seven gave ``SIGNOFF PASS`` with ``--release``, each with ``record 17 of 17``: ``cfb`` 30, ``cfb_revb`` 31, ``cfb_compact`` 30, ``cfb_fast`` 30, ``cfb_lp`` 30, ``cfb_2lane`` 30 and ``cfb_revc`` 31 passed.
 The seven released final DEF files equal release 1.5's but for their date lines, and the derivative's equals that of its record run, so the figures above stand for the release.
 
+CI (``make ci``) passed 91 steps in 1,140 s on a fresh clone of 41c28e8 with an empty home folder and no other work on the machine; its longest group is the derivative's lockstep check with its bad inputs, 1,088 s.
+Beside the release run it had passed 89 steps in 1,302 s on b97dfea.
+
 Open
 ----
 

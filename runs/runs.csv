@@ -41,3 +41,9 @@ revc_eco1,revision C ECO on revision B's routed database: nearest spare of each 
 revc_eco2,revision C ECO: error OR beside the sticky flops and inverter pairs on the long nets (19 cells; 6 slew misses at ss on TURN's flop),3,17722,,,1.820,0,,,0,runs/revc.rst
 revc_eco3,revision C ECO as kept: TURN on a single input (19 cells; sign-off --record at c071748),3,17722,,245035,1.950,0,0.079,,0,runs/revc.rst
 release15_revc_release,release sign-off of revision C from a clean clone (make signoff SIGNOFF_FLAGS=--release at 2ca6293; all seven pass with every project check in 137 min),3,17722,,245035,1.950,0,0.079,,0,runs/revc.rst
+merged_judge_a,merged-memory derivative at global route: 100 um outer strips and placement density 0.50 (make merged-judge at e2852d5; wire 2131.5 mm),3,22859,4481,,1.689,0,0.102,70,,runs/merged.rst
+merged_judge_b,merged-memory derivative at global route: 70 um outer strips and placement density 0.50 (make merged-judge; wire 2112.7 mm),3,22859,4481,,2.270,0,0.082,11,,runs/merged.rst
+merged_judge_c,merged-memory derivative at global route: B with port 0 facing the band (make merged-judge; wire 2066.5 mm; dropped for its overflow and timing not judged),3,22859,4481,,,,,33,,runs/merged.rst
+merged_judge_d,merged-memory derivative at global route: B with placement density 0.40 (kept; make merged-judge; wire 2264.8 mm),3,22859,4481,,2.254,0,0.097,0,,runs/merged.rst
+merged_record,merged-memory derivative routed with arrangement D (sign-off --record on the layout of e0d7e4d; 55.598 mW),3,22859,4481,332954,2.256,0,0.092,0,0,runs/merged.rst
+release16_merged_release,release sign-off of the merged-memory derivative from a clean clone (make signoff SIGNOFF_FLAGS=--release at b97dfea; all eight pass with every project check in 133 min),3,22859,4481,332954,2.256,0,0.092,0,0,runs/merged.rst
