@@ -124,7 +124,7 @@ Release 1.6
 Release 1.6 is commit b97dfea.
 In a fresh clone of it with an empty build folder (``build`` a link to an empty cache folder), ``make signoff SIGNOFF_FLAGS=--release`` ran from 06:24 to 08:37, 133 minutes (7,971 s), with at most three sign-off runs at once and CI's runs beside it for part of the time.
 It confirmed the frozen inputs of releases 1.0 to 1.5, rebuilt all eight configurations with their hand-off views, ran every project check (the derivative's floorplan, equivalence, clock insertion, reset spread, scan, reset X, memory path, bench, lockstep, collision, directed and survivor checks among them) and ended with ``sign-off and the project checks passed``.
-The memory schedule's proof was added after the release commit (960db44) and is not in this run.
+The memory schedule's proof was added after the release commit (960db44) and is not in this run; it is in the run from 9258307 below.
 
 The derivative's verdict lines:
 
@@ -142,6 +142,10 @@ The seven released final DEF files equal release 1.5's but for their date lines,
 
 CI (``make ci``) passed 91 steps in 1,140 s on a fresh clone of 41c28e8 with an empty home folder and no other work on the machine; its longest group is the derivative's lockstep check with its bad inputs, 1,088 s.
 Beside the release run it had passed 89 steps in 1,302 s on b97dfea.
+
+``make signoff`` (without the release flag) ran again from a fresh clone of 9258307 with an empty build folder and no other work on the machine, 11:52 to 13:43 on 2026-12-22, 112 minutes (6,705 s).
+All eight configurations gave ``SIGNOFF PASS`` (``cfb_merged``: 30 passed), the memory schedule's proof passed its five tasks (frame 3 s, queue 39 s, staging 39 s, collision 51 s, order 173 s) and failed on its five-word queue as it must, and the run ended with ``sign-off and the project checks passed``.
+Without the release flag it does not compare the records, so it stands for the proof's place in ``make signoff`` and for the time, not for the release.
 
 Open
 ----

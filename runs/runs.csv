@@ -47,3 +47,4 @@ merged_judge_c,merged-memory derivative at global route: B with port 0 facing th
 merged_judge_d,merged-memory derivative at global route: B with placement density 0.40 (kept; make merged-judge; wire 2264.8 mm),3,22859,4481,,2.254,0,0.097,0,,runs/merged.rst
 merged_record,merged-memory derivative routed with arrangement D (sign-off --record on the layout of e0d7e4d; 55.598 mW),3,22859,4481,332954,2.256,0,0.092,0,0,runs/merged.rst
 release16_merged_release,release sign-off of the merged-memory derivative from a clean clone (make signoff SIGNOFF_FLAGS=--release at b97dfea; all eight pass with every project check in 133 min),3,22859,4481,332954,2.256,0,0.092,0,0,runs/merged.rst
+head_check_9258307,whole make signoff from a clean clone of 9258307 without the release flag (all eight pass with every project check and the memory schedule's proof in 112 min),3,22859,4481,332954,2.256,0,0.092,0,0,runs/merged.rst
