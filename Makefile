@@ -155,13 +155,14 @@ lint:
 -include twolane/cases.mk
 -include merged/merged.mk
 -include merged/proof/proof.mk
+-include revd/revd.mk
 
 # SIGN-OFF
 # Checks that the released inputs are those of their releases, rebuilds the base, revisions
 # B and C, the compact derivative, the speed grade, the low-power revision, the two-lane
-# derivative and the merged-memory derivative with the hand-off views of all eight, then
-# runs sign-off on the eight, at most SIGNOFF_JOBS at a time, and the project's own checks
-# beside them. Every step runs after a
+# derivative, the merged-memory derivative and revision D with the hand-off views of all
+# nine, then runs sign-off on the nine, at most SIGNOFF_JOBS at a time, and the project's
+# own checks beside them. Every step runs after a
 # failure, and the failed steps are listed at the end.
 SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb \
 	xcheck xcheck_revb reset_skew cmul_check overflow_sim equiv-final equiv-revb layer_xor layer_xor_bad \
@@ -182,11 +183,16 @@ SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_rou
 	floorplan_check_merged floorplan_check_merged_bad_share floorplan_check_merged_bad_channel floorplan_check_merged_final \
 	merged-equiv-synth merged-equiv-placed merged-equiv-final merged-clock-insertion merged-reset-spread merged-scan-sim \
 	merged-xcheck merged-memory-paths merged-bench-simulator merged-lockstep merged-lockstep-bad merged-collision-bad \
-	merged-directed merged-directed-bad merged-staging-survivor merged-proof merged-proof-bad
+	merged-directed merged-directed-bad merged-staging-survivor merged-proof merged-proof-bad \
+	floorplan_check_revd floorplan_check_revd_final floorplan_check_revd_bad_share floorplan_check_revd_bad_table \
+	floorplan_check_revd_bad_pin revd-tap-check revd-tap-check-bad revd-equiv-synth revd-equiv-placed revd-equiv-final \
+	equiv-revd-revc revd-clock-insertion revd-reset-spread revd-scan-sim revd-xcheck revd-bench-simulator \
+	revd-edges revd-edges-bad
 # Checks that read the sign-off runs' reports run once every run has ended.
 SIGNOFF_AFTER_CHECKS = twolane-power-breakdown twolane-power-breakdown-bad merged-power-breakdown merged-power-breakdown-bad
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
-SIGNOFF_RUNS = signoff signoff-revb signoff-compact signoff-fast signoff-lp signoff-twolane signoff-revc signoff-merged
+SIGNOFF_RUNS = signoff signoff-revb signoff-compact signoff-fast signoff-lp signoff-twolane signoff-revc signoff-merged \
+	signoff-revd
 
 .PHONY: signoff scan_sim_revb xcheck_revb frozen_inputs frozen_inputs_bad
 
@@ -198,6 +204,7 @@ LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 TWOLANE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 REVC_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 MERGED_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+REVD_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # A recipe line that names $(MAKE) runs even under make -n, so in a dry run the sign-off
 # recipe names the plain command and only prints what it would run.
@@ -217,7 +224,8 @@ signoff:
 	$(SIGNOFF_MAKE) frozen_inputs || failed="$$failed frozen_inputs"; \
 	$(SIGNOFF_MAKE) synth final revb-sources revb-synth revb-final compact-synth compact-final compact-placed-def \
 		fast-synth fast-final fast-placed-def lp-synth lp-final lp-placed-def twolane-synth twolane-final \
-		twolane-placed-def revc-sources revc-synth revc-final merged-synth merged-final merged-placed-def handoff \
+		twolane-placed-def revc-sources revc-synth revc-final merged-synth merged-final merged-placed-def \
+		revd-synth revd-final revd-placed-def handoff \
 		|| failed="$$failed layout"; \
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	run_one() { while [ "$$(jobs -rp | wc -l)" -ge $(SIGNOFF_JOBS) ]; do wait -n; done; \
@@ -230,6 +238,7 @@ signoff:
 	  $(call signoff_queue,signoff-twolane,signoff/cfb_2lane.toml,$(TWOLANE_SIGNOFF_FLAGS),$(BUILD)/signoff-twolane) \
 	  $(call signoff_queue,signoff-revc,signoff/cfb_revc.toml,$(REVC_SIGNOFF_FLAGS),$(BUILD)/signoff-revc) \
 	  $(call signoff_queue,signoff-merged,signoff/cfb_merged.toml,$(MERGED_SIGNOFF_FLAGS),$(BUILD)/signoff-merged) \
+	  $(call signoff_queue,signoff-revd,signoff/cfb_revd.toml,$(REVD_SIGNOFF_FLAGS),$(BUILD)/signoff-revd) \
 	  wait; } & \
 	for check in $(SIGNOFF_CHECKS); do $(SIGNOFF_MAKE) $$check || failed="$$failed $$check"; done; \
 	wait; \
@@ -253,8 +262,9 @@ signoff:
 # reports. Revision C's patches, bench files, cases and ECO scripts must equal release 1.5,
 # and its build, check and report rules (revc.mk, revc_checks.mk, eco_revc.mk,
 # revc_paths.tcl) and the decision-edge harness added after it may gain reports. The
-# merged-memory derivative's files (merged/) are its own. Each bad-input run changes one
-# script in a clone and must fail.
+# merged-memory derivative's files (merged/) must equal release 1.6, and its check rules
+# (checks.mk) and the schedule's proof added after it may gain reports. Revision D's files
+# (revd/) are its own. Each bad-input run changes one script in a clone and must fail.
 RELEASED_COMMIT = 0903425
 RELEASED_INPUTS = rtl constraints design.json eco ':(exclude)eco/revc*' tb tests/cases ':(exclude)tests/cases/lanes2_*' \
 	':(exclude)tests/cases/revc_*' tools/synth.tcl tools/tools.mk tools/equiv.sh flow ':(exclude)flow/compact' \
@@ -271,6 +281,8 @@ TWOLANE_RELEASED_INPUTS = twolane ':(exclude)twolane/twolane.mk' ':(exclude)twol
 REVC_RELEASED_COMMIT = 2ca6293
 REVC_RELEASED_INPUTS = 'eco/revc*' ':(exclude)eco/revc.mk' ':(exclude)eco/revc_checks.mk' ':(exclude)eco/revc_edges.sv' \
 	'tests/cases/revc_*' 'flow/*revc*' ':(exclude)flow/eco_revc.mk' ':(exclude)flow/revc_paths.tcl'
+MERGED_RELEASED_COMMIT = b97dfea
+MERGED_RELEASED_INPUTS = merged ':(exclude)merged/checks.mk' ':(exclude)merged/proof'
 FROZEN_BAD_DIR = $(BUILD)/checks/frozen-bad
 
 frozen_inputs:
@@ -286,6 +298,8 @@ frozen_inputs:
 	@echo "inputs of the two-lane derivative equal $(TWOLANE_RELEASED_COMMIT)"
 	git diff --exit-code --stat $(REVC_RELEASED_COMMIT) -- $(REVC_RELEASED_INPUTS)
 	@echo "inputs of revision C equal $(REVC_RELEASED_COMMIT)"
+	git diff --exit-code --stat $(MERGED_RELEASED_COMMIT) -- $(MERGED_RELEASED_INPUTS)
+	@echo "inputs of the merged-memory derivative equal $(MERGED_RELEASED_COMMIT)"
 
 frozen_inputs_bad:
 	rm -rf $(FROZEN_BAD_DIR)
@@ -319,6 +333,11 @@ frozen_inputs_bad:
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-revc.log 2>&1
 	grep -q 'flow/eco_revc.tcl' $(FROZEN_BAD_DIR)-revc.log
 	@echo "frozen_inputs fails on a changed flow/eco_revc.tcl"
+	git -C $(FROZEN_BAD_DIR) checkout --quiet flow/eco_revc.tcl
+	echo '# changed' >> $(FROZEN_BAD_DIR)/merged/macros.tcl
+	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-merged.log 2>&1
+	grep -q 'merged/macros.tcl' $(FROZEN_BAD_DIR)-merged.log
+	@echo "frozen_inputs fails on a changed merged/macros.tcl"
 
 # FLOORPLAN CHECK
 # Holds the placed DEF and the flow's settings to the floorplan, scan and spare targets.

@@ -104,6 +104,12 @@ class Targets:
     # Two rows of memories standing free of the core edges, each with a channel on every
     # side, in place of the rows on the core edges; empty for the row outlines.
     memories: tuple = ()
+    # A placed DEF whose outline, pins and memories this one must equal, or None.
+    reference: str = None
+    # A keep list whose every net the spare plan must name, or None. With it, the spare plan's
+    # entries carry the change that used the cells as a fifth item, every entry is printed,
+    # and each spare cell is allotted to one entry at most.
+    keep_list: str = None
 
 
 BASE = Targets(
@@ -347,7 +353,57 @@ MERGED = replace(
     ],
 )
 
-OUTLINES = {targets.name: targets for targets in (BASE, COMPACT, FAST, LP, TWOLANE, MERGED)}
+# Revision D (revd/config.mk): the base's all-layer stepping with revision C's function in its
+# RTL, a drop-in for the base. Its outline, pins and memories must equal the base's placed
+# layout, its utilization is counted as the base's (synthesized cells and memories before
+# scan, taps and repair) and held within half a point of 45%, and its spare plan must hold
+# revision B's and revision C's cells together once within reach of the keep-list nets that
+# each tapped, as their cell tables list them.
+REVD_ERRORS = ["u_regs.sticky_error[%d]" % bit for bit in range(5)] + ["u_regs.error_any"]
+REVD_DECISION = ["u_align.drive_hold", "u_align.beat_out", "u_align.drive_enable"]
+REVD = replace(
+    BASE,
+    name="revd",
+    title="revision D",
+    config="revd/config.mk",
+    utilization_tolerance=0.005,
+    reference="build/flow/cfb_placed.def",
+    keep_list="revd/taps.txt",
+    spare_plan_title="revisions B and C once within reach, each cell allotted once",
+    spare_plan=[
+        ("lane 0 state write", ["u_lane[0].state_write"], "nor2b", 1, "B"),
+        ("lane 1 state write", ["u_lane[1].state_write"], "nor2b", 1, "B"),
+        ("lane 2 state write", ["u_lane[2].state_write"], "nor2b", 1, "B"),
+        ("frame gap", ["u_bin_seq.frame_gap_hold"], "inv_4", 1, "B"),
+        ("frame gap", ["u_bin_seq.frame_gap_hold"], "inv", 2, "B"),
+        ("saturation strobe", ["u_harm_sum.sum_saturated"], "inv_4", 1, "B"),
+        ("saturation strobe", ["u_harm_sum.sum_saturated"], "inv", 2, "B"),
+        ("harmonic sum cavity", ["u_harm_sum.sum_cavity[0]", "u_harm_sum.sum_cavity[1]"], "core_clk", 4, "B"),
+        ("harmonic sum cavity", ["u_harm_sum.sum_cavity[0]", "u_harm_sum.sum_cavity[1]"], "and3", 1, "B"),
+        ("harmonic sum cavity", ["u_harm_sum.sum_cavity[0]", "u_harm_sum.sum_cavity[1]"], "and3b", 2, "B"),
+        ("harmonic sum cavity", ["u_harm_sum.sum_cavity[0]", "u_harm_sum.sum_cavity[1]"], "nor3b", 1, "B"),
+        ("harmonic sum cavity", ["u_harm_sum.sum_cavity[0]", "u_harm_sum.sum_cavity[1]"], "a21o", 4, "B"),
+        ("status clear", ["u_regs.clear_now"], "inv_4", 1, "B"),
+        ("status clear", ["u_regs.clear_now"], "apb_clk", 8, "B"),
+        ("STATUS read select", ["u_regs.status_select", "apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]",
+                                "apb_prdata[11]"], "mux2", 4, "B"),
+        ("CONFIG write strobe", ["u_regs.config_write"], "apb_clk", 1, "C"),
+        ("CONFIG write strobe", ["u_regs.config_write"], "mux2", 1, "C"),
+        ("CONFIG write strobe", ["u_regs.config_write"], "inv", 4, "C"),
+        ("CONFIG read select", ["u_regs.config_select", "apb_prdata[31]"], "mux2", 1, "C"),
+        ("sticky errors", REVD_ERRORS, "nor2", 1, "C"),
+        ("sticky errors", REVD_ERRORS, "nor2b", 1, "C"),
+        ("sticky errors", REVD_ERRORS, "a21oi", 1, "C"),
+        ("sticky errors", REVD_ERRORS, "nand2", 1, "C"),
+        ("sticky errors", REVD_ERRORS, "inv", 1, "C"),
+        ("sticky errors", REVD_ERRORS, "inv_4", 1, "C"),
+        ("frame decision", REVD_DECISION, "core_clk", 3, "C"),
+        ("frame decision", REVD_DECISION, "and3b", 2, "C"),
+        ("frame decision", REVD_DECISION, "a21o", 1, "C"),
+    ],
+)
+
+OUTLINES = {targets.name: targets for targets in (BASE, COMPACT, FAST, LP, TWOLANE, MERGED, REVD)}
 
 # Facts of the design rather than targets: the clock ports and the synchronizer names.
 CLOCK_PORTS = {"clk": "core_clk", "apb_pclk": "apb_clk"}
@@ -1130,6 +1186,107 @@ def check_chains(design, targets):
     return [("scan chains", ok, detail)], domain
 
 
+def check_reference(design, reference_path):
+    """Outline, every pin's position and direction, and every memory's place and orientation
+    against a reference DEF."""
+    reference = read_def(reference_path)
+    results = [("reference outline", design.d["die"] == reference["die"],
+                f"die {design.d['die']} against {reference['die']} of {reference_path}")]
+    pins = {name: pin for name, pin in design.d["pins"].items() if not pin["special"]}
+    wanted = {name: pin for name, pin in reference["pins"].items() if not pin["special"]}
+    moved = sorted(name for name in set(pins) | set(wanted)
+                   if name not in pins or name not in wanted
+                   or (pins[name]["place"], pins[name]["direction"]) != (wanted[name]["place"], wanted[name]["direction"]))
+    results.append(("reference pins", bool(wanted) and not moved,
+                    f"{len(wanted) - len([m for m in moved if m in wanted])} of {len(wanted)} pins at the reference's "
+                    f"positions with its directions" + (f", differ: {', '.join(plain(m) for m in moved[:6])}" if moved else "")))
+    def memories(components):
+        return {plain(name): (c["master"], c["place"]) for name, c in components.items() if c["master"].startswith("sky130_sram")}
+    ours, theirs = memories(design.d["components"]), memories(reference["components"])
+    differ = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+    results.append(("reference memories", bool(theirs) and not differ,
+                    f"{len(theirs) - len([d for d in differ if d in theirs])} of {len(theirs)} memories at the reference's "
+                    f"places and orientations" + (f", differ: {', '.join(differ[:4])}" if differ else "")))
+    return results
+
+
+def allot(demands, candidates):
+    """Largest allotment of cells to demands, each cell to one demand at most: demands[i] is a
+    count and candidates[i] the cells that may serve it. Returns the cells given to each."""
+    owner = {}
+    given = [[] for _ in demands]
+
+    def augment(index, seen):
+        for cell in candidates[index]:
+            if cell in seen:
+                continue
+            seen.add(cell)
+            if cell not in owner or augment(owner[cell], seen):
+                if cell in owner:
+                    given[owner[cell]].remove(cell)
+                owner[cell] = index
+                given[index].append(cell)
+                return True
+        return False
+
+    for index, count in enumerate(demands):
+        for _ in range(count):
+            if not augment(index, set()):
+                break
+    return given
+
+
+def check_spare_table(design, domain, cells_of, centres, reach, targets):
+    """Every spare plan entry printed with the cells within reach of its nets, each cell allotted
+    to one entry at most, and every keep-list net named by an entry."""
+    keep = []
+    for line in open(targets.keep_list).read().splitlines():
+        words = line.split("#", 1)[0].split()
+        if words:
+            keep.append(words[0])
+    nets = {plain(net): net for net in design.d["nets"]}
+    demands, candidates, rows, short = [], [], [], []
+    for group, anchors, wanted, count, change in targets.spare_plan:
+        points = []
+        for anchor in anchors:
+            net = nets.get(anchor)
+            if net is None:
+                continue
+            driver, _ = design.driver.get(net, (None, None))
+            for component in (driver, design.source(net)[0]):
+                if component and component != "PIN":
+                    points.append(design.centre(component))
+        if not points:
+            short.append(f"{group}: no driver of {', '.join(anchors)}")
+        near = []
+        for key, cells in cells_of.items():
+            cx, cy = centres[key]
+            if points and min(math.hypot(cx - ax, cy - ay) for ax, ay in points) <= reach:
+                near += [cell for cell in cells if spare_count(design, domain, [cell], wanted)]
+        demands.append(count)
+        candidates.append(sorted(near))
+        rows.append((group, anchors, wanted, count, change))
+    given = allot(demands, candidates)
+    print(f"spare table: cells within {reach:.0f} um of each entry's nets against what the change used there")
+    print(f"  {'entry':22s} {'change':6s} {'cell':9s} {'used':>4s} {'within':>6s} {'allotted':>8s}  nets")
+    margins = []
+    for (group, anchors, wanted, count, change), near, got in zip(rows, candidates, given):
+        margins.append((len(near) - count, group, wanted))
+        print(f"  {group:22s} {change:6s} {wanted:9s} {count:4d} {len(near):6d} {len(got):8d}  {', '.join(anchors[:3])}"
+              + (" ..." if len(anchors) > 3 else ""))
+        if len(got) < count:
+            short.append(f"{group}: {len(got)} {wanted} allotted within {reach:.0f} um, {count} needed")
+    named = {anchor for _, anchors, _, _, _ in rows for anchor in anchors}
+    unnamed = [net for net in keep if net not in named]
+    least = min(margins)
+    results = [("spare table", not short and not unnamed,
+                f"{len(rows)} entries on {len(keep)} keep-list nets, {sum(demands)} cells allotted once each, "
+                f"least margin {least[0]} ({least[1]}, {least[2]})"
+                + (f"; short: {'; '.join(short)}" if short else "")
+                + (f"; keep-list nets in no entry: {', '.join(unnamed)}" if unnamed else ""))]
+    return results
+
+
 def check_spares(design, cell_area, macros, channels, core, domain, targets):
     results = []
     clusters = defaultdict(list)
@@ -1192,6 +1349,9 @@ def check_spares(design, cell_area, macros, channels, core, domain, targets):
                     f"{len(channels) - len(empty)} of {len(channels)} macro channels hold a cluster"
                     + (f", empty: {', '.join(empty)}" if empty else "")))
 
+    if targets.keep_list:
+        return results + check_spare_table(design, domain, cells_of, centres, reach, targets)
+
     # Anchors are the cells that drive the tapped nets, and for ports also the port buffers,
     # or the centre of a unit's flops.
     nets = {plain(net): net for net in design.d["nets"]}
@@ -1252,12 +1412,15 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan, scan and spare checks of a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF written by the flow")
     parser.add_argument("--config", help="flow settings (default: those of the target set, flow/config.mk, "
-                        "flow/compact/config.mk, fast/config.mk, lp/config.mk, twolane/config.mk or merged/config.mk)")
+                        "flow/compact/config.mk, fast/config.mk, lp/config.mk, twolane/config.mk, merged/config.mk or revd/config.mk)")
     parser.add_argument("--netlist", nargs="*", help="synthesized netlist (default: SYNTH_NETLIST_FILES)")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files")
+    parser.add_argument("--reference", help="placed DEF whose outline, pins and memories this one must equal "
+                        "(default: that of the target set, for revd build/flow/cfb_placed.def)")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="base",
                         help="target set: base (the released layout), compact (the derivative), fast (the speed grade), "
-                        "lp (the low-power revision), twolane (the two-lane derivative) or merged (the merged-memory derivative)")
+                        "lp (the low-power revision), twolane (the two-lane derivative), merged (the merged-memory derivative) "
+                        "or revd (revision D)")
     arguments = parser.parse_args()
     targets = OUTLINES[arguments.outline]
     config_path = arguments.config or targets.config
@@ -1288,6 +1451,9 @@ def main():
         chains, domain = check_chains(design, targets)
         results += chains
         results += check_spares(design, cell_area, macros, channels, core, domain, targets)
+        reference = arguments.reference or targets.reference
+        if reference:
+            results += check_reference(design, reference)
     except (CheckError, OSError, KeyError, ValueError) as error:
         results.append(("input", False, str(error)))
 

@@ -52,9 +52,10 @@ step lp-sources make lp-sources
 step twolane-sources make twolane-sources
 step revc-sources make revc-sources
 step merged-sources make merged-sources
-# A dry run of make signoff must print the eight sign-off runs and start none of them.
+step revd-sources make revd-sources
+# A dry run of make signoff must print the nine sign-off runs and start none of them.
 step signoff-dry-run bash -c 'rm -rf build/signoff-logs && make -n signoff > build/ci/signoff-dry-run.txt &&
-    [ "$(grep -o "run_one [a-z-]* signoff/cfb[a-z0-9_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 8 ] && [ ! -e build/signoff-logs ]'
+    [ "$(grep -o "run_one [a-z-]* signoff/cfb[a-z0-9_]*.toml" build/ci/signoff-dry-run.txt | wc -l)" -eq 9 ] && [ ! -e build/signoff-logs ]'
 
 # FUNCTION AND BASE LAYOUT
 base_group() {
@@ -203,6 +204,32 @@ merged_layout_group() {
     step merged-floorplan-channel-bad make floorplan_check_merged_bad_channel
 }
 
+# REVISION D
+# Sign-off's function groups on revision D's RTL with revision C's bench runs, the simulator's
+# runs and revision C's decision-edge harness with its bad input; and its own synthesis
+# through placement with the floorplan, spare and tap checks, each with its bad inputs. The
+# floorplan check compares revision D with the base's placed layout, so the layout group
+# waits for the base group's placement.
+revd_function_group() {
+    step revd-function signoff run signoff/cfb_revd.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-revd
+    step revd-bench-simulator make revd-bench-simulator
+    step revd-edges make revd-edges
+    step revd-edges-bad make revd-edges-bad
+}
+
+revd_layout_group() {
+    step revd-place make revd-placed-def
+    step revd-equiv-placed make revd-equiv-placed
+    step revd-early make revd-early
+    step revd-tap-check make revd-tap-check REVD_TAP_DEFS=build/revd/flow/cfb_placed.def
+    step revd-tap-check-bad make revd-tap-check-bad
+    while [ ! -e build/ci/status/place ]; do sleep 5; done
+    step revd-floorplan-check make floorplan_check_revd
+    step revd-floorplan-share-bad make floorplan_check_revd_bad_share
+    step revd-floorplan-table-bad make floorplan_check_revd_bad_table
+    step revd-floorplan-pin-bad make floorplan_check_revd_bad_pin
+}
+
 # The layouts run one after another, since all three check revision B's sources.
 layouts_group() {
     compact_group
@@ -222,6 +249,8 @@ start_group merged-function merged_function_group
 start_group merged-lockstep merged_lockstep_group
 start_group merged-directed merged_directed_group
 start_group merged-layout merged_layout_group
+start_group revd-function revd_function_group
+start_group revd-layout revd_layout_group
 wait
 
 for name in "${groups[@]}"; do
