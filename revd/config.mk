@@ -90,7 +90,12 @@ export CTS_MAX_SKEW = 0.25
 export PRE_GLOBAL_ROUTE_TCL = $(BASE_SOURCE)/global_route_setup.tcl
 # The stock antenna repair runs without a ratio margin, so the hook repairs instead.
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(BASE_SOURCE)/antenna_repair.tcl
+# Repair left the core end of the link reset 0.83 ns wide at ss, against the skew bench's
+# 0.7 ns window, so the speed grade's hook puts the flops of each link end on one reset net
+# before it runs the base's.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/fast/global_route_hook.tcl
+export CFB_BASE_GLOBAL_ROUTE_TCL = $(BASE_SOURCE)/antenna_repair.tcl
+export CFB_SKEW_BENCH = $(PROJECT_ROOT)/tb/cfb_reset_skew_tb.sv
 
 # DETAILED ROUTE
 # Antenna repair after the route places diodes, so the tie cells keep their padding there too.

@@ -42,7 +42,8 @@ REVD_FLOORPLAN_FILES = $(REVD_NETLIST) $(REVD_SDC) $(REVD_SRAM_LEF) $(REVD_SRAM_
 REVD_PLACE_FILES = flow/global_place_hook.tcl flow/checks.tcl flow/sdc_check.tcl flow/padding.tcl \
 	flow/detail_place_hook.tcl revd/spares_chains.tcl
 REVD_CTS_FILES = flow/cts_setup.tcl flow/macro_rows.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/test_controls.tcl
-REVD_GRT_FILES = flow/global_route_setup.tcl flow/antenna_repair.tcl flow/test_controls.tcl flow/padding.tcl
+REVD_GRT_FILES = fast/global_route_hook.tcl tb/cfb_reset_skew_tb.sv flow/global_route_setup.tcl flow/antenna_repair.tcl \
+	flow/test_controls.tcl flow/padding.tcl
 REVD_DRT_FILES = flow/padding.tcl
 
 $(REVD_STAMPS)/floorplan: FORCE $(REVD_FLOORPLAN_FILES)
