@@ -11,6 +11,7 @@ Rows 41 to 43 come from a review of the architecture's plan for the two-lane der
 Rows 48 to 51 come from a review of the architecture's plan for revision C after release 1.4, and rows 52 to 60 from a review of the project's own specification of revision C (interface, section *Revision C*) against that plan, made before the ECO script was written, by a reviewer who worked concrete cases through it and through the RTL patch.
 Rows 61 and 62 come from a review of the architecture's plan for the merged-memory derivative after release 1.5.
 Rows 63 to 66 come from a review of the project's own specification of the merged-memory derivative (plan, section *Merged-memory derivative*) against that plan, the derivative's first RTL and revision B's units, made after the RTL's first draft while its first layouts were judged, by a reviewer who worked concrete cycles through the schedule with a side-by-side simulation of the derivative and revision B. Row 67 was found while the directed runs were written.
+Rows 68 to 72 come from a review of the first plan for revision D after release 1.6, made from the documents and the two RTL patches alone, and row 73 was found while the plan's section *Revision D* was written.
 
 .. list-table::
    :header-rows: 1
@@ -458,6 +459,42 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - low
      - The directed case drives a register request into the lane in each of the 15 cycles of a group and fails if any arrival cycle or any cycle where a serve can fall is missed, or a serve falls in cycles 3 to 6. The plan says so.
      - ``make merged-directed`` (arrivals in all 15 cycles, serves in cycles 0 to 2 and 8 to 14, and 7 in the last group)
+     - closed
+   * - 68
+     - Holding revision B's and revision C's cells twice over within reach of their taps, as the base holds revision B's, does not fit in 2.0% +- 0.2% of revision D's synthesized cell area. The base's 3,914 um² of spares already hold revision B twice, and revision C twice over needs 6 more core_clk and 2 more apb_clk sdfrtp_4, 4 mux2 and 3 and3b, about 4,265 um² or 2.35%. The flops alone would take the share to about 2.3%.
+     - high
+     - The clusters hold both changes' cells together once within 150 um of their taps, on the base's lattice, and the floorplan check allots each spare cell to one entry at most (plan, section *Revision D*).
+     - the floorplan check's spare table (``make floorplan_check_revd``) with its bad input ``make floorplan_check_revd_bad_table`` (the decision's drivers moved 600 um west), and the share with ``make floorplan_check_revd_bad_share``
+     - closed
+   * - 69
+     - Counting the tap cells (about 42,000 um²) in revision D's utilization gives about 45.9%, outside half a point of the base's 45%, which is counted from the synthesized cells and memories before scan, taps and repair. Sizing the core for it would move the die to about 4,880,000 um², outside the die goal, and move every pin.
+     - medium
+     - Utilization is counted as the base counts it, (181,286 + 1,907,126) / 4,638,028 um² = 45.03%, and held within half a point with the base's outline and pins.
+     - the floorplan check on revision D against the base's placed DEF (outline, pins and memories), with the bad inputs ``make floorplan_check_revd_bad_share`` (utilization and share) and ``make floorplan_check_revd_bad_pin`` (``drive_valid`` moved along the east edge)
+     - closed
+   * - 70
+     - The base keeps the frame's gap bit, the saturation strobe and cavity number, the STATUS select and the status clear dont_touch to the end of the flow. In revision D these nets carry loads, and the gap bit drives the store gate of all three lanes over about 2,000 um of wire and 300 to 400 fF, where even an sdfrtp_4 gives 0.8 to 1.4 ns transitions at ss against the 0.75 ns limit. Repair cannot buffer a dont_touch net.
+     - medium
+     - A keep attribute holds each net by name through synthesis. Every net of revision D's keep list is marked repair, so it is held dont_touch through the floorplan and the spare plan and freed after global placement, and the tap check finds each by its driver in the final layout.
+     - sign-off's slew, capacitance and fanout checks on ``signoff/cfb_revd.toml``, and ``make revd-tap-check`` on the placed and final layouts and ``make revd-tap-check-bad`` (CONFIG's read select renamed)
+     - closed
+   * - 71
+     - The drive output budget was cited with +1.950 ns, which is revision C's worst func path, a lane multiplier stage (``u_lane[1].operand_w_q[9]`` to ``u_lane[1].u_cmul.m1_imag_sum[23]``). The drive output path has +3.785 ns on the routed base.
+     - low
+     - The plan cites the drive output path by name with its own slack on the base, and gives revision D's figure beside it.
+     - the drive output path by name in revision D's stage report at ss (``make revd-stages``, +4.228 ns)
+     - closed
+   * - 72
+     - The case for the stepping did not say where the spare flops left after revision C stand. Revision C took both flops at (1,680, 844) um and one at (1,680, 817) um, so the three left are one beside the harmonic sum, over 1,000 um from the APB pins, and two at the receiver's west end. Only the two free mux2 cells stand by ``apb_prdata``.
+     - low
+     - The plan states where they stand.
+     - none needed (revision C's cell table shows it)
+     - closed
+   * - 73
+     - The first draft of the plan's section set revision D's 17,710 cells at synthesis beside the base's 17,609. The first is synthesis's own count, which includes the ten memories, and the second is sign-off's count of standard cells alone, so the roll-in looked 10 cells larger than it is.
+     - low
+     - The plan gives revision D's count without the memories, 17,700 cells, with synthesis's own 17,710 beside it, and revision C's patched RTL synthesized alike on the same basis (17,722 cells).
+     - revision D's synthesis report (17,710 cells, ten of them memories) against a count of the standard cells in its synthesized netlist (17,700)
      - closed
 
 

@@ -3,7 +3,9 @@ Lindesberg-CFB integration notes
 
 The block is one flat hard macro, ``cfb``, of 2,679.96 x 1,784.32 um on sky130 with the sky130_fd_sc_hd cells and ten sky130_sram_1kbyte_1rw1r_32x256_8 memories.
 It sits between the probe down-converter on its west side and the cavity loop and drive on its east side, and both neighbours run on the same 75 MHz clock.
-It comes in three revisions with the same outline, pins and cells: the base, revision B, a metal-only change of the base layout, and revision C, a second metal-only change made on revision B's layout.
+It comes in four revisions with the same outline and pins.
+The base, revision B, a metal-only change of the base layout, and revision C, a second metal-only change made on revision B's layout, share every cell.
+Revision D is an all-layer stepping that carries revision C's function in a netlist and layout of its own.
 A compact derivative, ``cfb_compact``, is a separate mask set with revision B's function in a smaller outline (section Compact derivative below), and the speed grade ``cfb_fast`` is another with revision B's function at 90 MHz in the base's outline (section Speed grade at 90 MHz below).
 Ports, registers and cycle timing are specified in *Lindesberg-CFB ports and registers*, revision B in its section "Revision B".
 The floorplan, the clock tree and the budgets are derived in *Lindesberg-CFB design plan*.
@@ -11,7 +13,7 @@ The floorplan, the clock tree and the budgets are derived in *Lindesberg-CFB des
 Views
 -----
 
-``make handoff`` writes the views of the three revisions from their routed layouts, the base into ``build/handoff/base/``, revision B into ``build/handoff/revb/`` and revision C into ``build/handoff/revc/``, those of the compact derivative into ``build/handoff/compact/``, those of the speed grade into ``build/handoff/fast-views/fast/``, those of the low-power revision into ``build/handoff/lp-views/lp/``, those of the two-lane derivative into ``build/handoff/twolane-views/twolane/`` and those of the merged-memory derivative into ``build/handoff/merged-views/merged/``.
+``make handoff`` writes the views of the four revisions from their routed layouts, the base into ``build/handoff/base/``, revision B into ``build/handoff/revb/``, revision C into ``build/handoff/revc/`` and revision D into ``build/handoff/revd-views/revd/``, those of the compact derivative into ``build/handoff/compact/``, those of the speed grade into ``build/handoff/fast-views/fast/``, those of the low-power revision into ``build/handoff/lp-views/lp/``, those of the two-lane derivative into ``build/handoff/twolane-views/twolane/`` and those of the merged-memory derivative into ``build/handoff/merged-views/merged/``.
 
 =========================  ==========================================================================
 file                       content
@@ -105,6 +107,21 @@ A CLEAR written earlier lets the held-back frames leave with the sample index an
 It is made from revision B's signed-off layout by ``flow/eco_revc.tcl``, which connects 19 more spare cells and reroutes only the nets it touches.
 No cell is added, removed, moved or resized against the base, the clock tree is the base's, and the layer XOR against the base finds every layer through li1 equal.
 Revision C's views therefore have the base's pins, size and obstructions.
+
+Revision D
+----------
+
+Revision D has revision C's function in its own netlist, synthesized from revision C's RTL and laid out anew, instead of in spare cells.
+It is a drop-in for the base, with the same outline (2,679.96 x 1,784.32 um), pins, memories, constraints and supplies.
+At every port and in every register it equals revision C in every cycle, the interlock's limits above included, and ID reads as in revisions B and C, so software cannot tell revision D from revision C.
+
+Its views are built by ``make handoff`` in ``build/handoff/revd-views/revd/``, with the same file names and cell name as the base's, so a chip takes one of them, never both.
+Its core clock insertion is 3.04 ns at most at ss (2.93 ns mean, 1.66 ns at tt, 1.12 ns at ff), every port register sits within 0.13 ns of the mean arrival at ss, and its own static drop is 5.0 mV (0.28%), all from its record run (run record *Revision D*).
+The drive outputs leave +4.228 ns of their 6.7 ns budget at ss.
+The neighbours' paths must be checked with revision D's own views.
+
+Scan has nine chains as in the base: chains 0 to 7 on ``clk`` with 346 or 347 flops, and chain 8 on ``apb_pclk`` with 135 flops, spare flops included (10 on ``clk``, 12 on ``apb_pclk``).
+The chains differ from those of the base and revisions B and C, so test patterns must be made from revision D's own netlist.
 
 Compact derivative
 ------------------

@@ -11,9 +11,9 @@ The tools that the targets need are listed in the `README <../README.rst>`__, se
    * - command
      - result
    * - ``make ci``
-     - the test command: model self-check, the case generator's byte-for-byte check at three and two lanes (and on a changed case, which must fail), documents, lint, the patched copies of revision B, the speed grade, the low-power revision, the two-lane derivative and revision C and a dry run of ``make signoff`` first, then twelve groups side by side: (1) sign-off of lock, design, bench, coverage and mutants, both simulators, the overflow run, synthesis with its equivalence proof, the flow through placement with the placed netlist's equivalence proof, early sign-off on the placed DEF, the floorplan check, the scan shift simulation, the four-state reset check, the reset-skew check, the multiplier check and the tap check, with the floorplan, tap, reset-skew and multiplier checks once more on a bad input, which must fail; (2) revision B's sign-off of lock, design, bench, coverage and mutants; (3) the same for the speed grade; (4) the compact derivative, the speed grade and the low-power revision through placement, each with its placed netlist's equivalence proof, early sign-off, floorplan check and spare share on a bad input; (5) the low-power revision's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator, its wrapper assertion on a bad input, its memory wrapper check and the lockstep check against revision B, each also on a bad input; (6) the same for the two-lane derivative on its two-lane cases, with the multiplier's unit check on its mutant survivor; (7) the two-lane derivative's synthesis through placement, with its placed netlist's equivalence proof, early sign-off, floorplan check, and the check on a twice-cell netlist and on a misplaced memory; (8) revision C's sign-off of lock, design, bench, coverage and mutants, its lockstep check against revision B and its decision-edge harness, each also on a bad input; (9) the merged-memory derivative's sign-off of lock, design, bench, coverage and mutants and its bench in the simulator; (10) its lockstep check against revision B, with the lockstep check and the collision assertion each on a bad input; (11) its directed runs, also on a bad input, the directed core resets on the staging buffer's mutant survivor and the proof of its memory schedule, also on a five-word write queue; (12) its synthesis through placement with its placed netlist's equivalence proof, early sign-off and floorplan check, the floorplan check also on a bad share and a bad channel; prints ``N passed, N failed in N s`` (91 steps, 1,140 s on a fresh clone of 41c28e8 with an empty home folder and no other work on the machine, the longest group being (10) at 1,088 s)
+     - the test command: model self-check, the case generator's byte-for-byte check at three and two lanes (and on a changed case, which must fail), documents, lint, the patched copies of revision B, the speed grade, the low-power revision, the two-lane derivative, revision C, the merged-memory derivative and revision D and a dry run of ``make signoff`` first, then fourteen groups side by side: (1) sign-off of lock, design, bench, coverage and mutants, both simulators, the overflow run, synthesis with its equivalence proof, the flow through placement with the placed netlist's equivalence proof, early sign-off on the placed DEF, the floorplan check, the scan shift simulation, the four-state reset check, the reset-skew check, the multiplier check and the tap check, with the floorplan, tap, reset-skew and multiplier checks once more on a bad input, which must fail; (2) revision B's sign-off of lock, design, bench, coverage and mutants; (3) the same for the speed grade; (4) the compact derivative, the speed grade and the low-power revision through placement, each with its placed netlist's equivalence proof, early sign-off, floorplan check and spare share on a bad input; (5) the low-power revision's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator, its wrapper assertion on a bad input, its memory wrapper check and the lockstep check against revision B, each also on a bad input; (6) the same for the two-lane derivative on its two-lane cases, with the multiplier's unit check on its mutant survivor; (7) the two-lane derivative's synthesis through placement, with its placed netlist's equivalence proof, early sign-off, floorplan check, and the check on a twice-cell netlist and on a misplaced memory; (8) revision C's sign-off of lock, design, bench, coverage and mutants, its lockstep check against revision B and its decision-edge harness, each also on a bad input; (9) the merged-memory derivative's sign-off of lock, design, bench, coverage and mutants and its bench in the simulator; (10) its lockstep check against revision B, with the lockstep check and the collision assertion each on a bad input; (11) its directed runs, also on a bad input, the directed core resets on the staging buffer's mutant survivor and the proof of its memory schedule, also on a five-word write queue; (12) its synthesis through placement with its placed netlist's equivalence proof, early sign-off and floorplan check, the floorplan check also on a bad share and a bad channel; (13) revision D's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator and revision C's decision-edge harness on it, also on a bad input; (14) revision D's synthesis through placement with its placed netlist's equivalence proof, early sign-off, the tap check and the floorplan check against the base's placed layout (once the base's placement of group 1 is done), each also on bad inputs (a renamed keep-list net, a twice-cell netlist, the decision's drivers moved away from their spares and a moved pin); prints ``N passed, N failed in N s`` (105 steps in 661 s on a fresh clone of 4a70b5d with an empty home folder, with sign-off runs beside it)
    * - ``make signoff``
-     - checks that every input of the base and revision B equals release 1.0, every input of the compact derivative release 1.1, the speed grade's constraints, settings, hooks and spare plan release 1.2, the low-power revision's units, settings, hooks and spare plan release 1.3, the two-lane derivative's settings, hooks, spare plan and cases release 1.4 and revision C's patches, bench files, cases and ECO scripts release 1.5 (``make frozen_inputs``), rebuilds the base from the committed files to GDS, applies the revision B ECO and on its result the revision C ECO, lays out the compact derivative, the speed grade, the low-power revision, the two-lane derivative and the merged-memory derivative, builds the hand-off views of all eight, then runs the whole sign-off on the eight, at most three at once (``SIGNOFF_JOBS``), (``signoff/cfb.toml``, ``signoff/cfb_revb.toml``, ``signoff/cfb_compact.toml``, ``signoff/cfb_fast.toml``, ``signoff/cfb_lp.toml``, ``signoff/cfb_2lane.toml``, ``signoff/cfb_revc.toml``, ``signoff/cfb_merged.toml``) and the project's own checks beside them, both layer XORs and their bad inputs among them; 133 minutes in the release 1.6 run with eight configurations and CI beside it for part of the time, 112 minutes from a fresh clone of 9258307 with no other work on the machine (137 minutes with seven in the release 1.5 run). ``COMPACT_SIGNOFF_FLAGS``, ``FAST_SIGNOFF_FLAGS``, ``LP_SIGNOFF_FLAGS``, ``TWOLANE_SIGNOFF_FLAGS``, ``REVC_SIGNOFF_FLAGS`` and ``MERGED_SIGNOFF_FLAGS`` (for example ``--record``) apply to one configuration alone, so that the released figures are compared, and ``SIGNOFF_FLAGS=--release`` makes every run a release run. ``make -n signoff`` prints the commands and runs none
+     - checks that every input of the base and revision B equals release 1.0, every input of the compact derivative release 1.1, the speed grade's constraints, settings, hooks and spare plan release 1.2, the low-power revision's units, settings, hooks and spare plan release 1.3, the two-lane derivative's settings, hooks, spare plan and cases release 1.4 and revision C's patches, bench files, cases and ECO scripts release 1.5 and the merged-memory derivative's files release 1.6 (``make frozen_inputs``), rebuilds the base from the committed files to GDS, applies the revision B ECO and on its result the revision C ECO, lays out the compact derivative, the speed grade, the low-power revision, the two-lane derivative, the merged-memory derivative and revision D, builds the hand-off views of all nine, then runs the whole sign-off on the nine, at most three at once (``SIGNOFF_JOBS``), (``signoff/cfb.toml``, ``signoff/cfb_revb.toml``, ``signoff/cfb_compact.toml``, ``signoff/cfb_fast.toml``, ``signoff/cfb_lp.toml``, ``signoff/cfb_2lane.toml``, ``signoff/cfb_revc.toml``, ``signoff/cfb_merged.toml``, ``signoff/cfb_revd.toml``) and the project's own checks beside them, both layer XORs and their bad inputs among them; nine configurations not yet timed (133 minutes with eight configurations in the release 1.6 run, 112 minutes from a fresh clone of 9258307 with no other work on the machine). ``COMPACT_SIGNOFF_FLAGS``, ``FAST_SIGNOFF_FLAGS``, ``LP_SIGNOFF_FLAGS``, ``TWOLANE_SIGNOFF_FLAGS``, ``REVC_SIGNOFF_FLAGS``, ``MERGED_SIGNOFF_FLAGS`` and ``REVD_SIGNOFF_FLAGS`` (for example ``--record``) apply to one configuration alone, so that the released figures are compared, and ``SIGNOFF_FLAGS=--release`` makes every run a release run. ``make -n signoff`` prints the commands and runs none
    * - ``make synth`` / ``make synth-lanes``
      - netlist at ``LANES`` = 3 (or both lane counts) in ``build/synth/``
    * - ``make bench``
@@ -56,8 +56,18 @@ The tools that the targets need are listed in the `README <../README.rst>`__, se
      - the derivative's layout in ``build/merged/flow``: placement, the figures at global route, its routed GDS and timing, its clock insertion at the flops and both clock pins of each memory at ss, tt and ff, the worst paths at the memories with port 1's read path and the staging buffer, and sign-off's power check alone with the breakdown of ``scripts/power_breakdown.py --memories 4``
    * - ``make floorplan_check_merged``, ``make merged-early``
      - the derivative's floorplan check (``floorplan_check_merged_final`` on the routed DEF; ``floorplan_check_merged_bad_share`` and ``floorplan_check_merged_bad_channel`` must fail) and early sign-off on its placed DEF
+   * - ``make revd-sources``, ``make revd-synth``, ``make revd-bench``, ``make revd-lint``, ``make revd-keep-cost``
+     - revision D's RTL in ``build/revd/rtl`` (revision C's patched RTL with ``revd/keep.patch``), its synthesis, revision C's bench on its RTL with revision C's twelve runs in both simulators, lint, and the cells and area at synthesis beside revision C's patched RTL synthesized alike and the base's
+   * - ``make revd-place``, ``make revd-global-route``, ``make revd-judge``, ``make revd-final``, ``make revd-stages``
+     - revision D's layout in ``build/revd/flow`` with the base's settings and scripts, its keep list and spare plan: placement, the global route's congestion and figures, its routed GDS and timing in each mode and corner, and the worst path of each pipeline stage and port at ss with the drive output path by name
+   * - ``make floorplan_check_revd``, ``make revd-tap-check``, ``make revd-early``
+     - revision D's floorplan check against the base's placed layout, with its spare table of cells within reach of each keep-list net (``floorplan_check_revd_final`` on the routed DEF; ``floorplan_check_revd_bad_share``, ``floorplan_check_revd_bad_table`` and ``floorplan_check_revd_bad_pin`` must fail), the tap check on its placed and final DEF (``revd-tap-check-bad`` must fail) and early sign-off on its placed DEF
+   * - ``make equiv-revd-revc``, ``make revd-equiv-synth``, ``make revd-equiv-placed``, ``make revd-equiv-final``
+     - revision D's final netlist against revision C's patched RTL, and its synthesized, placed and final netlists against its own RTL
+   * - ``make revd-edges``, ``make revd-clock-insertion``, ``make revd-reset-spread``, ``make revd-scan-sim``, ``make revd-xcheck``
+     - revision C's decision-edge harness on revision D's RTL (``revd-edges-bad`` must fail on a one-stage synchronizer), the clock insertion and reset spread on the final layout, scan shift and the four-state reset check on its final netlist
    * - ``make handoff``
-     - GDS, LEF, Liberty at ss, tt and ff, SPEF, netlists with and without supply pins and one SDC per mode, for each revision and the derivative in ``build/handoff/base/``, ``build/handoff/revb/`` and ``build/handoff/compact/``, for the speed grade in ``build/handoff/fast-views/fast/``, for the low-power revision in ``build/handoff/lp-views/lp/``, for the two-lane derivative in ``build/handoff/twolane-views/twolane/`` and for the merged-memory derivative in ``build/handoff/merged-views/merged/``
+     - GDS, LEF, Liberty at ss, tt and ff, SPEF, netlists with and without supply pins and one SDC per mode, for each revision and the derivative in ``build/handoff/base/``, ``build/handoff/revb/`` and ``build/handoff/compact/``, for the speed grade in ``build/handoff/fast-views/fast/``, for the low-power revision in ``build/handoff/lp-views/lp/``, for the two-lane derivative in ``build/handoff/twolane-views/twolane/`` for the merged-memory derivative in ``build/handoff/merged-views/merged/`` and for revision D in ``build/handoff/revd-views/revd/``
    * - ``make layer_xor``, ``make layer_xor_bad``
      - the XOR of the two GDS files through li1, and the same XOR on bad copies, which must fail
    * - ``make early``

@@ -1666,6 +1666,337 @@ Verification
 
 The results are kept in the run record *Merged-memory derivative*.
 
+Revision D
+----------
+
+``cfb_revd`` is the base's next all-layer stepping.
+It carries revision C's function in its RTL and gates instead of in spare cells, and it is a drop-in for the base: the outline, the pin names and positions, the memories with their places and orientations, the constraints and every target are the base's.
+Its netlist, placement, scan chains, clock tree and routing are its own, built with the base's floorplan, pin, macro and grid scripts and settings.
+
+Revisions B and C connected 51 of the base's spare cells (32 and 19).
+After revision C only three core_clk spare flops are free (one beside the harmonic sum, over 1,000 um from the APB pins, and two at the receiver's west end) and only two mux2 cells beside ``apb_prdata``.
+Revision C took both flops of the cluster at (1,680, 844) um and one of the cluster at (1,680, 817) um, so no free flop stands near the register file.
+A third change that needs a register or a read-back would therefore not fit.
+Revision D restores the full spare share and places it where the two changes show that changes land.
+The base, revisions B and C and the derivatives stay as released.
+
+Function
+~~~~~~~~
+
+Every output port and every register read is revision C's in every cycle, and so are the interlock's stated limits (interface, section *Revision C*):
+
+* a release is judged in the cycle of its first alignment read,
+* a write of ones to CONFIG's reserved bits turns the interlock on,
+* a core reset keeps CONFIG, INTERLOCK included.
+
+Software and both neighbours see no difference.
+ID reads 0x43464230, as in revisions B and C.
+
+RTL
+~~~
+
+``make revd-sources`` copies revision C's patched RTL (the frozen RTL with revision B's and revision C's patches) into ``build/revd/rtl`` and applies ``revd/keep.patch``, which adds keep attributes and nothing else.
+Two of the nets to keep were expressions, so the patch names them as wires:
+
+* ``u_regs.error_any``, the OR of the five sticky errors, which ``drive_interlock`` now reads,
+* ``u_align.drive_enable``, the enable of the drive clock gate (``beat_out | drive_valid``).
+
+Revision B's nets already carry keep attributes in the frozen RTL, so the patch marks only revision C's.
+No logic is added for a future change.
+A keep holds its net by name through synthesis only, and the keep list below carries it into the layout.
+
+Keep list
+~~~~~~~~~
+
+``revd/taps.txt`` lists the 20 nets that revisions B and C tapped or had to rebuild:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - net
+     - change
+     - why it is kept
+   * - ``u_lane[0].state_write``, ``u_lane[1].state_write``, ``u_lane[2].state_write``
+     - B
+     - the lanes' state write enables, which revision B gated with the frame's gap bit
+   * - ``u_bin_seq.frame_gap_hold``
+     - B
+     - the frame's gap bit, which drives the store gate of all three lanes
+   * - ``u_harm_sum.sum_saturated``
+     - B
+     - the saturation strobe that sets revision B's saturation flags
+   * - ``u_harm_sum.sum_cavity[0]``, ``u_harm_sum.sum_cavity[1]``
+     - B
+     - the cavity number that selects the flag to set
+   * - ``u_regs.status_select``
+     - B
+     - the select of revision B's read mux into STATUS[11:8]
+   * - ``u_regs.clear_now``
+     - B
+     - the status clear, which also clears the flags
+   * - ``u_regs.config_select``
+     - C
+     - the select of revision C's read-back mux into ``apb_prdata[31]``
+   * - ``u_regs.config_write``
+     - C
+     - CONFIG's write strobe, which loads INTERLOCK
+   * - ``u_regs.sticky_error[0]`` to ``u_regs.sticky_error[4]``
+     - C
+     - the inputs of the interlock's error OR
+   * - ``u_regs.error_any``
+     - C
+     - the error OR
+   * - ``u_align.drive_hold``
+     - C
+     - the frame's decision
+   * - ``u_align.beat_out``
+     - C
+     - the gated beat that revision C rebuilt (``beat_pending[1] & ~drive_hold``)
+   * - ``u_align.drive_enable``
+     - C
+     - the drive gate's enable
+
+In revision D every kept net carries loads, so every one is marked repair in the list.
+The flow sets each one dont_touch before the floorplan and keeps the mark through the spare plan, whose hot spots find their anchors by these names.
+After global placement the mark is lifted so that repair can buffer the net.
+The frame's gap bit, for one, reaches the store gate of all three lanes over about 2,000 um of wire.
+``make revd-tap-check`` finds every net by name, with its driving cell, in the placed and the final layout, and ``make revd-tap-check-bad`` must fail on a copy of the placed DEF in which CONFIG's read select is renamed.
+
+Spare plan
+~~~~~~~~~~
+
+The spare plan follows the base's rules on revision D's netlist:
+
+* 2% of revision D's synthesized cell area, held to 2.0% +- 0.2%,
+* every site within 150 um of a cluster,
+* spare flops on existing clock leaves and in the scan chains, none at the end of a chain,
+* every spare dont_touch.
+
+The clusters stand on the base's lattice and channels (section *Spare cells*) and come in the base's five kinds:
+
+=====  ======================================================
+kind   cells
+=====  ======================================================
+gate   conb_1, 2 inv_2, nand2_1, nor2_1, nor2b_1, a21oi_1
+drive  conb_1, 2 inv_2, 2 inv_4
+core   conb_1, 2 sdfrtp_4, and3_1, and3b_1, nor3b_1, 2 a21o_1
+apb    conb_1, 4 sdfrtp_4, 2 inv_2
+read   conb_1, 4 mux2_2
+=====  ======================================================
+
+The hot spots in ``revd/spares_chains.tcl`` put clusters where revisions B and C put their cells, in the rows around an anchor.
+An anchor is the driver of a keep-list net or of a port, looking through buffers, or the centre of a unit's flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 6 32 40
+
+   * - hot spot
+     - kind
+     - count
+     - anchor
+     - what it holds
+   * - harmonic_sum
+     - core
+     - 2
+     - ``u_harm_sum.sum_cavity[0]``
+     - revision B's four sticky flag flops, cavity decode (and3, 2 and3b, nor3b) and set and hold a21o
+   * - saturation
+     - drive
+     - 1
+     - ``u_harm_sum.sum_saturated``
+     - revision B's strobe repeater (inv_2, inv_4)
+   * - status_sync
+     - apb
+     - 2
+     - the flops of ``u_regs.u_status_sync``
+     - revision B's eight synchronizer flops on apb_clk
+   * - read_path
+     - read
+     - 1
+     - ``apb_prdata[8]``
+     - revision B's read merge (4 mux2)
+   * - receiver
+     - core
+     - 1
+     - the flops of ``u_probe_rx``
+     - the base's flop cluster at the receiver
+   * - frame_gap
+     - drive
+     - 1
+     - ``u_bin_seq.frame_gap_hold``
+     - revision B's repeater from the gap register to the lanes (inv_2, inv_4)
+   * - status_clear
+     - drive
+     - 1
+     - ``u_regs.clear_now``
+     - revision B's clear inverter (inv_2)
+   * - lane_0, lane_1, lane_2
+     - gate
+     - 1 each
+     - each lane's ``state_write``
+     - revision B's nor2b in each lane
+   * - config_write
+     - apb
+     - 1
+     - ``u_regs.config_write``
+     - revision C's INTERLOCK flop, which stood about 600 um from CONFIG's decode
+   * - config_gate
+     - gate
+     - 1
+     - ``u_regs.config_write``
+     - the inverter pairs that carried INTERLOCK out and its next value back
+   * - config_read
+     - read
+     - 1
+     - ``u_regs.config_select``
+     - revision C's load and read-back mux2
+   * - errors
+     - gate
+     - 1
+     - ``u_regs.error_any``
+     - revision C's error OR (nor2, nor2b, a21oi, nand2) and its first inverter
+   * - errors_drive
+     - drive
+     - 1
+     - ``u_regs.error_any``
+     - the inv_4 that carries the OR to the decision
+   * - decision
+     - core
+     - 2
+     - ``u_align.drive_hold``
+     - revision C's synchronizer stages and hold flop, hold request and beat gate (and3b) and hold next (a21o)
+
+Holding both changes twice over, as the base holds revision B, does not fit under the share's ceiling of 2.2% (about 3,988 um² here).
+The base's 3,914 um² of spares already hold revision B twice.
+Revision C twice over needs 6 more core_clk and 2 more apb_clk sdfrtp_4, 4 more mux2 and 3 more and3b, about 4,265 um² or 2.35% in all, and its flops alone would take the share to about 2.3%.
+The clusters therefore hold revision B's and revision C's cells together once within 150 um of their taps.
+``make floorplan_check_revd`` prints each entry of its spare table with the cells within reach, and allots each spare cell to one entry at most, so that no cell counts twice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 8 30
+
+   * - entry
+     - nets
+     - change
+     - cells within 150 um
+   * - lane 0, 1 and 2 state write (one entry each)
+     - each lane's ``state_write``
+     - B
+     - 1 nor2b
+   * - frame gap
+     - ``u_bin_seq.frame_gap_hold``
+     - B
+     - 1 inv_4, 1 inverter
+   * - saturation strobe
+     - ``u_harm_sum.sum_saturated``
+     - B
+     - 1 inv_4, 1 inverter
+   * - harmonic sum cavity
+     - ``u_harm_sum.sum_cavity[1:0]``
+     - B
+     - 4 core_clk flops, 1 and3, 2 and3b, 1 nor3b, 4 a21o
+   * - status clear
+     - ``u_regs.clear_now``
+     - B
+     - 1 inverter, 8 apb_clk flops
+   * - STATUS read select
+     - ``u_regs.status_select``, ``apb_prdata[11:8]``
+     - B
+     - 4 mux2
+   * - CONFIG write strobe
+     - ``u_regs.config_write``
+     - C
+     - 1 apb_clk flop, 1 mux2, 4 inverters
+   * - CONFIG read select
+     - ``u_regs.config_select``, ``apb_prdata[31]``
+     - C
+     - 1 mux2
+   * - sticky errors
+     - ``u_regs.sticky_error[4:0]``, ``u_regs.error_any``
+     - C
+     - 1 nor2, 1 nor2b, 1 a21oi, 1 nand2, 1 inverter, 1 inv_4
+   * - frame decision
+     - ``u_align.drive_hold``, ``u_align.beat_out``, ``u_align.drive_enable``
+     - C
+     - 3 core_clk flops, 2 and3b, 1 a21o
+
+An inverter is an inv_2 or an inv_4, and the table asks for exactly the 51 cells that the two changes used.
+
+Outline and size
+~~~~~~~~~~~~~~~~
+
+The outline is the base's, and so is the way utilization is counted, from the synthesized cells and the memories before scan, taps and repair:
+
+.. code-block:: text
+
+   U = (A_cells + 10 x A_macro) / A_core = (181,286 + 1,907,126) / 4,638,028 = 45.03%
+
+Counting the tap cells as well (about 42,000 um²) would give about 45.9%, outside half a point of 45%.
+Sizing the core for that figure would grow the die to about 4,880,000 um², outside the die goal, and move every pin.
+``make floorplan_check_revd`` holds the utilization within half a point of 45%, and holds the outline, every pin's position and direction and every memory's place and orientation equal to the base's placed layout.
+It must fail on a netlist of twice the cells (``make floorplan_check_revd_bad_share``, utilization and share), on a copy of the placed DEF with the drivers of the decision's nets moved 600 um west (``make floorplan_check_revd_bad_table``) and on a copy with ``drive_valid`` moved along the east edge (``make floorplan_check_revd_bad_pin``).
+
+Synthesis of revision D's RTL gives 17,700 cells without the memories (17,710 in synthesis's own count, which includes the ten memories) and 2,884 registers, the base's 2,868 and the 16 of the two changes.
+Counted the same way, the base had 17,609 cells at its closure run, and revision C's patched RTL synthesized alike has 17,722 cells.
+The keeps cost nothing that synthesis shows: revision D has 22 cells and 225 um² less than revision C's patched RTL (181,286 against 181,511 um² of cells), and 91 cells and 131 um² more than the base (``make revd-keep-cost``).
+
+As built at placement:
+
+=========================  ======================================================
+figure                     revision D
+=========================  ======================================================
+clusters                   99 (85 gate, 4 drive, 5 core, 3 apb, 2 read)
+spare area                 3,756 um², 2.07% of 181,286 um²
+reach                      every site within 141.1 um of a cluster
+spare table                51 cells allotted, least margin 0
+scan chains                8 of 346 or 347 flops on core_clk, 135 on apb_clk
+spare flops                22 (10 on core_clk, 12 on apb_clk)
+=========================  ======================================================
+
+The margin of an entry is the count of cells within its reach less the count it needs.
+The check names the CONFIG write strobe's inverters as the least, and five more entries are at 0 as well: the cavity number's flops, and3b and a21o, the status clear's apb_clk flops and the decision's and3b.
+
+Drive outputs
+~~~~~~~~~~~~~
+
+The interlock gates the beat before the drive registers, so the drive outputs stay registered and the drive output path is the base's.
+That path (6.7 ns outside the block) has +3.785 ns of slack on the routed base, and +4.228 ns on revision D's routed layout (``make revd-stages``, ``u_align.drive_data[9]`` to ``drive_data[9]``).
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - check
+   * - ``make revd-bench``
+     - Revision C's bench (the locked bench with revision B's and revision C's patches), unchanged, runs revision C's twelve runs on revision D's RTL in both simulators, and every run must end on BENCH PASS. Sign-off runs the same twelve on the RTL and the netlists.
+   * - ``make equiv-revd-revc``
+     - The final netlist is proved equal to revision C's patched RTL, with scan held off, so the roll-in carries exactly the function that the two metal changes made.
+   * - ``make revd-equiv-synth``, ``revd-equiv-placed``, ``revd-equiv-final``
+     - The synthesized, placed and final netlists are proved equal to revision D's own RTL, the last two with scan held off.
+   * - ``make revd-edges``, ``make revd-edges-bad``
+     - Revision C's decision-edge harness on revision D's RTL in both simulators. It must fail on a copy whose interlock synchronizer has one stage.
+   * - ``make revd-scan-sim``
+     - Scan shift through every chain of the final netlist.
+   * - ``make revd-xcheck``
+     - The four-state reset check on the RTL and on the final netlist.
+   * - ``make floorplan_check_revd`` and its bad inputs
+     - Utilization, the base's outline, pins and memories, and the spare plan with its table, as above.
+   * - ``make revd-tap-check``, ``make revd-tap-check-bad``
+     - Every keep-list net by its driver in the placed and the final layout.
+   * - sign-off on ``signoff/cfb_revd.toml``
+     - The bench on RTL and netlists, coverage and mutants on revision D's RTL, equivalence, timing with its slew, capacitance and fanout checks, the layout checks and the goals.
+
+Revision D's files are in ``revd/``: the keep patch, the keep list, the spare plan, the flow settings (``config.mk``), the writer of its design file and the build, layout and check rules.
+``revd/`` lies outside the paths that the frozen-input check holds, while the base's scripts that revision D reads unchanged stay held.
+``signoff/cfb_revd.toml`` includes ``signoff/cfb_revd.limits.toml``, which holds the base's limits unchanged, and has no [frozen] table, since an all-layer stepping changes every layer.
+
 Names
 -----
 

@@ -119,3 +119,18 @@ cfb_revc,setup_slack_ns,1.95027
 cfb_revc,synth_cells,17722
 cfb_revc,timed_endpoints,20437
 cfb_revc,wire_length_um,1.52203e+06
+cfb_revd,bench_drive_latency_cycles,161
+cfb_revd,bench_lane_cycles,134
+cfb_revd,cell_area_um2,249469
+cfb_revd,core_area_um2,4.63803e+06
+cfb_revd,die_area_um2,4.78191e+06
+cfb_revd,excepted_endpoints,2776
+cfb_revd,exceptions,8
+cfb_revd,hold_slack_ns,0.079699
+cfb_revd,max_delays_ns,13.333
+cfb_revd,period_ns,13.333
+cfb_revd,power_mw,80.6118
+cfb_revd,setup_slack_ns,2.19791
+cfb_revd,synth_cells,17700
+cfb_revd,timed_endpoints,20475
+cfb_revd,wire_length_um,1.49946e+06
