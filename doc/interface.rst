@@ -562,3 +562,10 @@ Merged-memory derivative
 Everything that this note gives for revision B holds for it cycle for cycle: the ports, the probe stream rules, the lane schedule and the drive timing, the alignment memory timing, the registers with the timing of ``apb_pready``, ``apb_prdata`` and ``apb_pslverr``, the saturation flags and every reset.
 ID reads 0x43464230, revision B's value at three lanes, so software cannot tell the derivative from revision B.
 Only the pin positions and the outline differ, and the pin names, directions and edges are the base's.
+
+Revision D
+----------
+
+``cfb_revd`` carries revision C's function in its own netlist and is a drop-in for the base.
+Everything that this note gives for revision C holds for it cycle for cycle, the interlock's limits included, and ID reads 0x43464230 as in revisions B and C.
+Its outline, pin names and positions are the base's.
