@@ -7,7 +7,18 @@ The releases are listed newest first, each with what it closed and what its run 
 Release 1.7
 -----------
 
-Release 1.7 adds revision D. Its release run has not been made yet.
+Release 1.7 is commit 4d8b452.
+It closed revision D, the base's all-layer stepping with revision C's function in its RTL and gates, a drop-in for the base with a spare plan of its own (run record *Revision D*).
+
+The release run took 67 minutes (4,011 s) from a fresh clone with an empty build folder on an otherwise idle machine (run record *Revision D*, section Release 1.7).
+It did the following:
+
+* It confirmed that the inputs of the seven earlier releases are unchanged, with the merged-memory derivative's release 1.6 inputs now among them.
+* It rebuilt all nine configurations with their hand-off views and gave ``SIGNOFF PASS`` with ``--release`` for all nine, each within its record (``record 17 of 17 items passed``).
+* It ran every project check, the memory schedule's proof and revision D's floorplan, spare table, tap, roll-in proof and decision-edge checks with their bad inputs among them, and ended with ``sign-off and the project checks passed``.
+
+The eight released final DEF files are byte for byte those of a rebuild of release 1.6 (b97dfea) made from a fresh clone on the same day, and revision D's equals its record run's.
+The commit after it (eb82e0e) adds revision D to *Lindesberg-CFB ports and registers*, and later commits only record the runs.
 
 Release 1.6
 -----------

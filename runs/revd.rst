@@ -111,3 +111,31 @@ Sign-off
 
 Not run or not checked: the density rules (as for every configuration), and timing and power of the memories at ss and ff, which rest on the SRAM's typical view.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 4d8b452.
+In a fresh clone of it with an empty build folder (``build`` a link to an empty cache folder) and no other work on the machine, ``make signoff SIGNOFF_FLAGS=--release`` ran from 17:59:58 to 19:06:49 on 2026-12-22, 67 minutes (4,011 s), with at most three sign-off runs at once.
+It confirmed the frozen inputs of releases 1.0 to 1.6, rebuilt the nine configurations with their hand-off views, ran every project check and ended with ``sign-off and the project checks passed``::
+
+    SIGNOFF PASS cfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_revb: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cfb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_2lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_revc: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cfb_merged: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_revd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every run gave ``PASS  record       17 of 17 items passed``.
+Revision D's project checks in the run printed ``TAP CHECK PASS: 20 taps in 2 DEF files``, ``floorplan check: PASS`` on the placed and the routed DEF, ``RESET SPREAD slow: 14 flops, widest bound 0.216 ns`` and ``CLOCK INSERTION PASS: 3.042 ns at slow against the 3.500 ns cap, skew 0.309 ns``, and its bad inputs failed as they must.
+
+A rebuild of release 1.6 (b97dfea) from a fresh clone on the same machine, layouts only, gave final DEF files equal byte for byte to the eight released configurations' in this run, and revision D's final DEF equals that of the record run.
+
+CI
+--
+
+CI (``.ci/run``, which calls ``make ci``) passed on a fresh clone of eb82e0e with an empty build folder, an empty home folder and no other work on the machine: ``105 passed, 0 failed in 532 s``, within its 20-minute aim.
+The longest group was the merged-memory derivative's lockstep group (506 s); revision D's two groups added 14 steps, and no group had to leave CI.
+An earlier run on 4a70b5d with sign-off runs beside it took 661 s.

@@ -50,3 +50,4 @@ release16_merged_release,release sign-off of the merged-memory derivative from a
 head_check_9258307,whole make signoff from a clean clone of 9258307 without the release flag (all eight pass with every project check and the memory schedule's proof in 112 min),3,22859,4481,332954,2.256,0,0.092,0,0,runs/merged.rst
 revd_first_layout,sign-off of revision D's first layout with the base's global-route hook alone (SIGNOFF PASS; the project's reset spread failed at 0.829 ns at ss against the 0.7 ns window),3,17700,2884,249467,2.198,0,0.079,0,0,runs/revd.rst
 revd_record,sign-off record run of revision D with the speed grade's link-reset hook at global route on the layout of 67c6525 (SIGNOFF PASS; reset spread 0.216 ns at ss),3,17700,2884,249467,2.198,0,0.080,0,0,runs/revd.rst
+release17_revd_release,release sign-off of revision D from a clean clone (make signoff SIGNOFF_FLAGS=--release at 4d8b452; all nine pass with every project check in 67 min),3,17700,2884,249467,2.198,0,0.080,0,0,runs/revd.rst
