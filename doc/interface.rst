@@ -27,7 +27,7 @@ Ports
    * - ``probe_valid``
      - in
      - core_clk
-     - a probe beat is present
+     - a probe beat is present; the other probe inputs are ignored while it is low
    * - ``probe_data[31:0]``
      - in
      - core_clk
@@ -193,6 +193,8 @@ D (the alignment delay, 0 or 2 to 63) decides when a frame's drive beats leave:
 * D from 2 to 63: the four beats of frame f leave in cycles ``s_g + 19`` to ``s_g + 22``, where g is the D-th frame after f, dropped frames counted.
   If frame g is dropped, frame f does not leave.
   If frame f was dropped, or its slot has not been written since the last core reset, nothing leaves.
+  Frame f + 64 takes frame f's slot.
+  If it was dropped before the lane start of frame g, nothing leaves for f; otherwise f leaves whole with its own sums.
 
 Where nothing leaves, ``drive_valid`` stays low for those four cycles and the other drive outputs stay 0, so the cavity loop sees a missing frame and never an old one.
 
@@ -216,7 +218,8 @@ Registers
 
 The register file is an APB slave on ``apb_pclk``.
 Registers that the register file holds answer with no wait state.
-An access that needs the core (APPLY, CLEAR and the coefficient window) holds ``apb_pready`` low until the core has served it, which takes about six ``apb_pclk`` cycles.
+An access that needs the core (a write of 1 to bit 0 of APPLY or CLEAR, and every access to the coefficient window) holds ``apb_pready`` low until the core has served it, for the time given in "Core access timing" below.
+Reads of APPLY and CLEAR, and writes to them with bit 0 clear, answer with no wait state.
 Reads are answered from the access-phase address.
 
 .. list-table::
@@ -256,6 +259,33 @@ A write to APPLY or CLEAR with bit 0 clear requests nothing and ends without err
 CONFIG keeps only the bits of its fields, and a write with DELAY = 1 is refused whatever its other fields hold.
 A write to CONFIG with DELAY = 1 ends with PSLVERR and leaves CONFIG unchanged.
 
+Core access timing
+~~~~~~~~~~~~~~~~~~
+
+A request to the core acts in a single core cycle K, the third that begins after the rising edge of ``apb_pclk`` that ends the first cycle of the access phase, or the fourth where the request's synchronizer takes it one edge later.
+An APPLY or a CLEAR is served in cycle K.
+A coefficient access is passed to its lane, which serves it in the first cycle after K in which the lane reads no coefficient and is done three cycles later.
+The core acknowledges a request at the end of K, or of the lane's done cycle for a coefficient access.
+The acknowledgement returns through a two-stage synchronizer on ``apb_pclk``, and ``apb_pready`` rises on the third rising edge of ``apb_pclk`` after the edge at which the first stage takes it.
+
+At 75 MHz with ``apb_pclk`` at 25 MHz, ``apb_pready`` stays low for 6 or 7 ``apb_pclk`` cycles with the lanes idle, and for at most 9 when a coefficient access meets the lanes' coefficient reads.
+A lane reads its coefficient memory in five consecutive cycles of every 15-cycle group (two cycles before each correction issue), so a coefficient access waits at most five ``clk`` cycles for its lane.
+Counted from the rising edge of ``apb_pclk`` that starts the access phase, its acknowledgement then leaves the core after at most 17 ``clk`` cycles (a late take by the request's synchronizer included), a whole ``clk`` cycle before the sixth ``apb_pclk`` edge, so the acknowledgement's synchronizer has taken it by that edge and ``apb_pready`` rises on the ninth edge.
+Software polls ``apb_pready`` and does not count on a fixed wait.
+
+Status timing
+~~~~~~~~~~~~~
+
+Every STATUS bit reaches ``apb_pclk`` through a two-stage synchronizer.
+A change of a bit, made by a rising edge of ``clk`` in the core, shows in a read whose access phase ends on the third rising edge of ``apb_pclk`` after that edge or later.
+A read that ends on the first or second edge still returns the old value.
+Where an edge of ``apb_pclk`` comes close to the ``clk`` edge, the first stage may take the change one edge later, so a read is sure to see it from the fourth edge on, 160 ns or 12 ``clk`` cycles after the change.
+
+An error's sticky bit is 1 in the core from these cycles on, set by the rising edge of ``clk`` that begins the cycle:
+
+* ORDER, OVERRUN, TURN or MISMATCH caused by a probe beat in cycle p: from cycle p + 3.
+* SPREAD of a frame whose cavity 0 beat came in cycle p0: from cycle p0 + 18.
+
 Apply
 ~~~~~
 
@@ -280,7 +310,7 @@ Outcomes where requests meet
    * - coefficient write while an apply is pending
      - PSLVERR, memory unchanged
    * - coefficient write to the idle bank while the lanes read the active one
-     - written, and unseen by the lanes until an apply makes that bank active; the core serves it in a cycle that the lanes leave free
+     - written, and unseen by the lanes until an apply makes that bank active
    * - coefficient read of either bank
      - the stored word; a read of the active bank returns the word that the lanes use
    * - APPLY while an apply is pending
@@ -296,7 +326,7 @@ Outcomes where requests meet
    * - access to APPLY, CLEAR or COEF while CORE_READY is 0
      - PSLVERR at once, no effect, for reads and for writes of 0 too
    * - write to ID or STATUS, or any access outside the map
-     - PSLVERR, no effect; reads return 0
+     - PSLVERR with no wait state, no effect; reads return 0
 
 PSLVERR is the only error response, and it ends the access without effect.
 
@@ -311,16 +341,18 @@ Core reset alone (``rst_n``):
 * Lanes, sequencer, frame buffers, harmonic sum, alignment pointers and slot flags, sticky errors, the active configuration and APPLY_PENDING reset.
   ``drive_valid`` is low.
 * After release the core writes zero to every state word and to both coefficient banks, which takes 256 cycles, then sets CORE_READY.
-  Probe beats are ignored until then, and the receiver then waits for a turn-marked frame.
-  If the pin rises in cycle c, a cavity 0 beat in cycle c + 257 or later can start the first frame, and every beat before that cycle is ignored.
+  If the pin rises in cycle c, CORE_READY is 1 in the core from cycle c + 258.
+  Probe beats are ignored until the sweep ends, and the receiver then waits for a turn-marked frame.
+  A cavity 0 beat in cycle c + 257 or later can start the first frame, and every beat before that cycle is ignored.
 * The register file keeps CONFIG.
   An access that needs the core ends with PSLVERR while CORE_READY reads 0, and an access that was waiting for the core when the reset came (``apb_pready`` still low) ends with PSLVERR.
-  A request that reaches the core before the sweep has ended is refused with PSLVERR, also when a short reset left CORE_READY reading 1.
+  A request is served if the core cycle in which it acts (cycle K, as given for CLEAR) is c + 258 or later, and ends with PSLVERR otherwise.
+  This holds also when a short reset left CORE_READY reading 1 in the register file.
 
 APB reset alone (``apb_presetn``):
 
 * CONFIG returns to 0.
-  The core keeps its active configuration, its pending apply and its sticky errors, which STATUS shows again once the reset ends.
+  The core keeps its active configuration, its pending apply and its sticky errors, and STATUS shows them during the reset and after it.
 * While the APB domain is in reset, ``apb_pready`` and ``apb_pslverr`` are 1, so an access ends at once with an error and no effect.
   An access whose access phase ends on the release edge is still refused, and one that ends on the next rising edge is served normally.
   ``apb_prdata`` still shows ID, CONFIG and STATUS for their addresses.
@@ -370,14 +402,10 @@ The sum of cavity c is formed in the cycle of its alignment memory write, ``W = 
 For a frame that found the lanes idle this is ``W = p3 + 49 + 31c`` at three lanes (``p3 + 64 + 46c`` at two).
 At D = 0, cycle W comes 97 - 30c cycles before the drive beat of the same cavity (142 - 45c at two lanes).
 
-The flags reach STATUS through a two-stage synchronizer on ``apb_pclk``.
-A change of a flag, made by the rising edge of ``clk`` that ends cycle W (or by the clear or the reset below), shows in a read whose access phase ends on the third rising edge of ``apb_pclk`` after that edge or later.
-A read that ends on the first or second edge still returns the old value.
-Where an edge of ``apb_pclk`` comes close to the ``clk`` edge, the first stage may take the change one edge later, so a read is sure to see it from the fourth edge on, 160 ns or 12 ``clk`` cycles after the change.
+The flags reach STATUS with the timing of every STATUS bit (see "Status timing" under "Registers"), counted from the rising edge of ``clk`` that ends cycle W, or from the clear or the reset below.
 For a frame that found the lanes idle at three lanes, a read that ends on the fourth rising edge of ``apb_pclk`` after the ``clk`` edge that ends cycle p3 + 49 + 31c therefore sees the flag of cavity c.
 
-A CLEAR write clears every flag together with the sticky errors.
-Its clear acts in a single core cycle K, the third that begins after the rising edge of ``apb_pclk`` that ends the first cycle of the write's access phase, or the fourth where the request's synchronizer takes it one edge later.
+A CLEAR write clears every flag together with the sticky errors, in the core cycle K given in "Core access timing".
 A flag whose sum is formed in cycle K is set after the clear, as an error in the cycle of a clear is.
 A sum formed in cycle K - 1 or earlier is cleared.
 The write ends only after the core has acted, so a STATUS read that starts after the CLEAR has completed shows the cleared flags, apart from sums formed after K.
@@ -432,9 +460,8 @@ Figures that the base gives in time change with the clock:
 
 * A frame that came about every 208 cycles at 75 MHz comes about every 250 cycles at 90 MHz, since the turn rate is the machine's.
   The drive latency at D = 0 is still 149 to 161 cycles, now 1.66 to 1.79 us.
-* An access that needs the core (APPLY, CLEAR and the coefficient window) waits for a fixed number of ``clk`` cycles, so it ends one ``apb_pclk`` cycle earlier at some phases of the two clocks, after about five or six ``apb_pclk`` cycles.
-  Software must poll ``apb_pready`` as for the base and never count on a fixed wait.
-* A saturation flag or a cleared flag is sure to show in a read from the fourth rising edge of ``apb_pclk`` after the change, 160 ns or about 14 ``clk`` cycles.
+* An access that needs the core waits the same number of ``clk`` cycles as in the base, lane wait included, so at some phases of the two clocks it ends one ``apb_pclk`` cycle sooner than "Core access timing" gives.
+* A change of any STATUS bit is sure to show in a read from the fourth rising edge of ``apb_pclk`` after the change, 160 ns or about 14 ``clk`` cycles.
 
 Revision C
 ----------
@@ -495,11 +522,7 @@ Only a core reset can, as in revision B.
 Only the drive ports change: the alignment slot, the sample index, learning, the saturation flags and the errors behave as in revision B, and the frame's slot is neither emptied nor rewritten by the decision.
 A release with nothing to send (frame f dropped, its slot never written since the last core reset, or frame g dropped) sends nothing as before.
 
-An error's sticky bit is 1 in the core from these cycles on:
-
-* ORDER, OVERRUN, TURN or MISMATCH caused by a probe beat in cycle p: from cycle p + 3.
-* SPREAD of a frame whose cavity 0 beat came in cycle p0: from cycle p0 + 18.
-
+An error's sticky bit is 1 in the core from the cycle given in "Status timing" under "Registers".
 A frame's own cavity 3 beat (p3, with ``s_f >= p3 + 2``) therefore sets TURN or MISMATCH from ``p3 + 3``, well before the frame's decision cycle at any D, so the frame that shows the fault is held too when the interlock is on.
 STATUS shows an error through its synchronizer later than the core acts on it, so software must not count on a STATUS read to tell which frames were held.
 
@@ -541,7 +564,7 @@ Let r be a release's decision cycle, with the interlock in force and no sticky e
    * - APB reset asserted with C1 beginning cycle r - 2 or earlier
      - judged with the interlock off, so sent
 
-A CLEAR acts in core cycle K as given for the saturation flags in revision B, and the write ends only after K, so a frame whose decision cycle comes after the CLEAR has completed is judged with the errors clear, unless a new error has been set.
+A CLEAR acts in core cycle K as given in "Core access timing", and the write ends only after K, so a frame whose decision cycle comes after the CLEAR has completed is judged with the errors clear, unless a new error has been set.
 The first access after a core reset or an APB reset is served as in revision B, and reads INTERLOCK as it stands (kept by the core reset, 0 after the APB reset).
 
 Limits

@@ -987,7 +987,7 @@ We keep that RTL and hold the moves of the architecture's speed grade plan in re
 * Moving the clamp and saturation detect behind ``sum_ready`` would lift the harmonic sum (+0.830 ns).
 
 Because the grade's RTL is revision B's patched copy, it is the same as revision B cycle for cycle at the probe and drive ports and at every memory slot, and the locked bench with the revision B patch runs on it unchanged at an 11.111 ns clock.
-The APB port is the exception that any change of the core clock brings: an access that needs the core waits a fixed number of ``clk`` cycles, so at some phases of the two clocks it ends one ``apb_pclk`` cycle earlier (specification, section *Speed grade at 90 MHz*).
+The APB port is the exception that any change of the core clock brings: an access that needs the core waits the same number of ``clk`` cycles as in the base, lane wait included, so at some phases of the two clocks it ends one ``apb_pclk`` cycle earlier (specification, section *Speed grade at 90 MHz*).
 No unit's ports change, so no unit check is added.
 ``fast/rtl`` is where a grade unit would go (one module per file, laid over the patched copy by ``make fast-sources``), and it holds none.
 
