@@ -156,6 +156,8 @@ lint:
 -include merged/merged.mk
 -include merged/proof/proof.mk
 -include revd/revd.mk
+-include tools/checks.mk
+-include tb/checks.mk
 
 # SIGN-OFF
 # Checks that the released inputs are those of their releases, rebuilds the base, revisions
@@ -264,25 +266,33 @@ signoff:
 # revc_paths.tcl) and the decision-edge harness added after it may gain reports. The
 # merged-memory derivative's files (merged/) must equal release 1.6, and its check rules
 # (checks.mk) and the schedule's proof added after it may gain reports. Revision D's files
-# (revd/) are its own. Each bad-input run changes one script in a clone and must fail.
+# (revd/) are its own. The units that release 1.8 mends in every configuration, the
+# patches rebased onto them, the spare and ECO scripts that its new layouts needed, and its
+# link reset and dropped-frame checks (MENDED_INPUTS) are that release's own, and are left
+# out of the older releases' lists. Each bad-input run changes one script in a clone and
+# must fail.
+MENDED_INPUTS = rtl/cfb.v rtl/cfb_align.v rtl/cfb_probe_rx.v rtl/cfb_regs.v lp/rtl/cfb_align.v merged/rtl/cfb.v \
+	eco/revb_rtl.patch eco/revc_rtl.patch flow/eco_revb.tcl flow/eco_revc.tcl flow/revc_plan.tcl \
+	merged/spares_chains.tcl tb/checks.mk tb/cfb_link_reset_tb.sv tb/cfb_drop_release_tb.sv
+MENDED_EXCLUDED = $(foreach path,$(MENDED_INPUTS),':(exclude)$(path)')
 RELEASED_COMMIT = 0903425
 RELEASED_INPUTS = rtl constraints design.json eco ':(exclude)eco/revc*' tb tests/cases ':(exclude)tests/cases/lanes2_*' \
 	':(exclude)tests/cases/revc_*' tools/synth.tcl tools/tools.mk tools/equiv.sh flow ':(exclude)flow/compact' \
-	':(exclude)flow/*revc*'
+	':(exclude)flow/*revc*' $(MENDED_EXCLUDED)
 COMPACT_RELEASED_COMMIT = 777847e
 COMPACT_RELEASED_INPUTS = flow/compact
 FAST_RELEASED_COMMIT = 5eb81f0
 FAST_RELEASED_INPUTS = fast ':(exclude)fast/fast.mk' ':(exclude)fast/stages.tcl'
 LP_RELEASED_COMMIT = c7f9d95
-LP_RELEASED_INPUTS = lp ':(exclude)lp/lp.mk' ':(exclude)lp/checks.mk' ':(exclude)lp/memory_paths.tcl'
+LP_RELEASED_INPUTS = lp ':(exclude)lp/lp.mk' ':(exclude)lp/checks.mk' ':(exclude)lp/memory_paths.tcl' $(MENDED_EXCLUDED)
 TWOLANE_RELEASED_COMMIT = f4a1258
 TWOLANE_RELEASED_INPUTS = twolane ':(exclude)twolane/twolane.mk' ':(exclude)twolane/checks.mk' ':(exclude)twolane/cases.mk' \
 	'tests/cases/lanes2_*'
 REVC_RELEASED_COMMIT = 2ca6293
 REVC_RELEASED_INPUTS = 'eco/revc*' ':(exclude)eco/revc.mk' ':(exclude)eco/revc_checks.mk' ':(exclude)eco/revc_edges.sv' \
-	'tests/cases/revc_*' 'flow/*revc*' ':(exclude)flow/eco_revc.mk' ':(exclude)flow/revc_paths.tcl'
+	'tests/cases/revc_*' 'flow/*revc*' ':(exclude)flow/eco_revc.mk' ':(exclude)flow/revc_paths.tcl' $(MENDED_EXCLUDED)
 MERGED_RELEASED_COMMIT = b97dfea
-MERGED_RELEASED_INPUTS = merged ':(exclude)merged/checks.mk' ':(exclude)merged/proof'
+MERGED_RELEASED_INPUTS = merged ':(exclude)merged/checks.mk' ':(exclude)merged/proof' $(MENDED_EXCLUDED)
 FROZEN_BAD_DIR = $(BUILD)/checks/frozen-bad
 
 frozen_inputs:
@@ -329,11 +339,11 @@ frozen_inputs_bad:
 	grep -q 'twolane/spares_chains.tcl' $(FROZEN_BAD_DIR)-twolane.log
 	@echo "frozen_inputs fails on a changed twolane/spares_chains.tcl"
 	git -C $(FROZEN_BAD_DIR) checkout --quiet twolane/spares_chains.tcl
-	echo '# changed' >> $(FROZEN_BAD_DIR)/flow/eco_revc.tcl
+	echo '# changed' >> $(FROZEN_BAD_DIR)/eco/revc_bench.patch
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-revc.log 2>&1
-	grep -q 'flow/eco_revc.tcl' $(FROZEN_BAD_DIR)-revc.log
-	@echo "frozen_inputs fails on a changed flow/eco_revc.tcl"
-	git -C $(FROZEN_BAD_DIR) checkout --quiet flow/eco_revc.tcl
+	grep -q 'eco/revc_bench.patch' $(FROZEN_BAD_DIR)-revc.log
+	@echo "frozen_inputs fails on a changed eco/revc_bench.patch"
+	git -C $(FROZEN_BAD_DIR) checkout --quiet eco/revc_bench.patch
 	echo '# changed' >> $(FROZEN_BAD_DIR)/merged/macros.tcl
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-merged.log 2>&1
 	grep -q 'merged/macros.tcl' $(FROZEN_BAD_DIR)-merged.log

@@ -1,6 +1,6 @@
 --- a/rtl/cfb.v
 +++ b/rtl/cfb.v
-@@ -245,11 +245,7 @@
+@@ -253,11 +253,7 @@
      wire        sum_valid;
      wire [1:0]  sum_cavity;
      wire [31:0] sum_data;
@@ -12,7 +12,7 @@
  
      cfb_harm_sum #(
          .LANES     (LANES),
-@@ -323,6 +319,8 @@
+@@ -332,6 +328,8 @@
          .err_overrun       (err_overrun),
          .err_turn          (err_turn),
          .err_mismatch      (err_mismatch),
@@ -79,7 +79,7 @@
      // APB ACCESS CHECKS
      wire needs_core   = (apply_hit | clear_hit) & apb_pwrite & apb_pwdata[0] | coef_hit;
      wire core_window  = apply_hit | clear_hit | coef_hit;
-@@ -199,10 +213,13 @@
+@@ -209,10 +223,13 @@
  
      assign status_select = status_hit & ~apb_pwrite;
  
@@ -97,7 +97,7 @@
  
      // REQUEST CROSSING
      wire link_request;
-@@ -376,4 +393,17 @@
+@@ -399,4 +416,17 @@
          end
      end
  

@@ -1,6 +1,6 @@
 --- a/rtl/cfb.v
 +++ b/rtl/cfb.v
-@@ -266,6 +266,7 @@
+@@ -274,6 +274,7 @@
  
      // ALIGNMENT DELAY
      wire [5:0] frame_delay;
@@ -8,15 +8,15 @@
  
      cfb_align #(
          .LANE_PERIOD (LANE_PERIOD),
-@@ -279,6 +280,7 @@
+@@ -287,6 +288,7 @@
          .frame_turn   (frame_turn),
          .frame_gap    (frame_gap),
          .frame_delay  (frame_delay),
 +        .drive_interlock (drive_interlock),
+         .take_valid   (take_valid),
          .drop_valid   (drop_valid),
          .drop_slot    (drop_slot),
-         .sum_valid    (sum_valid),
-@@ -324,6 +326,7 @@
+@@ -333,6 +335,7 @@
          .active_bank       (active_bank),
          .leak_shift        (leak_shift),
          .frame_delay       (frame_delay),
@@ -31,10 +31,10 @@
      input  wire        frame_gap,
      input  wire [5:0]  frame_delay,
 +    input  wire        drive_interlock,  // interlock in force and an error set
+     input  wire        take_valid,
      input  wire        drop_valid,
      input  wire [5:0]  drop_slot,
-     input  wire        sum_valid,
-@@ -164,8 +165,22 @@
+@@ -169,8 +170,22 @@
          end
      end
  
@@ -68,7 +68,7 @@
      output reg  [LANES-1:0]      host_request,
      output reg                   host_write,
      output wire [7:0]            host_address,
-@@ -169,6 +170,31 @@
+@@ -177,6 +178,31 @@
          end
      end
  
@@ -100,7 +100,7 @@
      // HELD REQUEST
      reg  [1:0]  held_op;
      reg  [7:0]  held_index;
-@@ -206,7 +232,7 @@
+@@ -216,7 +242,7 @@
      (* keep *) wire status_select;
  
      wire [31:0] status_word = {13'd0, ready_sync, pending_sync, bank_sync, 11'd0, sticky_sync};

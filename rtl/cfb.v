@@ -54,6 +54,7 @@ module cfb #(
     wire apb_released_n;
     wire core_link_reset_n;
     wire apb_link_reset_n;
+    wire apb_core_reset_n;
     wire link_reset_pin_n = rst_n & apb_presetn;
 
     cfb_reset_sync u_core_reset (
@@ -84,15 +85,20 @@ module cfb #(
         /* verilator lint_on PINCONNECTEMPTY */
     );
 
+    // The APB end of the link leaves reset with the register file, on the same synchronizer
+    // flop, or later when rst_n is released last, so that an access that the register file
+    // takes always finds the link out of reset.
     cfb_reset_sync u_apb_link_reset (
         .clk         (apb_pclk),
-        .reset_n_in  (link_reset_pin_n),
+        .reset_n_in  (rst_n),
         .scan_mode   (scan_mode),
-        .reset_n_out (apb_link_reset_n),
+        .reset_n_out (apb_core_reset_n),
         /* verilator lint_off PINCONNECTEMPTY */
         .released_n  ()
         /* verilator lint_on PINCONNECTEMPTY */
     );
+
+    assign apb_link_reset_n = apb_reset_n & apb_core_reset_n;
 
     // PROBE RECEIVER
     wire        core_ready;
@@ -103,6 +109,7 @@ module cfb #(
     wire [5:0]  frame_slot;
     wire        frame_turn;
     wire        frame_gap;
+    wire        take_valid;
     wire        drop_valid;
     wire [5:0]  drop_slot;
     wire        err_order;
@@ -130,6 +137,7 @@ module cfb #(
         .frame_slot    (frame_slot),
         .frame_turn    (frame_turn),
         .frame_gap     (frame_gap),
+        .take_valid    (take_valid),
         .drop_valid    (drop_valid),
         .drop_slot     (drop_slot),
         .err_order     (err_order),
@@ -283,6 +291,7 @@ module cfb #(
         .frame_turn   (frame_turn),
         .frame_gap    (frame_gap),
         .frame_delay  (frame_delay),
+        .take_valid   (take_valid),
         .drop_valid   (drop_valid),
         .drop_slot    (drop_slot),
         .sum_valid    (sum_valid),

@@ -13,6 +13,7 @@ module cfb_align #(
     input  wire        frame_turn,
     input  wire        frame_gap,
     input  wire [5:0]  frame_delay,
+    input  wire        take_valid,
     input  wire        drop_valid,
     input  wire [5:0]  drop_slot,
     input  wire        sum_valid,
@@ -31,7 +32,7 @@ module cfb_align #(
     // FRAME SLOTS
     reg [5:0]  frame_slot;       // frame most recently started
     reg [5:0]  sum_slot;         // frame whose sums are being written
-    reg [63:0] slot_written;
+    reg [63:0] slot_written;     // the frame last counted in the slot was taken
     reg [63:0] slot_turn;
     reg [63:0] slot_gap;
 
@@ -113,11 +114,15 @@ module cfb_align #(
             slot_gap     <= 64'd0;
         end else begin
             if (sum_valid & (sum_cavity == 2'd0)) begin
-                sum_slot                 <= frame_slot;
-                slot_written[frame_slot] <= 1'b1;
+                sum_slot <= frame_slot;
             end
 
-            // A dropped frame empties its slot, so that its release sends nothing.
+            // Each frame that the receiver counts owns its slot from then on: a taken frame
+            // marks it, and a dropped one empties it, so that a release sends a frame's own
+            // sums or nothing. A taken frame has run the lanes before any release reads it.
+            if (take_valid) begin
+                slot_written[drop_slot] <= 1'b1;
+            end
             if (drop_valid) begin
                 slot_written[drop_slot] <= 1'b0;
             end

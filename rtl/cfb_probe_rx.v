@@ -18,8 +18,9 @@ module cfb_probe_rx #(
     output reg  [5:0]  frame_slot,
     output reg         frame_turn,
     output reg         frame_gap,
-    output reg         drop_valid,
-    output reg  [5:0]  drop_slot,
+    output reg         take_valid,       // the frame counted in the cycle before was taken
+    output reg         drop_valid,       // the frame counted in the cycle before was dropped
+    output reg  [5:0]  drop_slot,        // alignment slot of the frame counted in the cycle before
     output reg         err_order,
     output reg         err_spread,
     output reg         err_overrun,
@@ -251,6 +252,7 @@ module cfb_probe_rx #(
             err_overrun  <= 1'b0;
             err_turn     <= 1'b0;
             err_mismatch <= 1'b0;
+            take_valid   <= 1'b0;
             drop_valid   <= 1'b0;
             drop_slot    <= 6'd0;
         end else begin
@@ -259,6 +261,7 @@ module cfb_probe_rx #(
             err_overrun  <= overrun_now;
             err_turn     <= turn_now;
             err_mismatch <= mismatch_now;
+            take_valid   <= beat_last;
             drop_valid   <= drop_now;
             drop_slot    <= slot_count;
         end

@@ -115,11 +115,19 @@ module cfb_regs #(
             end
 
             // A request that disappears without an acknowledgement was cleared by a link reset.
+            // The error is set when the request starts and only the acknowledgement clears
+            // it, so result_ready alone reads link_busy, and result_error alone link_done:
+            // a link reset that reaches them on different edges still ends with PSLVERR.
             if (waiting & ~result_ready & ~link_busy) begin
                 result_ready <= 1'b1;
-                result_error <= ~link_done | result_refused;
             end else if (result_ready) begin
                 result_ready <= 1'b0;
+            end
+
+            if (link_start) begin
+                result_error <= 1'b1;
+            end else if (link_done) begin
+                result_error <= result_refused;
             end
         end
     end
@@ -175,11 +183,13 @@ module cfb_regs #(
     end
 
     // READ RESULT
+    // Taken in the edge that sets result_ready, from held data: after an acknowledgement
+    // link_busy has been low for a cycle, and without one result_error stays set.
     wire result_clk;
 
     cfb_clock_gate u_result_gate (
         .clk         (apb_pclk),
-        .enable      (link_done),
+        .enable      (waiting & ~result_ready & ~link_busy),
         .test_enable (test_enable),
         .gated_clk   (result_clk)
     );
@@ -259,8 +269,21 @@ module cfb_regs #(
     wire act            = accepted & ~(|host_request);
     wire apply_serve    = act & (core_op == OP_APPLY);
     wire apply_accept   = apply_serve & ~pending_at_arrival & core_ready;
+    // A CLEAR acts in the cycle after its arrival, as every request does. clear_arm takes it
+    // at the arrival in a flop of the core's own reset, so that the sticky errors all take
+    // the clear from one flop, even when a link reset clears accepted in that cycle.
     // dont_touch keeps the status clear a net of its own, which the saturation flags of a later metal change need.
-    (* keep, dont_touch = "true" *) wire clear_now = act & (core_op == OP_CLEAR) & core_ready;
+    reg clear_arm;
+
+    always @(posedge clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            clear_arm <= 1'b0;
+        end else begin
+            clear_arm <= arrive & (held_op == OP_CLEAR);
+        end
+    end
+
+    (* keep, dont_touch = "true" *) wire clear_now = clear_arm & core_ready;
     wire coef_act       = act & core_op[1];
     wire write_refused  = host_write & ((host_index[7] == active_bank) | apply_pending);
     wire coef_issue     = coef_act & ~write_refused & core_ready;
