@@ -48,6 +48,25 @@ proc clock_port {flop} {
   return ""
 }
 
+# Centre of the cells that read a net.
+proc readers_centre {net} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [centre [$iterm getInst]] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 853 "eco: net [$net getName] has no reader"
+  }
+  return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+}
+
 # The nearest unused spares of one cell (sdfrtp_4, say), and of one clock for flops.
 proc spares {type count anchor {clock ""}} {
   global used
@@ -173,7 +192,9 @@ global_route -start_incremental
 # ABORT-GAP HOLD
 # state_store = state_write & ~frame_gap_hold, one nor2b a lane, which every
 # reader of the lane's state_write now reads instead. The gap bit crosses the
-# block to the lanes through an inv_2 and an inv_4 beside its register.
+# block to the lanes through an inv_2 and an inv_4 beside its register. Each
+# nor2b stands by the readers, since a lane's write enable can be read 500 um from
+# its driver and the driver is sized for that wire.
 set gap [net u_bin_seq.frame_gap_hold]
 set here [centre [driver $gap]]
 set first [spares inv_2 1 $here]
@@ -187,7 +208,7 @@ attach $second Y $gap_lanes
 set gap_cells [list $first $second]
 foreach lane {0 1 2} {
   set write [net "u_lane\[$lane\].state_write"]
-  set gate [spares nor2b_1 1 [centre [driver $write]]]
+  set gate [spares nor2b_1 1 [readers_centre $write]]
   set store [new_net "u_lane\[$lane\].state_store"]
   move_readers $write $store
   attach $gate A $gap_lanes

@@ -43,28 +43,34 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 global_route -start_incremental
 
 # INTERLOCK
-# The bit loads through a mux2 selected by CONFIG's write select, and reads back
-# through a mux2 after the base's read word, selected by CONFIG's read select. Both
-# stand by the APB port, so the bit and its next value each cross through two inverters.
+# next = write & bit | ~write & INTERLOCK, as ~(write & bit | ~(write | ~INTERLOCK))
+# inverted once more. The read-back mux after the base's read word is selected by
+# CONFIG's read select.
 set interlock_bit [[$interlock findITerm Q] getNet]
-set interlock_out_n [new_net u_regs.config_interlock_out_n]
-set interlock_out [new_net u_regs.config_interlock_out]
-attach $out_first A $interlock_bit
-attach $out_first Y $interlock_out_n
-attach $out_second A $interlock_out_n
-attach $out_second Y $interlock_out
+set chain_source $interlock_bit
+set chain_nets {}
+foreach inverter $out_chain name {out_n out_near out_far_n out} {
+  set chain_net [new_net u_regs.config_interlock_$name]
+  attach $inverter A $chain_source
+  attach $inverter Y $chain_net
+  lappend chain_nets $chain_net
+  set chain_source $chain_net
+}
+set interlock_out_n [lindex $chain_nets 0]
+set interlock_out [lindex $chain_nets end]
 
-set interlock_load [new_net u_regs.config_interlock_load]
+set interlock_keep [new_net u_regs.config_interlock_keep]
 set interlock_next_n [new_net u_regs.config_interlock_next_n]
 set interlock_next [new_net u_regs.config_interlock_next]
-attach $load_mux A0 $interlock_out
-attach $load_mux A1 $write_bit
-attach $load_mux S $config_write
-attach $load_mux X $interlock_load
-attach $back_first A $interlock_load
-attach $back_first Y $interlock_next_n
-attach $back_second A $interlock_next_n
-attach $back_second Y $interlock_next
+attach $load_keep A $config_write
+attach $load_keep B $interlock_out_n
+attach $load_keep Y $interlock_keep
+attach $load_gate A1 $config_write
+attach $load_gate A2 $write_bit
+attach $load_gate B1 $interlock_keep
+attach $load_gate Y $interlock_next_n
+attach $load_next A $interlock_next_n
+attach $load_next Y $interlock_next
 attach $interlock D $interlock_next
 attach $interlock RESET_B $apb_reset
 
@@ -130,8 +136,8 @@ attach $decision RESET_B $decision_reset
 
 # BEAT GATE
 # Every functional reader of beat_pending[1] moves behind the gate, an and3b with the
-# beat on both of its true inputs. The scan input of the next flop in the chain stays
-# on the flop's own output.
+# beat on both of its true inputs, and its two inverters. The scan input of the next
+# flop in the chain stays on the flop's own output.
 set beat_out [new_net u_align.beat_out]
 $pending1 setDoNotTouch 0
 foreach iterm [$pending1 getITerms] {
@@ -146,10 +152,16 @@ foreach iterm [$pending1 getITerms] {
   $reader setDoNotTouch $held
 }
 lappend touched $pending1
+set beat_gated [new_net u_align.beat_gated]
+set beat_gated_n [new_net u_align.beat_gated_n]
 attach $gate A_N $hold
 attach $gate B $pending1
 attach $gate C $pending1
-attach $gate X $beat_out
+attach $gate X $beat_gated
+attach $beat_near A $beat_gated
+attach $beat_near Y $beat_gated_n
+attach $beat_far A $beat_gated_n
+attach $beat_far Y $beat_out
 
 # REPORT
 set report [open $::env(ECO_REPORT) w]

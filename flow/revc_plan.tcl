@@ -259,21 +259,49 @@ set pending0 [net "u_align.beat_pending\[0\]"]
 set pending1 [net "u_align.beat_pending\[1\]"]
 
 # SPARES
-# The APB spare flops stand about 600 um from CONFIG's decode and the read port, so
-# the bit goes out and its next value comes back through a pair of inverters each way.
+# The APB spare flops stand about 400 um from the read port, with no mux2 near them.
+# The next value is formed in a gate cluster between the flop and CONFIG's write
+# select (~write & bit from a nor2, then an a21oi and an inverter), and the bit
+# reaches the read-back mux by the port through four inverters.
 set config_flop [inst u_regs.config_bank\$_DFF_PP0_]
 set interlock [nearest sdfrtp_4 [centre $config_flop] apb_pclk]
-set load_mux [nearest mux2_2 [centre $interlock]]
 set read_mux [nearest mux2_2 [centre $port_buffer]]
-set halfway [midpoint_of [centre $interlock] [centre $load_mux]]
-set out_first [nearest inv_2 $halfway]
-set out_second [nearest inv_2 [centre $out_first]]
-set back_first [nearest inv_2 $halfway]
-set back_second [nearest inv_2 [centre $back_first]]
+set load_here [midpoint_of [centre $interlock] [centre [driver $config_write]]]
+set load_keep [nearest nor2_1 $load_here]
+set load_gate [nearest a21oi_1 $load_here]
+set load_next [nearest inv_2 $load_here]
+set out_first [nearest inv_2 [centre $interlock]]
+lassign [centre $interlock] from_x from_y
+lassign [centre $read_mux] to_x to_y
+set out_chain [list $out_first]
+foreach share {0.3 0.65 0.9} {
+  lappend out_chain [nearest inv_2 [list [expr { int($from_x + $share * ($to_x - $from_x)) }] \
+    [expr { int($from_y + $share * ($to_y - $from_y)) }]]]
+}
 
 set pending1_flop [driver $pending1]
 set decision [nearest sdfrtp_4 [centre $pending1_flop] clk]
 lassign [nearest_pair [centre $interlock] clk] stage1 stage2
+
+# The beat gate is an and3b beside the beat's flop, and its output reaches the
+# readers, up to 300 um away, through an inv_2 and an inv_4.
+set gate [nearest and3b_1 [centre $pending1_flop]]
+set beat_readers {}
+foreach iterm [$pending1 getITerms] {
+  if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SCD" } {
+    lappend beat_readers [centre [$iterm getInst]]
+  }
+}
+set readers_x 0
+set readers_y 0
+foreach point $beat_readers {
+  lassign $point x y
+  incr readers_x $x
+  incr readers_y $y
+}
+set readers_here [list [expr { $readers_x / [llength $beat_readers] }] [expr { $readers_y / [llength $beat_readers] }]]
+set beat_near [nearest inv_2 [midpoint_of [centre $gate] $readers_here]]
+set beat_far [nearest inv_4 [centre $beat_near]]
 
 # The error OR is built in one gate cluster beside the sticky flops, and its result
 # crosses to the decision through an inv_2 and an inv_4.
@@ -286,7 +314,6 @@ set judge [nearest and3b_1 [centre [driver $pending0]]]
 set any_near [nearest inv_2 [centre $any_error]]
 set any_far [nearest inv_4 [midpoint_of [centre $any_error] [centre $judge]]]
 set keep [nearest a21o_1 [centre $decision]]
-set gate [nearest and3b_1 [centre $pending1_flop]]
 
 set apb_reset [tree_net_near [[$config_flop findITerm RESET_B] getNet] [centre $interlock]]
 set sync_reset [tree_net_near [[[driver [lindex $errors 0]] findITerm RESET_B] getNet] [centre $stage1]]
@@ -342,13 +369,15 @@ set plan_taps [list \
   [list "APB reset" $apb_reset] [list "core reset (sync)" $sync_reset] [list "core reset (hold)" $decision_reset]]
 
 set plan_cells [list \
-  [list "INTERLOCK" $interlock] [list "INTERLOCK load" $load_mux] [list "INTERLOCK read-back" $read_mux] \
-  [list "INTERLOCK out, first" $out_first] [list "INTERLOCK out, second" $out_second] \
-  [list "next value, first" $back_first] [list "next value, second" $back_second] \
+  [list "INTERLOCK" $interlock] [list "INTERLOCK kept" $load_keep] [list "INTERLOCK load" $load_gate] \
+  [list "next value" $load_next] [list "INTERLOCK read-back" $read_mux] \
+  [list "INTERLOCK out, first" [lindex $out_chain 0]] [list "INTERLOCK out, second" [lindex $out_chain 1]] \
+  [list "INTERLOCK out, third" [lindex $out_chain 2]] [list "INTERLOCK out, fourth" [lindex $out_chain 3]] \
   [list "synchronizer 1" $stage1] [list "synchronizer 2" $stage2] \
   [list "no ORDER, TURN" $any_low] [list "no ORDER, OVERRUN, TURN" $any_mid] [list "no SPREAD, MISMATCH" $any_high] \
   [list "any error" $any_error] [list "any error, first" $any_near] [list "any error, second" $any_far] \
-  [list "hold request" $judge] [list "hold next" $keep] [list "hold" $decision] [list "beat gate" $gate]]
+  [list "hold request" $judge] [list "hold next" $keep] [list "hold" $decision] [list "beat gate" $gate] \
+  [list "beat out, first" $beat_near] [list "beat out, second" $beat_far]]
 
 proc print_plan {channel} {
   global plan_taps plan_cells

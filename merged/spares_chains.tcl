@@ -354,6 +354,28 @@ foreach spot $hot_spots {
     [expr { $ax / double($dbu) }] [expr { $ay / double($dbu) }]]
 }
 
+# Spots whose anchors lie within a micron of each other would give two clusters
+# one name, so a repeated point moves two rows up until its name is free.
+set point_names [dict create]
+set spread {}
+foreach point $points {
+  lassign $point px py kind origin
+  set name [format "spare_%d_%d" [expr { int($px / $dbu) }] [expr { int($py / $dbu) }]]
+  set start_y $py
+  set step 2
+  while { [dict exists $point_names $name] } {
+    lassign [nearest_row_point $rows $px [expr { $start_y + $step * $row_height }]] px py
+    set name [format "spare_%d_%d" [expr { int($px / $dbu) }] [expr { int($py / $dbu) }]]
+    incr step 2
+    if { $step > 40 } {
+      utl::error FLW 819 "spares: no free place near the $origin spot"
+    }
+  }
+  dict set point_names $name 1
+  lappend spread [list $px $py $kind $origin]
+}
+set points $spread
+
 # LATTICE
 # Alternate lines are shifted by half a pitch. A lattice point off the rows
 # moves to the nearest row if that is within the reach, and is dropped

@@ -697,6 +697,9 @@ foreach chain $chains {
       }
     }
   }
+  # The chain can end on a flop that drives a tap net, as at a link of the chain.
+  set held [$previous_net isDoNotTouch]
+  $previous_net setDoNotTouch 0
   if { $port_buffer != "NULL" } {
     set dead_net [[$port_buffer findITerm A] getNet]
     [$port_buffer findITerm A] connect $previous_net
@@ -705,6 +708,7 @@ foreach chain $chains {
     $out_port disconnect
     $out_port connect $previous_net
   }
+  $previous_net setDoNotTouch $held
 
   # Old tie path
   while { $dead_net != "NULL" && [llength [$dead_net getBTerms]] == 0 } {
