@@ -59,17 +59,40 @@ proc reset_pin {cell} {
 # read from the pins, because a path found for the early fall carries the rise arrivals.
 proc reset_arrival {pin edge} {
   set starts {}
+  set routes {}
   foreach delay {min max} {
     set path [find_timing_paths -${edge}_to $pin -unconstrained -path_delay $delay]
     if {[llength $path] != 1} {
       error "no $delay $edge path to its reset"
     }
     dict set starts $delay [lindex [get_property $path points] 0]
+    dict set routes $delay [get_property $path points]
+  }
+
+  # The APB end's reset is the AND of two synchronizers, and its early and late paths can
+  # start at different ones. They are then timed from the first pin that both pass.
+  if {[get_property [dict get $starts min] pin] ne [get_property [dict get $starts max] pin]} {
+    set early_pins [lmap point [dict get $routes min] {get_full_name [get_property $point pin]}]
+    set joint {}
+    foreach point [dict get $routes max] {
+      if {[lsearch -exact $early_pins [get_full_name [get_property $point pin]]] >= 0} {
+        set joint $point
+        break
+      }
+    }
+    if {$joint eq "" || [get_property [get_property $joint pin] direction] ne "output"} {
+      error "early and late $edge paths from different sources"
+    }
+    set start [get_property $joint pin]
+    if {abs([get_property $joint arrival] - [get_property $start arrival_max_$edge]) > 1e-4} {
+      error "$edge at its reset is not a $edge at [get_full_name $start]"
+    }
+    set source [get_full_name [get_property $start instance]]
+    set early [expr {[get_property $pin arrival_min_$edge] - [get_property $start arrival_min_$edge]}]
+    set late [expr {[get_property $pin arrival_max_$edge] - [get_property $start arrival_max_$edge]}]
+    return [list $source $early $late]
   }
   set start [get_property [dict get $starts max] pin]
-  if {[get_property [dict get $starts min] pin] ne $start} {
-    error "early and late $edge paths from different sources"
-  }
 
   # Only a tree that keeps the polarity of its source is measured
   if {abs([get_property [dict get $starts max] arrival] - [get_property $start arrival_max_$edge]) > 1e-4} {

@@ -78,6 +78,8 @@ base_group() {
     step tap-check-bad make tap_check_bad
     # A bad input must fail on the check itself, not on a broken build.
     step reset-skew-bad bash -c '! make reset_skew_bad && grep -qx "SKEW FAIL" build/checks/reset_skew_bad/reset_skew.log'
+    step link-reset make link_reset
+    step link-reset-bad make link_reset_bad
     step cmul-bad bash -c '! make cmul_check_bad && grep -qx "CMUL FAIL" build/cmul/cmul_wrap.log'
 }
 
@@ -85,6 +87,8 @@ base_group() {
 # The patched copy of the RTL and bench, with its own bench runs, coverage and mutants.
 revb_group() {
     step revb-function signoff run signoff/cfb_revb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-revb
+    step drop-release make drop_release_all
+    step drop-release-bad make drop_release_bad
 }
 
 # COMPACT DERIVATIVE
