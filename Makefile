@@ -273,7 +273,7 @@ signoff:
 # must fail.
 MENDED_INPUTS = rtl/cfb.v rtl/cfb_align.v rtl/cfb_probe_rx.v rtl/cfb_regs.v lp/rtl/cfb_align.v merged/rtl/cfb.v \
 	eco/revb_rtl.patch eco/revc_rtl.patch flow/eco_revb.tcl flow/eco_revc.tcl flow/revc_plan.tcl \
-	merged/spares_chains.tcl tb/checks.mk tb/cfb_link_reset_tb.sv tb/cfb_drop_release_tb.sv
+	merged/spares_chains.tcl flow/reset_spread.tcl tb/checks.mk tb/cfb_link_reset_tb.sv tb/cfb_drop_release_tb.sv
 MENDED_EXCLUDED = $(foreach path,$(MENDED_INPUTS),':(exclude)$(path)')
 RELEASED_COMMIT = 0903425
 RELEASED_INPUTS = rtl constraints design.json eco ':(exclude)eco/revc*' tb tests/cases ':(exclude)tests/cases/lanes2_*' \
