@@ -12,6 +12,7 @@ Rows 48 to 51 come from a review of the architecture's plan for revision C after
 Rows 61 and 62 come from a review of the architecture's plan for the merged-memory derivative after release 1.5.
 Rows 63 to 66 come from a review of the project's own specification of the merged-memory derivative (plan, section *Merged-memory derivative*) against that plan, the derivative's first RTL and revision B's units, made after the RTL's first draft while its first layouts were judged, by a reviewer who worked concrete cycles through the schedule with a side-by-side simulation of the derivative and revision B. Row 67 was found while the directed runs were written.
 Rows 68 to 72 come from a review of the first plan for revision D after release 1.6, made from the documents and the two RTL patches alone, and row 73 was found while the plan's section *Revision D* was written.
+Rows 74 to 77 are defects found in the units of release 1.7 after its release, each with its failing case, and row 78 was found while their checks were written.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +380,7 @@ A reading of the revision B plan against the base's RTL, spare script and layout
    * - 54
      - The new crossing entry named a placeholder, so the INTERLOCK flop would fall to revision B's entry for its spare flops and pass for the wrong reason.
      - medium
-     - The entry names the INTERLOCK flop as the ECO finds it (``spare_1819_490_sdfrtp_3``), ahead of the ``spare_*`` entry.
+     - The entry names the INTERLOCK flop as the ECO finds it (``spare_1812_488_sdfrtp_3`` on the layout of release 1.8), ahead of the ``spare_*`` entry.
      - sign-off's crossings check on ``signoff/cfb_revc.toml``
      - closed
    * - 55
@@ -496,6 +497,36 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - The plan gives revision D's count without the memories, 17,700 cells, with synthesis's own 17,710 beside it, and revision C's patched RTL synthesized alike on the same basis (17,722 cells).
      - revision D's synthesis report (17,710 cells, ten of them memories) against a count of the standard cells in its synthesized netlist (17,700)
      - closed
+   * - 74
+     - At D = 2 to 63, frame W waits for the lanes while 64 cavity 0 beats are dropped by OVERRUN, so frame W + 64 takes W's slot and empties it. W's cavity 0 sum then marks the slot written again, and the release of W + 64 sends four beats of W's drive samples, turn and gap bits. Two lanes show it too.
+     - high
+     - The slot flags follow the frame last counted in each slot: the receiver's ``take_valid`` marks a slot and ``drop_valid`` empties it, and the sum write leaves the flags alone (plan, section *Clocks, resets and modes*).
+     - ``make drop_release_all`` on the RTL of every configuration at D = 2 and 63, and ``make drop_release_bad``, which must fail on the units of release 1.7
+     - closed
+   * - 75
+     - A core reset under a waiting coefficient read clears ``busy_held`` asynchronously. Where ``result_ready`` sees the fall at one ``apb_pclk`` edge and ``result_error`` at the next, the read ends with OKAY and returns the previous read's word, and a waiting write, APPLY or CLEAR is reported done.
+     - high
+     - ``result_error`` is set when a request starts and only the acknowledgement overwrites it, and the read result is taken on the edge that sets ``result_ready``.
+     - ``make link_reset`` (each reader held one edge behind) and ``make link_reset_bad``
+     - closed
+   * - 76
+     - An APB reset clears ``accepted`` asynchronously in the cycle in which a CLEAR acts, and the five sticky errors and revision B's four flags read it through ``clear_now``, so some can be cleared and others kept.
+     - medium
+     - ``clear_arm``, a flop of the core reset, takes the CLEAR at its arrival, and the errors and flags read it alone. The clear still acts in cycle K.
+     - ``make link_reset`` (STATUS after an APB reset 0.3 ns before and after the act edge must agree) and ``make link_reset_bad``
+     - closed
+   * - 77
+     - The register file's reset and the link's APB end were two synchronizers of one rise of ``apb_presetn``, so the link could leave reset an edge after the register file. A core access ending on that edge started no request and ended with PSLVERR, and one ending on the register file's release edge could still reach the core.
+     - medium
+     - The link's APB end leaves reset on the register file's synchronizer ANDed with ``rst_n`` synchronized to ``apb_pclk`` (``u_apb_link_reset``).
+     - ``make link_reset`` (each APB synchronizer that takes part resolves one edge late) and ``make link_reset_bad``
+     - closed
+   * - 78
+     - The register file takes ``result_refused`` from the core end when ``done_held`` of the APB end is high. A core reset reaches the two ends through different trees, and where it clears ``result_refused`` before ``done_held`` at the edge after an acknowledgement, a refused write is reported done.
+     - low
+     - None in this release. Clearing ``result_refused`` only with the acknowledgement needs it off the core end's link reset, but the locked reset-skew bench lists it there, and the link-reset hook and ``make reset_spread`` read their flop lists from that bench.
+     - a case run outside the project while the link reset check was written (OKAY for a refused write with the core end's reset 0.3 ns ahead of the APB end's), on the units of releases 1.7 and 1.8
+     - open
 
 
 Mutant outside the ports' reach
