@@ -185,7 +185,7 @@ SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_rou
 	floorplan_check_merged floorplan_check_merged_bad_share floorplan_check_merged_bad_channel floorplan_check_merged_final \
 	merged-equiv-synth merged-equiv-placed merged-equiv-final merged-clock-insertion merged-reset-spread merged-scan-sim \
 	merged-xcheck merged-memory-paths merged-bench-simulator merged-lockstep merged-lockstep-bad merged-collision-bad \
-	merged-directed merged-directed-bad merged-staging-survivor merged-proof merged-proof-bad \
+	merged-directed merged-directed-bad merged-staging-survivor merged-staging-survivor-q merged-proof merged-proof-bad \
 	floorplan_check_revd floorplan_check_revd_final floorplan_check_revd_bad_share floorplan_check_revd_bad_table \
 	floorplan_check_revd_bad_pin revd-tap-check revd-tap-check-bad revd-equiv-synth revd-equiv-placed revd-equiv-final \
 	equiv-revd-revc revd-clock-insertion revd-reset-spread revd-scan-sim revd-xcheck revd-bench-simulator \

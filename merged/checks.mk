@@ -11,7 +11,7 @@ MERGED_CHECK_INPUTS = $(MERGED_RTL) $(REVB_RTL) $(SRAM_MODEL) merged/checks.mk $
 MERGED_BUILD_JOBS ?= 2
 
 .PHONY: merged-lockstep merged-lockstep-bad merged-collision-bad merged-directed merged-directed-verilator \
-	merged-directed-simulator merged-directed-bad merged-staging-survivor
+	merged-directed-simulator merged-directed-bad merged-staging-survivor merged-staging-survivor-q
 
 # $(call merged_rename,DIR,TEST_RTL) puts both designs into DIR/test and DIR/reference.
 define merged_rename
@@ -251,3 +251,31 @@ merged-staging-survivor: $(MERGED_SURVIVOR_DIR)/Vcfb_tb
 	grep -m 1 '^FAIL f, core reset alone' $(MERGED_SURVIVOR_DIR)/directed.log
 	grep -qx 'DIRECTED FAIL' $(MERGED_SURVIVOR_DIR)/directed.log
 	! grep -q '^DIRECTED PASS' $(MERGED_SURVIVOR_DIR)/directed.log
+
+# The draw of release 1.8 left a second survivor of the same kind in lane 0's Q queue: the
+# sweep's clear of one entry goes to its neighbour, so that entry keeps its word across a
+# core reset. The directed core resets must catch it as well.
+MERGED_SURVIVOR_Q_DIR = $(MERGED_DIRECTED_DIR)/survivor_q
+MERGED_SURVIVOR_Q_RTL = $(addprefix $(MERGED_SURVIVOR_Q_DIR)/rtl/,$(notdir $(MERGED_RTL)))
+
+$(MERGED_SURVIVOR_Q_DIR)/inputs.sha: $(MERGED_DIR)/sources.done $(REVB_DIR)/sources.done FORCE
+	$(call stamp,$@,$(MERGED_CHECK_INPUTS) $(MERGED_DIRECTED_BENCH),lane 0 staged_q[1] kept $$($(VERILATOR) --version))
+
+$(MERGED_SURVIVOR_Q_DIR)/Vcfb_tb: $(MERGED_SURVIVOR_Q_DIR)/inputs.sha
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(MERGED_RTL) $(@D)/rtl/
+	sed -i -e 's/^\( *\)input  wire        sweep_active,$$/&\n\1input  wire        survivor_lane,/' \
+		-e "s/^\( *\)staged_q\[entry\] <= 32'd0;$$/\1staged_q[(survivor_lane \&\& entry == 1) ? 0 : entry] <= 32'd0;/" \
+		$(@D)/rtl/cfb_lane_mem.v
+	sed -i 's/^\( *\)\.sweep_active    (sweep_active),$$/&\n\1.survivor_lane   (lane_index == 2'"'"'d0),/' $(@D)/rtl/cfb_lane.v
+	test $$(grep -c 'survivor_lane' $(@D)/rtl/cfb_lane_mem.v) -eq 2
+	test $$(grep -c 'survivor_lane' $(@D)/rtl/cfb_lane.v) -eq 1
+	$(call merged_rename,$(@D),$(MERGED_SURVIVOR_Q_RTL))
+	$(call merged_verilate,$(@D),$(MERGED_DIRECTED_BENCH) $(SRAM_MODEL) $(@D)/test/*.v $(@D)/reference/*.v)
+
+merged-staging-survivor-q: $(MERGED_SURVIVOR_Q_DIR)/Vcfb_tb
+	! $< > $(MERGED_SURVIVOR_Q_DIR)/directed.log 2>&1
+	grep -m 1 '^FAIL f, core reset alone' $(MERGED_SURVIVOR_Q_DIR)/directed.log
+	grep -qx 'DIRECTED FAIL' $(MERGED_SURVIVOR_Q_DIR)/directed.log
+	! grep -q '^DIRECTED PASS' $(MERGED_SURVIVOR_Q_DIR)/directed.log

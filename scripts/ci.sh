@@ -195,6 +195,7 @@ merged_directed_group() {
     step merged-directed make merged-directed
     step merged-directed-bad make merged-directed-bad
     step merged-staging-survivor make merged-staging-survivor
+    step merged-staging-survivor-q make merged-staging-survivor-q
     step merged-proof make merged-proof
     step merged-proof-bad make merged-proof-bad
 }
