@@ -338,7 +338,7 @@ A reading of the revision B plan against the base's RTL, spare script and layout
    * - 47
      - The gated-flop figures and the rejected tree change could not be reproduced: no make target ran the balance script and no run record held the trial.
      - low
-     - ``make twolane-gate-balance`` measures and judges the balance on the clock-tree database (``make twolane-gate-balance-bad`` fails on the low-power revision's tree), and the run record keeps both trials with their figures.
+     - ``make twolane-gate-balance`` measures and judges the balance on the clock-tree database (``make twolane-gate-balance-bad`` fails on the derivative's own tree held to 0.02 ns, since the low-power revision's tree of release 1.8 balances within the limit too), and the run record keeps both trials with their figures.
      - ``make twolane-gate-balance`` in ``make signoff``; run record *Two-lane derivative*
      - closed
    * - 48

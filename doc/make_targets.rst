@@ -41,7 +41,7 @@ The tools that the targets need are listed in the `README <../README.rst>`__, se
    * - ``make cases-check``, ``make twolane-bench``, ``make twolane-lockstep``, ``make twolane-sram-check``, ``make twolane-gate-assert-bad``, ``make twolane-cmul-survivor``
      - the case generator's check of the locked and two-lane cases, the derivative's bench runs in both simulators, the lockstep run against revision B at two lanes, the memory wrapper's unit check, the wrapper assertion on a bad input and the multiplier's unit check on the mutant survivor (``cases-check-bad``, ``twolane-lockstep-bad`` and ``twolane-sram-check-bad`` must fail on theirs)
    * - ``make floorplan_check_twolane``, ``make twolane-early``, ``make twolane-gate-balance``, ``make twolane-clock-insertion``, ``make twolane-memory-paths``
-     - the derivative's floorplan check (``floorplan_check_twolane_final`` on the routed DEF), early sign-off on its placed DEF, the balance of the gated and free flops at clock tree synthesis (``twolane-gate-balance-bad`` must fail on the low-power revision's tree), its clock insertion with the memory pins at ss, tt and ff, and the worst paths at the memories
+     - the derivative's floorplan check (``floorplan_check_twolane_final`` on the routed DEF), early sign-off on its placed DEF, the balance of the gated and free flops at clock tree synthesis (``twolane-gate-balance-bad`` must fail on its own tree held to a 0.02 ns limit), its clock insertion with the memory pins at ss, tt and ff, and the worst paths at the memories
    * - ``make revc-sources``, ``make revc-bench``, ``make revc-lockstep``, ``make revc-synth``
      - revision C's patched RTL and bench in ``build/revc/`` (revision B's copies with ``eco/revc_rtl.patch`` and ``eco/revc_bench.patch``), its bench runs in both simulators, the lockstep run against revision B with the interlock as the runs leave it (``revc-lockstep-bad`` must fail), the decision-edge harness ``make revc-edges`` (``revc-edges-bad`` must fail), and the resynthesis that sign-off compares with
    * - ``make revc-eco``, ``make revc-final``, ``make revc-paths``, ``make revc-picture``

@@ -308,22 +308,24 @@ twolane-power-breakdown:
 
 # GATE BALANCE
 # The flops behind the lane stage gates against the free ones at clock tree synthesis, at
-# ss, and the same check on the low-power revision's tree, whose gates drive their flops
-# through cluster buffers, which must fail.
+# ss. The bad input is the derivative's own tree held to a 0.02 ns limit, which its offset
+# must fail. The low-power revision's tree served until release 1.7, and its release 1.8
+# tree balances within the 0.05 ns limit too.
 TWOLANE_BALANCE_LIMIT = 0.05
+TWOLANE_BALANCE_BAD_LIMIT = 0.02
 twolane_balance_run = CLOCK_CORNER=slow CLOCK_DB=$(1) CLOCK_SDC=$(TWOLANE_SDC) SRAM_LIB=$(TWOLANE_SRAM_LIB) \
-	BALANCE_LIMIT=$(TWOLANE_BALANCE_LIMIT) $(OPENROAD_EXE) -exit -no_splash -threads 4 twolane/gate_balance.tcl > $(2) 2>&1
+	BALANCE_LIMIT=$(3) $(OPENROAD_EXE) -exit -no_splash -threads 4 twolane/gate_balance.tcl > $(2) 2>&1
 
 .PHONY: twolane-gate-balance twolane-gate-balance-bad
 
 twolane-gate-balance: $(TWOLANE_RESULTS)/4_cts.odb twolane/gate_balance.tcl $(TWOLANE_SRAM_LIB)
-	$(call twolane_balance_run,$<,$(TWOLANE_REPORTS)/gate_balance.txt) || { grep '^BALANCE' $(TWOLANE_REPORTS)/gate_balance.txt; false; }
+	$(call twolane_balance_run,$<,$(TWOLANE_REPORTS)/gate_balance.txt,$(TWOLANE_BALANCE_LIMIT)) || { grep '^BALANCE' $(TWOLANE_REPORTS)/gate_balance.txt; false; }
 	grep '^BALANCE' $(TWOLANE_REPORTS)/gate_balance.txt
 
-twolane-gate-balance-bad: $(LP_RESULTS)/4_cts.odb twolane/gate_balance.tcl $(TWOLANE_SRAM_LIB)
+twolane-gate-balance-bad: $(TWOLANE_RESULTS)/4_cts.odb twolane/gate_balance.tcl $(TWOLANE_SRAM_LIB)
 	mkdir -p $(TWOLANE_DIR)/checks
-	! $(call twolane_balance_run,$<,$(TWOLANE_DIR)/checks/gate_balance_lp.txt)
-	grep '^BALANCE FAIL: flops behind the lane stage gates' $(TWOLANE_DIR)/checks/gate_balance_lp.txt
+	! $(call twolane_balance_run,$<,$(TWOLANE_DIR)/checks/gate_balance_tight.txt,$(TWOLANE_BALANCE_BAD_LIMIT))
+	grep '^BALANCE FAIL: flops behind the lane stage gates' $(TWOLANE_DIR)/checks/gate_balance_tight.txt
 
 # ROUTED PICTURE
 # The final layout drawn as the placed one is, for the run record.
