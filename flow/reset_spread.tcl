@@ -83,9 +83,10 @@ proc reset_arrival {pin edge} {
     if {$joint eq "" || [get_property [get_property $joint pin] direction] ne "output"} {
       error "early and late $edge paths from different sources"
     }
+    # The path's arrival at the gate can differ from the pin's by the other input's slew.
     set start [get_property $joint pin]
-    if {abs([get_property $joint arrival] - [get_property $start arrival_max_$edge]) > 1e-4} {
-      error "$edge at its reset is not a $edge at [get_full_name $start]"
+    if {abs([get_property $joint arrival] - [get_property $start arrival_max_$edge]) > 0.02} {
+      error "$edge at its reset is not a $edge at [get_full_name $start] ([get_property $joint arrival] against [get_property $start arrival_max_$edge])"
     }
     set source [get_full_name [get_property $start instance]]
     set early [expr {[get_property $pin arrival_min_$edge] - [get_property $start arrival_min_$edge]}]
