@@ -271,7 +271,7 @@ signoff:
 # link reset and dropped-frame checks (MENDED_INPUTS) are that release's own, and are left
 # out of the older releases' lists. Each bad-input run changes one script in a clone and
 # must fail.
-MENDED_INPUTS = rtl/cfb.v rtl/cfb_align.v rtl/cfb_probe_rx.v rtl/cfb_regs.v lp/rtl/cfb_align.v merged/rtl/cfb.v \
+MENDED_INPUTS = rtl/cfb.v rtl/cfb_align.v rtl/cfb_probe_rx.v rtl/cfb_regs.v lp/rtl/cfb_align.v lp/rtl/cfb_sram.v merged/rtl/cfb.v \
 	eco/revb_rtl.patch eco/revc_rtl.patch flow/eco_revb.tcl flow/eco_revc.tcl flow/revc_plan.tcl \
 	merged/spares_chains.tcl flow/reset_spread.tcl tb/checks.mk tb/cfb_link_reset_tb.sv tb/cfb_drop_release_tb.sv
 MENDED_EXCLUDED = $(foreach path,$(MENDED_INPUTS),':(exclude)$(path)')
@@ -329,11 +329,11 @@ frozen_inputs_bad:
 	grep -q 'fast/global_route_hook.tcl' $(FROZEN_BAD_DIR)-fast.log
 	@echo "frozen_inputs fails on a changed fast/global_route_hook.tcl"
 	git -C $(FROZEN_BAD_DIR) checkout --quiet fast/global_route_hook.tcl
-	echo '// changed' >> $(FROZEN_BAD_DIR)/lp/rtl/cfb_sram.v
+	echo '// changed' >> $(FROZEN_BAD_DIR)/lp/rtl/cfb_lp_clock_gate.v
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-lp.log 2>&1
-	grep -q 'lp/rtl/cfb_sram.v' $(FROZEN_BAD_DIR)-lp.log
-	@echo "frozen_inputs fails on a changed lp/rtl/cfb_sram.v"
-	git -C $(FROZEN_BAD_DIR) checkout --quiet lp/rtl/cfb_sram.v
+	grep -q 'lp/rtl/cfb_lp_clock_gate.v' $(FROZEN_BAD_DIR)-lp.log
+	@echo "frozen_inputs fails on a changed lp/rtl/cfb_lp_clock_gate.v"
+	git -C $(FROZEN_BAD_DIR) checkout --quiet lp/rtl/cfb_lp_clock_gate.v
 	echo '# changed' >> $(FROZEN_BAD_DIR)/twolane/spares_chains.tcl
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-twolane.log 2>&1
 	grep -q 'twolane/spares_chains.tcl' $(FROZEN_BAD_DIR)-twolane.log

@@ -12,7 +12,7 @@ module cfb_sram (
     // CLOCK GATES
     // Port 0's gate takes the select itself, so the macro is clocked in exactly the cycles
     // in which it is selected, the reset sweep included. Port 1 is never selected, and its
-    // gate stays shut but in scan, which keeps clk1 on the tree and timed.
+    // gate opens only in scan, so clk1 is stopped and untimed in function.
     wire clock0_enable = enable;
     wire clock0;
     wire clock1;
