@@ -4,6 +4,8 @@ Lindesberg-CFB derivatives
 Five derivatives carry revision B's function in mask sets of their own.
 The compact, the two-lane and the merged-memory derivative have outlines of their own, while the speed grade and the low-power revision keep the base's outline, pins and memory positions as drop-ins for the base.
 Each was signed off at its own release.
+At release 1.8 every derivative was laid out again with the mended units and signed off with its limits unchanged, and its figures of that release are in the run record *Release 1.8: dropped-frame release and link reset mends*.
+The pictures and tables below are those of each derivative's own release.
 The routed pictures are drawn to the same scale as the base's picture in the `README <../README.rst>`__, the base's and revision D's figures are given there, and revision B's in `Lindesberg-CFB releases <releases.rst>`__.
 
 Compact derivative
@@ -276,8 +278,7 @@ The revision is revision B cycle for cycle at every port and memory access (``ma
 
 Port 1's clocks are stopped behind shut gates and untimed by design, since port 1 never makes an access.
 The revision's clock insertion at ss (3.413 ns) leaves 87 ps to the cap.
-The memory wrapper (``lp/rtl/cfb_sram.v``) says in a comment that port 1's gate keeps ``clk1`` on the tree and timed, which is wrong, because the run records show ``clk1`` stopped and untimed.
-The file is held to release 1.3, so the comment will be corrected at the next change of the revision's units.
+The memory wrapper's comment on port 1's gate was corrected at release 1.8 to say that ``clk1`` is stopped and untimed in function.
 
 Two-lane derivative
 -------------------

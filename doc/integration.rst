@@ -104,7 +104,7 @@ Software must therefore write CLEAR so that it acts only after the release of th
 At D = 0 that is 143 cycles after the frame's last probe beat when the lanes were idle, so a CLEAR written as soon as STATUS shows the error can let the faulty frame itself leave.
 A CLEAR written earlier lets the held-back frames leave with the sample index and order that the fault gave them.
 
-It is made from revision B's signed-off layout by ``flow/eco_revc.tcl``, which connects 19 more spare cells and reroutes only the nets it touches.
+It is made from revision B's signed-off layout by ``flow/eco_revc.tcl``, which connects 23 more spare cells and reroutes only the nets it touches.
 No cell is added, removed, moved or resized against the base, the clock tree is the base's, and the layer XOR against the base finds every layer through li1 equal.
 Revision C's views therefore have the base's pins, size and obstructions.
 

@@ -120,7 +120,9 @@ capture  1              0
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain.
 Both are asserted asynchronously and released through a ``cfb_reset_sync`` in their own domain, which ``scan_mode`` bypasses.
-Both ends of every toggle pair (memory access, apply, status clear) are reset by either reset, each through its own domain's synchronizer.
+Both ends of every toggle pair (memory access, apply, status clear) are reset by either reset.
+The core end has its own synchronizer (``u_core_link_reset``, from ``rst_n & apb_presetn``).
+The APB end takes the register file's synchronized reset ANDed with ``rst_n`` synchronized to ``apb_pclk`` (``u_apb_link_reset``), so it never leaves reset after the register file, and an access that ends on the edge after the register file's release finds the link ready.
 A reset of one domain alone therefore never invents or replays a request, and an access in flight ends with PSLVERR.
 Because a reset reaches the flops of one end at slightly different times, nothing in another reset domain reads a decode of several toggle flops.
 The register file reads busy and done from flops of the link reset, and in the core only ``accepted`` and the lane requests take the link reset, while the captured request fields have none, so a skewed reset can cancel an action but never change one.
@@ -128,20 +130,34 @@ This needs the reset to reach every flop of one end within one period of its clo
 The reset nets are buffer trees whose release is timed to the clock by the recovery checks, and the assertion takes the same buffers.
 The active bank and a pending apply are core state that the register file reads through synchronizers, so they stay true across an APB reset.
 
+A flop that a link reset clears can also reach the flops of another reset domain on different edges, since its fall is asynchronous to their clock.
+Each such flop is therefore read by one flop of another domain, or by several only where every mix of their outcomes is one that an unskewed reset gives:
+
+* ``busy_held`` is read by ``result_ready`` and by the read result's clock gate. ``result_error`` is set when a request starts, and only the acknowledgement (``done_held``, its one reader) overwrites it, so an access that the reset cuts ends with PSLVERR on whichever edge each reader sees the fall.
+* ``accepted`` and ``host_request`` are read by ``apply_pending`` alone in the core reset domain, and by each lane's host port, whose mixed outcomes all leave the lane idle once the request has gone.
+  The sticky errors and revision B's flags take a CLEAR from ``clear_arm``, a flop of the core reset that takes the CLEAR at its arrival, so one CLEAR acts on all of them in cycle K or on none.
+
+The register file reads the refusal ``result_refused`` of the core end together with ``done_held`` of the APB end.
+A core reset that clears ``result_refused`` before the APB end's reset reaches ``done_held``, at the ``apb_pclk`` edge after an acknowledgement, reports a refused access as done.
+The window is the difference between the two ends' reset trees, and it stays open, because the locked reset-skew bench and the layout hooks that read its lists keep ``result_refused`` among the link-reset flops of the core end.
+
 The reset-skew check (``make reset_skew``) forces the flops below in every split, some before a clock edge and the rest after it, at every edge of an access.
 Its window between the two groups is twice ``SKEW_NS`` in ``tb/cfb_reset_skew_tb.sv``, 0.7 ns, and must hold the routed spread of the link reset at these flops, which ``make reset_spread`` measures at ss, tt and ff (0.459 ns at ss and 0.169 ns at ff with the derates in the closure layout, and 0.646 ns at ss in the first lattice layout).
 A flop that later takes a link reset must be added to the bench's lists and to this table.
+The link reset check (``make link_reset``, ``tb/cfb_link_reset_tb.sv``) covers the readers: it holds ``result_ready`` or ``result_error`` one edge behind while ``busy_held`` takes a core reset under a waiting read, compares STATUS after an APB reset 0.3 ns before and after a CLEAR's act edge, and lets each APB synchronizer that takes part in an APB reset resolve one edge late.
 
 ====  ===========================================================================================================================================  ========  ===================================
 end   flops (RTL names)                                                                                                                            clock     reset
 ====  ===========================================================================================================================================  ========  ===================================
-APB   ``u_regs.u_link.request_toggle``, ``acknowledge_seen``, ``busy_held``, ``done_held``, ``u_acknowledge_sync.stage1``, ``stage2``              apb_pclk  link reset of ``u_apb_link_reset``
+APB   ``u_regs.u_link.request_toggle``, ``acknowledge_seen``, ``busy_held``, ``done_held``, ``u_acknowledge_sync.stage1``, ``stage2``              apb_pclk  ``u_apb_reset`` and ``u_apb_link_reset``
 core  ``u_regs.u_link.u_request_sync.stage1``, ``stage2``, ``acknowledge_toggle``, ``u_regs.accepted``, ``host_request[2:0]``, ``result_refused``  clk       link reset of ``u_core_link_reset``
 ====  ===========================================================================================================================================  ========  ===================================
 
 The core checks each coefficient write when it serves it and refuses a write to the active bank or during a pending apply.
 After a core reset the receiver takes frames only from the first beat with a turn marker, where the sample index is 0.
 Every frame that the receiver starts counts for the sample index and the alignment slot, also when a stream error drops it, so a dropped frame leaves the rest of the turn at its own phase and the drive at its own delay.
+The receiver tells the alignment delay whether each counted frame was taken or dropped, and the slot's flag follows the frame last counted in it: a taken frame marks it and a dropped one empties it.
+A release therefore sends the sums of the frame that the slot belongs to or nothing, also when frame f + 64 is counted before frame f's release, since a taken frame has run the lanes before any release reads its slot.
 The full behaviour of each reset is given in *Lindesberg-CFB ports and registers*, section "Resets".
 
 Timing budgets
@@ -555,7 +571,7 @@ Revision C
 Revision C is a second metal-only change of the base mask set, made on revision B's routed database with spare cells only.
 It adds the drive interlock of the interface's section *Revision C*: CONFIG[31] (INTERLOCK) reaches the core through a two-flop synchronizer, and each release is judged in the cycle of its first alignment read on the interlock in force and the five sticky errors.
 The base's RTL is frozen and only the nets of the tap list are kept by name, so the change taps the nets that revision B's routed database has and finds each by query (``flow/revc_plan.tcl``).
-The ECO (``flow/eco_revc.tcl``) connects 19 spare cells, adds, removes and moves none, and leaves the clock tree and every layer through li1 as in the base.
+The ECO (``flow/eco_revc.tcl``) connects 23 spare cells, adds, removes and moves none, and leaves the clock tree and every layer through li1 as in the base.
 
 Two points of the architecture's plan changed on the way:
 
@@ -569,29 +585,30 @@ Two points of the architecture's plan changed on the way:
 Taps
 ~~~~
 
-Every tap, by its net name in revision B's routed database, as the ECO finds it.
+The taps and cells below are those of the ECO on the base of release 1.8 (run record *Release 1.8: dropped-frame release and link reset mends*).
+Every tap is given by its net name in revision B's routed database, as the ECO finds it.
 CONFIG's read select survives as a net (the partner of CONFIG.BANK on the gate that drives ``apb_prdata[0]``), so the read-back stays in CONFIG and the STATUS fallback of the architecture's plan is not needed.
 Its write select is the enable of CONFIG's clock gate.
 
 ==========================  ===============================  ======================================  ==========  ==================
 tap                         net                              driver                                  master      driver x, y (um)
 ==========================  ===============================  ======================================  ==========  ==================
-CONFIG write select         ``net6314``                      ``load_slew6314``                       buf_6       2,158.1, 156.4
-CONFIG read select          ``_00675_``                      ``_17299_``                             and2_4      2,152.1, 161.8
-write data bit 31           ``net277``                       ``input277``                            buf_2       2,217.2, 197.2
-read word bit 31            ``port_net_apb_prdata_31_8209``  ``rebuffer3746``                        inv_4       2,179.2, 156.4
-ORDER to MISMATCH           ``u_regs.sticky_error[0..4]``    their flops                             sdfrtp_1/2  1,650.9 to 1,709.4, 567 to 575
-first beat pending          ``u_align.beat_pending[0]``      its flop                                sdfrtp_1    1,807.6, 763.0
-second beat pending         ``u_align.beat_pending[1]``      its flop                                sdfrtp_1    1,826.4, 760.2
-APB reset leaf              ``net2284``                      ``rebuffer2284``                        buf_4       2,046.1, 466.5
-core reset leaf             ``net7485``                      ``rebuffer7657``                        buf_4       1,662.4, 754.8
+CONFIG write select         ``net5695``                      ``rebuffer5695``                        inv_2       2,129.1, 436.6
+CONFIG read select          ``net3230``                      ``rebuffer3230``                        clkinv_2    2,180.9, 66.6
+write data bit 31           ``net251``                       ``input251``                            clkbuf_4    2,267.8, 170.0
+read word bit 31            ``port_net_apb_prdata_31_8017``  ``rebuffer3401``                        inv_2       2,211.9, 74.8
+ORDER to MISMATCH           ``u_regs.sticky_error[0..4]``    their flops                             sdfrtp_1/2  1,690.0 to 1,695.8, 545.4 to 569.8
+first beat pending          ``u_align.beat_pending[0]``      its flop                                sdfrtp_1    1,816.8, 760.2
+second beat pending         ``u_align.beat_pending[1]``      its flop                                sdfrtp_2    1,825.7, 771.1
+APB reset                   ``_01886_``                      ``_18610_``                             inv_4       1,982.4, 474.6
+core reset                  ``net4702``                      ``rebuffer4702``                        buf_6       1,550.4, 757.5
 ==========================  ===============================  ======================================  ==========  ==================
 
 Cells
 ~~~~~
 
 The gate clusters hold only inv_2, nand2, nor2, nor2b and a21oi, the core_clk spare flops remain in three chained pairs (two beside the harmonic sum, one at the receiver), the APB spare flops in two clusters west of the register file, and the mux2 cells in one cluster by ``apb_prdata``.
-Before the ECO, revision B leaves free 6 core_clk and 8 apb_clk flops, 4 mux2, 3 and3b, 6 a21o, 4 nor3b, 4 inv_4 and 83 to 183 of each gate-cluster kind.
+Before the ECO, revision B leaves free 6 core_clk and 8 apb_clk flops, 4 mux2, 3 and3b, 6 a21o, 4 nor3b, 4 inv_4 and 82 to 181 of each gate-cluster kind.
 Distance is Manhattan, from the cell to the farthest other pin of any net that it joins in function (scan, clock and reset pins left out), as the ECO's report gives it.
 
 .. list-table::
@@ -604,105 +621,130 @@ Distance is Manhattan, from the cell to the farthest other pin of any net that i
      - x, y (um)
      - reach (um)
    * - INTERLOCK
-     - ``spare_1819_490_sdfrtp_3``
+     - ``spare_1812_488_sdfrtp_3``
      - sdfrtp_4
-     - 1,825.7, 488.2
-     - 566.4
+     - 1,818.8, 488.2
+     - 576.8
+   * - INTERLOCK kept
+     - ``spare_1955_422_nor2_0``
+     - nor2_1
+     - 1,959.4, 425.7
+     - 194.6
    * - INTERLOCK load
-     - ``spare_2116_186_mux2_0``
-     - mux2_2
-     - 2,111.6, 189.0
-     - 401.7
-   * - INTERLOCK read-back
-     - ``spare_2116_186_mux2_3``
-     - mux2_2
-     - 2,119.9, 186.3
-     - 412.7
-   * - INTERLOCK out, first
-     - ``spare_1955_422_inv_0``
-     - inv_2
-     - 1,955.2, 431.1
-     - 695.6
-   * - INTERLOCK out, second
+     - ``spare_1955_422_a21oi_0``
+     - a21oi_1
+     - 1,963.3, 425.7
+     - 560.2
+   * - next value
      - ``spare_1955_422_inv_1``
      - inv_2
-     - 1,949.2, 428.4
-     - 412.7
-   * - next value, first
-     - ``spare_2198_295_inv_1``
+     - 1,950.6, 428.4
+     - 191.6
+   * - INTERLOCK read-back
+     - ``spare_2234_47_mux2_1``
+     - mux2_2
+     - 2,228.0, 47.6
+     - 132.0
+   * - INTERLOCK out, first
+     - ``spare_1812_488_inv_0``
      - inv_2
-     - 2,197.2, 297.8
-     - 194.4
-   * - next value, second
-     - ``spare_2198_295_inv_0``
+     - 1,827.3, 488.2
+     - 585.4
+   * - INTERLOCK out, second
+     - ``spare_1955_422_inv_0``
      - inv_2
-     - 2,199.0, 295.1
-     - 566.4
+     - 1,947.4, 431.1
+     - 526.2
+   * - INTERLOCK out, third
+     - ``spare_2220_172_inv_1``
+     - inv_2
+     - 2,217.9, 175.4
+     - 526.2
+   * - INTERLOCK out, fourth
+     - ``spare_2220_172_inv_0``
+     - inv_2
+     - 2,223.9, 175.4
+     - 132.0
    * - synchronizer 1
-     - ``spare_1680_844_sdfrtp_0``
+     - ``spare_1557_798_sdfrtp_0``
      - sdfrtp_4
-     - 1,678.5, 850.0
-     - 695.6
+     - 1,554.8, 801.0
+     - 617.5
    * - synchronizer 2
-     - ``spare_1680_844_sdfrtp_1``
+     - ``spare_1557_798_sdfrtp_1``
      - sdfrtp_4
-     - 1,677.2, 844.6
-     - 107.0
+     - 1,552.5, 798.3
+     - 85.8
    * - no ORDER, TURN
      - ``spare_1592_507_nor2_0``
      - nor2_1
-     - 1,594.1, 510.0
-     - 230.2
+     - 1,592.3, 510.0
+     - 158.2
    * - no ORDER, OVERRUN, TURN
      - ``spare_1592_507_nor2b_0``
      - nor2b_1
-     - 1,585.8, 510.0
-     - 237.8
+     - 1,588.2, 510.0
+     - 158.4
    * - no SPREAD, MISMATCH
      - ``spare_1592_507_a21oi_0``
      - a21oi_1
-     - 1,583.8, 510.0
-     - 175.2
+     - 1,590.7, 510.0
+     - 244.5
    * - any error
      - ``spare_1592_507_nand2_0``
      - nand2_1
-     - 1,587.7, 510.0
-     - 3.9
+     - 1,587.2, 507.3
+     - 6.2
    * - any error, first
      - ``spare_1592_507_inv_0``
      - inv_2
-     - 1,590.5, 510.0
-     - 282.8
+     - 1,588.6, 507.3
+     - 183.9
    * - any error, second
-     - ``spare_1647_733_inv_3``
+     - ``spare_1737_542_inv_2``
      - inv_4
-     - 1,647.5, 735.8
-     - 282.8
+     - 1,734.4, 545.4
+     - 349.1
    * - hold request
-     - ``spare_1752_817_and3b_0``
+     - ``spare_1629_798_and3b_0``
      - and3b_1
-     - 1,759.7, 820.1
-     - 196.6
+     - 1,635.5, 795.6
+     - 349.1
    * - hold next
-     - ``spare_1752_817_a21o_1``
+     - ``spare_1629_768_a21o_1``
      - a21o_1
-     - 1,762.7, 817.4
-     - 120.8
+     - 1,634.8, 771.1
+     - 192.8
    * - hold
-     - ``spare_1680_817_sdfrtp_1``
+     - ``spare_1557_768_sdfrtp_0``
      - sdfrtp_4
-     - 1,679.5, 817.4
-     - 109.7
+     - 1,550.7, 771.1
+     - 87.1
    * - beat gate
-     - ``spare_1752_844_and3b_0``
+     - ``spare_1629_768_and3b_0``
      - and3b_1
-     - 1,759.3, 847.3
-     - 171.7
+     - 1,635.1, 768.4
+     - 195.8
+   * - beat out, first
+     - ``spare_1725_749_inv_0``
+     - inv_2
+     - 1,721.5, 752.1
+     - 102.8
+   * - beat out, second
+     - ``spare_1725_749_inv_2``
+     - inv_4
+     - 1,719.7, 752.1
+     - 224.0
 
-The change takes 19 cells, within the goal of 30: four sdfrtp_4 (the INTERLOCK flop on ``apb_pclk``, two synchronizer stages and the hold on ``clk``), two mux2_2, five inv_2, one inv_4, two and3b_1, one a21o_1, and one each of nor2_1, nor2b_1, a21oi_1 and nand2_1.
-The APB spare flops stand about 600 um from CONFIG's decode and the read port, so the bit goes out to the two mux2 cells and its next value comes back through a pair of inv_2 each way.
-The error OR is built in the gate cluster beside the sticky flops (an a21oi with one error on both inputs of its AND serves as a nor2) and crosses about 280 um to the decision through an inv_2 and an inv_4.
-The first ECO drove those long nets straight from nor2, nor3b and nor2b cells and missed the 0.75 ns slew limit on 29 pins at ss (worst 2.11 ns); the repeaters and the move of the OR beside the flops cleared every one.
+The change takes 23 cells, within the goal of 30: four sdfrtp_4 (the INTERLOCK flop on ``apb_pclk``, two synchronizer stages and the hold on ``clk``), one mux2_2, seven inv_2, two inv_4, two and3b_1, two nor2_1, two a21oi_1, one a21o_1, and one each of nor2b_1 and nand2_1.
+The only free mux2 cells stand by ``apb_prdata``, about 850 um from the APB spare flops, so only the read-back uses one, and the next value is formed in the gate cluster between the INTERLOCK flop and CONFIG's write select.
+There a nor2 of the write select and ~INTERLOCK gives ~write & INTERLOCK, the a21oi adds write & bit and inverts, and an inv_2 drives the flop's D (next = write & bit | ~write & INTERLOCK).
+The bit reaches the read-back mux through four inv_2.
+The first stands beside the flop and also gives ~INTERLOCK to the nor2, the second is in the load's cluster, and the last two stand about 130 um from the mux.
+The error OR is built in the gate cluster about 100 um west of the sticky flops (an a21oi with one error on both inputs of its AND serves as a nor2) and crosses about 340 um to the decision through an inv_2 and an inv_4.
+The beat gate reaches its readers through an inv_2 and an inv_4.
+On the base of release 1.5 the first ECO drove the long nets straight from nor2, nor3b and nor2b cells and missed the 0.75 ns slew limit at ss on 29 pins until repeaters were added and the OR was moved near the flops.
+On the base of release 1.8 the earlier script took its load mux by the APB port and missed the limit on 15 pins (worst 0.92 ns, the load mux's output 658 um from its inverter), and with the load formed from gate-cluster cells and the beat gate's two inverters no pin misses a slew, capacitance or fanout limit.
 The synchronizer's first stage feeds only the second, whose scan input it already was, and the sign-off configuration names the INTERLOCK flop in a crossing entry of its own ahead of revision B's entry for its spare flops.
 
 New paths, routed, in func mode from the flow's own extraction (``make revc-paths``):
@@ -716,28 +758,28 @@ New paths, routed, in func mode from the flow's own extraction (``make revc-path
      - hold at ff (ns)
      - bound
    * - ``apb_paddr`` to ``apb_prdata[31]`` through the read-back mux's select
-     - +2.948
-     - +0.543
+     - +2.641
+     - +0.468
      - the APB output budget
    * - the base's read word through the mux to ``apb_prdata[31]``
-     - +3.757
-     - +0.575
+     - +4.227
+     - +0.641
      - the APB output budget
-   * - CONFIG's write select and ``apb_pwdata[31]`` into INTERLOCK
-     - +17.046
-     - +0.549
+   * - CONFIG's write select and ``apb_pwdata[31]`` through the nor2 and the a21oi into INTERLOCK
+     - +17.199
+     - +0.365
      - 40 ns
    * - INTERLOCK to the synchronizer's first stage
-     - +11.281
+     - +11.315
      - none (false between the clocks)
      - 13.333 ns, ignoring clock latency
    * - the sticky errors through the OR into the hold
-     - +8.952
-     - +0.325
+     - +8.661
+     - +0.403
      - 13.333 ns
    * - the hold through the beat gate into the drive registers
-     - +7.464
-     - +0.585
+     - +6.756
+     - +0.603
      - 13.333 ns
 
 The crossing's data arrive about 2 ns after the INTERLOCK flop's clock edge at ss, and the core's clock reaches the first stage later than ``apb_pclk`` reaches the flop (about 3.0 ns against 1.6 ns of insertion), so a write is sure to be taken by the second rising edge of ``clk`` after it, as the interface's C2 and C3 assume.
@@ -1678,7 +1720,9 @@ After revision C only three core_clk spare flops are free (one beside the harmon
 Revision C took both flops of the cluster at (1,680, 844) um and one of the cluster at (1,680, 817) um, so no free flop stands near the register file.
 A third change that needs a register or a read-back would therefore not fit.
 Revision D restores the full spare share and places it where the two changes show that changes land.
-The base, revisions B and C and the derivatives stay as released.
+The base, revisions B and C and the derivatives stayed as released at release 1.7.
+These counts are those of the release 1.7 base.
+On the base of release 1.8 revision C's change takes 23 cells (run record *Release 1.8: dropped-frame release and link reset mends*), and revision D's spare table still asks for the 51 cells of the two changes as first made.
 
 Function
 ~~~~~~~~

@@ -4,6 +4,13 @@ Lindesberg-CFB releases
 A release is a commit from which ``make signoff SIGNOFF_FLAGS=--release``, run in a fresh clone with an empty build folder, passed every configuration.
 The releases are listed newest first, each with what it closed and what its run showed.
 
+Release 1.8
+-----------
+
+Release 1.8 mends three defects that release 1.7 carried in every configuration (design review, rows 74 to 77): a dropped frame's release could send the sums of the frame 64 counts before it, a reset that reached the register file's readers of a link flop on different edges could end a waiting access with OKAY or clear only some sticky errors, and the first core access after an APB reset could be refused.
+Every configuration was laid out again with the mended units: the base, the compact derivative, the speed grade, the low-power revision, the two-lane derivative, the merged-memory derivative and revision D in new runs, and revisions B and C as metal-only changes of the new base.
+All nine gave ``SIGNOFF PASS`` in their record runs with the limits unchanged (run record *Release 1.8: dropped-frame release and link reset mends*).
+
 Release 1.7
 -----------
 

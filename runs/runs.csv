@@ -51,3 +51,12 @@ head_check_9258307,whole make signoff from a clean clone of 9258307 without the 
 revd_first_layout,sign-off of revision D's first layout with the base's global-route hook alone (SIGNOFF PASS; the project's reset spread failed at 0.829 ns at ss against the 0.7 ns window),3,17700,2884,249467,2.198,0,0.079,0,0,runs/revd.rst
 revd_record,sign-off record run of revision D with the speed grade's link-reset hook at global route on the layout of 67c6525 (SIGNOFF PASS; reset spread 0.216 ns at ss),3,17700,2884,249467,2.198,0,0.080,0,0,runs/revd.rst
 release17_revd_release,release sign-off of revision D from a clean clone (make signoff SIGNOFF_FLAGS=--release at 4d8b452; all nine pass with every project check in 67 min),3,17700,2884,249467,2.198,0,0.080,0,0,runs/revd.rst
+release18_record_base,sign-off record run of cfb on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),3,17731,2870,251226,2.240,0,0.069,0,0,runs/release18.rst
+release18_record_revb,sign-off record run of cfb_revb on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),3,17837,2882,251226,2.239,0,0.071,0,0,runs/release18.rst
+release18_record_revc,sign-off record run of cfb_revc on the mended units (signoff run signoff/cfb_revc.toml --record at a4a2a7d on the layout of a16330d; SIGNOFF PASS),3,17724,2886,251226,2.239,0,0.072,0,0,runs/release18.rst
+release18_record_compact,sign-off record run of cfb_compact on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),3,17837,2882,245372,2.348,0,0.066,0,0,runs/release18.rst
+release18_record_fast,sign-off record run of cfb_fast on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),3,18309,2882,247841,0.841,0,0.082,0,0,runs/release18.rst
+release18_record_lp,sign-off record run of cfb_lp on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),3,17860,2900,243358,1.059,0,0.077,0,0,runs/release18.rst
+release18_record_twolane,sign-off record run of cfb_2lane on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),2,12798,2285,185503,2.290,0,0.064,0,0,runs/release18.rst
+release18_record_merged,sign-off record run of cfb_merged on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),3,22781,4483,315962,1.234,0,0.069,0,0,runs/release18.rst
+release18_record_revd,sign-off record run of cfb_revd on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),3,17774,2886,243659,1.362,0,0.087,0,0,runs/release18.rst
