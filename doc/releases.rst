@@ -11,6 +11,10 @@ Release 1.8 mends three defects that release 1.7 carried in every configuration 
 Every configuration was laid out again with the mended units: the base, the compact derivative, the speed grade, the low-power revision, the two-lane derivative, the merged-memory derivative and revision D in new runs, and revisions B and C as metal-only changes of the new base.
 All nine gave ``SIGNOFF PASS`` in their record runs with the limits unchanged (run record *Release 1.8: dropped-frame release and link reset mends*).
 
+Its candidate commit is c54009a.
+A release run from a fresh clone of it rebuilt the nine layouts byte for byte as in the record build and gave ``SIGNOFF PASS`` with ``--release`` and records of 17 of 17 for six configurations (the base, revision B, the speed grade, the low-power revision, the compact and the two-lane derivative) before it was ended with the session, with no failure until then.
+Release 1.8 stands confirmed only once a whole release run of it passes.
+
 Release 1.7
 -----------
 

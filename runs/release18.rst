@@ -124,9 +124,28 @@ The directed core resets catch it (``make merged-staging-survivor-q``)::
 
     FAIL f, core reset alone in group 4 cycle 9: rst_n fell with 4 words in lane 0's write queue, ...
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` was started at 07:06 on 2026-12-23 in a fresh clone of c54009a, with an empty build folder and no other work on the machine.
+By 09:05 it had confirmed the frozen inputs, failed on each of their bad inputs as it must, rebuilt the nine layouts and built their hand-off views.
+The nine final DEF files are byte for byte those of the record build.
+Six configurations had given ``SIGNOFF PASS`` with ``--release``, each with ``record 17 of 17 items passed``::
+
+    SIGNOFF PASS cfb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_revb: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cfb_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_2lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfb_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The runs of revision C and the merged-memory derivative were still going and revision D's had not started, and the project checks had passed up to the merged-memory derivative's, with no failure, when the session stopped and ended the run.
+Release 1.8 is therefore not yet confirmed by a whole release run, and c54009a is its candidate.
+
 Not checked
 -----------
 
 * The race of design review row 78 has no check in the project. A case run outside it, with the core end's reset 0.3 ns ahead of the APB end's, ended a refused write with OKAY on the units of releases 1.7 and 1.8.
 * Revision D's spare table still asks for the 51 cells of revisions B's and C's changes as first made on the release 1.7 base.
+* The release run of c54009a did not end (section Release run), so revision C, the merged-memory derivative and revision D have no ``--release`` verdict at 1.8, only their record runs' ``SIGNOFF PASS``.
 * As for every release, the density rules are not run, and memory timing and power rest on the SRAM's typical view.

@@ -60,3 +60,4 @@ release18_record_lp,sign-off record run of cfb_lp on the mended units (make sign
 release18_record_twolane,sign-off record run of cfb_2lane on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),2,12798,2285,185503,2.290,0,0.064,0,0,runs/release18.rst
 release18_record_merged,sign-off record run of cfb_merged on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),3,22781,4483,315962,1.234,0,0.069,0,0,runs/release18.rst
 release18_record_revd,sign-off record run of cfb_revd on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),3,17774,2886,243659,1.362,0,0.087,0,0,runs/release18.rst
+release18_release_partial,release run of c54009a from a fresh clone (make signoff SIGNOFF_FLAGS=--release; nine layouts byte-equal to the record build; SIGNOFF PASS --release for cfb cfb_revb cfb_lp cfb_compact cfb_2lane cfb_fast; ended unfinished with the session),3,17731,2870,251226,2.240,0,0.069,0,0,runs/release18.rst
