@@ -266,14 +266,15 @@ signoff:
 # revc_paths.tcl) and the decision-edge harness added after it may gain reports. The
 # merged-memory derivative's files (merged/) must equal release 1.6, and its check rules
 # (checks.mk) and the schedule's proof added after it may gain reports. Revision D's files
-# (revd/) are its own. The units that release 1.8 mends in every configuration, the
-# patches rebased onto them, the spare and ECO scripts that its new layouts needed, and its
-# link reset and dropped-frame checks (MENDED_INPUTS) are that release's own, and are left
-# out of the older releases' lists. Each bad-input run changes one script in a clone and
+# (revd/) are its own. The units that releases 1.8 and 1.9 mend in every configuration, the
+# patches rebased onto them, the spare and ECO scripts that the new layouts needed, the link
+# reset and dropped-frame checks, and the reset-skew bench with its list of link-reset flops
+# (MENDED_INPUTS) are those releases' own, and are left out of the older releases' lists. Each bad-input run changes one script in a clone and
 # must fail.
 MENDED_INPUTS = rtl/cfb.v rtl/cfb_align.v rtl/cfb_probe_rx.v rtl/cfb_regs.v lp/rtl/cfb_align.v lp/rtl/cfb_sram.v merged/rtl/cfb.v \
 	eco/revb_rtl.patch eco/revc_rtl.patch flow/eco_revb.tcl flow/eco_revc.tcl flow/revc_plan.tcl \
-	merged/spares_chains.tcl flow/reset_spread.tcl tb/checks.mk tb/cfb_link_reset_tb.sv tb/cfb_drop_release_tb.sv
+	merged/spares_chains.tcl flow/reset_spread.tcl tb/checks.mk tb/cfb_link_reset_tb.sv tb/cfb_drop_release_tb.sv \
+	tb/cfb_reset_skew_tb.sv
 MENDED_EXCLUDED = $(foreach path,$(MENDED_INPUTS),':(exclude)$(path)')
 RELEASED_COMMIT = 0903425
 RELEASED_INPUTS = rtl constraints design.json eco ':(exclude)eco/revc*' tb tests/cases ':(exclude)tests/cases/lanes2_*' \

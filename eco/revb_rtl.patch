@@ -97,7 +97,7 @@
  
      // REQUEST CROSSING
      wire link_request;
-@@ -399,4 +416,17 @@
+@@ -404,4 +421,17 @@
          end
      end
  

@@ -302,9 +302,8 @@ module cfb_regs #(
 
     always @(posedge clk or negedge core_link_reset_n) begin
         if (!core_link_reset_n) begin
-            accepted       <= 1'b0;
-            host_request   <= {LANES{1'b0}};
-            result_refused <= 1'b0;
+            accepted     <= 1'b0;
+            host_request <= {LANES{1'b0}};
         end else begin
             if (arrive) begin
                 accepted <= 1'b1;
@@ -312,15 +311,21 @@ module cfb_regs #(
                 accepted <= 1'b0;
             end
 
-            if (act) begin
-                result_refused <= apply_serve & pending_at_arrival | coef_act & write_refused | ~core_ready;
-            end
-
             if (host_finish) begin
                 host_request <= {LANES{1'b0}};
             end else if (coef_issue) begin
                 host_request <= lane_select;
             end
+        end
+    end
+
+    // result_refused has no reset. The APB end reads it at the edge where done_held is high,
+    // and done_held takes another reset tree: a link reset that cleared result_refused first
+    // would turn a refusal into OKAY. It is written whenever a request acts, before the
+    // acknowledgement that carries it can leave.
+    always @(posedge clk) begin
+        if (act) begin
+            result_refused <= apply_serve & pending_at_arrival | coef_act & write_refused | ~core_ready;
         end
     end
 

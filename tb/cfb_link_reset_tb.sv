@@ -12,6 +12,7 @@ module cfb_link_reset_tb;
     localparam logic [11:0] ADDR_APPLY  = 12'h008;
     localparam logic [11:0] ADDR_STATUS = 12'h00C;
     localparam logic [11:0] ADDR_CLEAR  = 12'h010;
+    localparam logic [11:0] ADDR_COEF_0 = 12'h400;   // bank 0, word 0
     localparam logic [11:0] ADDR_COEF_1 = 12'h600;   // bank 1, word 0
 
     localparam int STATUS_PENDING = 17;
@@ -113,6 +114,7 @@ module cfb_link_reset_tb;
     int case_count = 0;
     int late_count [0:APB_SYNCS-1] = '{0, 0};
     int reader_cuts [0:1] = '{0, 0};          // core resets that met a waiting read, by held reader
+    int refusal_cuts = 0;                     // core resets that met the acknowledgement of a refusal
 
     function automatic void report_error(string message);
         error_count++;
@@ -408,6 +410,70 @@ module cfb_link_reset_tb;
         wait_core_ready();
     endtask
 
+    // CORE RESET AFTER A REFUSAL'S ACKNOWLEDGEMENT
+    // rst_n alone around the APB edge E + 1 after the edge E where the acknowledgement of a
+    // refused coefficient write (bank 0, the active bank) reaches done_held, the edge where
+    // result_error takes the core's answer. The core end's link reset reaches its flops
+    // SKEW_NS before E + 1 and the APB end's SKEW_NS after it, as with a skew between the two
+    // reset trees; the other two passes lower rst_n wholly before or wholly after the edge.
+    // The reset came while apb_pready was low, and the core refused the write, so every pass
+    // must end with PSLVERR, and bank 0 must keep its word.
+    localparam int CUT_SKEWED = 0;
+    localparam int CUT_BEFORE = 1;
+    localparam int CUT_AFTER  = 2;
+
+    task automatic refusal_case(int cut_kind);
+        logic [31:0] word;
+        string what;
+        bit cut;
+
+        cut = 1'b0;
+        what = (cut_kind == CUT_SKEWED) ? "core end's link reset before edge E + 1 and the APB end's after it"
+             : (cut_kind == CUT_BEFORE) ? "rst_n before edge E + 1" : "rst_n after edge E + 1";
+        power_on();
+        fork
+            apb_access(1'b1, ADDR_COEF_0, NEW_WORD);
+            begin
+                @(posedge dut.u_regs.u_link.done_held);
+                #(APB_HALF_NS * 2.0 - SKEW_NS - 0.01);
+                if (!access_done && apb_pready === 1'b0 && dut.u_regs.waiting === 1'b1
+                    && dut.u_regs.result_ready === 1'b0 && dut.u_regs.u_link.done_held === 1'b1) begin
+                    cut = 1'b1;
+                    case (cut_kind)
+                        CUT_SKEWED: begin
+                            force dut.core_link_reset_n = 1'b0;
+                            #(2.0 * SKEW_NS);
+                            rst_n = 1'b0;
+                            #1;
+                            release dut.core_link_reset_n;
+                        end
+                        CUT_BEFORE: rst_n = 1'b0;
+                        default: begin
+                            #(2.0 * SKEW_NS);
+                            rst_n = 1'b0;
+                        end
+                    endcase
+                end
+            end
+        join
+
+        if (cut) begin
+            case_count++;
+            refusal_cuts++;
+            if (access_error !== 1'b1)
+                report_error($sformatf("refused coefficient write with the %s: ended without PSLVERR", what));
+        end else begin
+            report_error($sformatf("bench: the refused coefficient write never waited at the acknowledgement (%s)", what));
+        end
+        repeat (4)
+            @(negedge apb_pclk);
+        rst_n = 1'b1;
+        wait_core_ready();
+        reg_read(ADDR_COEF_0, word);
+        if (word === NEW_WORD)
+            report_error($sformatf("refused coefficient write with the %s: bank 0 took the word", what));
+    endtask
+
     // APB RESET AT A CLEAR
     // apb_presetn alone, CUT_NS before or after the core edge where a CLEAR acts. A skewed
     // reset can give each sticky error the outcome of either pass, so the two passes must
@@ -469,10 +535,13 @@ module cfb_link_reset_tb;
         if (reader_cuts[1] == 0)
             report_error("bench: no core reset met a waiting coefficient read with result_ready held");
 
+        for (int cut_kind = CUT_SKEWED; cut_kind <= CUT_AFTER; cut_kind++)
+            refusal_case(cut_kind);
+
         clear_cut_case();
 
-        $display("%0d cases, %0d with u_apb_reset late, %0d with u_apb_link_reset late, %0d and %0d core resets under a read with result_error and result_ready held, %0d errors",
-                 case_count, late_count[0], late_count[1], reader_cuts[0], reader_cuts[1], error_count);
+        $display("%0d cases, %0d with u_apb_reset late, %0d with u_apb_link_reset late, %0d and %0d core resets under a read with result_error and result_ready held, %0d at a refusal's acknowledgement, %0d errors",
+                 case_count, late_count[0], late_count[1], reader_cuts[0], reader_cuts[1], refusal_cuts, error_count);
         if (error_count == 0) begin
             $display("LINK PASS");
         end else begin

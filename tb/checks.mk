@@ -7,7 +7,7 @@ PREMEND_DIR = $(CHECKS_DIR)/premend-$(PREMEND_COMMIT)
 
 .PHONY: premend-sources drop_release drop_release_bad drop_release_twolane drop_release_revb drop_release_revc \
 	drop_release_revd drop_release_lp drop_release_merged drop_release_fast drop_release_all \
-	link_reset link_reset_bad
+	link_reset link_reset_bad release18-sources link_refusal_bad
 
 premend-sources:
 	@mkdir -p $(PREMEND_DIR)/rtl
@@ -16,6 +16,19 @@ premend-sources:
 			|| exit 1; \
 	done
 	test $$(ls $(PREMEND_DIR)/rtl/*.v | wc -l) -eq $$(git ls-tree --name-only $(PREMEND_COMMIT) rtl/ | grep -c '\.v$$')
+
+# A copy of rtl/ at release 1.8, before result_refused was taken off the link reset, for the
+# bad input of the refusal case below.
+RELEASE18_COMMIT = c54009a
+RELEASE18_DIR = $(CHECKS_DIR)/release18-$(RELEASE18_COMMIT)
+
+release18-sources:
+	@mkdir -p $(RELEASE18_DIR)/rtl
+	for file in $$(git ls-tree --name-only $(RELEASE18_COMMIT) rtl/); do \
+		git show $(RELEASE18_COMMIT):$$file > $(RELEASE18_DIR)/$$file.$$$$ && mv $(RELEASE18_DIR)/$$file.$$$$ $(RELEASE18_DIR)/$$file \
+			|| exit 1; \
+	done
+	test $$(ls $(RELEASE18_DIR)/rtl/*.v | wc -l) -eq $$(git ls-tree --name-only $(RELEASE18_COMMIT) rtl/ | grep -c '\.v$$')
 
 # DROPPED-FRAME RELEASE
 # D set over APB, then a burst of lone cavity 0 beats that OVERRUN drops while two frames
@@ -68,8 +81,10 @@ drop_release_all: drop_release drop_release_twolane drop_release_revb drop_relea
 # Each APB synchronizer that takes part in the rise of apb_presetn resolves one edge late
 # in turn. An access that can end first on the register file's release edge R is refused
 # with no effect, and one that can end first on R + 1 is served. A core reset that reaches
-# busy_held before one of its readers must still end a waiting read with PSLVERR, and an
-# APB reset at the edge where a CLEAR acts must clear all sticky errors or none.
+# busy_held before one of its readers must still end a waiting read with PSLVERR, a core
+# reset whose two link ends take it on either side of the edge after a refusal's
+# acknowledgement must still end the refused write with PSLVERR, and an APB reset at the
+# edge where a CLEAR acts must clear all sticky errors or none.
 LINK_BENCH = tb/cfb_link_reset_tb.sv
 LINK_RTL ?= $(RTL)
 LINK_LOG ?= $(CHECKS_DIR)/link_reset.log
@@ -92,3 +107,15 @@ link_reset_bad: premend-sources
 	grep -q "APB reset at a CLEAR's act edge" $(PREMEND_DIR)/link_reset.log
 	grep -q 'ending on R + 1 with u_apb_link_reset late: ended with PSLVERR' $(PREMEND_DIR)/link_reset.log
 	grep -x 'LINK FAIL' $(PREMEND_DIR)/link_reset.log
+
+# At release 1.8 the core end's link reset cleared result_refused, so a core reset that
+# reached it before the edge after the acknowledgement, and done_held after that edge,
+# ended the refused write with OKAY. The other passes of the case, with rst_n wholly before
+# or after the edge, end with PSLVERR there too.
+link_refusal_bad: release18-sources
+	! $(MAKE) --no-print-directory link_reset LINK_RTL='$(RELEASE18_DIR)/rtl/*.v' \
+		LINK_LOG=$(RELEASE18_DIR)/link_reset.log > $(RELEASE18_DIR)/link_reset.make.log 2>&1
+	grep -q "refused coefficient write with the core end's link reset before edge E + 1 and the APB end's after it: ended without PSLVERR" \
+		$(RELEASE18_DIR)/link_reset.log
+	test $$(grep -c '^LINK ERROR' $(RELEASE18_DIR)/link_reset.log) -eq 1
+	grep -x 'LINK FAIL' $(RELEASE18_DIR)/link_reset.log
