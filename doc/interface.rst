@@ -357,7 +357,8 @@ APB reset alone (``apb_presetn``):
   An access whose access phase ends on the release edge is still refused, and one that ends on the next rising edge is served normally.
   ``apb_prdata`` still shows ID, CONFIG and STATUS for their addresses.
   An access that was waiting for the core ends so as well.
-  The core does not act on it after the reset, but it may have served it already if the request had reached the core.
+  A CLEAR that had reached the core before the reset still acts in its cycle K.
+  The core starts no other request after the reset, but it may have served one already if the request had reached the core.
 
 Every request between the domains (coefficient access, apply and clear) is reset at both ends by either reset, so neither reset can invent a request or replay an old one.
 Neither outcome depends on the order in which a reset reaches the flops of one end.

@@ -122,7 +122,8 @@ capture  1              0
 Both are asserted asynchronously and released through a ``cfb_reset_sync`` in their own domain, which ``scan_mode`` bypasses.
 Both ends of every toggle pair (memory access, apply, status clear) are reset by either reset.
 The core end has its own synchronizer (``u_core_link_reset``, from ``rst_n & apb_presetn``).
-The APB end takes the register file's synchronized reset ANDed with ``rst_n`` synchronized to ``apb_pclk`` (``u_apb_link_reset``), so it never leaves reset after the register file, and an access that ends on the edge after the register file's release finds the link ready.
+The APB end takes the register file's synchronized reset ANDed with ``rst_n`` synchronized to ``apb_pclk`` (``u_apb_link_reset``), so after an APB reset alone it leaves reset with the register file, and an access that ends on the edge after the register file's release finds the link ready.
+When ``rst_n`` rises last, it leaves on the second ``apb_pclk`` edge after that rise, within the memory sweep, in which core requests are refused.
 A reset of one domain alone therefore never invents or replays a request, and an access in flight ends with PSLVERR.
 Because a reset reaches the flops of one end at slightly different times, nothing in another reset domain reads a decode of several toggle flops.
 The register file reads busy and done from flops of the link reset, and in the core only ``accepted`` and the lane requests take the link reset, while the captured request fields have none, so a skewed reset can cancel an action but never change one.
