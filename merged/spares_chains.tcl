@@ -355,21 +355,33 @@ foreach spot $hot_spots {
 }
 
 # Spots whose anchors lie within a micron of each other would give two clusters
-# one name, so a repeated point moves two rows up until its name is free.
+# one name, so a repeated point moves two rows up, then two rows down, then half a
+# hot-spot offset to either side, and further each round, until its name is free.
+# Beside a macro or the core's edge the nearest row in one direction can be the
+# point's own row again.
 set point_names [dict create]
 set spread {}
 foreach point $points {
   lassign $point px py kind origin
   set name [format "spare_%d_%d" [expr { int($px / $dbu) }] [expr { int($py / $dbu) }]]
+  set start_x $px
   set start_y $py
-  set step 2
-  while { [dict exists $point_names $name] } {
-    lassign [nearest_row_point $rows $px [expr { $start_y + $step * $row_height }]] px py
-    set name [format "spare_%d_%d" [expr { int($px / $dbu) }] [expr { int($py / $dbu) }]]
-    incr step 2
-    if { $step > 40 } {
-      utl::error FLW 819 "spares: no free place near the $origin spot"
+  set moves {}
+  for { set round 1 } { $round <= 10 } { incr round } {
+    set dy [expr { 2 * $round * $row_height }]
+    set dx [expr { $round * $hot_offset_x / 2 }]
+    lappend moves [list 0 $dy] [list 0 [expr { -$dy }]] [list $dx 0] [list [expr { -$dx }] 0]
+  }
+  foreach move $moves {
+    if { ![dict exists $point_names $name] } {
+      break
     }
+    lassign $move dx dy
+    lassign [nearest_row_point $rows [expr { $start_x + $dx }] [expr { $start_y + $dy }]] px py
+    set name [format "spare_%d_%d" [expr { int($px / $dbu) }] [expr { int($py / $dbu) }]]
+  }
+  if { [dict exists $point_names $name] } {
+    utl::error FLW 819 "spares: no free place near the $origin spot"
   }
   dict set point_names $name 1
   lappend spread [list $px $py $kind $origin]
