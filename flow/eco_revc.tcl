@@ -65,8 +65,14 @@ set interlock_next [new_net u_regs.config_interlock_next]
 attach $load_keep A $config_write
 attach $load_keep B $interlock_out_n
 attach $load_keep Y $interlock_keep
+set write_bit_n [new_net u_regs.config_write_bit_n]
+set write_bit_far [new_net u_regs.config_write_bit]
+attach $write_near A $write_bit
+attach $write_near Y $write_bit_n
+attach $write_far A $write_bit_n
+attach $write_far Y $write_bit_far
 attach $load_gate A1 $config_write
-attach $load_gate A2 $write_bit
+attach $load_gate A2 $write_bit_far
 attach $load_gate B1 $interlock_keep
 attach $load_gate Y $interlock_next_n
 attach $load_next A $interlock_next_n
@@ -119,15 +125,21 @@ attach $any_far Y $any_there
 
 # DECISION
 # The hold loads interlock_on & any while beat_pending[0] is low and keeps its value
-# while it is high.
+# while it is high. beat_pending[0] reaches the decision through two inverters.
 set hold_request [new_net u_align.hold_request]
 set hold_next [new_net u_align.hold_next]
 set hold [[$decision findITerm Q] getNet]
-attach $judge A_N $pending0
+set pending_n [new_net u_align.beat_pending_first_n]
+set pending_far_net [new_net u_align.beat_pending_first]
+attach $pending_near A $pending0
+attach $pending_near Y $pending_n
+attach $pending_far A $pending_n
+attach $pending_far Y $pending_far_net
+attach $judge A_N $pending_far_net
 attach $judge B $interlock_on
 attach $judge C $any_there
 attach $judge X $hold_request
-attach $keep A1 $pending0
+attach $keep A1 $pending_far_net
 attach $keep A2 $hold
 attach $keep B1 $hold_request
 attach $keep X $hold_next

@@ -315,6 +315,28 @@ set any_near [nearest inv_2 [centre $any_error]]
 set any_far [nearest inv_4 [midpoint_of [centre $any_error] [centre $judge]]]
 set keep [nearest a21o_1 [centre $decision]]
 
+# Bit 31 of the write data reaches the load gate from its input buffer through two
+# inv_2 spread along the way, since the gate can stand 600 um away, too far for the
+# buffer's own slew. Few inv_4 spares are left, and the error OR needs one. These
+# two pairs take their spares after the other cells, which keep theirs.
+proc inverter_pair {from to shares} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set pair {}
+  foreach share $shares {
+    lappend pair [nearest inv_2 [list [expr { int($from_x + $share * ($to_x - $from_x)) }] \
+      [expr { int($from_y + $share * ($to_y - $from_y)) }]]]
+  }
+  return $pair
+}
+lassign [inverter_pair [centre [driver $write_bit]] [centre $load_gate] {0.35 0.7}] write_near write_far
+
+# The first beat's flop is a small one, and the decision can stand 250 um from it,
+# so its two readers there take it through two inv_2 that stand beside the flop,
+# where the second drives the way to them. Spread along the way, the pair took a
+# cluster 250 um off it and ran the first beat's nets beside revision B's flag.
+lassign [inverter_pair [centre [driver $pending0]] [centre $judge] {0.0 0.0}] pending_near pending_far
+
 set apb_reset [tree_net_near [[$config_flop findITerm RESET_B] getNet] [centre $interlock]]
 set sync_reset [tree_net_near [[[driver [lindex $errors 0]] findITerm RESET_B] getNet] [centre $stage1]]
 set decision_reset [tree_net_near [[$pending1_flop findITerm RESET_B] getNet] [centre $decision]]
@@ -370,12 +392,14 @@ set plan_taps [list \
 
 set plan_cells [list \
   [list "INTERLOCK" $interlock] [list "INTERLOCK kept" $load_keep] [list "INTERLOCK load" $load_gate] \
-  [list "next value" $load_next] [list "INTERLOCK read-back" $read_mux] \
+  [list "next value" $load_next] [list "write bit, first" $write_near] [list "write bit, second" $write_far] \
+  [list "INTERLOCK read-back" $read_mux] \
   [list "INTERLOCK out, first" [lindex $out_chain 0]] [list "INTERLOCK out, second" [lindex $out_chain 1]] \
   [list "INTERLOCK out, third" [lindex $out_chain 2]] [list "INTERLOCK out, fourth" [lindex $out_chain 3]] \
   [list "synchronizer 1" $stage1] [list "synchronizer 2" $stage2] \
   [list "no ORDER, TURN" $any_low] [list "no ORDER, OVERRUN, TURN" $any_mid] [list "no SPREAD, MISMATCH" $any_high] \
   [list "any error" $any_error] [list "any error, first" $any_near] [list "any error, second" $any_far] \
+  [list "first beat, first" $pending_near] [list "first beat, second" $pending_far] \
   [list "hold request" $judge] [list "hold next" $keep] [list "hold" $decision] [list "beat gate" $gate] \
   [list "beat out, first" $beat_near] [list "beat out, second" $beat_far]]
 
