@@ -167,7 +167,7 @@ lint:
 # own checks beside them. Every step runs after a
 # failure, and the failed steps are listed at the end.
 SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb \
-	xcheck xcheck_revb reset_skew link_reset link_reset_bad drop_release_all drop_release_bad cmul_check overflow_sim equiv-final equiv-revb layer_xor layer_xor_bad \
+	xcheck xcheck_revb reset_skew link_reset link_reset_bad link_refusal_bad drop_release_all drop_release_bad cmul_check overflow_sim equiv-final equiv-revb layer_xor layer_xor_bad \
 	floorplan_check_compact floorplan_check_compact_bad_share compact-equiv-synth compact-equiv-placed compact-equiv-final \
 	compact-clock-insertion compact-reset-spread compact-scan-sim compact-xcheck \
 	floorplan_check_fast floorplan_check_fast_bad_share fast-equiv-synth fast-equiv-placed fast-equiv-final \

@@ -522,11 +522,11 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - ``make link_reset`` (each APB synchronizer that takes part resolves one edge late) and ``make link_reset_bad``
      - closed
    * - 78
-     - The register file takes ``result_refused`` from the core end when ``done_held`` of the APB end is high. A core reset reaches the two ends through different trees, and where it clears ``result_refused`` before ``done_held`` at the edge after an acknowledgement, a refused write is reported done.
-     - low
-     - None in this release. Clearing ``result_refused`` only with the acknowledgement needs it off the core end's link reset, but the locked reset-skew bench lists it there, and the link-reset hook and ``make reset_spread`` read their flop lists from that bench.
-     - a case run outside the project while the link reset check was written (OKAY for a refused write with the core end's reset 0.3 ns ahead of the APB end's), on the units of releases 1.7 and 1.8
-     - open
+     - The register file takes ``result_refused`` from the core end when ``done_held`` of the APB end is high. A core reset reaches the two ends through different trees, and where it clears ``result_refused`` before ``done_held`` at the edge after an acknowledgement, a refused write ends with OKAY, and a refused coefficient read returns the previous read's word.
+     - high
+     - ``result_refused`` has no reset: it is written whenever a request acts, before the acknowledgement that carries it can leave. The reset-skew bench lists the five core-end flops without it.
+     - ``make link_reset`` (the core end's link reset 0.35 ns before the edge after a refused write's acknowledgement and the APB end's 0.35 ns after it) and ``make link_refusal_bad``, which must fail on the units of release 1.8
+     - closed
 
 
 Mutant outside the ports' reach

@@ -74,8 +74,8 @@ The tools that the targets need are listed in the `README <../README.rst>`__, se
      - ``signoff run --early`` on the placed DEF
    * - ``make reset_skew``, ``make cmul_check``, ``make overflow_sim``
      - the reset-skew check of the request crossing, the unit check of the lane multiplier, and the long bench run that drives every correction into its clamp
-   * - ``make link_reset``, ``make link_reset_bad``
-     - the link reset check (``tb/cfb_link_reset_tb.sv``): the register file's readers of ``busy_held`` one edge apart under a core reset, STATUS after an APB reset just before and just after a CLEAR's act edge, and each APB synchronizer resolving one edge late after an APB reset; the bad run takes the units of 8f067cf (``PREMEND_COMMIT``) and must fail on all three
+   * - ``make link_reset``, ``make link_reset_bad``, ``make link_refusal_bad``
+     - the link reset check (``tb/cfb_link_reset_tb.sv``): the register file's readers of ``busy_held`` one edge apart under a core reset, the two link ends' resets on either side of the edge after a refused write's acknowledgement, STATUS after an APB reset just before and just after a CLEAR's act edge, and each APB synchronizer resolving one edge late after an APB reset; ``link_reset_bad`` takes the units of 8f067cf (``PREMEND_COMMIT``) and must fail on the first and the last two, and ``link_refusal_bad`` takes those of release 1.8, c54009a (``RELEASE18_COMMIT``), and must fail on the refused write alone
    * - ``make drop_release``, ``make drop_release_all``, ``make drop_release_bad``
      - the dropped-frame release check (``tb/cfb_drop_release_tb.sv``) at D = 2 and 63 on the base's RTL, on the RTL of every configuration (two-lane, revisions B, C and D, low-power, merged-memory, speed grade), and on the units of 8f067cf, where it must fail
 

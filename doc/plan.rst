@@ -138,21 +138,20 @@ Each such flop is therefore read by one flop of another domain, or by several on
 * ``accepted`` and ``host_request`` are read by ``apply_pending`` alone in the core reset domain, and by each lane's host port, whose mixed outcomes all leave the lane idle once the request has gone.
   The sticky errors and revision B's flags take a CLEAR from ``clear_arm``, a flop of the core reset that takes the CLEAR at its arrival, so one CLEAR acts on all of them in cycle K or on none.
 
-The register file reads the refusal ``result_refused`` of the core end together with ``done_held`` of the APB end.
-A core reset that clears ``result_refused`` before the APB end's reset reaches ``done_held``, at the ``apb_pclk`` edge after an acknowledgement, reports a refused access as done.
-The window is the difference between the two ends' reset trees, and it stays open, because the locked reset-skew bench and the layout hooks that read its lists keep ``result_refused`` among the link-reset flops of the core end.
+The core's refusal ``result_refused``, which the register file reads together with ``done_held`` of the APB end, has no reset.
+It is written whenever a request acts, before the acknowledgement that carries it can leave, so a link reset that reaches the two ends on different edges cannot turn a refusal into a completed access.
 
 The reset-skew check (``make reset_skew``) forces the flops below in every split, some before a clock edge and the rest after it, at every edge of an access.
 Its window between the two groups is twice ``SKEW_NS`` in ``tb/cfb_reset_skew_tb.sv``, 0.7 ns, and must hold the routed spread of the link reset at these flops, which ``make reset_spread`` measures at ss, tt and ff (0.459 ns at ss and 0.169 ns at ff with the derates in the closure layout, and 0.646 ns at ss in the first lattice layout).
 A flop that later takes a link reset must be added to the bench's lists and to this table.
-The link reset check (``make link_reset``, ``tb/cfb_link_reset_tb.sv``) covers the readers: it holds ``result_ready`` or ``result_error`` one edge behind while ``busy_held`` takes a core reset under a waiting read, compares STATUS after an APB reset 0.3 ns before and after a CLEAR's act edge, and lets each APB synchronizer that takes part in an APB reset resolve one edge late.
+The link reset check (``make link_reset``, ``tb/cfb_link_reset_tb.sv``) covers the readers: it holds ``result_ready`` or ``result_error`` one edge behind while ``busy_held`` takes a core reset under a waiting read, lowers the core end's link reset 0.35 ns before the edge after a refused write's acknowledgement and the APB end's 0.35 ns after it, compares STATUS after an APB reset 0.3 ns before and after a CLEAR's act edge, and lets each APB synchronizer that takes part in an APB reset resolve one edge late.
 
-====  ===========================================================================================================================================  ========  ===================================
-end   flops (RTL names)                                                                                                                            clock     reset
-====  ===========================================================================================================================================  ========  ===================================
-APB   ``u_regs.u_link.request_toggle``, ``acknowledge_seen``, ``busy_held``, ``done_held``, ``u_acknowledge_sync.stage1``, ``stage2``              apb_pclk  ``u_apb_reset`` and ``u_apb_link_reset``
-core  ``u_regs.u_link.u_request_sync.stage1``, ``stage2``, ``acknowledge_toggle``, ``u_regs.accepted``, ``host_request[2:0]``, ``result_refused``  clk       link reset of ``u_core_link_reset``
-====  ===========================================================================================================================================  ========  ===================================
+====  ===============================================================================================================================  ========  ========================================
+end   flops (RTL names)                                                                                                                clock     reset
+====  ===============================================================================================================================  ========  ========================================
+APB   ``u_regs.u_link.request_toggle``, ``acknowledge_seen``, ``busy_held``, ``done_held``, ``u_acknowledge_sync.stage1``, ``stage2``  apb_pclk  ``u_apb_reset`` and ``u_apb_link_reset``
+core  ``u_regs.u_link.u_request_sync.stage1``, ``stage2``, ``acknowledge_toggle``, ``u_regs.accepted``, ``host_request[2:0]``          clk       link reset of ``u_core_link_reset``
+====  ===============================================================================================================================  ========  ========================================
 
 The core checks each coefficient write when it serves it and refuses a write to the active bank or during a pending apply.
 After a core reset the receiver takes frames only from the first beat with a turn marker, where the sample index is 0.

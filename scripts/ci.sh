@@ -80,6 +80,7 @@ base_group() {
     step reset-skew-bad bash -c '! make reset_skew_bad && grep -qx "SKEW FAIL" build/checks/reset_skew_bad/reset_skew.log'
     step link-reset make link_reset
     step link-reset-bad make link_reset_bad
+    step link-refusal-bad make link_refusal_bad
     step cmul-bad bash -c '! make cmul_check_bad && grep -qx "CMUL FAIL" build/cmul/cmul_wrap.log'
 }
 
