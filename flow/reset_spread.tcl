@@ -83,14 +83,42 @@ proc reset_arrival {pin edge} {
     if {$joint eq "" || [get_property [get_property $joint pin] direction] ne "output"} {
       error "early and late $edge paths from different sources"
     }
-    # The path's arrival at the gate can differ from the pin's by the other input's slew.
+    # Both arrivals are read on the early and late paths themselves, each from its own
+    # arrival at the gate, so that the gate's delay in each is the one that its own input
+    # and slew give: the gate's latest arrival can come through its other input, with
+    # another slew, and differ from the late path's by 0.04 ns. The cells after the gate
+    # must keep the edge, as the arcs' senses show.
     set start [get_property $joint pin]
-    if {abs([get_property $joint arrival] - [get_property $start arrival_max_$edge]) > 0.02} {
-      error "$edge at its reset is not a $edge at [get_full_name $start] ([get_property $joint arrival] against [get_property $start arrival_max_$edge])"
-    }
     set source [get_full_name [get_property $start instance]]
-    set early [expr {[get_property $pin arrival_min_$edge] - [get_property $start arrival_min_$edge]}]
-    set late [expr {[get_property $pin arrival_max_$edge] - [get_property $start arrival_max_$edge]}]
+    set delays {}
+    foreach delay {min max} {
+      set points [dict get $routes $delay]
+      set names [lmap point $points {get_full_name [get_property $point pin]}]
+      set at [lsearch -exact $names [get_full_name $start]]
+      if {$at < 0} {
+        error "$delay $edge path to its reset misses [get_full_name $start]"
+      }
+      set inversions 0
+      for {set i $at} {$i < [llength $points] - 1} {incr i} {
+        set from [get_property [lindex $points $i] pin]
+        set to [get_property [lindex $points [expr {$i + 1}]] pin]
+        if {[get_full_name [get_property $from instance]] ne [get_full_name [get_property $to instance]]} {
+          continue
+        }
+        set sense [get_property [get_timing_edges -from $from -to $to] sense]
+        if {$sense eq "negative_unate"} {
+          incr inversions
+        } elseif {$sense ne "positive_unate"} {
+          error "$edge at its reset is not a $edge at [get_full_name $start] ($sense arc at [get_full_name $to])"
+        }
+      }
+      if {$inversions % 2} {
+        error "$edge at its reset is not a $edge at [get_full_name $start]"
+      }
+      dict set delays $delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points $at] arrival]}]
+    }
+    set early [dict get $delays min]
+    set late [dict get $delays max]
     return [list $source $early $late]
   }
   set start [get_property [dict get $starts max] pin]
