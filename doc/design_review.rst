@@ -380,7 +380,7 @@ A reading of the revision B plan against the base's RTL, spare script and layout
    * - 54
      - The new crossing entry named a placeholder, so the INTERLOCK flop would fall to revision B's entry for its spare flops and pass for the wrong reason.
      - medium
-     - The entry names the INTERLOCK flop as the ECO finds it (``spare_1812_488_sdfrtp_3`` on the layout of release 1.8), ahead of the ``spare_*`` entry.
+     - The entry names the INTERLOCK flop as the ECO finds it (``spare_1758_499_sdfrtp_3`` on the layout of release 1.9), ahead of the ``spare_*`` entry.
      - sign-off's crossings check on ``signoff/cfb_revc.toml``
      - closed
    * - 55

@@ -104,7 +104,7 @@ Software must therefore write CLEAR so that it acts only after the release of th
 At D = 0 that is 143 cycles after the frame's last probe beat when the lanes were idle, so a CLEAR written as soon as STATUS shows the error can let the faulty frame itself leave.
 A CLEAR written earlier lets the held-back frames leave with the sample index and order that the fault gave them.
 
-It is made from revision B's signed-off layout by ``flow/eco_revc.tcl``, which connects 23 more spare cells and reroutes only the nets it touches.
+It is made from revision B's signed-off layout by ``flow/eco_revc.tcl``, which connects 27 more spare cells and reroutes only the nets it touches.
 No cell is added, removed, moved or resized against the base, the clock tree is the base's, and the layer XOR against the base finds every layer through li1 equal.
 Revision C's views therefore have the base's pins, size and obstructions.
 
@@ -240,18 +240,18 @@ combinational           8.1         7.6
 Each memory's ``clk0`` is gated by its select and pulses only when the memory is accessed, and ``clk1`` is held still in normal operation.
 The block's own static drop at the workload is 3.05 mV (0.17%) on the worse rail, with each memory at 3 mW, which leaves 2.8% of the 3% budget for the chip grid.
 
-The core clock arrives later than in the base, because the lanes' stage registers and the memories sit behind gates:
+The lanes' stage registers and the memories sit behind gates, and the revision's tree is built for them; at release 1.9 the core clock reaches the flops of the two at these times (``make clock_insertion_routed``, ``make lp-clock-insertion``):
 
 ======  ======================  ======================  ==========================
 corner  base, mean / latest     cfb_lp, mean / latest   cfb_lp memory pins, latest
 ======  ======================  ======================  ==========================
-ss      2.885 / 3.018 ns        3.284 / 3.413 ns        3.286 ns
-tt      1.598 / 1.663 ns        1.811 / 1.885 ns        1.800 ns
-ff      1.071 / 1.111 ns        1.214 / 1.265 ns        1.201 ns
+ss      3.151 / 3.311 ns        3.127 / 3.246 ns        3.117 ns
+tt      1.746 / 1.811 ns        1.719 / 1.769 ns        1.716 ns
+ff      1.175 / 1.209 ns        1.150 / 1.180 ns        1.148 ns
 ======  ======================  ======================  ==========================
 
 Both are under the 3.5 ns figure to which the neighbours build, flops and memory pins alike.
-The revision's outputs reach a neighbour up to 0.15 ns later at ff than the base's, which adds to the hold margin of the paths that it captures from ``drive_*`` and takes the same from their setup margin, and its inputs are captured later by the same amount.
+The revision's clock arrives up to 0.065 ns earlier than the base's, so its outputs reach a neighbour that much earlier, which takes from the hold margin of the paths that the neighbour captures from ``drive_*``, and its inputs are captured earlier by the same amount.
 The neighbours' paths must be checked with the revision's own views.
 
 * Scan has nine chains: chains 0 to 7 on ``clk`` with 349 flops, and chain 8 on ``apb_pclk`` with 134 flops.
@@ -294,14 +294,14 @@ combinational           7.6         7.4
 
 The block's own static drop at the workload is 2.53 mV (0.14%) on the worse rail, with each memory at 3 mW, which leaves 2.86% of the 3% budget for the chip grid.
 
-The core clock arrives earlier than in the low-power revision, because the trunk is shorter:
+The core clock arrives earlier than in the low-power revision, because the trunk is shorter (release 1.9, ``make lp-clock-insertion``, ``make twolane-clock-insertion``):
 
 ======  ======================  ========================  =============================
 corner  cfb_lp, mean / latest   cfb_2lane, mean / latest  cfb_2lane memory pins, latest
 ======  ======================  ========================  =============================
-ss      3.284 / 3.413 ns        2.852 / 3.020 ns          2.838 ns
-tt      1.811 / 1.885 ns        1.575 / 1.654 ns          1.555 ns
-ff      1.214 / 1.265 ns        1.058 / 1.109 ns          1.043 ns
+ss      3.127 / 3.246 ns        2.612 / 2.801 ns          2.647 ns
+tt      1.719 / 1.769 ns        1.443 / 1.535 ns          1.465 ns
+ff      1.150 / 1.180 ns        0.969 / 1.026 ns          0.980 ns
 ======  ======================  ========================  =============================
 
 Both are under the 3.5 ns figure to which the neighbours build, flops and memory pins alike, and the neighbours' paths must be checked with the derivative's own views.

@@ -571,7 +571,7 @@ Revision C
 Revision C is a second metal-only change of the base mask set, made on revision B's routed database with spare cells only.
 It adds the drive interlock of the interface's section *Revision C*: CONFIG[31] (INTERLOCK) reaches the core through a two-flop synchronizer, and each release is judged in the cycle of its first alignment read on the interlock in force and the five sticky errors.
 The base's RTL is frozen and only the nets of the tap list are kept by name, so the change taps the nets that revision B's routed database has and finds each by query (``flow/revc_plan.tcl``).
-The ECO (``flow/eco_revc.tcl``) connects 23 spare cells, adds, removes and moves none, and leaves the clock tree and every layer through li1 as in the base.
+The ECO (``flow/eco_revc.tcl``) connects 27 spare cells, adds, removes and moves none, and leaves the clock tree and every layer through li1 as in the base.
 
 Two points of the architecture's plan changed on the way:
 
@@ -585,24 +585,25 @@ Two points of the architecture's plan changed on the way:
 Taps
 ~~~~
 
-The taps and cells below are those of the ECO on the base of release 1.8 (run record *Release 1.8: dropped-frame release and link reset mends*).
+The taps and cells below are those of the ECO on the base of release 1.9 (run record *Release 1.9: refusal crossing mend*).
 Every tap is given by its net name in revision B's routed database, as the ECO finds it.
 CONFIG's read select survives as a net (the partner of CONFIG.BANK on the gate that drives ``apb_prdata[0]``), so the read-back stays in CONFIG and the STATUS fallback of the architecture's plan is not needed.
 Its write select is the enable of CONFIG's clock gate.
 
-==========================  ===============================  ======================================  ==========  ==================
-tap                         net                              driver                                  master      driver x, y (um)
-==========================  ===============================  ======================================  ==========  ==================
-CONFIG write select         ``net5695``                      ``rebuffer5695``                        inv_2       2,129.1, 436.6
-CONFIG read select          ``net3230``                      ``rebuffer3230``                        clkinv_2    2,180.9, 66.6
-write data bit 31           ``net251``                       ``input251``                            clkbuf_4    2,267.8, 170.0
-read word bit 31            ``port_net_apb_prdata_31_8017``  ``rebuffer3401``                        inv_2       2,211.9, 74.8
-ORDER to MISMATCH           ``u_regs.sticky_error[0..4]``    their flops                             sdfrtp_1/2  1,690.0 to 1,695.8, 545.4 to 569.8
-first beat pending          ``u_align.beat_pending[0]``      its flop                                sdfrtp_1    1,816.8, 760.2
-second beat pending         ``u_align.beat_pending[1]``      its flop                                sdfrtp_2    1,825.7, 771.1
-APB reset                   ``_01886_``                      ``_18610_``                             inv_4       1,982.4, 474.6
-core reset                  ``net4702``                      ``rebuffer4702``                        buf_6       1,550.4, 757.5
-==========================  ===============================  ======================================  ==========  ==================
+===================  ===============================  ================  ========  ==================================
+tap                  net                              driver            master    driver x, y (um)
+===================  ===============================  ================  ========  ==================================
+CONFIG write select  ``net6047``                      ``rebuffer6047``  inv_6     2,131.9, 107.4
+CONFIG read select   ``_00682_``                      ``_17420_``       and2_4    2,156.7, 36.7
+write data bit 31    ``net235``                       ``input235``      buf_2     2,260.9, 137.4
+read word bit 31     ``port_net_apb_prdata_31_7794``  ``rebuffer3602``  inv_6     2,198.6, 25.8
+ORDER to MISMATCH    ``u_regs.sticky_error[0..4]``    their flops       sdfrtp_1  1,650.2 to 1,670.5, 537.2 to 548.1
+first beat pending   ``u_align.beat_pending[0]``      its flop          sdfrtp_1  1,850.3, 782.0
+second beat pending  ``u_align.beat_pending[1]``      its flop          sdfrtp_4  1,862.1, 784.7
+APB reset            ``_01594_``                      ``_18364_``       inv_4     2,096.4, 463.8
+core reset (sync)    ``net4752``                      ``rebuffer4752``  buf_2     1,521.7, 773.8
+core reset (hold)    ``net4726``                      ``rebuffer4726``  buf_4     1,626.6, 773.8
+===================  ===============================  ================  ========  ==================================
 
 Cells
 ~~~~~
@@ -621,130 +622,152 @@ Distance is Manhattan, from the cell to the farthest other pin of any net that i
      - x, y (um)
      - reach (um)
    * - INTERLOCK
-     - ``spare_1812_488_sdfrtp_3``
+     - ``spare_1758_499_sdfrtp_3``
      - sdfrtp_4
-     - 1,818.8, 488.2
-     - 576.8
+     - 1,761.8, 499.1
+     - 508.9
    * - INTERLOCK kept
      - ``spare_1955_422_nor2_0``
      - nor2_1
-     - 1,959.4, 425.7
-     - 194.6
+     - 1,954.8, 425.7
+     - 495.3
    * - INTERLOCK load
      - ``spare_1955_422_a21oi_0``
      - a21oi_1
-     - 1,963.3, 425.7
-     - 560.2
+     - 1,955.9, 423.0
+     - 491.5
    * - next value
      - ``spare_1955_422_inv_1``
      - inv_2
-     - 1,950.6, 428.4
-     - 191.6
-   * - INTERLOCK read-back
-     - ``spare_2234_47_mux2_1``
-     - mux2_2
-     - 2,228.0, 47.6
-     - 132.0
-   * - INTERLOCK out, first
-     - ``spare_1812_488_inv_0``
+     - 1,954.3, 423.0
+     - 268.7
+   * - write bit, first
+     - ``spare_2198_295_inv_0``
      - inv_2
-     - 1,827.3, 488.2
-     - 585.4
+     - 2,196.3, 295.1
+     - 222.4
+   * - write bit, second
+     - ``spare_2198_295_inv_1``
+     - inv_2
+     - 2,197.7, 295.1
+     - 369.6
+   * - INTERLOCK read-back
+     - ``spare_2129_42_mux2_3``
+     - mux2_2
+     - 2,127.7, 39.4
+     - 236.2
+   * - INTERLOCK out, first
+     - ``spare_1758_499_inv_1``
+     - inv_2
+     - 1,768.0, 501.8
+     - 512.4
    * - INTERLOCK out, second
      - ``spare_1955_422_inv_0``
      - inv_2
-     - 1,947.4, 431.1
-     - 526.2
+     - 1,956.6, 431.1
+     - 513.8
    * - INTERLOCK out, third
-     - ``spare_2220_172_inv_1``
+     - ``spare_2220_178_inv_0``
      - inv_2
-     - 2,217.9, 175.4
-     - 526.2
+     - 2,220.2, 180.9
+     - 513.8
    * - INTERLOCK out, fourth
-     - ``spare_2220_172_inv_0``
+     - ``spare_2319_85_inv_1``
      - inv_2
-     - 2,223.9, 175.4
-     - 132.0
+     - 2,317.7, 85.7
+     - 236.2
    * - synchronizer 1
-     - ``spare_1557_798_sdfrtp_0``
+     - ``spare_1535_768_sdfrtp_0``
      - sdfrtp_4
-     - 1,554.8, 801.0
-     - 617.5
+     - 1,524.9, 771.1
+     - 513.7
    * - synchronizer 2
-     - ``spare_1557_798_sdfrtp_1``
+     - ``spare_1535_768_sdfrtp_1``
      - sdfrtp_4
-     - 1,552.5, 798.3
-     - 85.8
+     - 1,527.2, 768.4
+     - 81.7
    * - no ORDER, TURN
      - ``spare_1592_507_nor2_0``
      - nor2_1
-     - 1,592.3, 510.0
-     - 158.2
+     - 1,592.3, 504.6
+     - 240.2
    * - no ORDER, OVERRUN, TURN
      - ``spare_1592_507_nor2b_0``
      - nor2b_1
-     - 1,588.2, 510.0
-     - 158.4
+     - 1,593.7, 507.3
+     - 96.6
    * - no SPREAD, MISMATCH
      - ``spare_1592_507_a21oi_0``
      - a21oi_1
-     - 1,590.7, 510.0
-     - 244.5
+     - 1,588.4, 504.6
+     - 122.9
    * - any error
      - ``spare_1592_507_nand2_0``
      - nand2_1
-     - 1,587.2, 507.3
-     - 6.2
+     - 1,593.2, 510.0
+     - 10.3
    * - any error, first
      - ``spare_1592_507_inv_0``
      - inv_2
-     - 1,588.6, 507.3
-     - 183.9
+     - 1,591.8, 510.0
+     - 117.7
    * - any error, second
-     - ``spare_1737_542_inv_2``
+     - ``spare_1680_539_inv_2``
      - inv_4
-     - 1,734.4, 545.4
-     - 349.1
-   * - hold request
-     - ``spare_1629_798_and3b_0``
-     - and3b_1
-     - 1,635.5, 795.6
-     - 349.1
-   * - hold next
-     - ``spare_1629_768_a21o_1``
-     - a21o_1
-     - 1,634.8, 771.1
-     - 192.8
-   * - hold
-     - ``spare_1557_768_sdfrtp_0``
-     - sdfrtp_4
-     - 1,550.7, 771.1
-     - 87.1
-   * - beat gate
-     - ``spare_1629_768_and3b_0``
-     - and3b_1
-     - 1,635.1, 768.4
-     - 195.8
-   * - beat out, first
-     - ``spare_1725_749_inv_0``
+     - 1,676.9, 542.6
+     - 293.8
+   * - first beat, first
+     - ``spare_1834_926_inv_0``
      - inv_2
-     - 1,721.5, 752.1
-     - 102.8
+     - 1,833.3, 926.2
+     - 170.2
+   * - first beat, second
+     - ``spare_1834_926_inv_1``
+     - inv_2
+     - 1,828.7, 926.2
+     - 377.6
+   * - hold request
+     - ``spare_1607_768_and3b_0``
+     - and3b_1
+     - 1,608.8, 768.4
+     - 377.6
+   * - hold next
+     - ``spare_1607_795_a21o_1``
+     - a21o_1
+     - 1,613.2, 798.3
+     - 343.4
+   * - hold
+     - ``spare_1607_795_sdfrtp_1``
+     - sdfrtp_4
+     - 1,610.0, 795.6
+     - 13.9
+   * - beat gate
+     - ``spare_1607_795_and3b_0``
+     - and3b_1
+     - 1,619.0, 798.3
+     - 256.7
+   * - beat out, first
+     - ``spare_1705_757_inv_1``
+     - inv_2
+     - 1,711.9, 760.2
+     - 131.0
    * - beat out, second
-     - ``spare_1725_749_inv_2``
+     - ``spare_1705_757_inv_3``
      - inv_4
-     - 1,719.7, 752.1
-     - 224.0
+     - 1,713.7, 760.2
+     - 317.2
 
-The change takes 23 cells, within the goal of 30: four sdfrtp_4 (the INTERLOCK flop on ``apb_pclk``, two synchronizer stages and the hold on ``clk``), one mux2_2, seven inv_2, two inv_4, two and3b_1, two nor2_1, two a21oi_1, one a21o_1, and one each of nor2b_1 and nand2_1.
+The change takes 27 cells, within the goal of 30: four sdfrtp_4 (the INTERLOCK flop on ``apb_pclk``, two synchronizer stages and the hold on ``clk``), one mux2_2, eleven inv_2, two inv_4, two and3b_1, two nor2_1, two a21oi_1, one a21o_1, and one each of nor2b_1 and nand2_1.
 The only free mux2 cells stand by ``apb_prdata``, about 850 um from the APB spare flops, so only the read-back uses one, and the next value is formed in the gate cluster between the INTERLOCK flop and CONFIG's write select.
 There a nor2 of the write select and ~INTERLOCK gives ~write & INTERLOCK, the a21oi adds write & bit and inverts, and an inv_2 drives the flop's D (next = write & bit | ~write & INTERLOCK).
+Write data bit 31 reaches the a21oi from its input buffer, about 600 um away, through two inv_2 by the buffer.
 The bit reaches the read-back mux through four inv_2.
 The first stands beside the flop and also gives ~INTERLOCK to the nor2, the second is in the load's cluster, and the last two stand about 130 um from the mux.
 The error OR is built in the gate cluster about 100 um west of the sticky flops (an a21oi with one error on both inputs of its AND serves as a nor2) and crosses about 340 um to the decision through an inv_2 and an inv_4.
-The beat gate reaches its readers through an inv_2 and an inv_4.
+The beat gate reaches its readers through an inv_2 and an inv_4, and ``beat_pending[0]``, whose flop is an sdfrtp_1 about 250 um from the decision's two gates, reaches them through two inv_2 beside the flop.
+The two pairs take their spares after the other cells, so that those keep the spares that they had without them.
 On the base of release 1.5 the first ECO drove the long nets straight from nor2, nor3b and nor2b cells and missed the 0.75 ns slew limit at ss on 29 pins until repeaters were added and the OR was moved near the flops.
-On the base of release 1.8 the earlier script took its load mux by the APB port and missed the limit on 15 pins (worst 0.92 ns, the load mux's output 658 um from its inverter), and with the load formed from gate-cluster cells and the beat gate's two inverters no pin misses a slew, capacitance or fanout limit.
+On the base of release 1.8 the script of release 1.7 took its load mux by the APB port and missed the limit on 15 pins (worst 0.92 ns), and on the base of release 1.9 the script of release 1.8 missed it on 8 pins (worst 0.88 ns, ``beat_pending[0]`` driven straight to the decision); with the two inverter pairs sign-off's electrical check passes at every corner.
 The synchronizer's first stage feeds only the second, whose scan input it already was, and the sign-off configuration names the INTERLOCK flop in a crossing entry of its own ahead of revision B's entry for its spare flops.
 
 New paths, routed, in func mode from the flow's own extraction (``make revc-paths``):
@@ -758,28 +781,28 @@ New paths, routed, in func mode from the flow's own extraction (``make revc-path
      - hold at ff (ns)
      - bound
    * - ``apb_paddr`` to ``apb_prdata[31]`` through the read-back mux's select
-     - +2.641
-     - +0.468
+     - +2.708
+     - +0.441
      - the APB output budget
    * - the base's read word through the mux to ``apb_prdata[31]``
-     - +4.227
-     - +0.641
+     - +3.238
+     - +0.734
      - the APB output budget
-   * - CONFIG's write select and ``apb_pwdata[31]`` through the nor2 and the a21oi into INTERLOCK
-     - +17.199
-     - +0.365
+   * - CONFIG's write select and ``apb_pwdata[31]`` (through its two inverters) through the nor2 and the a21oi into INTERLOCK
+     - +17.222
+     - +0.515
      - 40 ns
    * - INTERLOCK to the synchronizer's first stage
-     - +11.315
+     - +11.333
      - none (false between the clocks)
      - 13.333 ns, ignoring clock latency
    * - the sticky errors through the OR into the hold
-     - +8.661
-     - +0.403
+     - +9.074
+     - +0.299
      - 13.333 ns
    * - the hold through the beat gate into the drive registers
-     - +6.756
-     - +0.603
+     - +7.790
+     - +0.617
      - 13.333 ns
 
 The crossing's data arrive about 2 ns after the INTERLOCK flop's clock edge at ss, and the core's clock reaches the first stage later than ``apb_pclk`` reaches the flop (about 3.0 ns against 1.6 ns of insertion), so a write is sure to be taken by the second rising edge of ``clk`` after it, as the interface's C2 and C3 assume.
@@ -1722,7 +1745,7 @@ A third change that needs a register or a read-back would therefore not fit.
 Revision D restores the full spare share and places it where the two changes show that changes land.
 The base, revisions B and C and the derivatives stayed as released at release 1.7.
 These counts are those of the release 1.7 base.
-On the base of release 1.8 revision C's change takes 23 cells (run record *Release 1.8: dropped-frame release and link reset mends*), and revision D's spare table still asks for the 51 cells of the two changes as first made.
+On the base of release 1.9 revision C's change takes 27 cells (run record *Release 1.9: refusal crossing mend*), and revision D's spare table still asks for the 51 cells of the two changes as first made.
 
 Function
 ~~~~~~~~
