@@ -4,6 +4,19 @@ Lindesberg-CFB releases
 A release is a commit from which ``make signoff SIGNOFF_FLAGS=--release``, run in a fresh clone with an empty build folder, passed every configuration.
 The releases are listed newest first, each with what it closed and what its run showed.
 
+Release 1.9
+-----------
+
+Release 1.9 is commit f73b646.
+It mends one defect that release 1.8 carried in every configuration (design review, row 78): a core reset whose two link ends took it on either side of the edge after a refused access's acknowledgement ended the access with OKAY, because the core end's link reset could clear the refusal first.
+The refusal flop now has no reset, and the reset-skew bench is the specification's current locked copy.
+Every configuration was laid out again: the base, the compact derivative, the speed grade, the low-power revision, the two-lane derivative, the merged-memory derivative and revision D in new runs, and revisions B and C as metal-only changes of the new base (run record *Release 1.9: refusal crossing mend*).
+
+The release run took 176 minutes (10,539 s) from a fresh clone with an empty build folder, with CI sharing the machine for 46 of them (run record *Release 1.9: refusal crossing mend*).
+It confirmed that the inputs of releases 1.0 to 1.6 are unchanged, with every bad input failing, rebuilt all nine configurations, gave ``SIGNOFF PASS`` with ``--release`` and records of 17 of 17 for each, and ended with ``sign-off and the project checks passed``.
+Its nine final DEF files equal those of the working build on which the records were made.
+The commits after it are documents and run records only.
+
 Release 1.8
 -----------
 
@@ -13,7 +26,7 @@ All nine gave ``SIGNOFF PASS`` in their record runs with the limits unchanged (r
 
 Its candidate commit is c54009a.
 A release run from a fresh clone of it rebuilt the nine layouts byte for byte as in the record build and gave ``SIGNOFF PASS`` with ``--release`` and records of 17 of 17 for six configurations (the base, revision B, the speed grade, the low-power revision, the compact and the two-lane derivative) before it was ended with the session, with no failure until then.
-Release 1.8 stands confirmed only once a whole release run of it passes.
+No whole release run of c54009a was made: release 1.9 replaced it.
 
 Release 1.7
 -----------

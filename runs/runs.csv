@@ -61,3 +61,12 @@ release18_record_twolane,sign-off record run of cfb_2lane on the mended units (m
 release18_record_merged,sign-off record run of cfb_merged on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),3,22781,4483,315962,1.234,0,0.069,0,0,runs/release18.rst
 release18_record_revd,sign-off record run of cfb_revd on the mended units (make signoff SIGNOFF_FLAGS=--record on a16330d; SIGNOFF PASS),3,17774,2886,243659,1.362,0,0.087,0,0,runs/release18.rst
 release18_release_partial,release run of c54009a from a fresh clone (make signoff SIGNOFF_FLAGS=--release; nine layouts byte-equal to the record build; SIGNOFF PASS --release for cfb cfb_revb cfb_lp cfb_compact cfb_2lane cfb_fast; ended unfinished with the session),3,17731,2870,251226,2.240,0,0.069,0,0,runs/release18.rst
+release19_base,release run of cfb from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17733,2870,251162,2.006,0,0.055,0,0,runs/release19.rst
+release19_revb,release run of cfb_revb from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17747,2882,251162,2.006,0,0.055,0,0,runs/release19.rst
+release19_revc,release run of cfb_revc from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17856,2886,251162,2.006,0,0.055,0,0,runs/release19.rst
+release19_compact,release run of cfb_compact from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17747,2882,242002,1.887,0,0.070,0,0,runs/release19.rst
+release19_fast,release run of cfb_fast from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,18336,2882,248862,0.777,0,0.099,0,0,runs/release19.rst
+release19_lp,release run of cfb_lp from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17825,2900,246932,1.640,0,0.081,0,0,runs/release19.rst
+release19_twolane,release run of cfb_2lane from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),2,12743,2285,181962,2.452,0,0.106,0,0,runs/release19.rst
+release19_merged,release run of cfb_merged from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,22813,4483,319957,1.391,0,0.086,0,0,runs/release19.rst
+release19_revd,release run of cfb_revd from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17753,2886,251801,2.281,0,0.047,0,0,runs/release19.rst
