@@ -97,7 +97,7 @@
  
      // REQUEST CROSSING
      wire link_request;
-@@ -404,4 +421,17 @@
+@@ -406,4 +423,17 @@
          end
      end
  

@@ -269,21 +269,23 @@ module cfb_regs #(
     wire act            = accepted & ~(|host_request);
     wire apply_serve    = act & (core_op == OP_APPLY);
     wire apply_accept   = apply_serve & ~pending_at_arrival & core_ready;
-    // A CLEAR acts in the cycle after its arrival, as every request does. clear_arm takes it
-    // at the arrival in a flop of the core's own reset, so that the sticky errors all take
-    // the clear from one flop, even when a link reset clears accepted in that cycle.
+    // A CLEAR acts in the cycle after its arrival, cycle K, as every request does. clear_taken,
+    // a flop of the core's own reset on the falling edge of clk, takes it from accepted in the
+    // middle of K, so that the sticky errors all take the clear from one flop that no link
+    // reset clears. accepted is a single flop that a link reset can only clear, and an
+    // arrival that a skewed link reset invents has cleared it again long before that edge.
     // dont_touch keeps the status clear a net of its own, which the saturation flags of a later metal change need.
-    reg clear_arm;
+    reg clear_taken;
 
-    always @(posedge clk or negedge core_reset_n) begin
+    always @(negedge clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            clear_arm <= 1'b0;
+            clear_taken <= 1'b0;
         end else begin
-            clear_arm <= arrive & (held_op == OP_CLEAR);
+            clear_taken <= accepted & (core_op == OP_CLEAR);
         end
     end
 
-    (* keep, dont_touch = "true" *) wire clear_now = clear_arm & core_ready;
+    (* keep, dont_touch = "true" *) wire clear_now = clear_taken & core_ready;
     wire coef_act       = act & core_op[1];
     wire write_refused  = host_write & ((host_index[7] == active_bank) | apply_pending);
     wire coef_issue     = coef_act & ~write_refused & core_ready;
