@@ -81,6 +81,9 @@ base_group() {
     step link-reset make link_reset
     step link-reset-bad make link_reset_bad
     step link-refusal-bad make link_refusal_bad
+    step link-reset-revb make link_reset_revb
+    step link-invent-bad make link_invent_bad
+    step link-invent-bad-revb make link_invent_bad_revb
     step cmul-bad bash -c '! make cmul_check_bad && grep -qx "CMUL FAIL" build/cmul/cmul_wrap.log'
 }
 

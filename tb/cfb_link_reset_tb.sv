@@ -19,6 +19,7 @@ module cfb_link_reset_tb;
     localparam int STATUS_READY   = 18;
 
     localparam logic [4:0]  STREAM_ERRORS = 5'b11001;   // MISMATCH, TURN and ORDER
+    localparam logic [3:0]  PRESET_FLAGS  = 4'b1010;    // saturation flags, where LINK_FLAGS is defined
     localparam logic [31:0] OLD_WORD      = 32'h1357_2468;
     localparam logic [31:0] NEW_WORD      = 32'h0246_1357;
 
@@ -115,6 +116,7 @@ module cfb_link_reset_tb;
     int late_count [0:APB_SYNCS-1] = '{0, 0};
     int reader_cuts [0:1] = '{0, 0};          // core resets that met a waiting read, by held reader
     int refusal_cuts = 0;                     // core resets that met the acknowledgement of a refusal
+    int invent_cuts = 0;                      // skewed APB resets with both toggles of the link at 1
 
     function automatic void report_error(string message);
         error_count++;
@@ -517,6 +519,106 @@ module cfb_link_reset_tb;
                                    early_sticky, late_sticky));
     endtask
 
+    // APB RESET AT THE MIDDLE OF A CLEAR'S CYCLE K
+    // The core takes a CLEAR from accepted at the falling edge of clk in the middle of cycle K.
+    // An APB reset CUT_NS before that edge cancels the CLEAR, and one CUT_NS after it lets the
+    // CLEAR act at the end of K; either way on every sticky error.
+    task automatic clear_take_pass(bit early);
+        logic [31:0] status;
+        logic [4:0]  expected;
+
+        expected = early ? STREAM_ERRORS : 5'd0;
+        power_on();
+        set_stream_errors();
+        fork
+            apb_access(1'b1, ADDR_CLEAR, 32'h1);
+            begin
+                @(posedge dut.u_regs.accepted);
+                #(CORE_HALF_NS + (early ? -CUT_NS : CUT_NS));
+                apb_presetn = 1'b0;
+            end
+        join
+        repeat (3)
+            @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+        repeat (3)
+            @(posedge apb_pclk);
+        case_count++;
+
+        reg_read(ADDR_STATUS, status);
+        if (status[4:0] !== expected)
+            report_error($sformatf("APB reset %s the falling edge in a CLEAR's cycle K: sticky errors %b, %b expected",
+                                   early ? "just before" : "just after", status[4:0], expected));
+    endtask
+
+    // APB RESET ALONE WITH BOTH TOGGLES AT 1
+    // After one CLEAR the link rests with request_toggle, the request synchronizer and
+    // acknowledge_toggle at 1, held_op still CLEAR and accepted at 0. The stream then sets the
+    // errors again, and apb_presetn falls alone with the link idle. The core end's link reset
+    // reaches one flop (acknowledge_toggle, or the request synchronizer's second stage)
+    // SKEW_NS before a rising edge E of clk and the other core-end flops SKEW_NS after it, so
+    // that the link decodes a request at E; the control pass lowers them all at once. No
+    // request was made, so every pass must keep the sticky errors, and on revision B's RTL
+    // (LINK_FLAGS) the saturation flags.
+    localparam int EARLY_NONE        = 0;
+    localparam int EARLY_ACKNOWLEDGE = 1;
+    localparam int EARLY_REQUEST     = 2;
+
+    task automatic invent_case(int early);
+        logic [31:0] status;
+        string what;
+
+        what = (early == EARLY_ACKNOWLEDGE) ? "acknowledge_toggle before edge E and the other core-end flops after it"
+             : (early == EARLY_REQUEST) ? "the request synchronizer's second stage before edge E and the other core-end flops after it"
+             : "every core-end flop at once";
+        power_on();
+        apb_access(1'b1, ADDR_CLEAR, 32'h1);
+        if (access_error !== 1'b0)
+            report_error("bench: CLEAR before the APB reset ended with PSLVERR");
+        set_stream_errors();
+`ifdef LINK_FLAGS
+        force dut.u_regs.saturation_flag = PRESET_FLAGS;
+        @(posedge clk);
+        #1;
+        release dut.u_regs.saturation_flag;
+`endif
+        repeat (4)
+            @(posedge clk);
+        if (dut.u_regs.u_link.request_toggle !== 1'b1 || dut.u_regs.u_link.u_request_sync.stage2 !== 1'b1
+            || dut.u_regs.u_link.acknowledge_toggle !== 1'b1 || dut.u_regs.accepted !== 1'b0)
+            report_error($sformatf("bench: the link does not rest with both toggles at 1 (%s)", what));
+
+        #(CORE_HALF_NS * 2.0 - SKEW_NS);
+        case (early)
+            EARLY_ACKNOWLEDGE: force dut.u_regs.u_link.acknowledge_toggle = 1'b0;
+            EARLY_REQUEST:     force dut.u_regs.u_link.u_request_sync.stage2 = 1'b0;
+            default: ;
+        endcase
+        if (early != EARLY_NONE)
+            #(2.0 * SKEW_NS);
+        apb_presetn = 1'b0;
+        #1;
+        release dut.u_regs.u_link.acknowledge_toggle;
+        release dut.u_regs.u_link.u_request_sync.stage2;
+        repeat (3)
+            @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+        repeat (3)
+            @(posedge apb_pclk);
+        case_count++;
+        invent_cuts++;
+
+        reg_read(ADDR_STATUS, status);
+        if (status[4:0] !== STREAM_ERRORS)
+            report_error($sformatf("APB reset alone with %s: sticky errors %b, %b expected",
+                                   what, status[4:0], STREAM_ERRORS));
+`ifdef LINK_FLAGS
+        if (status[11:8] !== PRESET_FLAGS)
+            report_error($sformatf("APB reset alone with %s: saturation flags %b, %b expected",
+                                   what, status[11:8], PRESET_FLAGS));
+`endif
+    endtask
+
     // MAIN
     initial begin : main
         for (int late = NONE_LATE; late < APB_SYNCS; late++)
@@ -539,9 +641,14 @@ module cfb_link_reset_tb;
             refusal_case(cut_kind);
 
         clear_cut_case();
+        clear_take_pass(1'b1);
+        clear_take_pass(1'b0);
 
-        $display("%0d cases, %0d with u_apb_reset late, %0d with u_apb_link_reset late, %0d and %0d core resets under a read with result_error and result_ready held, %0d at a refusal's acknowledgement, %0d errors",
-                 case_count, late_count[0], late_count[1], reader_cuts[0], reader_cuts[1], refusal_cuts, error_count);
+        for (int early = EARLY_NONE; early <= EARLY_REQUEST; early++)
+            invent_case(early);
+
+        $display("%0d cases, %0d with u_apb_reset late, %0d with u_apb_link_reset late, %0d and %0d core resets under a read with result_error and result_ready held, %0d at a refusal's acknowledgement, %0d APB resets with both toggles at 1, %0d errors",
+                 case_count, late_count[0], late_count[1], reader_cuts[0], reader_cuts[1], refusal_cuts, invent_cuts, error_count);
         if (error_count == 0) begin
             $display("LINK PASS");
         end else begin
