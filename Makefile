@@ -167,7 +167,7 @@ lint:
 # own checks beside them. Every step runs after a
 # failure, and the failed steps are listed at the end.
 SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_routed reset_spread scan_sim scan_sim_revb \
-	xcheck xcheck_revb reset_skew link_reset link_reset_bad link_refusal_bad drop_release_all drop_release_bad cmul_check overflow_sim equiv-final equiv-revb layer_xor layer_xor_bad \
+	xcheck xcheck_revb reset_skew link_reset link_reset_bad link_refusal_bad link_reset_revb link_invent_bad link_invent_bad_revb drop_release_all drop_release_bad cmul_check overflow_sim equiv-final equiv-revb layer_xor layer_xor_bad \
 	floorplan_check_compact floorplan_check_compact_bad_share compact-equiv-synth compact-equiv-placed compact-equiv-final \
 	compact-clock-insertion compact-reset-spread compact-scan-sim compact-xcheck \
 	floorplan_check_fast floorplan_check_fast_bad_share fast-equiv-synth fast-equiv-placed fast-equiv-final \
@@ -266,29 +266,31 @@ signoff:
 # revc_paths.tcl) and the decision-edge harness added after it may gain reports. The
 # merged-memory derivative's files (merged/) must equal release 1.6, and its check rules
 # (checks.mk) and the schedule's proof added after it may gain reports. Revision D's files
-# (revd/) are its own. The units that releases 1.8 and 1.9 mend in every configuration, the
-# patches rebased onto them, the spare and ECO scripts that the new layouts needed, the link
-# reset and dropped-frame checks, and the reset-skew bench with its list of link-reset flops
-# (MENDED_INPUTS) are those releases' own, and are left out of the older releases' lists. Each bad-input run changes one script in a clone and
+# (revd/) are its own. The units that releases 1.8, 1.9 and 1.10 mend in every configuration,
+# the patches rebased onto them, the spare, chain, floorplan-check and ECO scripts that the
+# new layouts needed, the link reset and dropped-frame checks, and the reset-skew bench with
+# its list of link-reset flops (MENDED_INPUTS) are those releases' own, and are left out of
+# the older releases' lists. Each bad-input run changes one script in a clone and
 # must fail.
 MENDED_INPUTS = rtl/cfb.v rtl/cfb_align.v rtl/cfb_probe_rx.v rtl/cfb_regs.v lp/rtl/cfb_align.v lp/rtl/cfb_sram.v merged/rtl/cfb.v \
 	eco/revb_rtl.patch eco/revc_rtl.patch flow/eco_revb.tcl flow/eco_revc.tcl flow/revc_plan.tcl \
 	merged/spares_chains.tcl flow/reset_spread.tcl tb/checks.mk tb/cfb_link_reset_tb.sv tb/cfb_drop_release_tb.sv \
-	tb/cfb_reset_skew_tb.sv
+	tb/cfb_reset_skew_tb.sv flow/spares_chains.tcl flow/compact/spares_chains.tcl fast/spares_chains.tcl \
+	lp/spares_chains.tcl twolane/spares_chains.tcl revd/spares_chains.tcl scripts/check_floorplan.py
 MENDED_EXCLUDED = $(foreach path,$(MENDED_INPUTS),':(exclude)$(path)')
 RELEASED_COMMIT = 0903425
 RELEASED_INPUTS = rtl constraints design.json eco ':(exclude)eco/revc*' tb tests/cases ':(exclude)tests/cases/lanes2_*' \
 	':(exclude)tests/cases/revc_*' tools/synth.tcl tools/tools.mk tools/equiv.sh flow ':(exclude)flow/compact' \
 	':(exclude)flow/*revc*' $(MENDED_EXCLUDED)
 COMPACT_RELEASED_COMMIT = 777847e
-COMPACT_RELEASED_INPUTS = flow/compact
+COMPACT_RELEASED_INPUTS = flow/compact $(MENDED_EXCLUDED)
 FAST_RELEASED_COMMIT = 5eb81f0
-FAST_RELEASED_INPUTS = fast ':(exclude)fast/fast.mk' ':(exclude)fast/stages.tcl'
+FAST_RELEASED_INPUTS = fast ':(exclude)fast/fast.mk' ':(exclude)fast/stages.tcl' $(MENDED_EXCLUDED)
 LP_RELEASED_COMMIT = c7f9d95
 LP_RELEASED_INPUTS = lp ':(exclude)lp/lp.mk' ':(exclude)lp/checks.mk' ':(exclude)lp/memory_paths.tcl' $(MENDED_EXCLUDED)
 TWOLANE_RELEASED_COMMIT = f4a1258
 TWOLANE_RELEASED_INPUTS = twolane ':(exclude)twolane/twolane.mk' ':(exclude)twolane/checks.mk' ':(exclude)twolane/cases.mk' \
-	'tests/cases/lanes2_*'
+	'tests/cases/lanes2_*' $(MENDED_EXCLUDED)
 REVC_RELEASED_COMMIT = 2ca6293
 REVC_RELEASED_INPUTS = 'eco/revc*' ':(exclude)eco/revc.mk' ':(exclude)eco/revc_checks.mk' ':(exclude)eco/revc_edges.sv' \
 	'tests/cases/revc_*' 'flow/*revc*' ':(exclude)flow/eco_revc.mk' ':(exclude)flow/revc_paths.tcl' $(MENDED_EXCLUDED)

@@ -184,7 +184,7 @@ foreach {port domain} $clock_ports {
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if { [is_flop $master_name] && $pin == "CLK" } {
+      if { [is_flop $master_name] && $pin in {CLK CLK_N} } {
         set flop_domain($inst) $domain
         set flop_negedge($inst) [expr { $inverted ^ [regexp {tn_[0-9]+$} $master_name] }]
         set flop_gated($inst) $gated

@@ -616,7 +616,7 @@ class Design:
         return None, None
 
     def clock_of(self, flop):
-        net = self.net_of.get((flop, "CLK"))
+        net = self.net_of.get((flop, "CLK")) or self.net_of.get((flop, "CLK_N"))
         seen = set()
         while net and net not in seen:
             seen.add(net)
