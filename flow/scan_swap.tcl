@@ -27,10 +27,14 @@ if { $scan_en_net == "NULL" } {
 
 # FLOPS TO SWAP
 set flops {}
+# A falling-edge flop keeps its master and joins no chain: at the front of a chain, the only
+# place where it holds a bit of its own, its scan input would be a path of half a period from
+# scan_in, which the port budget of 40% of the period cannot meet in func mode.
 set missing {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if { [regexp {__s?e?df[a-z]+_[0-9]+$} $master_name] && ![regexp {__se?df} $master_name] } {
+  if { [regexp {__s?e?df[a-z]+_[0-9]+$} $master_name] && ![regexp {__se?df} $master_name]
+       && ![regexp {tn_[0-9]+$} $master_name] } {
     set twin [scan_twin $db $master_name]
     if { $twin == "" } {
       lappend missing "[$inst getName] ($master_name)"

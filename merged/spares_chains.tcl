@@ -204,13 +204,21 @@ foreach {port domain} $clock_ports {
   }
 }
 
+# A flop without scan pins (a falling-edge flop, which the scan swap leaves as it is) joins
+# no chain and anchors no spare.
 set flops {}
 foreach inst [$block getInsts] {
   if { [is_flop [[$inst getMaster] getName]] } {
-    lappend flops $inst
     if { ![info exists flop_domain($inst)] } {
       utl::error FLW 812 "spares: flop [$inst getName] is on neither clock port"
     }
+    if { [[$inst getMaster] findMTerm SCD] == "NULL" } {
+      if { !$flop_negedge($inst) } {
+        utl::error FLW 820 "spares: rising-edge flop [$inst getName] has no scan pins"
+      }
+      continue
+    }
+    lappend flops $inst
   }
 }
 

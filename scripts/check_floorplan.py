@@ -1130,7 +1130,11 @@ def first_stage(design, flop):
 
 def check_chains(design, targets):
     flops = [name for name, component in design.d["components"].items() if FLOP.search(component["master"])]
-    unscanned = [f for f in flops if "SCD" not in design.lef[design.master(f)]["pins"]]
+    # A falling-edge flop stays off the chains (the scan swap leaves it), because its scan
+    # input at a chain's front would be a half-period path from scan_in in func mode.
+    off_chain = [f for f in flops if "SCD" not in design.lef[design.master(f)]["pins"]
+                 and "CLK_N" in design.lef[design.master(f)]["pins"]]
+    unscanned = [f for f in flops if "SCD" not in design.lef[design.master(f)]["pins"] and f not in off_chain]
     domain = {flop: design.clock_of(flop) for flop in flops}
     chains, problems, seen = [], [], Counter()
     core_chains = targets.core_chains
@@ -1168,13 +1172,15 @@ def check_chains(design, targets):
         if chain and first_stage(design, chain[-1]):
             problems.append(f"chain {index} ends on synchronizer first stage {plain(chain[-1])}")
         chains.append(chain)
-    missing = [f for f in flops if not seen[f]]
+    missing = [f for f in flops if not seen[f] and f not in off_chain]
     lengths = [len(c) for c in chains]
     core_lengths = lengths[:core_chains]
     balanced = bool(core_lengths) and \
         max(core_lengths) - min(core_lengths) <= max(3, targets.chain_balance * max(core_lengths))
     ok = not problems and not missing and not unscanned and balanced
     detail = f"{len(chains)} chains, lengths {' '.join(map(str, lengths))}, {len(flops)} flops"
+    if off_chain:
+        detail += f", {len(off_chain)} falling-edge flop{'s' if len(off_chain) > 1 else ''} off the chains ({plain(off_chain[0])})"
     if unscanned:
         detail += f", {len(unscanned)} without scan pins"
     if missing:

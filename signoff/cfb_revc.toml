@@ -86,7 +86,7 @@ reason = "core status levels read by the register file, and the request and ackn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_1758_499_sdfrtp_3"]
+from = ["spare_1823_496_sdfrtp_3"]
 reason = "CONFIG.INTERLOCK of revision C, an APB register built from a spare flop, read by the core through a two-flop synchronizer of spare flops on clk"
 
 [[crossing]]
