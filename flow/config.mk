@@ -92,7 +92,13 @@ export CTS_MAX_SKEW = 0.25
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/global_route_setup.tcl
 # The stock antenna repair runs without a ratio margin, so the hook repairs instead.
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/antenna_repair.tcl
+# Repair left the core end of the link reset 0.720 ns wide at ss in the release 1.10 layout
+# (host_request 0.5 ns after the other core-end flops), against the skew bench's 0.7 ns
+# window, so the speed grade's hook puts the flops of each link end on one reset net before
+# it runs the antenna repair.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/fast/global_route_hook.tcl
+export CFB_BASE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/antenna_repair.tcl
+export CFB_SKEW_BENCH = $(PROJECT_ROOT)/tb/cfb_reset_skew_tb.sv
 
 # DETAILED ROUTE
 # Antenna repair after the route places diodes, so the tie cells keep their padding there too.

@@ -55,7 +55,7 @@ FLOORPLAN_FILES = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SRAM_LEF) $(FLOW_SRAM_LIB) 
 PLACE_FILES = flow/global_place_hook.tcl flow/checks.tcl flow/sdc_check.tcl flow/padding.tcl flow/detail_place_hook.tcl \
 	$(wildcard flow/spares_chains.tcl)
 CTS_FILES = flow/cts_setup.tcl flow/macro_rows.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/test_controls.tcl
-GRT_FILES = flow/global_route_setup.tcl flow/antenna_repair.tcl flow/test_controls.tcl flow/padding.tcl
+GRT_FILES = fast/global_route_hook.tcl tb/cfb_reset_skew_tb.sv flow/global_route_setup.tcl flow/antenna_repair.tcl flow/test_controls.tcl flow/padding.tcl
 DRT_FILES = flow/padding.tcl
 
 $(FLOW_STAMPS)/floorplan: FORCE $(FLOORPLAN_FILES)
