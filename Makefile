@@ -277,7 +277,7 @@ MENDED_INPUTS = rtl/cfb.v rtl/cfb_align.v rtl/cfb_probe_rx.v rtl/cfb_regs.v lp/r
 	merged/spares_chains.tcl flow/reset_spread.tcl tb/checks.mk tb/cfb_link_reset_tb.sv tb/cfb_drop_release_tb.sv \
 	tb/cfb_reset_skew_tb.sv flow/spares_chains.tcl flow/compact/spares_chains.tcl fast/spares_chains.tcl \
 	lp/spares_chains.tcl twolane/spares_chains.tcl revd/spares_chains.tcl scripts/check_floorplan.py \
-	flow/scan_swap.tcl flow/config.mk flow/flow.mk
+	flow/scan_swap.tcl flow/config.mk flow/flow.mk lp/config.mk
 MENDED_EXCLUDED = $(foreach path,$(MENDED_INPUTS),':(exclude)$(path)')
 RELEASED_COMMIT = 0903425
 RELEASED_INPUTS = rtl constraints design.json eco ':(exclude)eco/revc*' tb tests/cases ':(exclude)tests/cases/lanes2_*' \

@@ -62,7 +62,13 @@ export CFB_PADDING_TCL = $(BASE_SOURCE)/padding.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(BASE_SOURCE)/cts_setup.tcl
+# The first layout of release 1.10 hung two levels of cluster buffers under lane 2's operand
+# stage gate, and its flops took the clock 3.603 ns after the pin at ss, over the 3.5 ns cap,
+# so the revision takes the two-lane derivative's hook, which clones each lane stage gate for
+# every cluster of at most CFB_GATE_LEAF flops, before it runs the base's set-up.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/twolane/cts_setup.tcl
+export CFB_BASE_CTS_TCL = $(BASE_SOURCE)/cts_setup.tcl
+export CFB_GATE_LEAF ?= 20
 export POST_CTS_TCL = $(BASE_SOURCE)/cts_repair.tcl
 export CFB_PORT_BUFFERS_TCL = $(BASE_SOURCE)/port_buffers.tcl
 export CFB_TEST_CONTROLS_TCL = $(BASE_SOURCE)/test_controls.tcl

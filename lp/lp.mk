@@ -148,7 +148,7 @@ LP_FLOORPLAN_FILES = $(LP_NETLIST) $(LP_SDC) $(LP_SRAM_LEF) $(LP_SRAM_LIB) tools
 	flow/pdn.tcl flow/pdn_pins.tcl flow/scan_swap.tcl
 LP_PLACE_FILES = flow/global_place_hook.tcl flow/checks.tcl lp/checks.tcl flow/sdc_check.tcl flow/padding.tcl \
 	flow/detail_place_hook.tcl lp/spares_chains.tcl
-LP_CTS_FILES = flow/cts_setup.tcl flow/macro_rows.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/test_controls.tcl
+LP_CTS_FILES = twolane/cts_setup.tcl flow/cts_setup.tcl flow/macro_rows.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/test_controls.tcl
 LP_GRT_FILES = fast/global_route_hook.tcl tb/cfb_reset_skew_tb.sv flow/global_route_setup.tcl flow/antenna_repair.tcl \
 	flow/test_controls.tcl flow/padding.tcl
 LP_DRT_FILES = flow/padding.tcl
