@@ -338,11 +338,11 @@ frozen_inputs_bad:
 	grep -q 'lp/rtl/cfb_lp_clock_gate.v' $(FROZEN_BAD_DIR)-lp.log
 	@echo "frozen_inputs fails on a changed lp/rtl/cfb_lp_clock_gate.v"
 	git -C $(FROZEN_BAD_DIR) checkout --quiet lp/rtl/cfb_lp_clock_gate.v
-	echo '# changed' >> $(FROZEN_BAD_DIR)/twolane/spares_chains.tcl
+	echo '# changed' >> $(FROZEN_BAD_DIR)/twolane/cts_setup.tcl
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-twolane.log 2>&1
-	grep -q 'twolane/spares_chains.tcl' $(FROZEN_BAD_DIR)-twolane.log
-	@echo "frozen_inputs fails on a changed twolane/spares_chains.tcl"
-	git -C $(FROZEN_BAD_DIR) checkout --quiet twolane/spares_chains.tcl
+	grep -q 'twolane/cts_setup.tcl' $(FROZEN_BAD_DIR)-twolane.log
+	@echo "frozen_inputs fails on a changed twolane/cts_setup.tcl"
+	git -C $(FROZEN_BAD_DIR) checkout --quiet twolane/cts_setup.tcl
 	echo '# changed' >> $(FROZEN_BAD_DIR)/eco/revc_bench.patch
 	! $(MAKE) --no-print-directory -C $(FROZEN_BAD_DIR) frozen_inputs > $(FROZEN_BAD_DIR)-revc.log 2>&1
 	grep -q 'eco/revc_bench.patch' $(FROZEN_BAD_DIR)-revc.log
