@@ -13,6 +13,7 @@ Rows 61 and 62 come from a review of the architecture's plan for the merged-memo
 Rows 63 to 66 come from a review of the project's own specification of the merged-memory derivative (plan, section *Merged-memory derivative*) against that plan, the derivative's first RTL and revision B's units, made after the RTL's first draft while its first layouts were judged, by a reviewer who worked concrete cycles through the schedule with a side-by-side simulation of the derivative and revision B. Row 67 was found while the directed runs were written.
 Rows 68 to 72 come from a review of the first plan for revision D after release 1.6, made from the documents and the two RTL patches alone, and row 73 was found while the plan's section *Revision D* was written.
 Rows 74 to 77 are defects found in the units of release 1.7 after its release, each with its failing case, and row 78 was found while their checks were written.
+Row 79 is a defect found in the units of release 1.9 after its release, with its failing case.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +381,7 @@ A reading of the revision B plan against the base's RTL, spare script and layout
    * - 54
      - The new crossing entry named a placeholder, so the INTERLOCK flop would fall to revision B's entry for its spare flops and pass for the wrong reason.
      - medium
-     - The entry names the INTERLOCK flop as the ECO finds it (``spare_1758_499_sdfrtp_3`` on the layout of release 1.9), ahead of the ``spare_*`` entry.
+     - The entry names the INTERLOCK flop as the ECO finds it (``spare_1823_496_sdfrtp_3`` on the layout of release 1.10), ahead of the ``spare_*`` entry.
      - sign-off's crossings check on ``signoff/cfb_revc.toml``
      - closed
    * - 55
@@ -526,6 +527,12 @@ A reading of the revision B plan against the base's RTL, spare script and layout
      - high
      - ``result_refused`` has no reset: it is written whenever a request acts, before the acknowledgement that carries it can leave. The reset-skew bench lists the five core-end flops without it.
      - ``make link_reset`` (the core end's link reset 0.35 ns before the edge after a refused write's acknowledgement and the APB end's 0.35 ns after it) and ``make link_refusal_bad``, which must fail on the units of release 1.8
+     - closed
+   * - 79
+     - After a CLEAR both toggles of the link rest at 1 and ``held_op`` still holds CLEAR. An APB reset alone that reaches ``acknowledge_toggle`` (or the request synchronizer's second stage) before a ``clk`` edge and the other core-end flops after it makes the arrival decode 1 at that edge, and ``clear_arm``, a flop of the core reset, takes it: the sticky errors and revision B's flags clear, where an APB reset alone must keep them.
+     - high
+     - ``clear_taken``, a flop of the core reset on the falling edge of ``clk``, takes ``accepted`` and the captured op in the middle of cycle K, and the errors and flags take the CLEAR from it; a decoded arrival has cleared ``accepted`` again long before that edge. A link reset before the falling edge in K cancels a CLEAR. The flop stays off the scan chains.
+     - ``make link_reset`` and ``make link_reset_revb`` (both skewed passes and an unskewed one keep errors 11001 and flags 1010; an APB reset just before the falling edge in K keeps every error and one just after it clears every one), and ``make link_invent_bad`` and ``link_invent_bad_revb``, which must fail on the units of release 1.9
      - closed
 
 

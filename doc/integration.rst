@@ -69,6 +69,7 @@ Test
 ``scan_mode`` and ``scan_en`` are static inputs, 0 in normal operation.
 In scan mode the reset pins act on the flops directly and the clock gates open on ``scan_en``.
 There are nine chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``clk`` with 345 or 346 flops, and chain 8 on ``apb_pclk`` with 130 flops.
+Every flop is on a chain but one in every configuration: the status clear's falling-edge flop ``u_regs.clear_taken``, which patterns must treat as uncontrolled and unobserved.
 The chains include the 26 spare flops and are the same in both revisions.
 Shift runs at 20 MHz.
 Chain 8 and chains 0 to 7 sit on different clocks, so a tester must pulse ``apb_pclk`` and ``clk`` as two clocks.

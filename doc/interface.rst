@@ -357,7 +357,7 @@ APB reset alone (``apb_presetn``):
   An access whose access phase ends on the release edge is still refused, and one that ends on the next rising edge is served normally.
   ``apb_prdata`` still shows ID, CONFIG and STATUS for their addresses.
   An access that was waiting for the core ends so as well.
-  A CLEAR that had reached the core before the reset still acts in its cycle K.
+  A CLEAR that had reached the core acts in its cycle K if the reset reaches the core after the falling edge of ``clk`` in the middle of K, and not at all if it comes before that edge; either way it clears every sticky error or none.
   The core starts no other request after the reset, but it may have served one already if the request had reached the core.
 
 Every request between the domains (coefficient access, apply and clear) is reset at both ends by either reset, so neither reset can invent a request or replay an old one.
@@ -422,7 +422,7 @@ The flags are set again only by a saturated sum after the receiver has taken a f
 An APB reset alone leaves the flags as they are, because they are held in the core and their synchronizer has no reset.
 During the APB reset ``apb_prdata`` shows them in STATUS like the other core state, for accesses that end with PSLVERR.
 The first access after the APB reset, whose access phase ends on the first rising edge after the release edge, is served normally and reads the flags unchanged.
-A CLEAR cut by an APB reset may have cleared them or not, as for the sticky errors.
+A CLEAR cut by an APB reset clears them together with the sticky errors or leaves them all, as given for the sticky errors.
 
 Registers
 ~~~~~~~~~

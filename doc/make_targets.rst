@@ -11,9 +11,9 @@ The tools that the targets need are listed in the `README <../README.rst>`__, se
    * - command
      - result
    * - ``make ci``
-     - the test command: model self-check, the case generator's byte-for-byte check at three and two lanes (and on a changed case, which must fail), documents, lint, the patched copies of revision B, the speed grade, the low-power revision, the two-lane derivative, revision C, the merged-memory derivative and revision D and a dry run of ``make signoff`` first, then fourteen groups side by side: (1) sign-off of lock, design, bench, coverage and mutants, both simulators, the overflow run, synthesis with its equivalence proof, the flow through placement with the placed netlist's equivalence proof, early sign-off on the placed DEF, the floorplan check, the scan shift simulation, the four-state reset check, the reset-skew check, the multiplier check, the tap check and the link reset check, with the floorplan, tap, reset-skew, multiplier and link reset checks once more on a bad input, which must fail; (2) revision B's sign-off of lock, design, bench, coverage and mutants, and the dropped-frame release check on every configuration's RTL and on a bad input; (3) the same for the speed grade; (4) the compact derivative, the speed grade and the low-power revision through placement, each with its placed netlist's equivalence proof, early sign-off, floorplan check and spare share on a bad input; (5) the low-power revision's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator, its wrapper assertion on a bad input, its memory wrapper check and the lockstep check against revision B, each also on a bad input; (6) the same for the two-lane derivative on its two-lane cases, with the multiplier's unit check on its mutant survivor; (7) the two-lane derivative's synthesis through placement, with its placed netlist's equivalence proof, early sign-off, floorplan check, and the check on a twice-cell netlist and on a misplaced memory; (8) revision C's sign-off of lock, design, bench, coverage and mutants, its lockstep check against revision B and its decision-edge harness, each also on a bad input; (9) the merged-memory derivative's sign-off of lock, design, bench, coverage and mutants and its bench in the simulator; (10) its lockstep check against revision B, with the lockstep check and the collision assertion each on a bad input; (11) its directed runs, also on a bad input, the directed core resets on the staging buffer's two mutant survivors and the proof of its memory schedule, also on a five-word write queue; (12) its synthesis through placement with its placed netlist's equivalence proof, early sign-off and floorplan check, the floorplan check also on a bad share and a bad channel; (13) revision D's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator and revision C's decision-edge harness on it, also on a bad input; (14) revision D's synthesis through placement with its placed netlist's equivalence proof, early sign-off, the tap check and the floorplan check against the base's placed layout (once the base's placement of group 1 is done), each also on bad inputs (a renamed keep-list net, a twice-cell netlist, the decision's drivers moved away from their spares and a moved pin); prints ``N passed, N failed in N s`` (111 steps in 2,715 s on a fresh clone of fea732e with an empty home folder beside the release 1.9 run, and 110 steps in 1,085 s on a fresh clone of c54009a with no other work on the machine, the longest group being (11) at 1,044 s)
+     - the test command: model self-check, the case generator's byte-for-byte check at three and two lanes (and on a changed case, which must fail), documents, lint, the patched copies of revision B, the speed grade, the low-power revision, the two-lane derivative, revision C, the merged-memory derivative and revision D and a dry run of ``make signoff`` first, then fourteen groups side by side: (1) sign-off of lock, design, bench, coverage and mutants, both simulators, the overflow run, synthesis with its equivalence proof, the flow through placement with the placed netlist's equivalence proof, early sign-off on the placed DEF, the floorplan check, the scan shift simulation, the four-state reset check, the reset-skew check, the multiplier check, the tap check and the link reset check (also on revision B's RTL), with the floorplan, tap, reset-skew, multiplier and link reset checks once more on a bad input, which must fail; (2) revision B's sign-off of lock, design, bench, coverage and mutants, and the dropped-frame release check on every configuration's RTL and on a bad input; (3) the same for the speed grade; (4) the compact derivative, the speed grade and the low-power revision through placement, each with its placed netlist's equivalence proof, early sign-off, floorplan check and spare share on a bad input; (5) the low-power revision's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator, its wrapper assertion on a bad input, its memory wrapper check and the lockstep check against revision B, each also on a bad input; (6) the same for the two-lane derivative on its two-lane cases, with the multiplier's unit check on its mutant survivor; (7) the two-lane derivative's synthesis through placement, with its placed netlist's equivalence proof, early sign-off, floorplan check, and the check on a twice-cell netlist and on a misplaced memory; (8) revision C's sign-off of lock, design, bench, coverage and mutants, its lockstep check against revision B and its decision-edge harness, each also on a bad input; (9) the merged-memory derivative's sign-off of lock, design, bench, coverage and mutants and its bench in the simulator; (10) its lockstep check against revision B, with the lockstep check and the collision assertion each on a bad input; (11) its directed runs, also on a bad input, the directed core resets on the staging buffer's two mutant survivors and the proof of its memory schedule, also on a five-word write queue; (12) its synthesis through placement with its placed netlist's equivalence proof, early sign-off and floorplan check, the floorplan check also on a bad share and a bad channel; (13) revision D's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator and revision C's decision-edge harness on it, also on a bad input; (14) revision D's synthesis through placement with its placed netlist's equivalence proof, early sign-off, the tap check and the floorplan check against the base's placed layout (once the base's placement of group 1 is done), each also on bad inputs (a renamed keep-list net, a twice-cell netlist, the decision's drivers moved away from their spares and a moved pin); prints ``N passed, N failed in N s`` (111 steps in 2,715 s on a fresh clone of fea732e with an empty home folder beside the release 1.9 run, and 110 steps in 1,085 s on a fresh clone of c54009a with no other work on the machine, the longest group being (11) at 1,044 s)
    * - ``make signoff``
-     - checks that every input of the base and revision B equals release 1.0, every input of the compact derivative release 1.1, the speed grade's constraints, settings, hooks and spare plan release 1.2, the low-power revision's units, settings, hooks and spare plan release 1.3, the two-lane derivative's settings, hooks, spare plan and cases release 1.4 and revision C's patches, bench files, cases and ECO scripts release 1.5 and the merged-memory derivative's files release 1.6, apart from the files that releases 1.8 and 1.9 mend or adapt (``MENDED_INPUTS``) (``make frozen_inputs``), rebuilds the base from the committed files to GDS, applies the revision B ECO and on its result the revision C ECO, lays out the compact derivative, the speed grade, the low-power revision, the two-lane derivative, the merged-memory derivative and revision D, builds the hand-off views of all nine, then runs the whole sign-off on the nine, at most three at once (``SIGNOFF_JOBS``), (``signoff/cfb.toml``, ``signoff/cfb_revb.toml``, ``signoff/cfb_compact.toml``, ``signoff/cfb_fast.toml``, ``signoff/cfb_lp.toml``, ``signoff/cfb_2lane.toml``, ``signoff/cfb_revc.toml``, ``signoff/cfb_merged.toml``, ``signoff/cfb_revd.toml``) and the project's own checks beside them, both layer XORs and their bad inputs among them; 176 minutes (10,539 s) in the release 1.9 run from a fresh clone of f73b646 with CI sharing the machine for 46 of them, and 67 minutes (4,011 s) in the release 1.7 run with no other work on the machine. ``COMPACT_SIGNOFF_FLAGS``, ``FAST_SIGNOFF_FLAGS``, ``LP_SIGNOFF_FLAGS``, ``TWOLANE_SIGNOFF_FLAGS``, ``REVC_SIGNOFF_FLAGS``, ``MERGED_SIGNOFF_FLAGS`` and ``REVD_SIGNOFF_FLAGS`` (for example ``--record``) apply to one configuration alone, so that the released figures are compared, and ``SIGNOFF_FLAGS=--release`` makes every run a release run. ``make -n signoff`` prints the commands and runs none
+     - checks that every input of the base and revision B equals release 1.0, every input of the compact derivative release 1.1, the speed grade's constraints, settings, hooks and spare plan release 1.2, the low-power revision's units, settings, hooks and spare plan release 1.3, the two-lane derivative's settings, hooks, spare plan and cases release 1.4 and revision C's patches, bench files, cases and ECO scripts release 1.5 and the merged-memory derivative's files release 1.6, apart from the files that releases 1.8, 1.9 and 1.10 mend or adapt (``MENDED_INPUTS``) (``make frozen_inputs``), rebuilds the base from the committed files to GDS, applies the revision B ECO and on its result the revision C ECO, lays out the compact derivative, the speed grade, the low-power revision, the two-lane derivative, the merged-memory derivative and revision D, builds the hand-off views of all nine, then runs the whole sign-off on the nine, at most three at once (``SIGNOFF_JOBS``), (``signoff/cfb.toml``, ``signoff/cfb_revb.toml``, ``signoff/cfb_compact.toml``, ``signoff/cfb_fast.toml``, ``signoff/cfb_lp.toml``, ``signoff/cfb_2lane.toml``, ``signoff/cfb_revc.toml``, ``signoff/cfb_merged.toml``, ``signoff/cfb_revd.toml``) and the project's own checks beside them, both layer XORs and their bad inputs among them; 176 minutes (10,539 s) in the release 1.9 run from a fresh clone of f73b646 with CI sharing the machine for 46 of them, and 67 minutes (4,011 s) in the release 1.7 run with no other work on the machine. ``COMPACT_SIGNOFF_FLAGS``, ``FAST_SIGNOFF_FLAGS``, ``LP_SIGNOFF_FLAGS``, ``TWOLANE_SIGNOFF_FLAGS``, ``REVC_SIGNOFF_FLAGS``, ``MERGED_SIGNOFF_FLAGS`` and ``REVD_SIGNOFF_FLAGS`` (for example ``--record``) apply to one configuration alone, so that the released figures are compared, and ``SIGNOFF_FLAGS=--release`` makes every run a release run. ``make -n signoff`` prints the commands and runs none
    * - ``make synth`` / ``make synth-lanes``
      - netlist at ``LANES`` = 3 (or both lane counts) in ``build/synth/``
    * - ``make bench``
@@ -74,8 +74,8 @@ The tools that the targets need are listed in the `README <../README.rst>`__, se
      - ``signoff run --early`` on the placed DEF
    * - ``make reset_skew``, ``make cmul_check``, ``make overflow_sim``
      - the reset-skew check of the request crossing, the unit check of the lane multiplier, and the long bench run that drives every correction into its clamp
-   * - ``make link_reset``, ``make link_reset_bad``, ``make link_refusal_bad``
-     - the link reset check (``tb/cfb_link_reset_tb.sv``): the register file's readers of ``busy_held`` one edge apart under a core reset, the two link ends' resets on either side of the edge after a refused write's acknowledgement, STATUS after an APB reset just before and just after a CLEAR's act edge, and each APB synchronizer resolving one edge late after an APB reset; ``link_reset_bad`` takes the units of 8f067cf (``PREMEND_COMMIT``) and must fail on the first and the last two, and ``link_refusal_bad`` takes those of release 1.8, c54009a (``RELEASE18_COMMIT``), and must fail on the refused write alone
+   * - ``make link_reset``, ``make link_reset_revb``, ``make link_reset_bad``, ``make link_refusal_bad``, ``make link_invent_bad``, ``make link_invent_bad_revb``
+     - the link reset check (``tb/cfb_link_reset_tb.sv``): the register file's readers of ``busy_held`` one edge apart under a core reset, the two link ends' resets on either side of the edge after a refused write's acknowledgement, STATUS after an APB reset just before and just after a CLEAR's act edge and just before and just after the falling edge in its cycle K, an APB reset alone with both toggles at 1 that reaches ``acknowledge_toggle`` or the request synchronizer's second stage before a clock edge and the other core-end flops after it, and each APB synchronizer resolving one edge late after an APB reset; ``link_reset_revb`` runs it on revision B's RTL with the saturation flags preset (``LINK_DEFINES=+define+LINK_FLAGS``); ``link_reset_bad`` takes the units of 8f067cf (``PREMEND_COMMIT``) and must fail on the first, the CLEAR's act edge and the late synchronizer, ``link_refusal_bad`` takes those of release 1.8, c54009a (``RELEASE18_COMMIT``), and must fail on the refused write and otherwise only on the faults that release 1.10 mends, and ``link_invent_bad`` and ``link_invent_bad_revb`` take those of release 1.9, f73b646 (``RELEASE19_COMMIT``, revision B's with that commit's patch), and must fail on both skewed passes of the APB reset with both toggles at 1 and not on its unskewed pass
    * - ``make drop_release``, ``make drop_release_all``, ``make drop_release_bad``
      - the dropped-frame release check (``tb/cfb_drop_release_tb.sv``) at D = 2 and 63 on the base's RTL, on the RTL of every configuration (two-lane, revisions B, C and D, low-power, merged-memory, speed grade), and on the units of 8f067cf, where it must fail
 

@@ -125,7 +125,7 @@ The core end has its own synchronizer (``u_core_link_reset``, from ``rst_n & apb
 The APB end takes the register file's synchronized reset ANDed with ``rst_n`` synchronized to ``apb_pclk`` (``u_apb_link_reset``), so after an APB reset alone it leaves reset with the register file, and an access that ends on the edge after the register file's release finds the link ready.
 When ``rst_n`` rises last, it leaves on the second ``apb_pclk`` edge after that rise, within the memory sweep, in which core requests are refused.
 A reset of one domain alone therefore never invents or replays a request, and an access in flight ends with PSLVERR.
-Because a reset reaches the flops of one end at slightly different times, nothing in another reset domain reads a decode of several toggle flops.
+Because a reset reaches the flops of one end at slightly different times, nothing in another reset domain takes its state from a decode of several toggle flops.
 The register file reads busy and done from flops of the link reset, and in the core only ``accepted`` and the lane requests take the link reset, while the captured request fields have none, so a skewed reset can cancel an action but never change one.
 This needs the reset to reach every flop of one end within one period of its clock (13.3 ns in the core, 40 ns at the APB end).
 The reset nets are buffer trees whose release is timed to the clock by the recovery checks, and the assertion takes the same buffers.
@@ -135,8 +135,13 @@ A flop that a link reset clears can also reach the flops of another reset domain
 Each such flop is therefore read by one flop of another domain, or by several only where every mix of their outcomes is one that an unskewed reset gives:
 
 * ``busy_held`` is read by ``result_ready`` and by the read result's clock gate. ``result_error`` is set when a request starts, and only the acknowledgement (``done_held``, its one reader) overwrites it, so an access that the reset cuts ends with PSLVERR on whichever edge each reader sees the fall.
-* ``accepted`` and ``host_request`` are read by ``apply_pending`` alone in the core reset domain, and by each lane's host port, whose mixed outcomes all leave the lane idle once the request has gone.
-  The sticky errors and revision B's flags take a CLEAR from ``clear_arm``, a flop of the core reset that takes the CLEAR at its arrival, so one CLEAR acts on all of them in cycle K or on none.
+* ``accepted`` and ``host_request`` are read in the core reset domain by ``apply_pending`` and ``clear_taken``, and by each lane's host port, whose mixed outcomes all leave the lane idle once the request has gone.
+  ``clear_taken`` is a flop of the core reset on the falling edge of ``clk``. It takes ``accepted`` and the captured op in the middle of cycle K, and the sticky errors and revision B's flags take a CLEAR from it alone, so one CLEAR acts on all of them at the end of K or on none.
+  A link reset that reaches ``accepted`` before that edge cancels the CLEAR, and one that comes after it lets the CLEAR act.
+  With both toggles at 1, a link reset that reaches one of them before a clock edge and the other after it decodes an arrival at that edge, but it clears ``accepted`` again within its spread, long before the falling edge, so no CLEAR follows.
+  ``clear_taken`` stays off the scan chains: at a chain's front, the only place where a falling-edge flop holds a bit of its own, its scan input would be a path of half a period from ``scan_in``, which the port budget of 40% of the period cannot meet in func mode.
+* The capture and pending clock gates take the arrival decode (``arrive``) and load fields that have no reset, so an arrival that a skewed link reset decodes loads them again: the captured fields with the last request's op, index and data, ``pending_at_arrival`` with the current pending apply, and the pending configuration with CONFIG when no apply is pending.
+  Only the act of a later arrival reads these fields, and that arrival loads them anew, so no outcome changes.
 
 The core's refusal ``result_refused``, which the register file reads together with ``done_held`` of the APB end, has no reset.
 It is written whenever a request acts, before the acknowledgement that carries it can leave, so a link reset that reaches the two ends on different edges cannot turn a refusal into a completed access.
@@ -144,7 +149,7 @@ It is written whenever a request acts, before the acknowledgement that carries i
 The reset-skew check (``make reset_skew``) forces the flops below in every split, some before a clock edge and the rest after it, at every edge of an access.
 Its window between the two groups is twice ``SKEW_NS`` in ``tb/cfb_reset_skew_tb.sv``, 0.7 ns, and must hold the routed spread of the link reset at these flops, which ``make reset_spread`` measures at ss, tt and ff (0.459 ns at ss and 0.169 ns at ff with the derates in the closure layout, and 0.646 ns at ss in the first lattice layout).
 A flop that later takes a link reset must be added to the bench's lists and to this table.
-The link reset check (``make link_reset``, ``tb/cfb_link_reset_tb.sv``) covers the readers: it holds ``result_ready`` or ``result_error`` one edge behind while ``busy_held`` takes a core reset under a waiting read, lowers the core end's link reset 0.35 ns before the edge after a refused write's acknowledgement and the APB end's 0.35 ns after it, compares STATUS after an APB reset 0.3 ns before and after a CLEAR's act edge, and lets each APB synchronizer that takes part in an APB reset resolve one edge late.
+The link reset check (``make link_reset``, ``tb/cfb_link_reset_tb.sv``) covers the readers: it holds ``result_ready`` or ``result_error`` one edge behind while ``busy_held`` takes a core reset under a waiting read, lowers the core end's link reset 0.35 ns before the edge after a refused write's acknowledgement and the APB end's 0.35 ns after it, compares STATUS after an APB reset 0.3 ns before and after a CLEAR's act edge, requires an APB reset 0.3 ns before the falling edge in the CLEAR's cycle K to keep every error and one 0.3 ns after it to clear every one, lowers ``acknowledge_toggle`` or the request synchronizer's second stage 0.35 ns before a clock edge and the other core-end flops 0.35 ns after it in an APB reset alone with both toggles at 1, which must keep every error (and on revision B's RTL, ``make link_reset_revb``, every flag), and lets each APB synchronizer that takes part in an APB reset resolve one edge late.
 
 ====  ===============================================================================================================================  ========  ========================================
 end   flops (RTL names)                                                                                                                clock     reset
@@ -500,7 +505,8 @@ A first lattice with weak spares everywhere routed revision B with 73 slew and 6
 Scan
 ----
 
-Every flop is replaced by its scan twin at the floorplan, with its test enable on ``scan_en``.
+Every rising-edge flop is replaced by its scan twin at the floorplan, with its test enable on ``scan_en``.
+The one falling-edge flop, the status clear's ``u_regs.clear_taken``, keeps its master (dfrtn_1) and joins no chain (section *Clocks, resets and modes*).
 After global placement the flow stitches 9 chains by location between ``scan_in[8:0]`` and ``scan_out[8:0]``:
 
 =======  =========  ==========
@@ -508,7 +514,7 @@ chain    clock      flops
 =======  =========  ==========
 0 to 7   core_clk   345 to 346
 8        apb_clk    130
-total               2,894
+total               2,895
 =======  =========  ==========
 
 The total includes the 26 spare flops (10 on core_clk, 16 on apb_clk).
@@ -516,7 +522,7 @@ The core_clk flops are cut into 8 vertical strips of equal flop count, and each 
 The number of columns is even, so a chain ends at the south edge near the scan pins.
 A core chain of 346 flops shifts in 17.3 us at 20 MHz.
 The stages of a synchronizer are chained back to back, so the first stage feeds only the second, and no chain ends on a synchronizer's first stage.
-Falling-edge flops go to the front of their chain.
+A flop without scan pins joins no chain; the stitch script would put a falling-edge scan flop at the front of its chain.
 ``scan_en`` gets its buffer tree from the timing repair after placement.
 In shift and capture, ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` drives the test enable of every clock gate, so the gated branches clock during shift.
 The macros are not scanned, and the registers of ``cfb_sram`` are in the chains.
@@ -585,25 +591,25 @@ Two points of the architecture's plan changed on the way:
 Taps
 ~~~~
 
-The taps and cells below are those of the ECO on the base of release 1.9 (run record *Release 1.9: refusal crossing mend*).
+The taps and cells below are those of the ECO on the base of release 1.10 (run record *Release 1.10: CLEAR crossing mend*).
 Every tap is given by its net name in revision B's routed database, as the ECO finds it.
 CONFIG's read select survives as a net (the partner of CONFIG.BANK on the gate that drives ``apb_prdata[0]``), so the read-back stays in CONFIG and the STATUS fallback of the architecture's plan is not needed.
 Its write select is the enable of CONFIG's clock gate.
 
-===================  ===============================  ================  ========  ==================================
-tap                  net                              driver            master    driver x, y (um)
-===================  ===============================  ================  ========  ==================================
-CONFIG write select  ``net6047``                      ``rebuffer6047``  inv_6     2,131.9, 107.4
-CONFIG read select   ``_00682_``                      ``_17420_``       and2_4    2,156.7, 36.7
-write data bit 31    ``net235``                       ``input235``      buf_2     2,260.9, 137.4
-read word bit 31     ``port_net_apb_prdata_31_7794``  ``rebuffer3602``  inv_6     2,198.6, 25.8
-ORDER to MISMATCH    ``u_regs.sticky_error[0..4]``    their flops       sdfrtp_1  1,650.2 to 1,670.5, 537.2 to 548.1
-first beat pending   ``u_align.beat_pending[0]``      its flop          sdfrtp_1  1,850.3, 782.0
-second beat pending  ``u_align.beat_pending[1]``      its flop          sdfrtp_4  1,862.1, 784.7
-APB reset            ``_01594_``                      ``_18364_``       inv_4     2,096.4, 463.8
-core reset (sync)    ``net4752``                      ``rebuffer4752``  buf_2     1,521.7, 773.8
-core reset (hold)    ``net4726``                      ``rebuffer4726``  buf_4     1,626.6, 773.8
-===================  ===============================  ================  ========  ==================================
+===================  ===============================  =================  =================  ==================================
+tap                  net                              driver             master             driver x, y (um)
+===================  ===============================  =================  =================  ==================================
+CONFIG write select  ``net6139``                      ``load_slew6139``  buf_4              2,161.1, 306.0
+CONFIG read select   ``_00699_``                      ``_17650_``        and2_4             2,168.2, 306.0
+write data bit 31    ``net267``                       ``input267``       clkbuf_1           2,242.3, 142.8
+read word bit 31     ``port_net_apb_prdata_31_8297``  ``rebuffer3610``   inv_2              2,316.8, 17.7
+ORDER to MISMATCH    ``u_regs.sticky_error[0..4]``    their flops        sdfrtp_2/sdfrtp_4  1,622.0 to 1,651.9, 561.7 to 567.1
+first beat pending   ``u_align.beat_pending[0]``      its flop           sdfrtp_1           1,831.0, 773.8
+second beat pending  ``u_align.beat_pending[1]``      its flop           sdfrtp_1           1,844.8, 782.0
+APB reset            ``_01457_``                      ``_18441_``        inv_4              2,012.7, 474.6
+core reset (sync)    ``net7420``                      ``rebuffer7586``   buf_4              1,633.5, 790.2
+core reset (hold)    ``net4712``                      ``rebuffer4712``   buf_2              1,722.2, 782.0
+===================  ===============================  =================  =================  ==================================
 
 Cells
 ~~~~~
@@ -622,152 +628,151 @@ Distance is Manhattan, from the cell to the farthest other pin of any net that i
      - x, y (um)
      - reach (um)
    * - INTERLOCK
-     - ``spare_1758_499_sdfrtp_3``
+     - ``spare_1823_496_sdfrtp_3``
      - sdfrtp_4
-     - 1,761.8, 499.1
-     - 508.9
+     - 1,829.9, 493.7
+     - 482.6
    * - INTERLOCK kept
      - ``spare_1955_422_nor2_0``
      - nor2_1
-     - 1,954.8, 425.7
-     - 495.3
+     - 1,957.5, 425.7
+     - 323.2
    * - INTERLOCK load
      - ``spare_1955_422_a21oi_0``
      - a21oi_1
-     - 1,955.9, 423.0
-     - 491.5
+     - 1,955.0, 423.0
+     - 323.0
    * - next value
      - ``spare_1955_422_inv_1``
      - inv_2
-     - 1,954.3, 423.0
-     - 268.7
+     - 1,956.6, 423.0
+     - 197.4
    * - write bit, first
-     - ``spare_2198_295_inv_0``
+     - ``spare_2094_85_inv_0``
      - inv_2
-     - 2,196.3, 295.1
-     - 222.4
+     - 2,098.3, 91.1
+     - 437.8
    * - write bit, second
-     - ``spare_2198_295_inv_1``
+     - ``spare_2077_507_inv_1``
      - inv_2
-     - 2,197.7, 295.1
-     - 369.6
+     - 2,076.7, 507.3
+     - 437.8
    * - INTERLOCK read-back
-     - ``spare_2129_42_mux2_3``
+     - ``spare_2231_289_mux2_1``
      - mux2_2
-     - 2,127.7, 39.4
-     - 236.2
+     - 2,230.8, 292.4
+     - 362.8
    * - INTERLOCK out, first
-     - ``spare_1758_499_inv_1``
+     - ``spare_1823_496_inv_0``
      - inv_2
-     - 1,768.0, 501.8
-     - 512.4
+     - 1,826.4, 496.4
+     - 476.4
    * - INTERLOCK out, second
      - ``spare_1955_422_inv_0``
      - inv_2
-     - 1,956.6, 431.1
-     - 513.8
+     - 1,947.4, 431.1
+     - 208.2
    * - INTERLOCK out, third
-     - ``spare_2220_178_inv_0``
+     - ``spare_2077_507_inv_0``
      - inv_2
-     - 2,220.2, 180.9
-     - 513.8
+     - 2,079.4, 507.3
+     - 318.9
    * - INTERLOCK out, fourth
-     - ``spare_2319_85_inv_1``
+     - ``spare_2318_425_inv_1``
      - inv_2
-     - 2,317.7, 85.7
-     - 236.2
+     - 2,314.0, 423.0
+     - 318.9
    * - synchronizer 1
-     - ``spare_1535_768_sdfrtp_0``
+     - ``spare_1664_798_sdfrtp_0``
      - sdfrtp_4
-     - 1,524.9, 771.1
-     - 513.7
+     - 1,657.4, 803.8
+     - 482.6
    * - synchronizer 2
-     - ``spare_1535_768_sdfrtp_1``
+     - ``spare_1664_798_sdfrtp_1``
      - sdfrtp_4
-     - 1,527.2, 768.4
-     - 81.7
+     - 1,661.1, 798.3
+     - 108.4
    * - no ORDER, TURN
      - ``spare_1592_507_nor2_0``
      - nor2_1
-     - 1,592.3, 504.6
-     - 240.2
+     - 1,589.5, 507.3
+     - 283.5
    * - no ORDER, OVERRUN, TURN
      - ``spare_1592_507_nor2b_0``
      - nor2b_1
-     - 1,593.7, 507.3
-     - 96.6
+     - 1,592.3, 510.0
+     - 175.3
    * - no SPREAD, MISMATCH
      - ``spare_1592_507_a21oi_0``
      - a21oi_1
-     - 1,588.4, 504.6
-     - 122.9
+     - 1,590.7, 504.6
+     - 170.0
    * - any error
      - ``spare_1592_507_nand2_0``
      - nand2_1
-     - 1,593.2, 510.0
-     - 10.3
+     - 1,590.5, 510.0
+     - 5.7
    * - any error, first
      - ``spare_1592_507_inv_0``
      - inv_2
-     - 1,591.8, 510.0
-     - 117.7
+     - 1,588.6, 510.0
+     - 202.3
    * - any error, second
-     - ``spare_1680_539_inv_2``
+     - ``spare_1760_545_inv_2``
      - inv_4
-     - 1,676.9, 542.6
-     - 293.8
+     - 1,755.6, 545.4
+     - 293.5
    * - first beat, first
      - ``spare_1834_926_inv_0``
      - inv_2
-     - 1,833.3, 926.2
-     - 170.2
+     - 1,833.8, 926.2
+     - 155.2
    * - first beat, second
      - ``spare_1834_926_inv_1``
      - inv_2
-     - 1,828.7, 926.2
-     - 377.6
+     - 1,831.5, 928.9
+     - 192.6
    * - hold request
-     - ``spare_1607_768_and3b_0``
+     - ``spare_1736_825_and3b_0``
      - and3b_1
-     - 1,608.8, 768.4
-     - 377.6
+     - 1,742.2, 825.5
+     - 293.5
    * - hold next
-     - ``spare_1607_795_a21o_1``
+     - ``spare_1736_825_a21o_1``
      - a21o_1
-     - 1,613.2, 798.3
-     - 343.4
+     - 1,745.2, 825.5
+     - 189.6
    * - hold
-     - ``spare_1607_795_sdfrtp_1``
+     - ``spare_1736_825_sdfrtp_1``
      - sdfrtp_4
-     - 1,610.0, 795.6
-     - 13.9
+     - 1,734.2, 825.5
+     - 35.2
    * - beat gate
-     - ``spare_1607_795_and3b_0``
+     - ``spare_1736_798_and3b_0``
      - and3b_1
-     - 1,619.0, 798.3
-     - 256.7
+     - 1,742.2, 798.3
+     - 144.3
    * - beat out, first
-     - ``spare_1705_757_inv_1``
+     - ``spare_1707_757_inv_1``
      - inv_2
-     - 1,711.9, 760.2
-     - 131.0
+     - 1,707.3, 752.1
+     - 81.2
    * - beat out, second
-     - ``spare_1705_757_inv_3``
+     - ``spare_1707_757_inv_3``
      - inv_4
-     - 1,713.7, 760.2
-     - 317.2
+     - 1,706.4, 754.8
+     - 201.2
 
 The change takes 27 cells, within the goal of 30: four sdfrtp_4 (the INTERLOCK flop on ``apb_pclk``, two synchronizer stages and the hold on ``clk``), one mux2_2, eleven inv_2, two inv_4, two and3b_1, two nor2_1, two a21oi_1, one a21o_1, and one each of nor2b_1 and nand2_1.
-The only free mux2 cells stand by ``apb_prdata``, about 850 um from the APB spare flops, so only the read-back uses one, and the next value is formed in the gate cluster between the INTERLOCK flop and CONFIG's write select.
+The free mux2 cells stand toward ``apb_prdata``, about 600 um from the INTERLOCK flop, so only the read-back uses one, and the next value is formed in the gate cluster between the INTERLOCK flop and CONFIG's write select.
 There a nor2 of the write select and ~INTERLOCK gives ~write & INTERLOCK, the a21oi adds write & bit and inverts, and an inv_2 drives the flop's D (next = write & bit | ~write & INTERLOCK).
-Write data bit 31 reaches the a21oi from its input buffer, about 600 um away, through two inv_2 by the buffer.
+Write data bit 31 reaches the a21oi from its input buffer, about 570 um away, through two inv_2 on the way.
 The bit reaches the read-back mux through four inv_2.
-The first stands beside the flop and also gives ~INTERLOCK to the nor2, the second is in the load's cluster, and the last two stand about 130 um from the mux.
-The error OR is built in the gate cluster about 100 um west of the sticky flops (an a21oi with one error on both inputs of its AND serves as a nor2) and crosses about 340 um to the decision through an inv_2 and an inv_4.
-The beat gate reaches its readers through an inv_2 and an inv_4, and ``beat_pending[0]``, whose flop is an sdfrtp_1 about 250 um from the decision's two gates, reaches them through two inv_2 beside the flop.
-The two pairs take their spares after the other cells, so that those keep the spares that they had without them.
-On the base of release 1.5 the first ECO drove the long nets straight from nor2, nor3b and nor2b cells and missed the 0.75 ns slew limit at ss on 29 pins until repeaters were added and the OR was moved near the flops.
-On the base of release 1.8 the script of release 1.7 took its load mux by the APB port and missed the limit on 15 pins (worst 0.92 ns), and on the base of release 1.9 the script of release 1.8 missed it on 8 pins (worst 0.88 ns, ``beat_pending[0]`` driven straight to the decision); with the two inverter pairs sign-off's electrical check passes at every corner.
+The first stands beside the flop and also gives ~INTERLOCK to the nor2, the second is in the load's cluster, and the last two stand about 370 and 210 um from the mux.
+The error OR is built in the gate cluster about 60 um south-west of the sticky flops (an a21oi with one error on both inputs of its AND serves as a nor2) and crosses about 290 um to the decision through an inv_2 and an inv_4.
+The beat gate reaches its readers through an inv_2 and an inv_4, and ``beat_pending[0]``, whose flop is an sdfrtp_1 about 140 um from the decision's two gates, reaches them through two inv_2 about 150 um north of the flop.
+The two pairs of inv_2 on write data bit 31 and ``beat_pending[0]`` take their spares after the other cells, so that those keep the spares that they would have without them.
+With them, sign-off's electrical check passes at every corner.
 The synchronizer's first stage feeds only the second, whose scan input it already was, and the sign-off configuration names the INTERLOCK flop in a crossing entry of its own ahead of revision B's entry for its spare flops.
 
 New paths, routed, in func mode from the flow's own extraction (``make revc-paths``):
@@ -781,28 +786,28 @@ New paths, routed, in func mode from the flow's own extraction (``make revc-path
      - hold at ff (ns)
      - bound
    * - ``apb_paddr`` to ``apb_prdata[31]`` through the read-back mux's select
-     - +2.708
-     - +0.441
+     - +3.076
+     - +0.596
      - the APB output budget
    * - the base's read word through the mux to ``apb_prdata[31]``
-     - +3.238
-     - +0.734
+     - +3.059
+     - +0.820
      - the APB output budget
    * - CONFIG's write select and ``apb_pwdata[31]`` (through its two inverters) through the nor2 and the a21oi into INTERLOCK
-     - +17.222
-     - +0.515
+     - +18.517
+     - +0.536
      - 40 ns
    * - INTERLOCK to the synchronizer's first stage
-     - +11.333
+     - +11.357
      - none (false between the clocks)
      - 13.333 ns, ignoring clock latency
    * - the sticky errors through the OR into the hold
-     - +9.074
-     - +0.299
+     - +8.947
+     - +0.314
      - 13.333 ns
    * - the hold through the beat gate into the drive registers
-     - +7.790
-     - +0.617
+     - +7.464
+     - +0.588
      - 13.333 ns
 
 The crossing's data arrive about 2 ns after the INTERLOCK flop's clock edge at ss, and the core's clock reaches the first stage later than ``apb_pclk`` reaches the flop (about 3.0 ns against 1.6 ns of insertion), so a write is sure to be taken by the second rising edge of ``clk`` after it, as the interface's C2 and C3 assume.
@@ -1745,7 +1750,7 @@ A third change that needs a register or a read-back would therefore not fit.
 Revision D restores the full spare share and places it where the two changes show that changes land.
 The base, revisions B and C and the derivatives stayed as released at release 1.7.
 These counts are those of the release 1.7 base.
-On the base of release 1.9 revision C's change takes 27 cells (run record *Release 1.9: refusal crossing mend*), and revision D's spare table still asks for the 51 cells of the two changes as first made.
+On the base of release 1.10 revision C's change takes 27 cells (run record *Release 1.10: CLEAR crossing mend*), and revision D's spare table still asks for the 51 cells of the two changes as first made.
 
 Function
 ~~~~~~~~
