@@ -4,7 +4,7 @@ Lindesberg-CFB derivatives
 Five derivatives carry revision B's function in mask sets of their own.
 The compact, the two-lane and the merged-memory derivative have outlines of their own, while the speed grade and the low-power revision keep the base's outline, pins and memory positions as drop-ins for the base.
 Each was signed off at its own release.
-At release 1.9 every derivative was laid out again with the mended register file and signed off with its limits unchanged, and its figures of that release are in the run record *Release 1.9: refusal crossing mend*.
+At release 1.10 every derivative was laid out again with the mended register file and signed off with its limits unchanged, and its figures of that release are in the run record *Release 1.10: CLEAR crossing mend*; the low-power revision now takes the two-lane derivative's clock-tree hook.
 The pictures and tables below are those of each derivative's own release.
 The routed pictures are drawn to the same scale as the base's picture in the `README <../README.rst>`__, the base's and revision D's figures are given there, and revision B's in `Lindesberg-CFB releases <releases.rst>`__.
 

@@ -241,18 +241,18 @@ combinational           8.1         7.6
 Each memory's ``clk0`` is gated by its select and pulses only when the memory is accessed, and ``clk1`` is held still in normal operation.
 The block's own static drop at the workload is 3.05 mV (0.17%) on the worse rail, with each memory at 3 mW, which leaves 2.8% of the 3% budget for the chip grid.
 
-The lanes' stage registers and the memories sit behind gates, and the revision's tree is built for them; at release 1.9 the core clock reaches the flops of the two at these times (``make clock_insertion_routed``, ``make lp-clock-insertion``):
+The lanes' stage registers and the memories sit behind gates, and the revision's tree is built for them, with each lane stage gate cloned for every cluster of at most 20 flops; at release 1.10 the core clock reaches the flops of the two at these times (``make clock_insertion_routed``, ``make lp-clock-insertion``):
 
 ======  ======================  ======================  ==========================
 corner  base, mean / latest     cfb_lp, mean / latest   cfb_lp memory pins, latest
 ======  ======================  ======================  ==========================
-ss      3.151 / 3.311 ns        3.127 / 3.246 ns        3.117 ns
-tt      1.746 / 1.811 ns        1.719 / 1.769 ns        1.716 ns
-ff      1.175 / 1.209 ns        1.150 / 1.180 ns        1.148 ns
+ss      2.936 / 3.029 ns        3.185 / 3.367 ns        3.197 ns
+tt      1.633 / 1.674 ns        1.752 / 1.841 ns        1.763 ns
+ff      1.103 / 1.125 ns        1.176 / 1.229 ns        1.185 ns
 ======  ======================  ======================  ==========================
 
 Both are under the 3.5 ns figure to which the neighbours build, flops and memory pins alike.
-The revision's clock arrives up to 0.065 ns earlier than the base's, so its outputs reach a neighbour that much earlier, which takes from the hold margin of the paths that the neighbour captures from ``drive_*``, and its inputs are captured earlier by the same amount.
+The revision's clock arrives up to 0.338 ns later than the base's at ss (0.249 ns on the mean), so its outputs reach a neighbour that much later, which takes from the setup margin of the paths that the neighbour captures from ``drive_*``, and its inputs are captured later by the same amount, which takes from the hold margin of the paths into ``probe_*``.
 The neighbours' paths must be checked with the revision's own views.
 
 * Scan has nine chains: chains 0 to 7 on ``clk`` with 349 flops, and chain 8 on ``apb_pclk`` with 134 flops.
@@ -295,14 +295,14 @@ combinational           7.6         7.4
 
 The block's own static drop at the workload is 2.53 mV (0.14%) on the worse rail, with each memory at 3 mW, which leaves 2.86% of the 3% budget for the chip grid.
 
-The core clock arrives earlier than in the low-power revision, because the trunk is shorter (release 1.9, ``make lp-clock-insertion``, ``make twolane-clock-insertion``):
+The core clock arrives earlier than in the low-power revision, because the trunk is shorter (release 1.10, ``make lp-clock-insertion``, ``make twolane-clock-insertion``):
 
 ======  ======================  ========================  =============================
 corner  cfb_lp, mean / latest   cfb_2lane, mean / latest  cfb_2lane memory pins, latest
 ======  ======================  ========================  =============================
-ss      3.127 / 3.246 ns        2.612 / 2.801 ns          2.647 ns
-tt      1.719 / 1.769 ns        1.443 / 1.535 ns          1.465 ns
-ff      1.150 / 1.180 ns        0.969 / 1.026 ns          0.980 ns
+ss      3.185 / 3.367 ns        2.916 / 3.098 ns          2.935 ns
+tt      1.752 / 1.841 ns        1.610 / 1.708 ns          1.617 ns
+ff      1.176 / 1.229 ns        1.082 / 1.145 ns          1.083 ns
 ======  ======================  ========================  =============================
 
 Both are under the 3.5 ns figure to which the neighbours build, flops and memory pins alike, and the neighbours' paths must be checked with the derivative's own views.

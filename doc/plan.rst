@@ -1079,6 +1079,7 @@ Power rises with the clock to about 96 mW (80.4 mW at 75 MHz), with the memories
 
 The repair at global route buffers the link resets for load and hold, and in the first layouts it left the core end's flops at different depths of the reset's buffer tree: ``acknowledge_toggle``, ``accepted`` and ``host_request`` 0.94 ns later than the request synchronizer at ss, a spread of 1.180 ns against the reset-skew bench's 0.7 ns window.
 The grade's global-route hook therefore moves the reset pin of every flop of a link end onto the net of that end's latest flop, where both nets hang on the same buffer tree, before the base's antenna hook runs.
+The base runs the same hook: in its first layout of release 1.10 the core end was 0.720 ns wide at ss, with ``host_request`` on a later branch of the tree.
 A later release only adds removal slack, and recovery keeps most of a period.
 
 Spare cells
@@ -1218,7 +1219,7 @@ Flops and memory pins are read at ss, tt and ff by ``make lp-clock-insertion`` b
 Floorplan and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The revision reads the base's outline, macro, row, pin, grid, tap-cell, scan and clock-tree scripts unchanged, and the speed grade's global-route hook, which puts the flops of each link end on one reset net.
+The revision reads the base's outline, macro, row, pin, grid, tap-cell, scan and clock-tree scripts unchanged, the speed grade's global-route hook, which puts the flops of each link end on one reset net, and the two-lane derivative's clock-tree hook, which clones each lane stage gate for every cluster of at most 20 flops (section *Two-lane derivative*), since without it lane 2's operand stage registers took the clock 3.603 ns after the pin at ss in the first layout of release 1.10, over the 3.5 ns cap.
 Its pins and memory positions are compared with the base's by ``make lp-pins``.
 The spare plan is the revision's own: 2.0% +- 0.2% of its synthesized cell area, every site within 150 um of a cluster, on the base's lattice and channels.
 Its likely late changes are a gate's enable (a term added to or taken from a memory select or a stage valid) and timing fixes on the core clock, so a gate cluster stands beside each memory's clock gates and each lane's stage gates, with the speed grade's core, drive, APB and read clusters.
