@@ -63,6 +63,15 @@ else
     cp "$netlist" "$work/in/cfb.v"
 fi
 
+# The low-power revision and the two-lane derivative clone each lane stage gate at clock
+# tree synthesis (INSTANCE_leafN). The checker finds no partner for the copies and no
+# relation between the registers, so each copy is merged back into its gate first, once its
+# enable, test enable and clock are shown to come from the gate's own drivers.
+if grep -q 'sdlclkp_[0-9]* .*_leaf[0-9]* ' "$work/in/cfb.v"; then
+    python3 "$(dirname "$0")/../scripts/merge_gate_copies.py" "$work/in/cfb.v" "$work/in/cfb.merged.v"
+    mv "$work/in/cfb.merged.v" "$work/in/cfb.v"
+fi
+
 cp -r "$stages" "$work/in/stages"
 
 # JOB
