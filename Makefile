@@ -177,7 +177,7 @@ SIGNOFF_CHECKS = frozen_inputs_bad floorplan_check tap_check clock_insertion_rou
 	lp-bench-simulator lp-gate-assert-bad lp-lockstep lp-lockstep-bad lp-sram-check lp-sram-check-bad \
 	cases-check cases-check-bad floorplan_check_twolane floorplan_check_twolane_bad_share floorplan_check_twolane_bad_row \
 	floorplan_check_twolane_final twolane-gate-balance twolane-gate-balance-bad twolane-cmul-survivor \
-	twolane-equiv-synth twolane-equiv-placed twolane-equiv-final twolane-clock-insertion twolane-reset-spread \
+	twolane-equiv-synth twolane-equiv-placed twolane-equiv-final twolane-gate-merge-bad twolane-clock-insertion twolane-reset-spread \
 	twolane-scan-sim twolane-xcheck twolane-bench-simulator twolane-gate-assert-bad twolane-lockstep \
 	twolane-lockstep-bad twolane-sram-check twolane-sram-check-bad \
 	equiv-revc scan_sim_revc xcheck_revc revc-layer-xor revc-layer-xor-bad revc-bench-simulator \
@@ -277,7 +277,7 @@ MENDED_INPUTS = rtl/cfb.v rtl/cfb_align.v rtl/cfb_probe_rx.v rtl/cfb_regs.v lp/r
 	merged/spares_chains.tcl flow/reset_spread.tcl tb/checks.mk tb/cfb_link_reset_tb.sv tb/cfb_drop_release_tb.sv \
 	tb/cfb_reset_skew_tb.sv flow/spares_chains.tcl flow/compact/spares_chains.tcl fast/spares_chains.tcl \
 	lp/spares_chains.tcl twolane/spares_chains.tcl revd/spares_chains.tcl scripts/check_floorplan.py \
-	flow/scan_swap.tcl flow/config.mk flow/flow.mk lp/config.mk
+	flow/scan_swap.tcl flow/config.mk flow/flow.mk lp/config.mk tools/equiv.sh
 MENDED_EXCLUDED = $(foreach path,$(MENDED_INPUTS),':(exclude)$(path)')
 RELEASED_COMMIT = 0903425
 RELEASED_INPUTS = rtl constraints design.json eco ':(exclude)eco/revc*' tb tests/cases ':(exclude)tests/cases/lanes2_*' \

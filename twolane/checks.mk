@@ -188,3 +188,22 @@ twolane-cmul-survivor: rtl/cfb_cmul.v $(CMUL_BENCH)
 		grep -qx 'CMUL FAIL' $(TWOLANE_SURVIVOR_DIR)/row$$row.log || { echo "row $$row: no CMUL FAIL"; exit 1; }; \
 		echo "row $$row: $$(grep -m 1 -o '[0-9]* mismatches' $(TWOLANE_SURVIVOR_DIR)/row$$row.log) in the unit check"; \
 	done
+
+# GATE COPY MERGE
+# The equivalence proofs of the final netlists (tools/equiv.sh) merge each lane stage gate's
+# copies back into the gate, after scripts/merge_gate_copies.py has shown that each copy's
+# enable, test enable and clock come from the gate's own drivers. On a copy of the two-lane
+# final netlist in which the first copy's enable is taken from scan_mode, the merge must stop.
+TWOLANE_MERGE_BAD_DIR = $(BUILD)/checks/twolane/gate-merge-bad
+
+.PHONY: twolane-gate-merge-bad
+
+twolane-gate-merge-bad: $(TWOLANE_FLOW_DIR)/final.v
+	@mkdir -p $(TWOLANE_MERGE_BAD_DIR)
+	perl -0pe 's/(_leaf1 +\(\.GATE\()[^)]*\)/$${1}scan_mode)/' $< > $(TWOLANE_MERGE_BAD_DIR)/final_bad.v
+	! cmp -s $< $(TWOLANE_MERGE_BAD_DIR)/final_bad.v
+	python3 scripts/merge_gate_copies.py $< $(TWOLANE_MERGE_BAD_DIR)/final_merged.v
+	! python3 scripts/merge_gate_copies.py $(TWOLANE_MERGE_BAD_DIR)/final_bad.v $(TWOLANE_MERGE_BAD_DIR)/final_bad_merged.v \
+		> $(TWOLANE_MERGE_BAD_DIR)/merge.log 2>&1
+	grep -q 'has GATE from' $(TWOLANE_MERGE_BAD_DIR)/merge.log
+	cat $(TWOLANE_MERGE_BAD_DIR)/merge.log
