@@ -513,7 +513,7 @@ A reading of the revision B plan against the base's RTL, spare script and layout
    * - 76
      - An APB reset clears ``accepted`` asynchronously in the cycle in which a CLEAR acts, and the five sticky errors and revision B's four flags read it through ``clear_now``, so some can be cleared and others kept.
      - medium
-     - ``clear_arm``, a flop of the core reset, takes the CLEAR at its arrival, and the errors and flags read it alone. The clear still acts in cycle K.
+     - A flop of the core reset takes the CLEAR, and the errors and flags read it alone: ``clear_taken``, which takes it from ``accepted`` at the falling edge in cycle K (row 79). The clear still acts in cycle K.
      - ``make link_reset`` (STATUS after an APB reset 0.3 ns before and after the act edge must agree) and ``make link_reset_bad``
      - closed
    * - 77

@@ -11,9 +11,9 @@ The tools that the targets need are listed in the `README <../README.rst>`__, se
    * - command
      - result
    * - ``make ci``
-     - the test command: model self-check, the case generator's byte-for-byte check at three and two lanes (and on a changed case, which must fail), documents, lint, the patched copies of revision B, the speed grade, the low-power revision, the two-lane derivative, revision C, the merged-memory derivative and revision D and a dry run of ``make signoff`` first, then fourteen groups side by side: (1) sign-off of lock, design, bench, coverage and mutants, both simulators, the overflow run, synthesis with its equivalence proof, the flow through placement with the placed netlist's equivalence proof, early sign-off on the placed DEF, the floorplan check, the scan shift simulation, the four-state reset check, the reset-skew check, the multiplier check, the tap check and the link reset check (also on revision B's RTL), with the floorplan, tap, reset-skew, multiplier and link reset checks once more on a bad input, which must fail; (2) revision B's sign-off of lock, design, bench, coverage and mutants, and the dropped-frame release check on every configuration's RTL and on a bad input; (3) the same for the speed grade; (4) the compact derivative, the speed grade and the low-power revision through placement, each with its placed netlist's equivalence proof, early sign-off, floorplan check and spare share on a bad input; (5) the low-power revision's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator, its wrapper assertion on a bad input, its memory wrapper check and the lockstep check against revision B, each also on a bad input; (6) the same for the two-lane derivative on its two-lane cases, with the multiplier's unit check on its mutant survivor; (7) the two-lane derivative's synthesis through placement, with its placed netlist's equivalence proof, early sign-off, floorplan check, and the check on a twice-cell netlist and on a misplaced memory; (8) revision C's sign-off of lock, design, bench, coverage and mutants, its lockstep check against revision B and its decision-edge harness, each also on a bad input; (9) the merged-memory derivative's sign-off of lock, design, bench, coverage and mutants and its bench in the simulator; (10) its lockstep check against revision B, with the lockstep check and the collision assertion each on a bad input; (11) its directed runs, also on a bad input, the directed core resets on the staging buffer's two mutant survivors and the proof of its memory schedule, also on a five-word write queue; (12) its synthesis through placement with its placed netlist's equivalence proof, early sign-off and floorplan check, the floorplan check also on a bad share and a bad channel; (13) revision D's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator and revision C's decision-edge harness on it, also on a bad input; (14) revision D's synthesis through placement with its placed netlist's equivalence proof, early sign-off, the tap check and the floorplan check against the base's placed layout (once the base's placement of group 1 is done), each also on bad inputs (a renamed keep-list net, a twice-cell netlist, the decision's drivers moved away from their spares and a moved pin); prints ``N passed, N failed in N s`` (111 steps in 2,715 s on a fresh clone of fea732e with an empty home folder beside the release 1.9 run, and 110 steps in 1,085 s on a fresh clone of c54009a with no other work on the machine, the longest group being (11) at 1,044 s)
+     - the test command: model self-check, the case generator's byte-for-byte check at three and two lanes (and on a changed case, which must fail), documents, lint, the patched copies of revision B, the speed grade, the low-power revision, the two-lane derivative, revision C, the merged-memory derivative and revision D and a dry run of ``make signoff`` first, then fourteen groups side by side: (1) sign-off of lock, design, bench, coverage and mutants, both simulators, the overflow run, synthesis with its equivalence proof, the flow through placement with the placed netlist's equivalence proof, early sign-off on the placed DEF, the floorplan check, the scan shift simulation, the four-state reset check, the reset-skew check, the multiplier check, the tap check and the link reset check (also on revision B's RTL), with the floorplan, tap, reset-skew, multiplier and link reset checks once more on a bad input, which must fail; (2) revision B's sign-off of lock, design, bench, coverage and mutants, and the dropped-frame release check on every configuration's RTL and on a bad input; (3) the same for the speed grade; (4) the compact derivative, the speed grade and the low-power revision through placement, each with its placed netlist's equivalence proof, early sign-off, floorplan check and spare share on a bad input; (5) the low-power revision's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator, its wrapper assertion on a bad input, its memory wrapper check and the lockstep check against revision B, each also on a bad input; (6) the same for the two-lane derivative on its two-lane cases, with the multiplier's unit check on its mutant survivor; (7) the two-lane derivative's synthesis through placement, with its placed netlist's equivalence proof, early sign-off, floorplan check, and the check on a twice-cell netlist and on a misplaced memory; (8) revision C's sign-off of lock, design, bench, coverage and mutants, its lockstep check against revision B and its decision-edge harness, each also on a bad input; (9) the merged-memory derivative's sign-off of lock, design, bench, coverage and mutants and its bench in the simulator; (10) its lockstep check against revision B, with the lockstep check and the collision assertion each on a bad input; (11) its directed runs, also on a bad input, the directed core resets on the staging buffer's two mutant survivors and the proof of its memory schedule, also on a five-word write queue; (12) its synthesis through placement with its placed netlist's equivalence proof, early sign-off and floorplan check, the floorplan check also on a bad share and a bad channel; (13) revision D's sign-off of lock, design, bench, coverage and mutants, its bench in the simulator and revision C's decision-edge harness on it, also on a bad input; (14) revision D's synthesis through placement with its placed netlist's equivalence proof, early sign-off, the tap check and the floorplan check against the base's placed layout (once the base's placement of group 1 is done), each also on bad inputs (a renamed keep-list net, a twice-cell netlist, the decision's drivers moved away from their spares and a moved pin); prints ``N passed, N failed in N s`` (114 steps in 532 s on a fresh clone of abf0c32 with an empty home folder beside a release run, and 110 steps in 1,085 s on a fresh clone of c54009a with no other work on the machine, the longest group being (11) at 1,044 s)
    * - ``make signoff``
-     - checks that every input of the base and revision B equals release 1.0, every input of the compact derivative release 1.1, the speed grade's constraints, settings, hooks and spare plan release 1.2, the low-power revision's units, settings, hooks and spare plan release 1.3, the two-lane derivative's settings, hooks, spare plan and cases release 1.4 and revision C's patches, bench files, cases and ECO scripts release 1.5 and the merged-memory derivative's files release 1.6, apart from the files that releases 1.8, 1.9 and 1.10 mend or adapt (``MENDED_INPUTS``) (``make frozen_inputs``), rebuilds the base from the committed files to GDS, applies the revision B ECO and on its result the revision C ECO, lays out the compact derivative, the speed grade, the low-power revision, the two-lane derivative, the merged-memory derivative and revision D, builds the hand-off views of all nine, then runs the whole sign-off on the nine, at most three at once (``SIGNOFF_JOBS``), (``signoff/cfb.toml``, ``signoff/cfb_revb.toml``, ``signoff/cfb_compact.toml``, ``signoff/cfb_fast.toml``, ``signoff/cfb_lp.toml``, ``signoff/cfb_2lane.toml``, ``signoff/cfb_revc.toml``, ``signoff/cfb_merged.toml``, ``signoff/cfb_revd.toml``) and the project's own checks beside them, both layer XORs and their bad inputs among them; 176 minutes (10,539 s) in the release 1.9 run from a fresh clone of f73b646 with CI sharing the machine for 46 of them, and 67 minutes (4,011 s) in the release 1.7 run with no other work on the machine. ``COMPACT_SIGNOFF_FLAGS``, ``FAST_SIGNOFF_FLAGS``, ``LP_SIGNOFF_FLAGS``, ``TWOLANE_SIGNOFF_FLAGS``, ``REVC_SIGNOFF_FLAGS``, ``MERGED_SIGNOFF_FLAGS`` and ``REVD_SIGNOFF_FLAGS`` (for example ``--record``) apply to one configuration alone, so that the released figures are compared, and ``SIGNOFF_FLAGS=--release`` makes every run a release run. ``make -n signoff`` prints the commands and runs none
+     - checks that every input of the base and revision B equals release 1.0, every input of the compact derivative release 1.1, the speed grade's constraints, settings, hooks and spare plan release 1.2, the low-power revision's units, settings, hooks and spare plan release 1.3, the two-lane derivative's settings, hooks, spare plan and cases release 1.4 and revision C's patches, bench files, cases and ECO scripts release 1.5 and the merged-memory derivative's files release 1.6, apart from the files that releases 1.8, 1.9 and 1.10 mend or adapt (``MENDED_INPUTS``) (``make frozen_inputs``), rebuilds the base from the committed files to GDS, applies the revision B ECO and on its result the revision C ECO, lays out the compact derivative, the speed grade, the low-power revision, the two-lane derivative, the merged-memory derivative and revision D, builds the hand-off views of all nine, then runs the whole sign-off on the nine, at most three at once (``SIGNOFF_JOBS``), (``signoff/cfb.toml``, ``signoff/cfb_revb.toml``, ``signoff/cfb_compact.toml``, ``signoff/cfb_fast.toml``, ``signoff/cfb_lp.toml``, ``signoff/cfb_2lane.toml``, ``signoff/cfb_revc.toml``, ``signoff/cfb_merged.toml``, ``signoff/cfb_revd.toml``) and the project's own checks beside them, both layer XORs and their bad inputs among them; 71 minutes (4,287 s) in the release 1.10 run from a fresh clone of da508c5 with no other work on the machine, and 176 minutes (10,539 s) in the release 1.9 run with CI sharing the machine for 46 of them. ``COMPACT_SIGNOFF_FLAGS``, ``FAST_SIGNOFF_FLAGS``, ``LP_SIGNOFF_FLAGS``, ``TWOLANE_SIGNOFF_FLAGS``, ``REVC_SIGNOFF_FLAGS``, ``MERGED_SIGNOFF_FLAGS`` and ``REVD_SIGNOFF_FLAGS`` (for example ``--record``) apply to one configuration alone, so that the released figures are compared, and ``SIGNOFF_FLAGS=--release`` makes every run a release run. ``make -n signoff`` prints the commands and runs none
    * - ``make synth`` / ``make synth-lanes``
      - netlist at ``LANES`` = 3 (or both lane counts) in ``build/synth/``
    * - ``make bench``
@@ -41,7 +41,7 @@ The tools that the targets need are listed in the `README <../README.rst>`__, se
    * - ``make cases-check``, ``make twolane-bench``, ``make twolane-lockstep``, ``make twolane-sram-check``, ``make twolane-gate-assert-bad``, ``make twolane-cmul-survivor``
      - the case generator's check of the locked and two-lane cases, the derivative's bench runs in both simulators, the lockstep run against revision B at two lanes, the memory wrapper's unit check, the wrapper assertion on a bad input and the multiplier's unit check on the mutant survivor (``cases-check-bad``, ``twolane-lockstep-bad`` and ``twolane-sram-check-bad`` must fail on theirs)
    * - ``make floorplan_check_twolane``, ``make twolane-early``, ``make twolane-gate-balance``, ``make twolane-clock-insertion``, ``make twolane-memory-paths``
-     - the derivative's floorplan check (``floorplan_check_twolane_final`` on the routed DEF), early sign-off on its placed DEF, the balance of the gated and free flops at clock tree synthesis (``twolane-gate-balance-bad`` must fail on its own tree held to a 0.02 ns limit), its clock insertion with the memory pins at ss, tt and ff, and the worst paths at the memories
+     - the derivative's floorplan check (``floorplan_check_twolane_final`` on the routed DEF), early sign-off on its placed DEF, the balance of the gated and free flops at clock tree synthesis (``twolane-gate-balance-bad`` must fail on its own tree held to a 0.02 ns limit), the merge of the stage gate copies that the final netlists' equivalence proofs make (``twolane-gate-merge-bad`` must stop on a copy whose enable is taken from ``scan_mode``), its clock insertion with the memory pins at ss, tt and ff, and the worst paths at the memories
    * - ``make revc-sources``, ``make revc-bench``, ``make revc-lockstep``, ``make revc-synth``
      - revision C's patched RTL and bench in ``build/revc/`` (revision B's copies with ``eco/revc_rtl.patch`` and ``eco/revc_bench.patch``), its bench runs in both simulators, the lockstep run against revision B with the interlock as the runs leave it (``revc-lockstep-bad`` must fail), the decision-edge harness ``make revc-edges`` (``revc-edges-bad`` must fail), and the resynthesis that sign-off compares with
    * - ``make revc-eco``, ``make revc-final``, ``make revc-paths``, ``make revc-picture``

@@ -4,6 +4,20 @@ Lindesberg-CFB releases
 A release is a commit from which ``make signoff SIGNOFF_FLAGS=--release``, run in a fresh clone with an empty build folder, passed every configuration.
 The releases are listed newest first, each with what it closed and what its run showed.
 
+Release 1.10
+------------
+
+Release 1.10 is commit da508c5.
+It mends one defect that releases 1.8 and 1.9 carried in every configuration (design review, row 79): an APB reset alone that reached the two toggles of the link on either side of a clock edge, with both at 1 after a CLEAR, made the core take a CLEAR that nobody had written, and the sticky errors and revision B's flags cleared.
+The core now takes a CLEAR from ``accepted`` at the falling edge of ``clk`` in the middle of cycle K, into a flop of its own reset that stays off the scan chains; the CLEAR still acts at the end of K.
+Every configuration was laid out again: the base, the compact derivative, the speed grade, the low-power revision, the two-lane derivative, the merged-memory derivative and revision D in new runs, and revisions B and C as metal-only changes of the new base; the base now runs the speed grade's link-reset hook and the low-power revision the two-lane derivative's clock-tree hook (run record *Release 1.10: CLEAR crossing mend*).
+
+The release run took 71 minutes (4,287 s) from a fresh clone with an empty build folder on an otherwise idle machine (run record *Release 1.10: CLEAR crossing mend*).
+It confirmed that the inputs of releases 1.0 to 1.6 are unchanged, with every bad input failing, rebuilt all nine configurations, gave ``SIGNOFF PASS`` with ``--release`` and records of 17 of 17 for each, and ended with ``sign-off and the project checks passed``.
+Its nine final DEF files equal those of the working build on which the records were made.
+An earlier release run of d4a3a83 gave the same nine passes, but the project's equivalence proofs of the low-power and two-lane final netlists gave no answer; da508c5 merges their stage gate copies before the proof.
+The commits after da508c5 are documents and run records only.
+
 Release 1.9
 -----------
 

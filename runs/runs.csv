@@ -70,3 +70,12 @@ release19_lp,release run of cfb_lp from a fresh clone of f73b646 (make signoff S
 release19_twolane,release run of cfb_2lane from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),2,12743,2285,181962,2.452,0,0.106,0,0,runs/release19.rst
 release19_merged,release run of cfb_merged from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,22813,4483,319957,1.391,0,0.086,0,0,runs/release19.rst
 release19_revd,release run of cfb_revd from a fresh clone of f73b646 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17753,2886,251801,2.281,0,0.047,0,0,runs/release19.rst
+release110_base,release run of cfb from a fresh clone of da508c5 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17952,2870,246368,2.108,0,0.078,0,0,runs/release110.rst
+release110_revb,release run of cfb_revb from a fresh clone of da508c5 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17746,2882,246368,2.108,0,0.089,0,0,runs/release110.rst
+release110_revc,release run of cfb_revc from a fresh clone of da508c5 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17821,2886,246368,2.108,0,0.089,0,0,runs/release110.rst
+release110_compact,release run of cfb_compact from a fresh clone of da508c5 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17746,2882,242546,2.164,0,0.074,0,0,runs/release110.rst
+release110_fast,release run of cfb_fast from a fresh clone of da508c5 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,18161,2882,243778,0.901,0,0.110,0,0,runs/release110.rst
+release110_lp,release run of cfb_lp from a fresh clone of da508c5 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17814,2900,245937,1.455,0,0.066,0,0,runs/release110.rst
+release110_twolane,release run of cfb_2lane from a fresh clone of da508c5 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),2,12801,2285,179856,2.103,0,0.086,0,0,runs/release110.rst
+release110_merged,release run of cfb_merged from a fresh clone of da508c5 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,23019,4483,321844,1.845,0,0.069,0,0,runs/release110.rst
+release110_revd,release run of cfb_revd from a fresh clone of da508c5 (make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS; record 17 of 17),3,17802,2886,253521,1.975,0,0.079,0,0,runs/release110.rst
